@@ -1,0 +1,407 @@
+.. ===========================================================================
+.. spec.rst : Rochefort-XTC block specification
+.. ===========================================================================
+
+==================================
+Rochefort-XTC block specification
+==================================
+
+Rochefort-XTC (top module ``xtc``) compensates inter-view crosstalk for one
+960-column strip of a 3840x2160, 60 Hz lenticular panel. It takes a pixel
+stream at one pixel per clock, filters each subpixel with an eleven-tap
+kernel chosen by the lens phase of the pixel, adds the diffused residue of
+its neighbours, clamps the result and passes the residue on. The chip holds
+four instances. This document is the specification of one instance.
+
+1. Overview
+===========
+
+1.1 Data flow
+-------------
+
+Input line ``y+1`` arrives while output line ``y`` is computed. Every input
+column enters a three-line window. The window holds lines ``y-1`` and ``y``
+from the line buffer and line ``y+1`` from the input. Output pixel
+``(x, y)`` is computed when input column ``x+13`` of line ``y+1`` enters
+the window.
+
+The block contains six units. The following table names them.
+
+=============  ===============  =============================================
+Unit           Module           Work
+=============  ===============  =============================================
+Packet decoder ``xtc_pktdec``   input register, packet parser, configuration
+                                registers, frame and line state, flush,
+                                padding, hold register, ``pix_in_ready``
+Lens phase     ``xtc_phase``    8-bit lens phase of each output pixel
+Line buffer    ``xtc_linebuf``  lines ``y`` and ``y-1`` in four macros
+Window         ``xtc_winrf``    1,080-flop window, 33 read ports
+MAC lanes      ``xtc_mac``      coefficient store, products, lane sums
+Clamp/diffuse  ``xtc_cdiff``    rounding, residue loop, residue store,
+                                output register
+=============  ===============  =============================================
+
+Support modules are ``xtc_rst`` (reset synchronizer with test bypass),
+``xtc_cg`` (clock gate on ``sg13g2_slgcp_1``), ``xtc_sram_256x64`` and
+``xtc_sram_256x48`` (macro wrappers).
+
+1.2 Parameter
+-------------
+
+``TAPS`` sets the number of taps in each lane. It is 11 in this
+implementation and may be set from 5 to 11. Taps ``t`` at or above ``TAPS``
+do not exist. Their tap-map entries and coefficients are accepted and
+ignored.
+
+2. Ports
+========
+
+All ports are synchronous to the rising edge of ``clk`` except ``rst_n``.
+The following table lists them.
+
+====================  ====  =====  ===========================================
+Port                  Dir   Width  Function
+====================  ====  =====  ===========================================
+``clk``               in    1      the only clock: 162 MHz in operation,
+                                   50 MHz in scan shift and capture
+``rst_n``             in    1      reset, active low, asynchronous assertion
+``pix_in_valid``      in    1      input word valid
+``pix_in_data``       in    30     pixel ``{R[29:20], G[19:10], B[9:0]}``
+                                   or a packet word
+``pix_in_sol``        in    1      start of line (pixel) or packet header
+``pix_in_pkt``        in    1      packet word
+``pix_in_ready``      out   1      the block accepts a word; from a flop
+``pix_out_valid``     out   1      output pixel valid
+``pix_out_data``      out   30     output pixel, same layout as the input
+``pix_out_sol``       out   1      first pixel of an output line (``x = 0``)
+``pix_out_sof``       out   1      first pixel of output line 0
+``scan_en``           in    1      scan shift enable
+``test_mode``         in    1      scan test mode
+``scan_in``           in    8      scan chain inputs
+``scan_out``          out   8      scan chain outputs
+====================  ====  =====  ===========================================
+
+All outputs are registered. ``pix_out_data``, ``pix_out_sol`` and
+``pix_out_sof`` read 0 in every clock in which ``pix_out_valid`` is 0.
+The output has no ready signal, because the panel side cannot stall.
+
+3. Stream protocol
+==================
+
+3.1 Transfers
+-------------
+
+A word is accepted at a rising edge of ``clk`` at which ``pix_in_valid`` and
+``pix_in_ready`` are both 1. The upstream sends at most one word per clock
+and may leave gaps. A word offered while ``pix_in_ready`` is 0 must be held
+by the upstream until it is accepted. Every word offered while
+``pix_in_ready`` is 1 is accepted.
+
+The four kinds of word are listed in the following table.
+
+=========  ======  ======  ===================================================
+Kind       pkt     sol     Meaning
+=========  ======  ======  ===================================================
+pixel      0       0       next pixel of the current line
+line start 0       1       first pixel (column 0) of a new line
+header     1       1       first word of a packet
+payload    1       0       next payload word of the current packet
+=========  ======  ======  ===================================================
+
+3.2 Lines
+---------
+
+A line is 976 pixel words on a 1,200-clock cadence. Input column
+``j = 0..975``. Columns 0 to 7 and 968 to 975 are aprons from the
+neighbouring strips. Output column ``x = j - 8`` runs from 0 to 959.
+
+A line ends in one of three ways:
+
+- its 976th word is accepted;
+- a line start word (``pkt = 0``, ``sol = 1``) is accepted before the 976th
+  word (a cut line);
+- a valid FRAME header is accepted before the 976th word (a cut line).
+
+A packet header or payload word never ends a line.
+
+A cut line is padded with zero pixels up to column 975. The word that cut
+it waits in the one-word hold register and is handled after the last pad
+column. Pixel words (``pkt = 0``, ``sol = 0``) after the 976th word of a
+line are dropped. The reference model pads and drops in the same way.
+
+3.3 Packets
+-----------
+
+A packet is a header word and a fixed number of payload words. The header
+carries the packet type in ``pix_in_data[29:26]``. The following table gives
+the types.
+
+=====  ======  =======  ======================================================
+Type   Name    Payload  Header argument
+=====  ======  =======  ======================================================
+1      FRAME   0        frame height ``H`` in ``[11:0]``
+2      LENS    3        none
+3      TAPS    11       none
+4      COEF    11       phase address in ``[7:0]``
+other  --      --       the packet is discarded with its payload
+=====  ======  =======  ======================================================
+
+Unused header and payload bits are ignored.
+
+The payload words of LENS are, in order: pitch, slant and offset, each in
+``[23:0]``.
+
+Payload word ``t`` (0 to 10) of TAPS carries the tap-map entries of tap
+``t`` for the three lanes. Entry ``11c + t`` for lane ``c`` (0 = R, 1 = G,
+2 = B) is a 7-bit window position. Lane R's entry is in ``[26:20]``, lane
+G's in ``[16:10]`` and lane B's in ``[6:0]``.
+
+Payload word ``t`` of COEF carries the coefficients of tap ``t`` for the
+three lanes at the phase address of the header: lane R in ``[29:20]``,
+lane G in ``[19:10]`` and lane B in ``[9:0]``. A coefficient is a signed
+10-bit value with 8 fraction bits.
+
+A packet takes effect when its last payload word is accepted. FRAME takes
+effect when its header is accepted. The following rules apply to every
+packet:
+
+- A header cuts short an unfinished packet, which is then discarded.
+- A pixel or line start word cuts short an unfinished packet.
+- A payload word with no unfinished packet is discarded.
+- A FRAME header with ``H`` outside 1 to 2160 is discarded. It still cuts
+  short an unfinished packet.
+- A packet other than FRAME that is accepted while a frame is active
+  (3.4) is discarded, except as 3.5 states.
+
+3.4 Frames
+----------
+
+FRAME is the only start of a frame. A valid FRAME header sets the frame
+height ``H`` and makes the frame active. The first line start word after
+it begins line 0. Pixel words before that line start are dropped.
+Lines ``0`` to ``H-1`` then follow.
+
+A frame is active from its FRAME header to the end of its flush. Outside
+an active frame every pixel and line start word is dropped. After reset no
+frame is active.
+
+A FRAME accepted while a frame is active ends that frame. If any line of it
+has started, the current line is padded (3.2) if it is unfinished, the
+frame is flushed (3.5) with the next line number as its last line plus one,
+and the new frame begins after the flush. Otherwise the new frame begins at
+once.
+
+3.5 Last-line flush
+-------------------
+
+Output line ``H-1`` needs an input line ``H``, which the upstream does not
+send. The block runs line ``H`` as 976 zero columns through the window, the
+phase generator and the line buffer, exactly as if 976 zero pixels had been
+accepted. Output line ``H-1`` is computed from it.
+
+The flush starts at the later of two events: 1,200 clocks after the line
+start word of line ``H-1`` was accepted, and the clock after column 975 of
+line ``H-1`` entered the window. A line start word or a valid FRAME that
+ends line ``H-1`` early makes the flush start after the pad columns instead.
+In an unbroken stream the output line ``H-1`` therefore keeps the line
+cadence.
+
+A word that is accepted after line ``H-1`` has ended and before the flush
+starts is handled as follows:
+
+- a pixel word is dropped;
+- a payload word is discarded;
+- a line start word or a valid FRAME header waits in the hold register and
+  starts the flush at once; after the flush the line start is dropped and
+  the FRAME begins a new frame;
+- any other header waits in the hold register until the flush has ended,
+  and does not move the flush. It is then handled as the first word after
+  the frame, so configuration packets sent right after the last line are
+  applied.
+
+The frame is no longer active once its flush has ended.
+
+3.6 Ready
+---------
+
+``pix_in_ready`` comes straight from a flop and is decided one clock ahead.
+It is 0 in these cases only:
+
+- while ``rst_n`` is 0, and for at most 8 clocks after ``rst_n`` rises;
+- during pad and flush columns, and for at most 3 clocks around them;
+- while the hold register is full.
+
+Every word offered while ``pix_in_ready`` is 1 is accepted. In an unbroken
+stream (976 words per line on the 1,200-clock cadence, packets in vertical
+blanking) ``pix_in_ready`` is 0 only during the flush of each frame, for at
+most 980 consecutive clocks.
+
+4. Processing
+=============
+
+4.1 Lens phase
+--------------
+
+The phase of output pixel ``(x, y)`` is bits ``[23:16]`` of
+``(offset + x * pitch + y * slant) mod 2^24``. The phase generator holds it
+in 24-bit accumulators that step per column and per line. It uses no
+multiplier.
+
+4.2 Window and tap map
+----------------------
+
+The window holds 12 columns, 3 rows and 3 subpixels of 10 bits. Window
+position ``p`` (0 to 107) is ``36s + 12r + k``. Subpixel ``s`` is 0 for R,
+1 for G and 2 for B. Row ``r`` is 0 for line ``y-1``, 1 for line ``y`` and 2
+for line ``y+1``. Column ``k`` (0 to 11) is input column ``x + 2 + k``, that
+is, logical column ``k - 6`` around the output pixel. Positions 108 to 127
+name no window position and read 0.
+
+Tap ``t`` of lane ``c`` multiplies the window value at position
+``tap_map[11c + t]`` by coefficient ``coef[phase][c][t]``.
+
+After reset, entry ``11c + t`` is ``36c + 12 + t + 6 - floor(TAPS/2)``:
+each lane reads its own subpixel in line ``y``, centred on the output
+pixel. After reset LENS pitch, slant and offset are 0. The coefficient store
+is not reset.
+
+Rows outside the frame read 0: row 0 of output line 0, and row 2 of output
+line ``H-1`` (which is the flush).
+
+4.3 Arithmetic
+--------------
+
+For each lane, ``s`` is the sum of the ``TAPS`` products at full precision
+(24-bit signed). ``v = (s + 128) >>> 8`` rounds half up.
+
+Pixel ``(x, y)`` receives the diffused residue
+``d = (r(x-1, y) >>> 1) + (r(x, y-1) >>> 2) + (r(x+1, y-1) >>> 2)``, each of
+the same subpixel. ``w = v + d``. The output is
+``out = clamp(w, 0, 1023)`` and the residue is
+``r(x, y) = sat8(w - out)``, limited to -128 to 127.
+
+Residues outside the strip (``x = -1`` or ``x = 960``) and above output
+line 0 read as 0.
+
+5. Pipeline and latency
+=======================
+
+A column that enters the window does so at a column strobe. A strobe comes
+from an accepted pixel word, a pad column or a flush column. One strobe
+steps the window, the phase generator and the line buffer alike.
+
+The following table gives the stages. Edge ``a`` is the edge at which the
+word is accepted.
+
+=====  ========  ============================================================
+Stage  Edge      Work
+=====  ========  ============================================================
+S0     a         input register; pixel/packet split; counters; phase
+                 address registered
+S1     a+1       column strobe: window column write; coefficient macros read
+S2     a+2       33 read ports into operand registers; coefficient row
+                 captured at the macro pins
+S3     a+3       33 products in carry-save form
+S4     a+4       three lane sums in carry-save form
+S5     a+5       carry-propagate add with rounding; above-residue terms added
+S6     a+6       left residue added, clamp, saturation; output register
+=====  ========  ============================================================
+
+In an unbroken stream every output pixel leaves exactly 1,211 clocks after
+its input pixel (column ``x + 8`` of line ``y``) is accepted:
+1,200 clocks of line, 5 of look-ahead and 6 of pipeline. The limit is
+1,216. A gap in line ``y+1`` before column ``x + 13`` adds its length to
+the latency.
+
+6. Internal interfaces
+======================
+
+6.1 Column interface
+--------------------
+
+The front end (packet decoder, phase generator and line buffer) drives the
+datapath through the following signals. Each is a flop output, valid in the
+clock before the S1 edge.
+
+=================  =====  ====================================================
+Signal             Width  Meaning
+=================  =====  ====================================================
+``col_we``         1      a column enters the window at the next edge
+``col_data``       90     ``{row 2, row 1, row 0}``, each ``{R, G, B}``;
+                          rows outside the frame are 0
+``col_emit``       1      this column completes an output pixel
+``col_flags``      3      ``{top, sof, sol}`` of that pixel: output line 0,
+                          first pixel of output line 0, ``x = 0``
+``coef_rd_addr``   8      phase of that pixel
+=================  =====  ====================================================
+
+``col_emit`` is 1 only with ``col_we``. The coefficient macros are read at
+the S1 edge with ``coef_rd_addr`` when ``col_emit`` is 1.
+
+6.2 Configuration interface
+---------------------------
+
+=================  =====  ====================================================
+Signal             Width  Meaning
+=================  =====  ====================================================
+``tap_map``        231    entry ``e`` in ``[7e+6:7e]``
+``coef_wr_en``     1      write one coefficient row at the next edge
+``coef_wr_addr``   8      phase address of the row
+``coef_wr_data``   330    lane ``c``, tap ``t`` in ``[10(11c+t)+9 : 10(11c+t)]``
+=================  =====  ====================================================
+
+6.3 Datapath stage interfaces
+-----------------------------
+
+``xtc_winrf`` gives ``s2_valid``, ``s2_flags`` and the operand registers.
+``xtc_mac`` gives ``s4_valid``, ``s4_flags`` and each lane's sum as a
+carry-save pair. ``xtc_cdiff`` does S5 and S6 and drives the output ports.
+
+7. Memories
+===========
+
+All twelve macros are single-port and sit behind wrappers that tie the BIST
+port off, ``A_DLY`` to 1 and ``A_BM`` to all ones. The following table gives
+their use.
+
+=========  ==========================  ==================================
+Instance   Macro                       Contents
+=========  ==========================  ==================================
+lb0..lb3   RM_IHPSG13_1P_256x64        line slots: two pixels per word,
+                                       each slot over two macros by word
+                                       parity
+c0, c1     RM_IHPSG13_1P_256x64        lane R coefficients, taps 0-5, 6-10
+c2, c5     RM_IHPSG13_1P_256x64        lane G coefficients, taps 0-5, 6-10
+c3, c4     RM_IHPSG13_1P_256x64        lane B coefficients, taps 0-5, 6-10
+rs0, rs1   RM_IHPSG13_1P_256x48        residue of one line: two pixels of
+                                       3 x 8 bits per word, by word parity
+=========  ==========================  ==================================
+
+Tap ``t`` of a lane lies in that lane's first macro for ``t < 6`` and in its
+second otherwise, at bits ``[10(t mod 6)+9 : 10(t mod 6)]``. With ``TAPS``
+of 6 or less each lane has one macro.
+
+Every macro output goes into a flop with no logic in between. Coefficient
+rows are written only from COEF packets. The line buffer and the residue
+store are never initialised. Reads of them that the frame does not cover
+are masked to 0.
+
+8. Reset, clocks and modes
+==========================
+
+``rst_n`` is asserted asynchronously and released through a two-flop
+synchronizer. In ``test_mode`` the synchronizer is bypassed. The minimum
+reset pulse is 4 clocks. Reset clears every control register and the
+configuration registers to the values in 4.2, ends any frame, and holds
+``pix_in_ready`` at 0. Flops that drive a macro's control pins are reset
+synchronously, so a reset cannot cut a macro write short.
+
+The modes are listed in the following table.
+
+=========  ===========  ===========  ========================================
+Mode       ``scan_en``  ``test_mode`` Clock
+=========  ===========  ===========  ========================================
+func       0            0            6.172 ns (162 MHz)
+capture    0            1            20 ns (50 MHz)
+shift      1            1            20 ns (50 MHz)
+=========  ===========  ===========  ========================================
