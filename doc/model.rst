@@ -1,0 +1,137 @@
+.. ===========================================================================
+.. model.rst : reference model and bench scenarios
+.. ===========================================================================
+
+9. Reference model
+==================
+
+9.1 Model
+---------
+
+The reference model is ``model/xtc_model.py``. It is written in Python 3.11
+with the standard library only. It works at transaction level. Its output is
+a function of the accepted word sequence alone. Ready, gaps, latency and the
+clock at which a flush starts do not change it.
+
+The model implements sections 3, 4 and 8 of this specification. It holds
+the packet parser, the configuration registers, the frame and line state,
+padding, the last-line flush and the coefficient store. It computes every
+output pixel from the window of 4.2 and the arithmetic of 4.3, bit for bit.
+The parameter ``TAPS`` is an argument of the model (default 11).
+
+The model keeps no line buffer or residue store contents across frames.
+The masks of 4.2 and 4.3 cover every read of them that an earlier frame or
+a reset leaves behind.
+
+The model stops with an error when a pixel reads a coefficient row that no
+COEF packet has written. The store holds no known value at power-up, so
+every scenario loads each row that it uses.
+
+9.2 Case files
+--------------
+
+Each scenario ``NAME`` has a stimulus file ``tests/cases/NAME.stim`` and an
+expected file ``tests/cases/NAME.exp``. Both are ``$readmemh`` text. Each
+starts with ``//`` comment lines. The first says that the file is generated.
+The next lines give the scenario's purpose, its timing and its size.
+
+The stimulus file holds one 52-bit word of 13 hex digits per line. Bits
+``[51:48]`` give the operation. The following table gives the operations.
+
+=====  =====  ================================================================
+Code   Op     Meaning
+=====  =====  ================================================================
+0      WORD   ``pix_in_valid`` stays low for ``[47:32]`` clocks, counted from
+              the clock after the previous word was accepted or the previous
+              op ended. The word ``{pkt [31], sol [30], data [29:0]}`` is then
+              offered and held until it is accepted.
+1      RESET  After ``[47:32]`` clocks, ``rst_n`` is low for ``[15:0]``
+              clocks (4 or more). With ``[31]`` at 1 the next WORD is offered
+              from the first clock of the reset on, and its gap is ignored.
+              Otherwise the next WORD's gap counts from the first clock after
+              ``rst_n`` rises.
+15     END    The bench waits ``[47:32]`` clocks for the pipeline to drain.
+=====  =====  ================================================================
+
+The expected file holds one 34-bit word of 9 hex digits per line. Bits
+``[33:32]`` give the kind. The following table gives the kinds.
+
+=====  =====  ================================================================
+Code   Kind   Meaning
+=====  =====  ================================================================
+0      PIXEL  ``{sof [31], sol [30], data [29:0]}`` of the next output pixel.
+1      MARK   Pairs with the RESET op of the same rank. Pixels listed since
+              the previous MARK that have not come out when ``rst_n`` falls
+              are lost. No pixel comes out while ``rst_n`` is 0.
+3      END    No more output pixels.
+=====  =====  ================================================================
+
+Every word offered is accepted in order, so the stimulus file is the
+accepted word sequence.
+
+9.3 Resets in the model
+-----------------------
+
+A RESET op ends the frame, drops an unfinished packet and the hold register,
+and sets the configuration to the reset values of 4.2. The coefficient store
+keeps its rows. When line ``H-1`` has ended and its flush is pending, the
+model lists the pixels of that flush before the MARK, because the flush may
+have started before ``rst_n`` falls.
+
+Whether a COEF packet completed just before ``rst_n`` falls is written
+cannot be told from the word sequence. The scenarios therefore leave at
+least 20 clocks between the last payload word of a COEF packet and a reset,
+except for one packet that rewrites a row with its stored data.
+
+9.4 Scenarios
+-------------
+
+``model/gen_cases.py`` builds every scenario's word sequence with fixed
+seeds, writes both case files and reads them back through the model's
+reader to check that they round-trip. ``python3 model/gen_cases.py``
+regenerates all of them. ``python3 model/gen_cases.py --check`` compares
+the committed files with a fresh build and fails on any difference.
+
+The following table gives the scenarios. The counts come from the run
+``python3 model/gen_cases.py``. The clock count is an estimate from the
+gaps, the resets, the pad and flush columns and the drain wait.
+
+==========  ======  ======  =======  ========  ===================================
+Scenario    Words   Resets  Pixels   Clocks    Covers
+==========  ======  ======  =======  ========  ===================================
+workload    18,710  0       15,360   28,392    full coefficient load, two frames
+                                               of H = 8 busy lines, gapless on the
+                                               1,200-clock cadence; throughput,
+                                               latency and power activity
+gaps        11,874  0       8,640    37,530    gaps of 1 to 3 clocks at every
+                                               phase of the two-column and word
+                                               schedules (DR-8), random gaps,
+                                               back-to-back lines
+reset       21,329  8       14,887   39,898    reset mid-frame and recovery at
+                                               FRAME (DR-5), reset in a COEF
+                                               packet and after a COEF write,
+                                               readback of all 8,448 coefficients,
+                                               4-clock resets, reset in padding,
+                                               in the flush and with a held header
+frame_h     17,534  0       11,520   33,277    H = 0, 2161 and 4095 discarded,
+                                               H = 1 and 2160, FRAME inside a
+                                               line, between lines, after the last
+                                               line and before line 0
+lines       14,060  0       12,480   31,943    cut, long and one-word lines, short
+                                               last lines (DR-6, DR-7), a slow last
+                                               line whose flush waits for column 975
+blanking    13,975  0       9,600    23,992    packets held after the last line and
+                                               applied after the flush, packets
+                                               inside a frame discarded
+packets     10,320  0       3,840    17,110    malformed packets of every type,
+                                               unknown types, stray payload, unused
+                                               bits, packets at the wrong time
+tapmap      30,682  0       24,000   60,708    reset tap map, every entry 0 to 127,
+                                               masks in back-to-back frames,
+                                               clamping and residue saturation
+==========  ======  ======  =======  ========  ===================================
+
+The workload and tapmap scenarios are unbroken streams. They send whole
+lines with no gap on the 1,200-clock cadence, and packets only after each
+flush has ended. The throughput and latency figures apply to these two. The
+other scenarios have gaps, cut lines, resets or packets inside a frame.
