@@ -1,0 +1,51 @@
+{
+  "top": "xtc",
+  "files": [
+    "rtl/xtc.v",
+    "rtl/xtc_pktdec.v",
+    "rtl/xtc_phase.v",
+    "rtl/xtc_linebuf.v",
+    "rtl/xtc_winrf.v",
+    "rtl/xtc_mac.v",
+    "rtl/xtc_csmul.v",
+    "rtl/xtc_csa_tree.v",
+    "rtl/xtc_cdiff.v",
+    "rtl/xtc_rst.v",
+    "rtl/xtc_cg.v",
+    "rtl/xtc_sram_256x64.v",
+    "rtl/xtc_sram_256x48.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 6.172, "target_ns": 6.172}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "xtc_tb",
+    "files": ["tb/xtc_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+case=workload",
+      "+case=gaps",
+      "+case=reset",
+      "+case=frame_h",
+      "+case=lines",
+      "+case=blanking",
+      "+case=packets",
+      "+case=tapmap",
+      "+case=workload +jitter=1",
+      "+case=lines +jitter=2",
+      "+case=reset +jitter=3",
+      "+case=blanking +jitter=4"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/xtc_model.py",
+  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/xtc/setup.tcl", "sdc": ["constraints/xtc_func.sdc"]},
+  "goal": {"figure": "area", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
