@@ -1,0 +1,75 @@
+# ===========================================================================
+# place.tcl : timing-driven placement with scan chains
+# ===========================================================================
+
+source $::env(BLOCK_DIR)/setup.tcl
+source $::env(FLOW_DIR)/lib/report.tcl
+source $::env(FLOW_DIR)/lib/edit.tcl
+file mkdir $::env(REPORTS)
+
+# Floorplan
+read_db $::env(RESULTS)/2_floorplan.odb
+read_block_constraints $::env(FLOW_SDC)
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers
+
+# SRAM capture flops
+source $::env(FLOW_DIR)/lib/capture.tcl
+
+# Global placement
+# Timing and room for routes both drive it. The window's read trees make
+# the centre the most crowded part of the block.
+global_placement -timing_driven -routability_driven -density $place_density
+estimate_parasitics -placement
+timing_step "global placement"
+
+# Scan chains
+source $::env(FLOW_DIR)/lib/scan.tcl
+
+# Global placement with the chains
+global_placement -incremental -timing_driven -routability_driven -density $place_density
+
+# Scan enable tree
+source $::env(FLOW_DIR)/lib/scan_enable.tcl
+estimate_parasitics -placement
+timing_step "scan chains and enable tree"
+
+# Design repair
+# Slew, capacitance and fanout.
+repair_design
+detailed_placement
+estimate_parasitics -placement
+timing_step "design repair"
+
+# Timing repair
+# The window's read trees end in four-input gates of the smallest size on
+# nets of 100 um and more. Their slews of 1.5 to 2 ns lie within Liberty's
+# 2.5 ns limit, so design repair leaves them, and they cost the read paths
+# over 2 ns. Setup repair sizes and buffers them now, while cells can
+# still move. With ideal clocks it sees the data paths alone; the tree and
+# its skew come later.
+repair_timing -setup
+
+# Legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Supply pins
+# The buffers of the scan steps and of repair join VDD and VSS by the
+# floorplan's rules.
+global_connect
+estimate_parasitics -placement
+timing_step "timing repair and legal placement"
+
+# Reports
+write_utilization $::env(REPORTS)/3_place_utilization.rpt "placement"
+write_buffer_tree $::env(REPORTS)/3_place_scan_enable.rpt $scan_enable
+write_macro_outputs $::env(REPORTS)/3_place_macro_outputs.rpt 30.0
+write_timing $::env(REPORTS)/3_place_timing_flow.rpt \
+    "Placed timing, flow SDC (scan_en and test_mode free)" $setup_corner 20
+report_design_area
+
+# Database
+write_db  $::env(RESULTS)/3_place.odb
+write_def $::env(RESULTS)/3_place.def

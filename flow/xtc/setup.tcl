@@ -1,0 +1,150 @@
+# ===========================================================================
+# setup.tcl : libraries, corners and layout settings of xtc
+# ===========================================================================
+
+# Kit and platform
+set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set macros   {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
+
+# Physical views
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach macro $macros {
+    read_lef $kit/sg13g2_sram/lef/$macro.lef
+}
+
+# Corners
+# slow times setup and fast times hold. The kit's fast SRAM view is at
+# -55 C, the nearest to the cells' -40 C. A stage that needs the typical
+# corner names it in FLOW_CORNERS.
+set corner_views {
+    slow {cells sg13g2_stdcell_slow_1p08V_125C sram slow_1p08V_125C}
+    typ  {cells sg13g2_stdcell_typ_1p20V_25C   sram typ_1p20V_25C}
+    fast {cells sg13g2_stdcell_fast_1p32V_m40C sram fast_1p32V_m55C}
+}
+set corners {slow fast}
+if {[info exists ::env(FLOW_CORNERS)]} {
+    set corners $::env(FLOW_CORNERS)
+}
+set setup_corner slow
+set hold_corner  fast
+
+define_corners {*}$corners
+foreach corner $corners {
+    set views [dict get $corner_views $corner]
+    read_liberty -corner $corner $kit/sg13g2_stdcell/lib/[dict get $views cells].lib
+    foreach macro $macros {
+        read_liberty -corner $corner $kit/sg13g2_sram/lib/${macro}_[dict get $views sram].lib
+    }
+}
+
+# Parasitics
+# Layer and via values of the kit's flow platform, read where they lie.
+# They are nominal. Sign-off extracts the slow corner with its maximum
+# rules, about 11% above nominal, so placed slack reads a little better.
+source $platform/setRC.tcl
+
+# On-chip variation
+# Sign-off's 5% on cell and net delays, early and late.
+set derate 0.05
+
+# Routing layers
+# The specification allows signals from Metal1 to TopMetal1. Metal1 holds
+# the cells' pins and rails, so routing starts on Metal2. TopMetal2 belongs
+# to the chip's grid and carries nothing of this block.
+set signal_layers  Metal2-TopMetal1
+set pin_layer_rows Metal3
+set pin_layer_cols Metal4
+
+# Tracks
+# Metal1 to Metal5 on the cells' grid: 0.48 um across the rows (the site
+# width) and 0.42 um along them (nine tracks to a 3.78 um row). TopMetal1
+# keeps its own pitch, half a pitch in from the die's edge. TopMetal2 gets
+# no tracks.
+set tracks {
+    Metal1    {pitch {0.48 0.42} offset {0.00 0.00}}
+    Metal2    {pitch {0.48 0.42} offset {0.00 0.00}}
+    Metal3    {pitch {0.48 0.42} offset {0.00 0.00}}
+    Metal4    {pitch {0.48 0.42} offset {0.00 0.00}}
+    Metal5    {pitch {0.48 0.42} offset {0.00 0.00}}
+    TopMetal1 {pitch {3.28 3.28} offset {1.64 1.64}}
+}
+set site CoreSite
+
+# Cells kept out of repair
+# No new clock gates or latches, no bus keepers or three-state drivers.
+# Delay cells are left to hold repair after the clock tree. Each stage
+# that repairs sets the list once its design is loaded.
+set dont_use {
+    sg13g2_lgcp_1
+    sg13g2_sighold
+    sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
+    sg13g2_ebufn_* sg13g2_einvn_*
+    sg13g2_dlygate4sd*
+}
+
+# Modes
+# The sign-off modes, each with its SDC and the values that it holds on
+# scan_en and test_mode. The flow itself reads only the flow SDC, which
+# leaves both free.
+set constraints_dir constraints
+set modes {
+    func    {sdc xtc_func.sdc scan_en 0 test_mode 0}
+    capture {sdc xtc_test.sdc scan_en 0 test_mode 1}
+    shift   {sdc xtc_test.sdc scan_en 1 test_mode 1}
+}
+set case_sdc xtc_case.sdc
+
+# Scan
+# Each flop of synthesis has a scan twin of the same drive with two more
+# pins, SCD and SCE. Eight chains run from scan_in[i] to scan_out[i]. The
+# reset synchronizer's flops must not end a chain.
+set scan_twins {
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_enable       scan_en
+set scan_chain_count  8
+set scan_in_port      scan_in
+set scan_out_port     scan_out
+set scan_synchronizer u_rst.*
+set scan_port_buffer  sg13g2_buf_2
+
+# Clock gates are sequential cells too. They stay out of the chains, and
+# the RTL ties their test enable to scan_en.
+set scan_exempt {sg13g2_slgcp_1}
+
+# Scan enable tree
+# Liberty's fanout limit of 8 sets the leaf clusters, eight SCE pins within
+# a few tens of microns. Above them the nets span hundreds of microns, so
+# each trunk buffer drives four. With eight there too, repair deepened the
+# tree to 25 levels and it missed the flow SDC's port budget by 0.2 ns;
+# with four it kept 17 levels and met it (first synthesized netlist).
+set scan_enable_fanout       8
+set scan_enable_trunk_fanout 4
+set scan_enable_leaf         sg13g2_buf_4
+set scan_enable_trunk        sg13g2_buf_16
+
+# Placement
+# The target density sits a little above the floorplan's utilization, so
+# that the cells spread over nearly all rows. Global routing needs that
+# room more than timing needs tight clusters: on the first synthesized
+# netlist a target of 0.66 left 33,000 tracks overflowing against 24,800
+# at 0.58, for the same placed slack.
+set place_density 0.58
+
+# Constraints of a stage
+# Every stage reads the flow SDC this way, so that the sign-off derates
+# hold even where a file leaves them out.
+proc read_block_constraints {sdc} {
+    read_sdc $sdc
+    set early [expr {1.0 - $::derate}]
+    set late  [expr {1.0 + $::derate}]
+    set_timing_derate -early $early -cell_delay
+    set_timing_derate -late  $late  -cell_delay
+    set_timing_derate -early $early -net_delay
+    set_timing_derate -late  $late  -net_delay
+}
