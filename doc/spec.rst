@@ -122,7 +122,8 @@ A line ends in one of three ways:
   word (a cut line);
 - a valid FRAME header is accepted before the 976th word (a cut line).
 
-A packet header or payload word never ends a line.
+A packet header or payload word never ends a line, with one exception:
+a header ends an unfinished last line of a frame (3.5).
 
 A cut line is padded with zero pixels up to column 975. The word that cut
 it waits in the one-word hold register and is handled after the last pad
@@ -201,10 +202,16 @@ accepted. Output line ``H-1`` is computed from it.
 
 The flush starts at the later of two events: 1,200 clocks after the line
 start word of line ``H-1`` was accepted, and the clock after column 975 of
-line ``H-1`` entered the window. A line start word or a valid FRAME that
-ends line ``H-1`` early makes the flush start after the pad columns instead.
-In an unbroken stream the output line ``H-1`` therefore keeps the line
-cadence.
+line ``H-1`` entered the window. In an unbroken stream the output line
+``H-1`` therefore keeps the line cadence. A slow last line, whose gaps add
+up to more than 224 clocks, is never cut by the timer.
+
+Line ``H-1`` can end early in three ways: a line start word, a valid FRAME
+header, or any other header. Each is accepted into the hold register, the
+line is padded to column 975, and the flush follows the pad columns at
+once. A short last line followed by blanking packets is therefore flushed
+at its first packet header, and that packet is applied after the flush. A
+short last line followed by nothing stays open until its next word.
 
 A word that is accepted after line ``H-1`` has ended and before the flush
 starts is handled as follows:
@@ -217,9 +224,15 @@ starts is handled as follows:
 - any other header waits in the hold register until the flush has ended,
   and does not move the flush. It is then handled as the first word after
   the frame, so configuration packets sent right after the last line are
-  applied.
+  applied. A FRAME header with ``H`` outside 1 to 2160 is such a header and
+  is discarded when it leaves the hold register.
 
 The frame is no longer active once its flush has ended.
+
+Whether a packet is discarded under 3.3 is decided when its header is
+accepted, or when the header leaves the hold register. A frame that is
+ended early by a FRAME header takes the number of lines that started as its
+``H`` for the flush and the masks of 4.2.
 
 3.6 Ready
 ---------
@@ -228,13 +241,16 @@ The frame is no longer active once its flush has ended.
 It is 0 in these cases only:
 
 - while ``rst_n`` is 0, and for at most 8 clocks after ``rst_n`` rises;
-- during pad and flush columns, and for at most 3 clocks around them;
+- during pad and flush columns, and for at most 3 clocks before and 3
+  clocks after them;
 - while the hold register is full.
 
 Every word offered while ``pix_in_ready`` is 1 is accepted. In an unbroken
-stream (976 words per line on the 1,200-clock cadence, packets in vertical
-blanking) ``pix_in_ready`` is 0 only during the flush of each frame, for at
-most 980 consecutive clocks.
+stream (976 words per line on the 1,200-clock cadence, packets sent after
+the flush) ``pix_in_ready`` is 0 only during the flush of each frame, for
+at most 980 consecutive clocks. A header sent between the last line and its
+flush holds ``pix_in_ready`` at 0 from its acceptance to the end of the
+flush, up to 1,200 clocks.
 
 4. Processing
 =============

@@ -506,7 +506,7 @@ def scenario_lines():
         "Line lengths (DR-6, DR-7, specification 3.2 and 3.5).",
         "Cut lines of 500, 1 and 975 words, a long line of 1,000 words, pixels before line 0.",
         "A short last line of 900 words ended by a line start 2,000 clocks later, and one of 700",
-        "words ended by a FRAME; a LENS packet before that FRAME is discarded (frame still active).",
+        "words ended by a LENS header, which is held through the flush and then applied (DR-6).",
         "A slow last line with gaps whose column 975 comes after 1,200 clocks, so the flush waits.",
         "The next frame's line 0 follows each of them.",
     ], "gaps between and inside some lines; figures do not apply")
@@ -538,8 +538,8 @@ def scenario_lines():
     slow[960] = 400
     s.line(busy_line(rng), CADENCE_GAP, slow)
 
-    # Short last line ended by FRAME, then the next frame; the LENS between
-    # them is inside the active frame, because no word has ended line H-1
+    # Short last line ended by the LENS header that follows it; the LENS
+    # waits in the hold register through the pad and the flush, then applies
     s.frame(2, BLANKING_GAP)
     s.line(busy_line(rng), 40)
     s.line(busy_line(rng)[:700], CADENCE_GAP)

@@ -277,6 +277,10 @@ class XtcModel:
         height = data & 0xFFF
         valid_frame = kind == TYPE_FRAME and 1 <= height <= MAX_HEIGHT
 
+        # A header ends an unfinished last line, which is then padded
+        if self.state == IN_LINE and self.line_number == self.height - 1:
+            self.pad_line()
+
         # Held until the flush has ended, then handled as the first word after the frame
         if self.state == LAST_DONE and not valid_frame:
             self.flush()

@@ -268,6 +268,10 @@ module xtc_pktdec #(
                     endcase
                 end else if (state_q == LAST) begin
                     hold_load = 1'b1;
+                end else if (state_q == LINE && last_q) begin
+                    // any other header ends an unfinished last line
+                    hold_load  = 1'b1;
+                    state_next = PAD;
                 end
             end
         end
@@ -407,7 +411,8 @@ module xtc_pktdec #(
     wire height_in_range = (pix_in_data[11:0] <= MAX_HEIGHT);
     wire port_frame      = frame_type && height_nonzero && height_in_range;
 
-    wire stop_word       = pix_in_sol ? (pix_in_pkt ? hold_any_word : (hold_any_word || hold_line_start))
+    wire hold_header     = hold_any_word || (hold_line_start && last_next);
+    wire stop_word       = pix_in_sol ? (pix_in_pkt ? hold_header : (hold_any_word || hold_line_start))
                                       : (!pix_in_pkt && flush_armed);
     wire frame_case      = port_accept && pix_in_sol && pix_in_pkt && hold_frame;
     wire ready_base      = !busy && !(port_accept && stop_word);
