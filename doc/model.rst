@@ -82,6 +82,8 @@ Whether a COEF packet completed just before ``rst_n`` falls is written
 cannot be told from the word sequence. The scenarios therefore leave at
 least 20 clocks between the last payload word of a COEF packet and a reset,
 except for one packet that rewrites a row with its stored data.
+The reset scenario writes new data to one row 20 clocks before a reset and
+reads the row back after it, so a dropped write changes the output.
 
 9.4 Scenarios
 -------------
@@ -96,40 +98,52 @@ The following table gives the scenarios. The counts come from the run
 ``python3 model/gen_cases.py``. The clock count is an estimate from the
 gaps, the resets, the pad and flush columns and the drain wait.
 
-==========  ======  ======  =======  ========  ===================================
-Scenario    Words   Resets  Pixels   Clocks    Covers
-==========  ======  ======  =======  ========  ===================================
-workload    18,710  0       15,360   28,392    full coefficient load, two frames
-                                               of H = 8 busy lines, gapless on the
-                                               1,200-clock cadence; throughput,
-                                               latency and power activity
-gaps        11,874  0       8,640    37,530    gaps of 1 to 3 clocks at every
-                                               phase of the two-column and word
-                                               schedules (DR-8), random gaps,
-                                               back-to-back lines
-reset       21,329  8       14,887   39,898    reset mid-frame and recovery at
-                                               FRAME (DR-5), reset in a COEF
-                                               packet and after a COEF write,
-                                               readback of all 8,448 coefficients,
-                                               4-clock resets, reset in padding,
-                                               in the flush and with a held header
-frame_h     17,534  0       11,520   33,277    H = 0, 2161 and 4095 discarded,
-                                               H = 1 and 2160, FRAME inside a
-                                               line, between lines, after the last
-                                               line and before line 0
-lines       14,060  0       12,480   31,943    cut, long and one-word lines, short
-                                               last lines (DR-6, DR-7), a slow last
-                                               line whose flush waits for column 975
-blanking    13,975  0       9,600    23,992    packets held after the last line and
-                                               applied after the flush, packets
-                                               inside a frame discarded
-packets     10,320  0       3,840    17,110    malformed packets of every type,
-                                               unknown types, stray payload, unused
-                                               bits, packets at the wrong time
-tapmap      30,682  0       24,000   60,708    reset tap map, every entry 0 to 127,
-                                               masks in back-to-back frames,
-                                               clamping and residue saturation
-==========  ======  ======  =======  ========  ===================================
+==========  =======  ======  =======  ========  ===================================
+Scenario    Words    Resets  Pixels   Clocks    Covers
+==========  =======  ======  =======  ========  ===================================
+workload    18,710   0       15,360   28,392    full coefficient load, two frames
+                                                of H = 8 busy lines, gapless on the
+                                                1,200-clock cadence; throughput,
+                                                latency and power activity
+gaps        11,874   0       8,640    37,530    gaps of 1 to 3 clocks at every
+                                                phase of the two-column and word
+                                                schedules (DR-8), random gaps,
+                                                back-to-back lines
+reset       21,345   9       14,887   39,966    reset mid-frame and recovery at
+                                                FRAME (DR-5), reset in a COEF
+                                                packet, 20 clocks after a COEF
+                                                write of new data and right after
+                                                one of unchanged data, readback of
+                                                all 8,448 coefficients, 4-clock
+                                                resets, reset in padding, in the
+                                                flush and with a held header
+frame_h     22,041   0       16,320   43,073    H = 0, 2161 and 4095 discarded,
+                                                H = 1 and 2160, FRAME inside a
+                                                line, between lines, after the last
+                                                line and before line 0; FRAME
+                                                inside a line that is not the last
+                                                and between lines, with the next
+                                                line start offered at once
+lines       14,060   0       12,480   31,943    cut, long and one-word lines, short
+                                                last lines (DR-6, DR-7), a slow last
+                                                line whose flush waits for column 975
+blanking    13,975   0       9,600    23,992    packets held after the last line and
+                                                applied after the flush, packets
+                                                inside a frame discarded
+packets     10,351   0       3,840    17,141    malformed packets of every type,
+                                                unknown types, stray payload, unused
+                                                bits, packets at the wrong time;
+                                                packets one word short, cut by a
+                                                pixel or a line start, then one
+                                                stray payload word
+tapmap      127,866  0       116,160  252,708   reset tap map, every entry 0 to 127,
+                                                masks in back-to-back frames,
+                                                clamping and residue saturation; a
+                                                sweep of 32 tap maps in which every
+                                                read port reads every subpixel, row
+                                                and column at a nonzero weight,
+                                                with no clamping
+==========  =======  ======  =======  ========  ===================================
 
 The workload and tapmap scenarios are unbroken streams. They send whole
 lines with no gap on the 1,200-clock cadence, and packets only after each

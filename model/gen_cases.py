@@ -18,11 +18,14 @@ REPOSITORY   = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_FOLDER = os.path.join(REPOSITORY, "tests", "cases")
 
 # Upstream timing
-LINE_PERIOD  = 1200
-CADENCE_GAP  = LINE_PERIOD - LINE_WORDS
-FIRST_GAP    = 16
-BLANKING_GAP = 1500
-DRAIN_WAIT   = 3000
+LINE_PERIOD    = 1200
+CADENCE_GAP    = LINE_PERIOD - LINE_WORDS
+FIRST_GAP      = 16
+BLANKING_GAP   = 1500
+DRAIN_WAIT     = 3000
+
+# least gap from a COEF packet's last payload word to a reset (specification 9.3)
+COEF_RESET_GAP = 20
 
 # Lens settings of a slanted lenticular sheet, 24-bit phase units
 PITCH        = 0x37A2C5
@@ -290,9 +293,69 @@ def readback_map():
     return [position(lane, 1, 10 - tap) for lane in range(3) for tap in range(11)]
 
 
+def rewritten_row(row):
+    """Each coefficient of a row of 0 to 511 moved by 256 within 0 to 511,
+    so every one differs and the readback still shows it as it is."""
+    return [[(value + 256) % 512 for value in taps] for taps in row]
+
+
 def readback_line(residue):
     """Value 256 at every column j with j mod 11 equal to residue, else 0."""
     return [gray(256) if column % 11 == residue else 0 for column in range(LINE_WORDS)]
+
+
+# Port sweep: 32 tap maps, one for each value of position bits [6:2]
+SWEEP_MAPS       = 32
+SWEEP_PORT_STEP  = 7
+SWEEP_WEIGHT_LOW = 6
+SWEEP_WEIGHT_TOP = 38
+SWEEP_WEIGHT_SUM = 250
+
+
+def sweep_map(number):
+    """Tap map number 0 to 31 of the port sweep. Entry e reads position
+    4 * ((number + 7e) mod 32) + (number + e) mod 4. Over the 32 maps every
+    entry takes each value of position bits [6:2] once: each of the nine
+    subpixel and row groups three times, once at each column third, and
+    positions 108 to 127 five times. Over the 27 maps that name a window
+    position, its column takes all 12 values. The step of 7 spreads the
+    entries of one map over the groups."""
+    entries = []
+    for entry in range(33):
+        upper = (number + SWEEP_PORT_STEP * entry) % 32
+        lower = (number + entry) % 4
+        entries.append(4 * upper + lower)
+    return entries
+
+
+def sweep_row(rng):
+    """Eleven distinct positive weights of 6 to 38 for each lane, summing to
+    at most 250. The lane sum then stays inside 0 to 1023 for any pixels, so
+    no output clamps, every residue is 0 and every product reaches the output."""
+    row = []
+    for lane in range(3):
+        while True:
+            weights = rng.sample(range(SWEEP_WEIGHT_LOW, SWEEP_WEIGHT_TOP + 1), 11)
+            if sum(weights) <= SWEEP_WEIGHT_SUM:
+                break
+        row.append(weights)
+    return row
+
+
+def distinct_line(rng):
+    """Random pixels in which each subpixel differs from that of the 11
+    columns before it, so any two columns of the window differ."""
+    pixels = []
+    for column in range(LINE_WORDS):
+        subpixels = []
+        for lane in range(3):
+            recent = [model.split_pixel(pixel)[lane] for pixel in pixels[-11:]]
+            value = rng.getrandbits(10)
+            while value in recent:
+                value = rng.getrandbits(10)
+            subpixels.append(value)
+        pixels.append(model.join_pixel(*subpixels))
+    return pixels
 
 
 # ---------------------------------------------------------------------------
@@ -361,8 +424,9 @@ def scenario_reset():
     s = Scenario("reset", [
         "Resets (DR-5, specification 3.6 and 8).",
         "Reset mid-frame in mid-traffic; the upstream runs on and the block recovers at the next FRAME.",
-        "Reset during a COEF packet; reset right after a COEF write of unchanged data; then a full",
-        "readback of all 256 x 33 coefficients through pixels (values 0 to 511, value = output).",
+        "Reset during a COEF packet; reset 20 clocks after a COEF write of new data to row 200;",
+        "reset right after a COEF write of unchanged data to row 201; then a full readback of",
+        "all 256 x 33 coefficients through pixels (values 0 to 511, value = output).",
         "Resets at the minimum length of 4 clocks, back to back, with a word offered during reset,",
         "an access in the first cycle after reset, reset during padding, the flush and a held header.",
         "After reset the configuration is back at its reset values (tap map and LENS).",
@@ -401,8 +465,16 @@ def scenario_reset():
     for word in words[5:]:
         s.payload(word)
 
-    # Reset during a COEF write of the stored data, next word offered in reset
-    s.coef(200, table[200], 20)
+    # Reset 20 clocks after a COEF write of new data, the least gap that
+    # specification 9.3 allows; the readback below shows a dropped write.
+    # Next word offered in reset.
+    s.coef(200, rewritten_row(table[200]), 20)
+    s.reset(4, COEF_RESET_GAP, 1)
+    s.lens(PITCH, SLANT, OFFSET)
+
+    # Reset right at the end of a COEF write of the stored data. Whether it
+    # lands cannot be told from the words, so only a corrupted row shows.
+    s.coef(201, table[201], 20)
     s.reset(4, 0, 1)
     s.lens(PITCH, SLANT, OFFSET)
 
@@ -451,6 +523,8 @@ def scenario_frame_h():
         "H = 0, 2161 and 4095 discarded, before a frame and inside a line; their lines are dropped.",
         "H = 1 with unused header bits set; H = 2160 cut short by a new FRAME between lines.",
         "FRAME inside a line (pad and flush), right after the last line, and before line 0.",
+        "FRAME inside a line that is not the last and between lines, each with the next line start",
+        "offered in the clock after it, so that it must wait through the pad and the flush.",
         "Pixel words before line 0 and a line start after the last line are dropped.",
     ], "whole lines, mostly on the cadence; figures do not apply")
     rng = random.Random(1004)
@@ -496,6 +570,19 @@ def scenario_frame_h():
     s.line(busy_line(rng)[:700], CADENCE_GAP)
     s.frame(1, 0)
     s.line(busy_line(rng), 40)
+
+    # FRAME inside a line that is not the last, then FRAME between lines,
+    # each with the next line start offered in the clock after it. The line
+    # start must wait through the pad and the flush and then begin line 0
+    # of the new frame.
+    s.frame(3, BLANKING_GAP)
+    s.line(busy_line(rng), 40)
+    s.line(busy_line(rng)[:600], CADENCE_GAP)
+    s.frame(3, 0)
+    s.line(busy_line(rng), 0)
+    s.frame(2, 0)
+    s.line(busy_line(rng), 0)
+    s.line(busy_line(rng), CADENCE_GAP)
 
     s.end()
     return s
@@ -627,7 +714,8 @@ def scenario_packets():
         "Malformed packets of every type (specification 3.3), each carrying values that would",
         "change the output if it were applied: too short, cut by a header, cut by a pixel word and",
         "by a line start, stray payload, payload after a complete packet and after FRAME, unknown",
-        "types 0 and 5 to 15, cut by a discarded and by a valid FRAME, unused bits set.",
+        "types 0 and 5 to 15, cut by a discarded and by a valid FRAME, unused bits set; LENS, TAPS",
+        "and COEF one word short, cut by a pixel word or a line start and followed by one stray word.",
         "Complete packets at the wrong time: before line 0, inside a line and between lines.",
     ], "whole lines on the cadence; figures do not apply")
     rng = random.Random(1007)
@@ -691,7 +779,30 @@ def scenario_packets():
     # Complete TAPS and COEF with unused bits set
     good_map = [rng.randrange(128) for entry in range(33)]
     s.taps(good_map, 0, unused=(5 << 27) | (3 << 17) | (7 << 7))
-    s.coef(phase_at(0, 0, PITCH + 0x0333, SLANT - 0x0100, OFFSET + 0x010000), random_row(rng), 0, unused=0x3FFF)
+    first_row = phase_at(0, 0, PITCH + 0x0333, SLANT - 0x0100, OFFSET + 0x010000)
+    s.coef(first_row, random_row(rng), 0, unused=0x3FFF)
+
+    # One word short, cut by a pixel word or a line start, then one stray
+    # payload word that would complete the packet if the cut were missed.
+    # The frame below reads the LENS, the tap map and row first_row as set
+    # above, so a wrongly completed packet shows.
+    s.header(TYPE_LENS)
+    s.payload(0x0A0A0A)
+    s.payload(0x050505)
+    s.pixel(gray(100))
+    s.payload(0x0C0C0C)
+    s.header(TYPE_TAPS)
+    words = taps_payload(bad_map)
+    for word in words[:10]:
+        s.payload(word)
+    s.line_start(gray(200))
+    s.payload(words[10])
+    s.header(TYPE_COEF, first_row)
+    words = coef_payload(constant_row(-512))
+    for word in words[:10]:
+        s.payload(word)
+    s.pixel(gray(300))
+    s.payload(words[10])
 
     # A valid FRAME cuts a COEF packet; packets in the frame are discarded
     s.header(TYPE_COEF, 21)
@@ -737,6 +848,10 @@ def scenario_tapmap():
         "entry 0 to 127: every row, column and subpixel, and 108 to 127, which read 0.",
         "Frames 0 to 4 use coefficients of -40 to +80, so that most outputs do not clamp.",
         "Back-to-back frames, so the masks of row y-1 and of the residue follow output line 0.",
+        "Frames 5 to 36 sweep the 33 read ports: 32 tap maps give every entry each value of position",
+        "bits [6:2] once, so every port reads every subpixel, row and column with a nonzero weight.",
+        "Their weights of 6 to 38 differ within each lane and sum to at most 250, so nothing clamps,",
+        "and any two columns of the window hold different pixels.",
         "Then coefficients at -512 and +511, full-range and small, for all phases and for one phase;",
         "all-0, all-1023 and mixed pixels; clamping at 0 and 1023, residue saturation at -128 and +127.",
     ], "gapless whole lines on the 1,200-clock cadence; packets only in blanking after the flush")
@@ -759,6 +874,15 @@ def scenario_tapmap():
         s.frame(2 + group % 2)
         lines = [extreme_line(rng) if number % 2 else busy_line(rng) for number in range(2 + group % 2)]
         s.cadence_lines(lines, 40)
+
+    # Port sweep: every port reads every group and column with a visible
+    # product. Its own seed leaves the draws of the later frames as they were.
+    sweep_rng = random.Random(1009)
+    s.coef_table([sweep_row(sweep_rng) for address in range(256)], BLANKING_GAP)
+    for number in range(SWEEP_MAPS):
+        s.taps(sweep_map(number), 0 if number == 0 else BLANKING_GAP)
+        s.frame(3)
+        s.cadence_lines([distinct_line(sweep_rng) for line in range(3)], 40)
 
     # Wide coefficients for all phases
     s.coef_table([wide_row(rng) for address in range(256)], BLANKING_GAP)
