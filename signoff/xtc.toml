@@ -29,6 +29,15 @@ synth = "build/xtc/synth.v"
 def   = "build/xtc/6_final.def"
 gds   = "build/xtc/6_final.gds"
 
+# Platform views
+# The layout is made with the kit's own technology and cell LEF, whose
+# TopMetal1 via rule the power grid uses; the flow platform's copy lacks it.
+[platform]
+lef = [
+    "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+    "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef",
+]
+
 # Memories
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -42,6 +51,15 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the layout swaps every flop for its scan twin and stitches eight chains after the first global placement; the RTL ties scan_out to 0"
+
+# Scan ports in func
+# The func SDC gives the chain ports 45% of the period, as in the test
+# modes, so that the flow repairs shift paths; the entry states that budget.
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["func"]
+input_pct  = [0, 45]
+output_pct = [0, 45]
 
 # Reset
 [[crossing]]
