@@ -100,9 +100,10 @@ while {[llength $points] > 1} {
     set index 0
     set limit [expr {$level == 1 ? $scan_enable_fanout : $scan_enable_trunk_fanout}]
     foreach cluster [bisect $points $limit] {
-        set name "scan_enable_tree_${level}_$index"
-        set buffer [odb::dbInst_create $block $master $name]
-        set net    [odb::dbNet_create $block $name]
+        # A net may not share its buffer's name, or the written netlist
+        # declares one name twice.
+        set buffer [odb::dbInst_create $block $master "scan_enable_buf_${level}_$index"]
+        set net    [odb::dbNet_create $block "scan_enable_net_${level}_$index"]
         [$buffer findITerm X] connect $net
         set sum_x 0
         set sum_y 0
