@@ -38,7 +38,8 @@ OPENROAD_RUN = QT_QPA_PLATFORM=offscreen $(PIN) $(OPENROAD) -no_init -no_splash 
 
 # Simulation and equivalence
 SIM_RUN   = $(PIN) $(SIM) sim
-EQUIV_RUN = $(PIN) $(EQUIV) --threads $(THREADS) --config
+# The thread count of an equivalence run is the job file's own key.
+EQUIV_RUN = $(PIN) $(EQUIV) --config
 
 # Tool check
 # A missing tool stops the build here rather than in the middle of a stage.
