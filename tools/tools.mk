@@ -36,6 +36,9 @@ SYNTH_RESULT   = grep -h "FLOW-040" $(DESIGN_BUILD)/synth.log
 PNR_RUN      = $(PIN) $(PNR) -no_init -no_splash -exit -threads $(THREADS)
 OPENROAD_RUN = QT_QPA_PLATFORM=offscreen $(PIN) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 
+# Router settings of its own, read by the layout stages through their hooks
+PNR_HOOKS = tools/pnr_hooks
+
 # Simulation and equivalence
 SIM_RUN   = $(PIN) $(SIM) sim
 # The thread count of an equivalence run is the job file's own key.
