@@ -1,0 +1,110 @@
+# ===========================================================================
+# Makefile : synthesis, layout, tests and early sign-off of xtc
+# ===========================================================================
+
+DESIGN       := xtc
+BUILD        ?= build
+DESIGN_BUILD := $(BUILD)/$(DESIGN)
+
+# Sign-off finds the built files under build/, where its configuration
+# names them. Another BUILD serves only runs without sign-off.
+SIGNOFF        = signoff
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+
+include tools/tools.mk
+
+# Sources
+RTL         := $(sort $(wildcard rtl/*.v))
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+SYNTH_SDC   := constraints/$(DESIGN)_func.sdc
+
+export PDK_ROOT ?= /opt/pdk
+KIT         := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACROS      := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+SLOW_VIEWS  := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+               $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef \
+               $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+               $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib) \
+               $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
+
+# Content keys
+# A stage is redone when the content of its inputs changes, not their dates.
+# Each stage depends on a key file that holds one hash of its input files
+# and settings. The key's rule runs on every call and rewrites the file only
+# when that hash changes, so the stage's own rule sees a newer key only then.
+# Usage in a recipe: $(call content_key,KEY FILE,INPUT FILES,SETTINGS)
+define content_key
+	@mkdir -p $(dir $(1))
+	@{ echo '$(3)'; sha256sum $(2); } | sha256sum | cut -d' ' -f1 > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
+endef
+
+.PHONY: all synth test early lock bench flow-status FORCE
+FORCE:
+
+all: synth
+
+# Synthesis
+SYNTH_INPUTS := $(RTL) $(SYNTH_SDC) constraints/$(DESIGN)_common.sdc /opt/signoff/sdc.tcl \
+                $(SYNTH_SCRIPT) tools/tools.mk $(SLOW_VIEWS)
+
+synth: $(DESIGN_BUILD)/synth.v
+
+$(DESIGN_BUILD)/synth.key: FORCE
+	$(if $(RTL),,$(error no RTL under rtl/))
+	$(call content_key,$@,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
+
+$(DESIGN_BUILD)/synth.v: $(DESIGN_BUILD)/synth.key | check-tools
+	@echo "synthesis of $(DESIGN), log in $(DESIGN_BUILD)/synth.log"
+	@$(SYNTH_RUN) > $(DESIGN_BUILD)/synth.log 2>&1 || { tail -n 30 $(DESIGN_BUILD)/synth.log; exit 1; }
+	@$(SYNTH_RESULT)
+	@head -n 12 $(DESIGN_BUILD)/reports/synth_area.rpt
+
+# Floorplan, power grid and placement
+include flow/flow.mk
+
+# Clock tree, routing, final views and layout checks
+include flow/backend.mk
+
+# Netlist checks: equivalence, scan flush, four-state reset
+include checks/checks.mk
+
+# Early sign-off
+# Constraints in every mode and corner, on the synthesized netlist. The
+# placed DEF serves too: make early EARLY_INPUT=build/xtc/3_place.def
+EARLY_INPUT ?= $(DESIGN_BUILD)/3_place.def
+
+early: $(EARLY_INPUT)
+	$(PIN) $(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out $(BUILD)/signoff/early -j $(THREADS)
+
+# Locked files and the testbench on the RTL
+lock:
+	$(SIGNOFF) lock
+
+bench:
+	$(PIN) $(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench -j $(THREADS)
+
+# Flow status
+# The routed block fails here on a router violation, and on negative slack
+# in the flow's own timing unless the sign-off slack item is pending.
+flow-status: $(DESIGN_BUILD)/6_final.gds
+	@grep -h "Number of violations =" $(DESIGN_BUILD)/5_route.log | tail -n 1 | grep -q "= 0\.$$" \
+	    || { echo "flow status: router violations left"; exit 1; }
+	@cat $(DESIGN_BUILD)/5_2_eco.status
+	@grep -q " met$$" $(DESIGN_BUILD)/5_2_eco.status || grep -q "^xtc:slack " signoff/pending \
+	    || { echo "flow status: negative slack not listed in signoff/pending"; exit 1; }
+	@echo "flow status: pass"
+
+# CI test
+# The steps run in order and the first failure stops the run.
+test:
+	$(MAKE) --no-print-directory lock
+	$(MAKE) --no-print-directory bench
+	$(MAKE) --no-print-directory synth floorplan place
+	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory check-targets
+	$(MAKE) --no-print-directory final flow-status
+	$(MAKE) --no-print-directory check-clock check-hold check-tm2
+	$(MAKE) --no-print-directory equiv
+	$(MAKE) --no-print-directory scan-flush reset-x
+	@echo "test: 11 passed, 0 failed"

@@ -1,0 +1,161 @@
+# ===========================================================================
+# clock_report.tcl : clock skew, insertion delay and macro advance
+# ===========================================================================
+
+# Settings
+# CHECK_DB is a database with its clock tree, placed or routed. The make
+# file loads the slow, typical and fast corners. The figures it holds to
+# are the clock plan's.
+set database $::env(CHECK_DB)
+set report   $::env(CHECK_REPORT)
+
+source $::env(BLOCK_DIR)/setup.tcl
+foreach corner {slow typ fast} {
+    if {[lsearch -exact $corners $corner] < 0} {
+        error "clock report: corner $corner is not loaded"
+    }
+}
+source $::env(FLOW_DIR)/lib/backend.tcl
+read_db $database
+set ::clock_tree_built 1
+read_block_constraints $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set ::clock_plan_only 1
+source $::env(BLOCK_DIR)/clock.tcl
+set block [ord::get_db_block]
+
+# Parasitics
+# Routed wires are extracted, placed ones estimated.
+set routed 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    read_routed_parasitics [file rootname $report].spef
+} else {
+    estimate_parasitics -placement
+}
+
+# Clock gate ahead of a register
+# Walks back from a clock pin through the tree's buffers to the first cell
+# that is not one; returns its name if it is a clock gate.
+proc gate_ahead {pin} {
+    set iterm [[ord::get_db_block] findITerm $pin]
+    set net   [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match $::clock_gate_masters $master]} {
+            return [$driver getName]
+        }
+        if {![string match sg13g2_buf_* $master]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+# Groups
+# The window columns are the registers behind the column clock gates; the
+# macros are the memories' clock pins; the rest is every other register.
+set groups [dict create window {} macros {} rest {}]
+foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    set inst [$block findInst [file dirname $name]]
+    if {$inst eq "NULL"} {
+        set inst [[$block findITerm $name] getInst]
+    }
+    if {[string match $macro_masters [[$inst getMaster] getName]]} {
+        dict lappend groups macros $name
+    } elseif {[string match $window_gates [gate_ahead $name]]} {
+        dict lappend groups window $name
+    } else {
+        dict lappend groups rest $name
+    }
+}
+
+# Figures per corner and group
+set failures {}
+set lines    {}
+lappend lines "Clock tree of $database"
+lappend lines "late rise arrival at the register clock pins, derates in; skew is the spread within a group"
+lappend lines ""
+lappend lines [format "%-6s %-8s %7s %12s %12s %12s %10s" corner group pins min_ns mean_ns max_ns skew_ns]
+foreach scene $corners {
+    foreach group {window macros rest} {
+        set pins [dict get $groups $group]
+        if {[llength $pins] == 0} {
+            lappend failures "group $group has no clock pin"
+            continue
+        }
+        set low  1e9
+        set high -1e9
+        set sum  0.0
+        foreach pin $pins {
+            set arrival [late_arrival $pin $scene]
+            set low  [expr {min($low, $arrival)}]
+            set high [expr {max($high, $arrival)}]
+            set sum  [expr {$sum + $arrival}]
+        }
+        set mean [expr {$sum / [llength $pins]}]
+        set figure($scene,$group) $mean
+        lappend lines [format "%-6s %-8s %7d %12.3f %12.3f %12.3f %10.3f" \
+            $scene $group [llength $pins] $low $mean $high [expr {$high - $low}]]
+    }
+    if {[info exists figure($scene,window)] && [info exists figure($scene,rest)]} {
+        set offset [expr {$figure($scene,window) - $figure($scene,rest)}]
+        lappend lines [format "%-6s window columns against the rest: %+.3f ns (limit %.3f)" $scene $offset $clock_skew_limit]
+        if {abs($offset) > $clock_skew_limit} {
+            lappend failures [format "%s: window columns %+.3f ns from the rest" $scene $offset]
+        }
+    }
+}
+
+# Macro advance
+# Mean arrival at a macro's capture registers less that at its clock pin.
+lappend lines ""
+lappend lines [format "%-6s %-36s %8s %12s %12s %12s" corner macro captures capture_ns macro_ns advance_ns]
+foreach scene $corners {
+    foreach pin [dict get $groups macros] {
+        set name     [file dirname $pin]
+        set captures [capture_clock_pins [$block findInst $name]]
+        if {[llength $captures] == 0} {
+            lappend failures "macro $name has no capture register"
+            continue
+        }
+        lassign [advance_now $pin $captures $scene] advance capture_mean
+        set arrival [expr {$capture_mean - $advance}]
+        lappend lines [format "%-6s %-36s %8d %12.3f %12.3f %12.3f" \
+            $scene $name [llength $captures] $capture_mean $arrival $advance]
+        if {$scene eq $clock_scene && abs($advance - $macro_advance) > $macro_advance_error} {
+            lappend failures [format "%s: macro %s advanced %.3f ns, plan %.3f +- %.3f" \
+                $scene $name $advance $macro_advance $macro_advance_error]
+        }
+    }
+}
+
+# Verdict
+lappend lines ""
+foreach failure $failures {
+    lappend lines "miss: $failure"
+}
+lappend lines "clock report: [expr {[llength $failures] == 0 ? "pass" : "FAIL"}]"
+set handle [open $report w]
+puts $handle [join $lines \n]
+close $handle
+puts [join $lines \n]
+if {[llength $failures] > 0} {
+    exit 1
+}

@@ -1,0 +1,339 @@
+# ===========================================================================
+# targets.tcl : placed design against the floorplan and scan targets
+# ===========================================================================
+
+# Settings
+# CHECK_DB is the placed database, NETLIST the synthesized netlist. The
+# targets are the specification's and the plan's.
+set database $::env(CHECK_DB)
+set netlist  $::env(NETLIST)
+set report   $::env(CHECK_REPORT)
+
+set target_utilization 56.0
+set utilization_error  0.5
+set target_aspect      1.5
+set aspect_error       0.01
+set halo_min           20.0
+set channel_min        40.0
+set chain_spread_share 0.01
+set macro_orients      {R0 MX MY R180}
+set allowed_layers     {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
+set pin_sides {
+    west  {clk rst_n pix_in_*}
+    east  {pix_out_*}
+    south {scan_* test_mode}
+}
+
+source $::env(BLOCK_DIR)/setup.tcl
+source $::env(FLOW_DIR)/lib/report.tcl
+read_db $database
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set lines    {}
+set failures 0
+# Listed misses
+# A miss whose key starts a row of signoff/pending is printed as LIST and
+# does not fail the check; every other miss does.
+set listed {}
+if {[file exists signoff/pending]} {
+    set pending [open signoff/pending]
+    foreach row [split [read $pending] "\n"] {
+        if {[regexp {^([A-Za-z_]+)\s} $row -> key]} {
+            lappend listed $key
+        }
+    }
+    close $pending
+}
+
+proc result {passed text {key ""}} {
+    if {$passed} {
+        set mark "ok"
+    } elseif {$key ne "" && $key in $::listed} {
+        set mark "LIST"
+    } else {
+        set mark "MISS"
+        incr ::failures
+    }
+    lappend ::lines [format "%-4s %s" $mark $text]
+}
+proc microns {value} {
+    return [expr {$value / double($::dbu)}]
+}
+
+# Outline
+set die    [$block getDieArea]
+set aspect [expr {[$die dx] / double([$die dy])}]
+result [expr {abs($aspect - $target_aspect) <= $target_aspect * $aspect_error}] \
+    [format "die %.2f x %.2f um, aspect %.4f (target %.2f)" [microns [$die dx]] [microns [$die dy]] $aspect $target_aspect]
+
+# Utilization
+# Standard-cell area over the core less macros and halos. The starting
+# figure counts the synthesized netlist with every flop at its scan twin's
+# area; the placed one counts the cells as placed, repair included.
+set figures   [utilization_figures]
+set free_area [dict get $figures free_area]
+set handle [open $netlist]
+set text   [read $handle]
+close $handle
+set synth_area 0.0
+set synth_cells 0
+foreach {match name} [regexp -all -inline -line {^\s*(sg13g2_\w+)\s+\S+\s*\(} $text] {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} {
+        error "targets: cell $name of the netlist has no LEF"
+    }
+    set synth_area [expr {$synth_area + [scan_cell_area $master]}]
+    incr synth_cells
+}
+if {$synth_cells == 0} {
+    error "targets: no standard cell read from $netlist"
+}
+set starting [expr {100.0 * $synth_area / $free_area}]
+set placed   [expr {100.0 * [dict get $figures utilization]}]
+result [expr {abs($starting - $target_utilization) <= $utilization_error}] \
+    [format "starting utilization %.2f %% (%d cells, %.0f um2 with scan, free area %.0f um2; target %.1f %%)" \
+        $starting $synth_cells $synth_area $free_area $target_utilization] \
+    utilization
+lappend lines [format "     placed utilization %.2f %% (%.0f um2)" $placed [dict get $figures cell_area]]
+
+# Macros
+# Orientation, halo and the channels between macros.
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+if {[llength $macros] == 0} {
+    error "targets: no macro in $database"
+}
+set halo_dbu [expr {round($halo_min * $dbu)}]
+foreach inst $macros {
+    set name [$inst getName]
+    result [expr {[lsearch -exact $macro_orients [$inst getOrient]] >= 0}] "macro $name orientation [$inst getOrient]"
+    set halo [$inst getHalo]
+    if {$halo eq "NULL"} {
+        result 0 "macro $name has no halo"
+    } else {
+        set least [expr {min([$halo xMin], [$halo yMin], [$halo xMax], [$halo yMax])}]
+        result [expr {$least >= $halo_dbu}] [format "macro %s halo %.1f um" $name [microns $least]]
+    }
+}
+foreach first $macros {
+    foreach second $macros {
+        if {[$first getName] >= [$second getName]} {
+            continue
+        }
+        set a [$first getBBox]
+        set b [$second getBBox]
+        set gap_x [expr {max([$b xMin] - [$a xMax], [$a xMin] - [$b xMax], 0)}]
+        set gap_y [expr {max([$b yMin] - [$a yMax], [$a yMin] - [$b yMax], 0)}]
+        set gap   [microns [expr {max($gap_x, $gap_y)}]]
+        if {$gap < $channel_min} {
+            result 0 [format "channel %.1f um between %s and %s" $gap [$first getName] [$second getName]]
+        }
+    }
+}
+result 1 "channels between macros $channel_min um or more, where not listed above"
+
+# Keep-outs
+# No standard cell may stand in a macro's halo.
+set intruders {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach macro $macros {
+        set keep [$macro getBBox]
+        if {[$box xMax] > [$keep xMin] - $halo_dbu && [$box xMin] < [$keep xMax] + $halo_dbu &&
+            [$box yMax] > [$keep yMin] - $halo_dbu && [$box yMin] < [$keep yMax] + $halo_dbu} {
+            lappend intruders "[$inst getName] at [$macro getName]"
+        }
+    }
+}
+result [expr {[llength $intruders] == 0}] \
+    "[llength $intruders] standard cells in the macro keep-outs [lrange $intruders 0 4]"
+
+# Pin sides
+set side_of [dict create]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net isSpecial]} {
+        continue
+    }
+    set name [$bterm getName]
+    set box  [$bterm getBBox]
+    if {[$box xMin] <= [$die xMin]} {
+        set side west
+    } elseif {[$box xMax] >= [$die xMax]} {
+        set side east
+    } elseif {[$box yMin] <= [$die yMin]} {
+        set side south
+    } elseif {[$box yMax] >= [$die yMax]} {
+        set side north
+    } else {
+        set side inside
+    }
+    set wanted ""
+    dict for {edge patterns} $pin_sides {
+        foreach pattern $patterns {
+            if {$wanted eq "" && [string match $pattern $name]} {
+                set wanted $edge
+            }
+        }
+    }
+    dict incr side_of "$side $wanted"
+    if {$wanted eq ""} {
+        result 0 "port $name has no side in the plan"
+    } elseif {$side ne $wanted} {
+        result 0 "port $name on the $side edge, planned $wanted"
+    }
+}
+dict for {pair count} $side_of {
+    lassign $pair side wanted
+    result [expr {$side eq $wanted}] "$count ports on the $side edge (planned $wanted)"
+}
+
+# Scan chains
+# Each chain is traced from its scan input through buffers and inverters,
+# which repair puts on long nets, to a scan pin (SCD), then from that
+# flop's Q to the next, until its scan output.
+set scan_masters [dict values $scan_twins]
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $scan_masters [[$inst getMaster] getName]] >= 0} {
+        incr scan_flops
+    }
+}
+
+proc scan_successors {net} {
+    set found {}
+    set queue [list $net]
+    set seen  {}
+    while {[llength $queue] > 0} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[lsearch -exact $seen $net] >= 0} {
+            continue
+        }
+        lappend seen $net
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                lappend found [list port [$bterm getName]]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set pin  [[$iterm getMTerm] getName]
+            if {$pin eq "SCD"} {
+                lappend found [list flop $inst]
+            } elseif {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+                lappend queue [[$inst findITerm X] getNet]
+            } elseif {[regexp {^sg13g2_inv_} [[$inst getMaster] getName]]} {
+                lappend queue [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $found
+}
+
+set lengths {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set in_name  "$scan_in_port\[$chain\]"
+    set out_name "$scan_out_port\[$chain\]"
+    set bterm [$block findBTerm $in_name]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        result 0 "chain $chain: no net on $in_name"
+        continue
+    }
+    set net    [$bterm getNet]
+    set length 0
+    set last   ""
+    set state  open
+    while {$length <= $scan_flops} {
+        set next  [scan_successors $net]
+        set flops [lsearch -all -inline -index 0 $next flop]
+        set ports [lsearch -all -inline -index 0 $next port]
+        if {[llength $flops] > 1} {
+            set state "forks after [expr {$last eq "" ? $in_name : [$last getName]}]"
+            break
+        }
+        if {[llength $flops] == 1} {
+            set last [lindex $flops 0 1]
+            incr length
+            set net [[$last findITerm Q] getNet]
+            continue
+        }
+        if {[llength $ports] == 1 && [lindex $ports 0 1] eq $out_name} {
+            set state closed
+        } else {
+            set state "ends at [lsort -unique [lmap port $ports {lindex $port 1}]]"
+        }
+        break
+    }
+    if {$state eq "closed" && $last ne "" && [string match $scan_synchronizer [$last getName]]} {
+        set state "ends on the synchronizer flop [$last getName]"
+    }
+    result [expr {$state eq "closed"}] "chain $chain: $length flops from $in_name, $state"
+    lappend lengths $length
+}
+result [expr {[llength $lengths] == $scan_chain_count}] "[llength $lengths] chains traced, $scan_chain_count planned"
+if {[llength $lengths] > 0} {
+    set total  [tcl::mathop::+ {*}$lengths]
+    set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+    set allowed [expr {max(1, int(ceil($chain_spread_share * $total / [llength $lengths])))}]
+    result [expr {$total == $scan_flops}] "$total of $scan_flops scan flops in the chains"
+    result [expr {$spread <= $allowed}] "chain lengths $lengths differ by $spread flops (at most $allowed)"
+}
+
+# Routing layers
+# The flow's signal range, the supply wiring and the pins keep to Metal1 to
+# TopMetal1; nothing lies on TopMetal2.
+lassign [split $signal_layers -] bottom_layer top_layer
+result [expr {[lsearch -exact $allowed_layers $bottom_layer] >= 0 && [lsearch -exact $allowed_layers $top_layer] >= 0}] \
+    "signal routing $signal_layers"
+set outside [dict create]
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            set layer [$box getTechLayer]
+            if {$layer ne "NULL" && [lsearch -exact $allowed_layers [$layer getName]] < 0} {
+                dict incr outside "supply [$layer getName]"
+            }
+        }
+    }
+}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [$box getTechLayer]
+            if {[lsearch -exact $allowed_layers [$layer getName]] < 0} {
+                dict incr outside "pin [$layer getName]"
+            }
+        }
+    }
+}
+if {[dict size $outside] == 0} {
+    result 1 "supply wiring and pins on Metal1 to TopMetal1 only"
+}
+dict for {what count} $outside {
+    result 0 "$count shapes of $what"
+}
+
+# Verdict
+lappend lines "targets: [expr {$failures == 0 ? "pass" : "FAIL ($failures misses)"}]"
+set handle [open $report w]
+puts $handle "Targets of $database"
+puts $handle [join $lines \n]
+close $handle
+puts "Targets of $database"
+puts [join $lines \n]
+if {$failures > 0} {
+    exit 1
+}

@@ -1,0 +1,143 @@
+# ===========================================================================
+# backend.mk : clock tree, routing, final views and layout checks
+# ===========================================================================
+
+# Folders and settings
+# flow.mk sets the folders, the flow SDC, the kit's platform and LEFs; the
+# defaults here hold where it is not included. Every layout script reads
+# its folders and the flow SDC from the environment, with the slow and fast
+# corners loaded. PNR_HOOKS is the folder of the router's own settings,
+# which the tools keep; without it the stages use plain OpenROAD commands.
+# Detailed routing starts only if global-route setup slack is within
+# ROUTE_SLACK_SHARE of the period.
+FLOW_DIR          ?= flow
+BLOCK_DIR         ?= $(FLOW_DIR)/$(DESIGN)
+FLOW_SDC          ?= constraints/$(DESIGN)_func.sdc
+REPORTS           ?= $(DESIGN_BUILD)/reports
+PLATFORM_DIR      ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+LAYOUT_LEFS       ?= $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+                     $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
+LAYOUT_SETTINGS   ?= threads=$(THREADS) $(PNR_VERSION)
+PYTHON            ?= $(or $(PYTHON_EXE),python3)
+PNR_HOOKS         ?=
+ROUTE_SLACK_SHARE ?= 0.05
+
+LAYOUT_ENV = DESIGN=$(DESIGN) FLOW_DIR=$(FLOW_DIR) BLOCK_DIR=$(BLOCK_DIR) \
+             FLOW_SDC=$(FLOW_SDC) RESULTS=$(DESIGN_BUILD) REPORTS=$(REPORTS) \
+             FLOW_CORNERS="slow fast" PNR_HOOKS=$(PNR_HOOKS) PYTHON=$(PYTHON) \
+             ROUTE_SLACK_SHARE=$(ROUTE_SLACK_SHARE)
+
+# Inputs shared by every stage
+# The thread count and the router's version are in LAYOUT_SETTINGS: the
+# detailed router's result depends on both.
+BACKEND_INPUTS   = $(BLOCK_DIR)/setup.tcl $(FLOW_DIR)/lib/backend.tcl $(FLOW_DIR)/backend.mk \
+                   $(CONSTRAINTS) /opt/signoff/sdc.tcl $(wildcard tools/tools.mk $(PNR_HOOKS)/*.tcl)
+BACKEND_SETTINGS = $(LAYOUT_SETTINGS) hooks=$(PNR_HOOKS) slack_share=$(ROUTE_SLACK_SHARE)
+
+# Stage run
+# Usage in a recipe: $(call layout_stage,SCRIPT,LOG)
+define layout_stage
+	@echo "$(notdir $(2:.log=)) of $(DESIGN), log in $(2)"
+	@mkdir -p $(REPORTS)
+	@$(LAYOUT_ENV) $(PNR_RUN) $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
+endef
+
+.PHONY: cts route eco final checks check-clock check-hold check-tm2 check-targets
+
+cts:   $(DESIGN_BUILD)/4_cts.odb
+route: $(DESIGN_BUILD)/5_route.odb
+eco:   $(DESIGN_BUILD)/5_2_eco.odb
+final: $(DESIGN_BUILD)/6_final.gds
+
+# Clock tree
+$(DESIGN_BUILD)/4_cts.key: $(DESIGN_BUILD)/3_place.odb FORCE
+	$(call content_key,$@,$< $(FLOW_DIR)/lib/cts.tcl $(BLOCK_DIR)/clock.tcl $(BACKEND_INPUTS),$(BACKEND_SETTINGS))
+
+$(DESIGN_BUILD)/4_cts.odb $(DESIGN_BUILD)/4_cts.def &: $(DESIGN_BUILD)/4_cts.key | check-tools
+	$(call layout_stage,$(FLOW_DIR)/lib/cts.tcl,$(DESIGN_BUILD)/4_cts.log)
+	@cat $(REPORTS)/4_cts_macro_advance.rpt
+
+# Global and detailed route
+# The congestion map is drawn whenever global routing ran, also when
+# overflow stopped the stage.
+$(DESIGN_BUILD)/5_route.key: $(DESIGN_BUILD)/4_cts.odb FORCE
+	$(call content_key,$@,$< $(FLOW_DIR)/lib/route.tcl $(FLOW_DIR)/lib/congestion_map.py $(BACKEND_INPUTS),$(BACKEND_SETTINGS))
+
+$(DESIGN_BUILD)/5_route.odb $(DESIGN_BUILD)/5_route.def &: $(DESIGN_BUILD)/5_route.key | check-tools
+	@echo "5_route of $(DESIGN), log in $(DESIGN_BUILD)/5_route.log"
+	@mkdir -p $(REPORTS)
+	@$(LAYOUT_ENV) $(PNR_RUN) $(FLOW_DIR)/lib/route.tcl > $(DESIGN_BUILD)/5_route.log 2>&1; \
+	status=$$?; \
+	if [ -f $(REPORTS)/5_1_congestion.rpt ]; then \
+	    $(PYTHON) $(FLOW_DIR)/lib/congestion_map.py \
+	        --def $(DESIGN_BUILD)/5_1_grt.def --lef $(LAYOUT_LEFS) --map $(PLATFORM_DIR)/sg13g2.map \
+	        --report $(REPORTS)/5_1_congestion.rpt --out $(REPORTS)/5_1_congestion.png; \
+	fi; \
+	if [ $$status -ne 0 ]; then tail -n 30 $(DESIGN_BUILD)/5_route.log; exit $$status; fi
+	@grep -h "global route: setup slack\|Number of violations =" $(DESIGN_BUILD)/5_route.log | tail -n 2
+
+# Repair on the routed block
+# Each round runs in a session of its own and the next starts from its
+# database, until timing is met or ECO_ROUNDS have run. A miss that stays
+# is left to sign-off and its pending list.
+ECO_ROUNDS ?= 3
+
+$(DESIGN_BUILD)/5_2_eco.key: $(DESIGN_BUILD)/5_route.odb FORCE
+	$(call content_key,$@,$< $(BLOCK_DIR)/eco.tcl $(BACKEND_INPUTS),$(BACKEND_SETTINGS) rounds=$(ECO_ROUNDS))
+
+$(DESIGN_BUILD)/5_2_eco.odb $(DESIGN_BUILD)/5_2_eco.def &: $(DESIGN_BUILD)/5_2_eco.key | check-tools
+	@mkdir -p $(REPORTS)
+	@for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	    echo "5_2_eco of $(DESIGN), round $$round, log in $(DESIGN_BUILD)/5_2_eco_$$round.log"; \
+	    $(LAYOUT_ENV) ECO_ROUND=$$round $(PNR_RUN) $(BLOCK_DIR)/eco.tcl > $(DESIGN_BUILD)/5_2_eco_$$round.log 2>&1 \
+	        || { tail -n 30 $(DESIGN_BUILD)/5_2_eco_$$round.log; exit 1; }; \
+	    cat $(DESIGN_BUILD)/5_2_eco.status; \
+	    grep -q " met$$" $(DESIGN_BUILD)/5_2_eco.status && break; \
+	done; true
+
+# Final views
+FINAL_VIEWS = $(DESIGN_BUILD)/6_final.odb $(DESIGN_BUILD)/6_final.def $(DESIGN_BUILD)/6_final.v $(DESIGN_BUILD)/6_final.gds
+
+$(DESIGN_BUILD)/6_final.key: $(DESIGN_BUILD)/5_2_eco.odb FORCE
+	$(call content_key,$@,$< $(FLOW_DIR)/lib/final.tcl $(FLOW_DIR)/lib/merge_gds.py $(BACKEND_INPUTS),$(BACKEND_SETTINGS))
+
+$(FINAL_VIEWS) &: $(DESIGN_BUILD)/6_final.key | check-tools
+	$(call layout_stage,$(FLOW_DIR)/lib/final.tcl,$(DESIGN_BUILD)/6_final.log)
+	@grep -h "^merge:" $(DESIGN_BUILD)/6_final.log
+
+# Layout checks
+# The project's own figures that sign-off does not measure. Each check
+# writes its report and exits non-zero on a miss. The clock report and
+# the hold share read the final database unless CLOCK_DB or HOLD_DB names
+# another; the targets read the placed database, as CI does.
+CLOCK_DB   ?= $(DESIGN_BUILD)/6_final.odb
+HOLD_DB    ?= $(DESIGN_BUILD)/6_final.odb
+TARGETS_DB ?= $(DESIGN_BUILD)/3_place.odb
+TM2_GDS    ?= $(DESIGN_BUILD)/6_final.gds
+
+checks: check-targets check-clock check-hold check-tm2
+
+check-clock: $(CLOCK_DB) | check-tools
+	@mkdir -p $(REPORTS)
+	@$(LAYOUT_ENV) FLOW_CORNERS="slow typ fast" CHECK_DB=$(CLOCK_DB) CHECK_REPORT=$(REPORTS)/clock.rpt \
+	    $(PNR_RUN) checks/clock_report.tcl > $(REPORTS)/clock.log 2>&1 \
+	    || { tail -n 40 $(REPORTS)/clock.log; exit 1; }
+	@cat $(REPORTS)/clock.rpt
+
+check-hold: $(HOLD_DB) | check-tools
+	@mkdir -p $(REPORTS)
+	@$(LAYOUT_ENV) CHECK_DB=$(HOLD_DB) CHECK_REPORT=$(REPORTS)/hold_share.rpt \
+	    $(PNR_RUN) checks/hold_share.tcl > $(REPORTS)/hold_share.log 2>&1 \
+	    || { tail -n 20 $(REPORTS)/hold_share.log; exit 1; }
+	@cat $(REPORTS)/hold_share.rpt
+
+check-tm2: $(TM2_GDS)
+	@mkdir -p $(REPORTS)
+	@$(PYTHON) checks/tm2_check.py --gds $(TM2_GDS) --top $(DESIGN) --report $(REPORTS)/tm2.rpt
+
+check-targets: $(TARGETS_DB) | check-tools
+	@mkdir -p $(REPORTS)
+	@$(LAYOUT_ENV) CHECK_DB=$(TARGETS_DB) CHECK_REPORT=$(REPORTS)/targets.rpt NETLIST=$(DESIGN_BUILD)/synth.v \
+	    $(PNR_RUN) checks/targets.tcl > $(REPORTS)/targets.log 2>&1 \
+	    || { tail -n 30 $(REPORTS)/targets.log; exit 1; }
+	@cat $(REPORTS)/targets.rpt

@@ -1,0 +1,114 @@
+# ===========================================================================
+# backend.tcl : procedures shared by the clock, route and final stages
+# ===========================================================================
+
+# Tool hooks
+# The router's own settings, which the project keeps with the tools, come
+# from PNR_HOOKS/NAME.tcl where PNR_HOOKS is set and that file exists.
+proc tool_hook {name} {
+    if {![info exists ::env(PNR_HOOKS)] || $::env(PNR_HOOKS) eq ""} {
+        return
+    }
+    set file [file join $::env(PNR_HOOKS) $name.tcl]
+    if {[file exists $file]} {
+        puts "tool hook: $file"
+        uplevel #0 [list source $file]
+    }
+}
+
+# Worst slack of one kind, max or min, over every scene
+proc worst_slack {kind} {
+    with_output_to_variable text {
+        report_worst_slack -$kind -digits 4
+    }
+    if {![regexp {worst slack \S+ (\S+)} $text -> slack]} {
+        error "no worst $kind slack in: $text"
+    }
+    return $slack
+}
+
+# Routed parasitics
+# Every corner reads the nominal extraction of the kit's flow platform.
+proc read_routed_parasitics {spef} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $spef
+    foreach corner $::corners {
+        read_spef -corner $corner $spef
+    }
+}
+
+# Timing summary of a stage
+proc write_timing_report {path title} {
+    with_output_to_variable text {
+        puts $title
+        foreach scene $::corners {
+            puts "\nscene $scene"
+            report_checks -scenes $scene -path_delay max -format end -group_path_count 5
+            report_checks -scenes $scene -path_delay min -format end -group_path_count 5
+        }
+        report_worst_slack -max -digits 3
+        report_worst_slack -min -digits 3
+        report_tns -digits 3
+    }
+    set handle [open $path w]
+    puts $handle $text
+    close $handle
+    puts $text
+}
+
+# Late rise arrival at a pin in one scene
+proc late_arrival {pin scene} {
+    with_output_to_variable text {
+        report_arrival -scene $scene -digits 4 $pin
+    }
+    if {![regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+        error "no rise arrival at $pin in scene $scene"
+    }
+    return $late
+}
+
+# Clock pins of a macro's capture registers
+# Every macro output goes straight into a flop; buffers that repair put on
+# the way are followed.
+proc capture_clock_pins {macro} {
+    set pins  {}
+    set queue {}
+    foreach iterm [$macro getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend queue [$iterm getNet]
+        }
+    }
+    while {[llength $queue] > 0} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[$inst findITerm CLK] ne "NULL"} {
+                lappend pins "[$inst getName]/CLK"
+            } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                lappend queue [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+# Mean late rise arrival over pins in one scene
+proc mean_arrival {pins scene} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [late_arrival $pin $scene]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+# Advance of a macro
+# The mean arrival at its capture registers less that at its clock pin;
+# returned with that mean.
+proc advance_now {pin captures scene} {
+    set mean [mean_arrival $captures $scene]
+    return [list [expr {$mean - [late_arrival $pin $scene]}] $mean]
+}
