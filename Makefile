@@ -77,6 +77,12 @@ EARLY_INPUT ?= $(DESIGN_BUILD)/3_place.def
 early: $(EARLY_INPUT)
 	$(PIN) $(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out $(BUILD)/signoff/early -j $(THREADS)
 
+# IR-drop feed points
+# signoff/xtc_power.toml is generated from the floorplan's grid and
+# committed; run this after a change of the grid.
+power-sources: $(DESIGN_BUILD)/2_floorplan.def
+	python3 flow/lib/power_sources.py --def $< --out signoff/$(DESIGN)_power.toml
+
 # Locked files and the testbench on the RTL
 lock:
 	$(SIGNOFF) lock

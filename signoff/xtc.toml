@@ -2,7 +2,7 @@
 # xtc.toml : sign-off configuration of the block
 # ===========================================================================
 
-include = "signoff/xtc.limits.toml"
+include = ["signoff/xtc.limits.toml", "signoff/xtc_power.toml"]
 design  = "design.json"
 
 # Modes
@@ -37,6 +37,13 @@ lef = [
     "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
     "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef",
 ]
+
+# Decks
+# Over 10,000 cells the release itself leaves the kit's extra rules out.
+# A trial run on the first routed layout had not finished them after 40
+# minutes, so every run here leaves them out too.
+[decks]
+extra_rules = false
 
 # Memories
 [[macro]]

@@ -1,0 +1,104 @@
+.. ===========================================================================
+.. floorplan.rst : floorplan, power grid and clocking of the block
+.. ===========================================================================
+
+=====================================
+Rochefort-XTC floorplan and clocking
+=====================================
+
+The block is one flat layout with twelve SRAM macros. This document
+derives its outline, places the macros by the data flow, and states the
+power grid and the clock structure. Figures name the run that gave them
+(see the run records).
+
+1. Outline
+==========
+
+Utilization is the standard-cell area over the core area less the macros
+and their 20 um halos. The core is sized from the synthesized cell area
+with scan flops at 56%, plus the macros with their halos, on a 3:2 die.
+The following table gives the derivation for the netlist of run R4.
+
+======================================  ===============
+Figure                                  Value
+======================================  ===============
+standard-cell area of the netlist       922,969 um2
+the same with scan flops                998,956 um2
+free area at 56%                        1,783,850 um2
+macros and halos in the core            1,396,008 um2
+core width at 56%                       2,193 um
+least core width of the arrangement     2,245 um
+core                                    2,245.44 x 1,481.76 um
+die                                     2,285.76 x 1,527.12 um
+utilization at the floorplan            51.7%
+======================================  ===============
+
+Three 784 um coefficient macros in one row need a core 2,473 um wide. That
+holds only above about 1.44 mm2 of cells, so the fallback arrangement of
+section 2 applies. The fallback needs 2,245 um for two coefficient macros,
+a residue macro and two 40 um channels in one row. 56% gives 2,193 um, so
+the core takes the least width and utilization is 51.7%, under its target.
+
+2. Macros
+=========
+
+Every macro keeps its gate orientation (R0 or MX here), faces its pins to
+the logic that uses it, and has a 20 um halo. Channels between macros are
+40 um or more. The following table gives the arrangement.
+
+==========  ==================  ======  ==============================
+Macro       Place               Orient  Pins face
+==========  ==================  ======  ==============================
+c0, c1      north edge          R0      south, lane R band
+rs0         north edge, east    R0      south, clamp-and-diffuse strip
+c3, c4      south edge          MX      north, lane B band
+rs1         south edge, east    MX      north, clamp-and-diffuse strip
+c2 over c5  centre band, east   MX, R0  north and south, lane G
+lb0 / lb1   west, upper pair    MX, R0  north band and west channel
+lb2 / lb3   west, lower pair    MX, R0  west channel and south band
+==========  ==================  ======  ==============================
+
+The west channel between the two line-buffer pairs holds the input
+register, the packet decoder, the phase generator and the line-buffer
+control. The input pins sit on the west edge at that channel. The window
+register file and its read trees fill the centre between the lane bands.
+The output pins sit on the east edge beside lane G's pair. Scan pins sit
+on the south edge, in the channels between the south macros.
+
+Every macro output goes into a capture flop placed within 30 um of its pin
+(642 flops, 27 to 29 um away in run R2).
+
+3. Power grid
+=============
+
+The grid carries VDD and VSS. The following table gives its layers.
+
+==============  ==========  ======  =========  ================================
+Layer           Direction   Width   Pitch      Use
+==============  ==========  ======  =========  ================================
+Metal1          horizontal  0.44    row        cell rails
+Metal5          horizontal  2 um    98.28 um   mesh, a pair per pitch
+TopMetal1       vertical    4 um    100.8 um   mesh and block supply pins
+Metal5 (macro)  horizontal  2 um    29.4 um    over each macro's Metal4 pins
+==============  ==========  ======  =========  ================================
+
+A Metal5 and TopMetal1 ring surrounds the core. Nothing is drawn on
+TopMetal2, which belongs to the chip's grid. The chip feeds the block where
+its TopMetal2 straps cross the block's TopMetal1 straps, at a pitch of
+100.8 um in x. IR drop is judged with feed points at those crossings.
+
+4. Clocking
+===========
+
+``clk`` is the only clock. One tree is built from the port at the slow
+corner, with at most 8 sinks on any buffer (the kit's fanout limit). The
+tree's skew is bounded at 100 ps. Gated branches behind the 56 clock gates
+are balanced with the free branches.
+
+The twelve macro clock pins are clocked about 300 ps ahead of their capture
+flops. They are taken off the tree before it is built and hung on an
+earlier tap after it. Address and data inputs of the macros have over 4 ns
+to spare, so the advance costs them nothing. The own clock report measures
+the advance of each macro at every corner.
+
+The scan enable reaches its 5,235 flops through a buffer tree of its own.
