@@ -83,9 +83,14 @@ Metal5 (macro)  horizontal  2 um    29.4 um    over each macro's Metal4 pins
 ==============  ==========  ======  =========  ================================
 
 A Metal5 and TopMetal1 ring surrounds the core. Nothing is drawn on
-TopMetal2, which belongs to the chip's grid. The chip feeds the block where
-its TopMetal2 straps cross the block's TopMetal1 straps, at a pitch of
-100.8 um in x. IR drop is judged with feed points at those crossings.
+TopMetal2, which belongs to the chip's grid. The chip's TopMetal2 straps
+run horizontally over the block, one VDD and one VSS strap in every 200 um
+(VDD at y = 50 um + 200 um k, VSS at 150 um + 200 um k). They feed the
+block where they cross its TopMetal1 straps, every 100.8 um in x. IR drop
+is judged with one feed point at each crossing (176 for VDD and 161 for
+VSS), which ``make power-sources`` writes into the sign-off configuration.
+The static IR-drop limit of 3% per rail is the block's share. The chip's
+own grid drop adds to it.
 
 4. Clocking
 ===========
