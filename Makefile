@@ -39,7 +39,7 @@ define content_key
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
 endef
 
-.PHONY: all synth test early lock bench flow-status FORCE
+.PHONY: all synth test early lock bench flow-status signoff power-sources FORCE
 FORCE:
 
 all: synth
@@ -76,6 +76,14 @@ EARLY_INPUT ?= $(DESIGN_BUILD)/3_place.def
 
 early: $(EARLY_INPUT)
 	$(PIN) $(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out $(BUILD)/signoff/early -j $(THREADS)
+
+# Whole sign-off
+# Every stage to GDS, the ECO included, then the sign-off command on the
+# result and the project's own checks. A failure here is the next work.
+signoff: final
+	$(PIN) $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN)
+	$(MAKE) --no-print-directory check-targets check-clock check-hold check-tm2
+	$(MAKE) --no-print-directory equiv scan-flush reset-x
 
 # IR-drop feed points
 # signoff/xtc_power.toml is generated from the floorplan's grid and
