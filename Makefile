@@ -39,7 +39,7 @@ define content_key
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
 endef
 
-.PHONY: all synth test early lock bench flow-status signoff power-sources FORCE
+.PHONY: all synth test early lock bench flow-status signoff power-sources final-picture FORCE
 FORCE:
 
 all: synth
@@ -76,6 +76,15 @@ EARLY_INPUT ?= $(DESIGN_BUILD)/3_place.def
 
 early: $(EARLY_INPUT)
 	$(PIN) $(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out $(BUILD)/signoff/early -j $(THREADS)
+
+# Picture of the final layout
+# Kept here, outside the stages' make files, so that adding it changes no
+# stage's content key.
+final-picture: $(REPORTS)/final.png
+
+$(REPORTS)/final.png: $(DESIGN_BUILD)/6_final.def $(FLOW_DIR)/picture.tcl
+	PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_DEF=$(DESIGN_BUILD)/6_final.def PICTURE=$@ \
+	    $(OPENROAD_RUN) $(FLOW_DIR)/picture.tcl > $(DESIGN_BUILD)/final_picture.log 2>&1
 
 # Whole sign-off
 # Every stage to GDS, the ECO included, then the sign-off command on the

@@ -38,7 +38,7 @@ define run_stage
 	@$(2) > $(1) 2>&1 || { tail -n 30 $(1); exit 1; }
 endef
 
-.PHONY: floorplan place place-timing place-picture final-picture
+.PHONY: floorplan place place-timing place-picture
 
 # Floorplan
 # Outline, macros, pins, scan flops and power grid.
@@ -107,11 +107,4 @@ $(REPORTS)/floorplan.png: $(DESIGN_BUILD)/2_floorplan.odb $(FLOW_DIR)/picture.tc
 $(REPORTS)/place.png: $(DESIGN_BUILD)/3_place.odb $(FLOW_DIR)/picture.tcl
 	$(call run_stage,$(DESIGN_BUILD)/place_picture.log,\
 	    PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_DEF=$(DESIGN_BUILD)/3_place.def PICTURE=$@ \
-	    $(OPENROAD_RUN) $(FLOW_DIR)/picture.tcl)
-
-final-picture: $(REPORTS)/final.png
-
-$(REPORTS)/final.png: $(DESIGN_BUILD)/6_final.def $(FLOW_DIR)/picture.tcl
-	$(call run_stage,$(DESIGN_BUILD)/final_picture.log,\
-	    PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_DEF=$(DESIGN_BUILD)/6_final.def PICTURE=$@ \
 	    $(OPENROAD_RUN) $(FLOW_DIR)/picture.tcl)

@@ -139,7 +139,9 @@ proc tap_chain {macro pin_name cells name} {
         set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${name}_$index]
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
-        set net [odb::dbNet_create $block ${name}_$index]
+        # The net takes another name than its buffer, or the written
+        # netlist declares one name twice.
+        set net [odb::dbNet_create $block ${name}_net_$index]
         $net setSigType CLOCK
         [$inst findITerm X] connect $net
         $load connect $net
