@@ -329,6 +329,29 @@ its input pixel (column ``x + 8`` of line ``y``) is accepted:
 1,216. A gap in line ``y+1`` before column ``x + 13`` adds its length to
 the latency.
 
+5.1 Cycle rules
+---------------
+
+The following rules fix the cycles that the sections above leave open.
+Edge ``a`` is the acceptance edge of a word, and a column is named by the
+edge that loads ``col_we``. It enters the window one edge later.
+
+- A pixel or line start word accepted at ``a`` is strobed at ``a``.
+- A cut line has its first pad column at ``a+1`` and the rest back to back.
+  The held line start enters as column 0 at the edge after the last pad.
+  ``pix_in_ready`` is 0 from ``a+1`` through that edge.
+- If column 975 of line ``H-1`` was strobed at ``c`` and its line start was
+  accepted at ``s``, flush column 0 is strobed at ``max(s+1200, c+1)``.
+- After the pads of a cut last line, flush column 0 follows the last pad.
+- A FRAME between lines, or a line start or valid FRAME after line ``H-1``
+  ended, starts the flush at ``a+1``.
+- After the last flush column ``f`` a held word is handled at ``f+1`` and
+  ``pix_in_ready`` rises at ``f+2``. With no held word it rises at ``f+1``.
+- LENS and tap-map registers change two edges after the last payload word
+  is accepted. A COEF row is written to the macros at that edge.
+- ``pix_in_ready`` rises 3 edges after ``rst_n`` rises, or 1 edge in test
+  mode.
+
 6. Internal interfaces
 ======================
 
