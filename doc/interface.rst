@@ -19,25 +19,25 @@ The ports, their directions and their timing budgets are listed in the
 following table. Budgets count from the mean clock arrival at the port
 registers, at the slow corner.
 
-====================  ====  =====  ==================  =======================
-Port                  Dir   Width  func mode           capture and shift
-====================  ====  =====  ==================  =======================
-``clk``               in    1      6.172 ns period     20 ns period
-``rst_n``             in    1      asynchronous        9.0 ns input delay
-``pix_in_valid``      in    1      4.0 ns input delay  9.0 ns input delay
-``pix_in_data``       in    30     4.0 ns input delay  9.0 ns input delay
-``pix_in_sol``        in    1      4.0 ns input delay  9.0 ns input delay
-``pix_in_pkt``        in    1      4.0 ns input delay  9.0 ns input delay
-``pix_in_ready``      out   1      4.0 ns output delay 9.0 ns output delay
-``pix_out_valid``     out   1      2.5 ns output delay 9.0 ns output delay
-``pix_out_data``      out   30     2.5 ns output delay 9.0 ns output delay
-``pix_out_sol``       out   1      2.5 ns output delay 9.0 ns output delay
-``pix_out_sof``       out   1      2.5 ns output delay 9.0 ns output delay
-``scan_en``           in    1      held at 0           9.0 ns input delay
-``test_mode``         in    1      held at 0           9.0 ns input delay
-``scan_in``           in    8      unused              9.0 ns input delay
-``scan_out``          out   8      unused              9.0 ns output delay
-====================  ====  =====  ==================  =======================
+====================  ====  =====  ===================  =======================
+Port                  Dir   Width  func mode            capture and shift
+====================  ====  =====  ===================  =======================
+``clk``               in    1      6.172 ns period      20 ns period
+``rst_n``             in    1      asynchronous         9.0 ns input delay
+``pix_in_valid``      in    1      4.0 ns input delay   9.0 ns input delay
+``pix_in_data``       in    30     4.0 ns input delay   9.0 ns input delay
+``pix_in_sol``        in    1      4.0 ns input delay   9.0 ns input delay
+``pix_in_pkt``        in    1      4.0 ns input delay   9.0 ns input delay
+``pix_in_ready``      out   1      4.0 ns output delay  9.0 ns output delay
+``pix_out_valid``     out   1      2.5 ns output delay  9.0 ns output delay
+``pix_out_data``      out   30     2.5 ns output delay  9.0 ns output delay
+``pix_out_sol``       out   1      2.5 ns output delay  9.0 ns output delay
+``pix_out_sof``       out   1      2.5 ns output delay  9.0 ns output delay
+``scan_en``           in    1      held at 0            9.0 ns input delay
+``test_mode``         in    1      held at 0            9.0 ns input delay
+``scan_in``           in    8      unused               9.0 ns input delay
+``scan_out``          out   8      unused               9.0 ns output delay
+====================  ====  =====  ===================  =======================
 
 Every port is driven by an ``sg13g2_buf_4`` and loaded with 20 fF in the
 constraints.

@@ -27,19 +27,19 @@ the window.
 
 The block contains six units. The following table names them.
 
-=============  ===============  =============================================
-Unit           Module           Work
-=============  ===============  =============================================
-Packet decoder ``xtc_pktdec``   input register, packet parser, configuration
-                                registers, frame and line state, flush,
-                                padding, hold register, ``pix_in_ready``
-Lens phase     ``xtc_phase``    8-bit lens phase of each output pixel
-Line buffer    ``xtc_linebuf``  lines ``y`` and ``y-1`` in four macros
-Window         ``xtc_winrf``    1,080-flop window, 33 read ports
-MAC lanes      ``xtc_mac``      coefficient store, products, lane sums
-Clamp/diffuse  ``xtc_cdiff``    rounding, residue loop, residue store,
-                                output register
-=============  ===============  =============================================
+==============  ===============  =============================================
+Unit            Module           Work
+==============  ===============  =============================================
+Packet decoder  ``xtc_pktdec``   input register, packet parser, configuration
+                                 registers, frame and line state, flush,
+                                 padding, hold register, ``pix_in_ready``
+Lens phase      ``xtc_phase``    8-bit lens phase of each output pixel
+Line buffer     ``xtc_linebuf``  lines ``y`` and ``y-1`` in four macros
+Window          ``xtc_winrf``    1,080-flop window, 33 read ports
+MAC lanes       ``xtc_mac``      coefficient store, products, lane sums
+Clamp/diffuse   ``xtc_cdiff``    rounding, residue loop, residue store,
+                                 output register
+==============  ===============  =============================================
 
 Support modules are ``xtc_rst`` (reset synchronizer with test bypass),
 ``xtc_cg`` (clock gate on ``sg13g2_slgcp_1``), ``xtc_sram_256x64`` and
@@ -99,14 +99,14 @@ by the upstream until it is accepted. Every word offered while
 
 The four kinds of word are listed in the following table.
 
-=========  ======  ======  ===================================================
-Kind       pkt     sol     Meaning
-=========  ======  ======  ===================================================
-pixel      0       0       next pixel of the current line
-line start 0       1       first pixel (column 0) of a new line
-header     1       1       first word of a packet
-payload    1       0       next payload word of the current packet
-=========  ======  ======  ===================================================
+==========  ======  ======  ===================================================
+Kind        pkt     sol     Meaning
+==========  ======  ======  ===================================================
+pixel       0       0       next pixel of the current line
+line start  0       1       first pixel (column 0) of a new line
+header      1       1       first word of a packet
+payload     1       0       next payload word of the current packet
+==========  ======  ======  ===================================================
 
 3.2 Lines
 ---------
@@ -437,10 +437,10 @@ synchronously, so a reset cannot cut a macro write short.
 
 The modes are listed in the following table.
 
-=========  ===========  ===========  ========================================
-Mode       ``scan_en``  ``test_mode`` Clock
-=========  ===========  ===========  ========================================
-func       0            0            6.172 ns (162 MHz)
-capture    0            1            20 ns (50 MHz)
-shift      1            1            20 ns (50 MHz)
-=========  ===========  ===========  ========================================
+=========  ===========  =============  ========================================
+Mode       ``scan_en``  ``test_mode`  ` Clock
+=========  ===========  =============  ========================================
+func       0            0              6.172 ns (162 MHz)
+capture    0            1              20 ns (50 MHz)
+shift      1            1              20 ns (50 MHz)
+=========  ===========  =============  ========================================

@@ -17,13 +17,13 @@ width, so utilization by the plan's definition is below its target. The
 following table gives the figures from ``reports/2_floorplan_utilization.rpt``
 and ``reports/3_place_utilization.rpt``.
 
-=================================  ===============  ===============
-Figure                             Floorplan        Placement
-=================================  ===============  ===============
-core                               2,245 x 1,482 um 2,245 x 1,482 um
-die                                2,286 x 1,527 um 2,286 x 1,527 um
-utilization (plan's definition)    51.9%            53.6%
-=================================  ===============  ===============
+=================================  ================  ================
+Figure                             Floorplan         Placement
+=================================  ================  ================
+core                               2,245 x 1,482 um  2,245 x 1,482 um
+die                                2,286 x 1,527 um  2,286 x 1,527 um
+utilization (plan's definition)    51.9%             53.6%
+=================================  ================  ================
 
 Placed setup slack in func mode was +0.110 ns with ideal clocks and
 estimated wires. The 20 worst endpoints are all SRAM reads into the capture
