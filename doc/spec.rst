@@ -438,7 +438,7 @@ synchronously, so a reset cannot cut a macro write short.
 The modes are listed in the following table.
 
 =========  ===========  =============  ========================================
-Mode       ``scan_en``  ``test_mode`  ` Clock
+Mode       ``scan_en``  ``test_mode``  Clock
 =========  ===========  =============  ========================================
 func       0            0              6.172 ns (162 MHz)
 capture    0            1              20 ns (50 MHz)
