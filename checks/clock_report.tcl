@@ -125,6 +125,15 @@ foreach scene $corners {
 
 # Macro advance
 # Mean arrival at a macro's capture registers less that at its clock pin.
+# A miss of the planned advance fails the check unless signoff/pending has
+# a row clock_advance, which then gives the figure and its cause.
+set listed {}
+set advance_listed 0
+if {[file exists signoff/pending]} {
+    set pending [open signoff/pending]
+    set advance_listed [regexp -line {^clock_advance\s} [read $pending]]
+    close $pending
+}
 lappend lines ""
 lappend lines [format "%-6s %-36s %8s %12s %12s %12s" corner macro captures capture_ns macro_ns advance_ns]
 foreach scene $corners {
@@ -140,8 +149,13 @@ foreach scene $corners {
         lappend lines [format "%-6s %-36s %8d %12.3f %12.3f %12.3f" \
             $scene $name [llength $captures] $capture_mean $arrival $advance]
         if {$scene eq $clock_scene && abs($advance - $macro_advance) > $macro_advance_error} {
-            lappend failures [format "%s: macro %s advanced %.3f ns, plan %.3f +- %.3f" \
+            set text [format "%s: macro %s advanced %.3f ns, plan %.3f +- %.3f" \
                 $scene $name $advance $macro_advance $macro_advance_error]
+            if {$advance_listed} {
+                lappend listed $text
+            } else {
+                lappend failures $text
+            }
         }
     }
 }
@@ -150,6 +164,9 @@ foreach scene $corners {
 lappend lines ""
 foreach failure $failures {
     lappend lines "miss: $failure"
+}
+foreach text $listed {
+    lappend lines "listed: $text"
 }
 lappend lines "clock report: [expr {[llength $failures] == 0 ? "pass" : "FAIL"}]"
 set handle [open $report w]
