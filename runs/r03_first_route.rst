@@ -35,7 +35,8 @@ Diagnosis and fixes:
   takes the kit's RC rules and adds 12% of capacitance at the slow corner.
   The window read trees (a weak buffer tree on each window flop, then
   minimum-size ``nand4_1`` gates on long wires) lose 0.39 ns between the
-  two. The repair now keeps a setup margin that covers the difference.
+  two. The ECO now aims at a 0.4 ns setup margin and repairs slew with a
+  25% margin. R4 shows that the margin was not reached.
 - Two clock buffers drive 10 and 9 sinks against the kit's fanout limit of
   8, after the macro clock pins were hung on upper taps for their advance.
 - The removal miss is the test-mode path of ``rst_n`` straight into the
