@@ -114,7 +114,7 @@ flow-status: $(DESIGN_BUILD)/6_final.gds
 	@grep -h "Number of violations =" $(DESIGN_BUILD)/5_route.log | tail -n 1 | grep -q "= 0\.$$" \
 	    || { echo "flow status: router violations left"; exit 1; }
 	@cat $(DESIGN_BUILD)/5_2_eco.status
-	@grep -q " met$$" $(DESIGN_BUILD)/5_2_eco.status || grep -q "^xtc:slack " signoff/pending \
+	@grep -q " met$$" $(DESIGN_BUILD)/5_2_eco.status || grep -q "^xtc:slack[: ]" signoff/pending \
 	    || { echo "flow status: negative slack not listed in signoff/pending"; exit 1; }
 	@echo "flow status: pass"
 
