@@ -3,8 +3,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Planned size is about 100,000 standard cells; this is a ceiling at twice that estimate.
-cells = 200000
+# Planned size: 75,132 cells measured at the first synthesis with TAPS = 11, the top of its
+# range (the earlier estimate was about 100,000). This is a ceiling at twice the measured size.
+cells = 150000
 
 [limits]
 ir_drop_pct = 3            # static IR drop within 3% per rail
@@ -71,3 +72,11 @@ min = 1.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 1216
+
+# Outline at RTL freeze: the 3:2 die that holds the frozen netlist at 56% starting utilization.
+# 998,956 um2 of standard cells with scan flops, over the core left by the twelve macros and
+# their 20 um halos, plus the supply-ring margin, gives 3.340 mm2; 0.3% is added for whole
+# sites and rows. Later changes fit in this outline.
+[[goal]]
+figure = "die_area_um2"
+max = 3350000
