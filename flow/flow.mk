@@ -16,7 +16,7 @@ PLACE_MODES  := func capture shift
 
 FAST_VIEWS   := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                 $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
-LAYOUT_VIEWS := $(SLOW_VIEWS) $(FAST_VIEWS) $(PLATFORM_DIR)/setRC.tcl
+LAYOUT_VIEWS := $(SLOW_VIEWS) $(FAST_VIEWS) $(BLOCK_DIR)/layer_rc.tcl
 LAYOUT_LEFS  := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef \
                 $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
                 $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
@@ -64,6 +64,7 @@ $(DESIGN_BUILD)/2_floorplan.odb: $(DESIGN_BUILD)/2_floorplan.key | check-tools
 PLACE_INPUTS := $(DESIGN_BUILD)/2_floorplan.key \
                 $(BLOCK_DIR)/setup.tcl $(FLOW_DIR)/lib/place.tcl $(FLOW_DIR)/lib/scan.tcl \
                 $(FLOW_DIR)/lib/scan_enable.tcl $(FLOW_DIR)/lib/capture.tcl $(FLOW_DIR)/lib/edit.tcl \
+                $(FLOW_DIR)/lib/fanout_tree.tcl $(FLOW_DIR)/lib/ports.tcl \
                 $(FLOW_DIR)/lib/report.tcl $(FLOW_DIR)/flow.mk $(CONSTRAINTS) /opt/signoff/sdc.tcl
 
 place: $(DESIGN_BUILD)/3_place.odb place-timing place-picture
@@ -108,3 +109,18 @@ $(REPORTS)/place.png: $(DESIGN_BUILD)/3_place.odb $(FLOW_DIR)/picture.tcl
 	$(call run_stage,$(DESIGN_BUILD)/place_picture.log,\
 	    PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_DEF=$(DESIGN_BUILD)/3_place.def PICTURE=$@ \
 	    $(OPENROAD_RUN) $(FLOW_DIR)/picture.tcl)
+
+# Unit RC of the estimates
+# flow/xtc/layer_rc.tcl is generated: rc_fit.py fits the layers' and vias'
+# unit values to sign-off's slow-corner extraction of a routed layout.
+# Run it after a whole sign-off run; the report compares the values in use
+# with the fit, by net length.
+RC_FIT_DEF  ?= $(DESIGN_BUILD)/6_final.def
+RC_FIT_SPEF ?= $(BUILD)/signoff/$(DESIGN)/parasitics/slow_1p08V_125C.spef
+
+.PHONY: rc-fit
+rc-fit:
+	@mkdir -p $(REPORTS)
+	python3 $(FLOW_DIR)/lib/rc_fit.py $(RC_FIT_DEF) $(RC_FIT_SPEF) $(BLOCK_DIR)/layer_rc.tcl \
+	    $(REPORTS)/layer_rc.tcl $(REPORTS)/rc_fit.rpt
+	@echo "rc-fit: fitted values in $(REPORTS)/layer_rc.tcl; copy them to $(BLOCK_DIR)/layer_rc.tcl to use them"

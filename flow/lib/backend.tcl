@@ -29,11 +29,26 @@ proc worst_slack {kind} {
 
 # Routed parasitics
 # Every corner reads the nominal extraction of the kit's flow platform.
+# Extraction of the routed layout, as sign-off makes it: the kit's rules
+# at nominal, then capacitance scaled by corner through the SPEF's C_UNIT
+# line (setup.tcl, extraction_scale). Writes SPEF and one copy a corner.
 proc read_routed_parasitics {spef} {
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
     write_spef $spef
     foreach corner $::corners {
-        read_spef -corner $corner $spef
+        set scale  [dict get $::extraction_scale $corner]
+        set copy   [file rootname $spef]_$corner.spef
+        set input  [open $spef r]
+        set output [open $copy w]
+        while {[gets $input line] >= 0} {
+            if {[regexp {^\*C_UNIT 1 PF} $line]} {
+                set line "*C_UNIT $scale PF"
+            }
+            puts $output $line
+        }
+        close $input
+        close $output
+        read_spef -corner $corner $copy
     }
 }
 

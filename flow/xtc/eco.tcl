@@ -26,8 +26,10 @@ set ::clock_tree_built 1
 read_block_constraints $sdc
 set_propagated_clock [all_clocks]
 tool_hook setup
+# The stage's extraction, one copy a corner with sign-off's capacitance
+# scale (backend.tcl, read_routed_parasitics).
 foreach corner $corners {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner [file rootname $spef]_$corner.spef
 }
 write_timing_report $reports/5_2_eco_before_$round.rpt "ECO round $round, before the repair, extracted"
 
@@ -39,12 +41,16 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-# The flow's extraction is nominal. Sign-off adds 12% of capacitance at
-# the slow corner, which cost the window read trees 0.39 ns on the first
-# routed layout, so setup is repaired to a margin that covers it, and slew
-# to a margin that keeps the line-buffer data pins under their limit.
+# The flow now extracts as sign-off does: the same rules and via values,
+# capacitance scaled 1.12 at slow and 0.88 at fast. Up to R4 it read
+# nominal capacitance at both corners, and its setup slack was 0.28 ns
+# and its hold slack 0.08 ns better than sign-off's (runs/r05_rc_correlation.rst).
+# What remains is the router's own change of the repaired nets, so the
+# margins are small: 0.05 ns of setup (0.8% of the period) and 0.02 ns of
+# hold, to be held against the residual that each run records. The slew
+# margin keeps the line-buffer data pins under their limit.
 # Fillers make way for the new and resized cells and come back at the end.
-set setup_margin 0.400
+set setup_margin 0.050
 set slew_margin  25
 remove_fillers
 global_route -start_incremental

@@ -40,10 +40,29 @@ foreach corner $corners {
 }
 
 # Parasitics
-# Layer and via values of the kit's flow platform, read where they lie.
-# They are nominal. Sign-off extracts the slow corner with its maximum
-# rules, about 11% above nominal, so placed slack reads a little better.
-source $platform/setRC.tcl
+# Sign-off extracts the routed layout once with the kit's rules and scales
+# capacitance by corner: 1.12 at slow and 0.88 at fast (the C_UNIT of its
+# SPEF files in run R4). The routed flow does the same (backend.tcl).
+# Before routing, the estimates use unit values fitted to sign-off's
+# extraction of the routed R4 layout (layer_rc.tcl, made by rc_fit.py;
+# runs/r05_rc_correlation.rst). The platform's stock values read 30% less
+# capacitance than sign-off's slow corner, and 43% less on nets over 1 mm.
+set extraction_scale {slow 1.12 typ 1.00 fast 0.88}
+source $::env(BLOCK_DIR)/layer_rc.tcl
+foreach corner $corners {
+    set scale [expr {[dict get $extraction_scale $corner] / $layer_rc_scale}]
+    dict for {layer values} $layer_rc {
+        set_layer_rc -corner $corner -layer $layer -resistance [dict get $values res] \
+                     -capacitance [expr {[dict get $values cap] * $scale}]
+    }
+    dict for {cut resistance} $via_rc {
+        set_layer_rc -corner $corner -via $cut -resistance $resistance
+    }
+    dict for {kind values} $wire_rc {
+        set_wire_rc -corner $corner -$kind -resistance [dict get $values res] \
+                    -capacitance [expr {[dict get $values cap] * $scale}]
+    }
+}
 
 # On-chip variation
 # Sign-off's 5% on cell and net delays, early and late.
@@ -127,6 +146,33 @@ set scan_enable_fanout       8
 set scan_enable_trunk_fanout 4
 set scan_enable_leaf         sg13g2_buf_4
 set scan_enable_trunk        sg13g2_buf_16
+
+# Read fan-out trees (fanout_tree.tcl)
+# Each of the 1,080 window flops feeds 33 read-port gates over the three
+# lane bands. Groups of at most 7 loads give 5 buffers for 33 (fanout
+# limit 8, one input spare); a buf_4 drives 7 gate inputs and about 150 um
+# of wire in under 0.2 ns at the slow corner. Setup repair sizes them later.
+set tree_pattern u_winrf.g_column*column_q*
+set tree_output  Q
+set tree_cell    sg13g2_buf_4
+set tree_group   7
+
+# Port buffers
+# Every input but the clock, and every output, meets one buffer next to
+# its pin (sign-off's electrical check). Repairs leave port buffers as
+# they are, so they are sized here: buf_4 drives the input register, the
+# ready logic and an output port's 10 fF load with room.
+set port_buffer sg13g2_buf_4
+
+# Reset delay
+# In the test modes rst_n reaches the synchronizer's reset pins with the
+# 0 ns minimum input delay of every port, and removal there missed by
+# 0.033 ns at the fast corner (run R4). The flow times func only, where
+# rst_n is asynchronous and carries no removal check, so it would never
+# add a cell there. One delay cell in front of those pins alone is placed
+# and kept from repair; it does not touch the bypass path to the rest.
+set reset_delay_pins {u_rst.sync_q*}
+set reset_delay_cell sg13g2_dlygate4sd3_1
 
 # Placement
 # The target density sits a little above the floorplan's utilization, so
