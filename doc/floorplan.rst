@@ -17,7 +17,9 @@ power grid and the clock structure. Figures name the run that gave them
 Utilization is the standard-cell area over the core area less the macros
 and their 20 um halos. The core is sized from the synthesized cell area
 with scan flops at 56%, plus the macros with their halos, on a 3:2 die.
-The following table gives the derivation for the netlist of run R4.
+Width and height are rounded down to whole sites and rows, so that
+utilization is at least 56%. The following table gives the derivation for
+the frozen netlist (floorplan of run R5).
 
 ======================================  ===============
 Figure                                  Value
@@ -25,45 +27,72 @@ Figure                                  Value
 standard-cell area of the netlist       922,969 um2
 the same with scan flops                998,956 um2
 free area at 56%                        1,783,850 um2
-macros and halos in the core            1,396,008 um2
-core width at 56%                       2,193 um
-least core width of the arrangement     2,245 um
-core                                    2,245.44 x 1,481.76 um
-die                                     2,285.76 x 1,527.12 um
-utilization at the floorplan            51.7%
+macros and halos in the core            1,420,667 um2
+core                                    2,202.24 x 1,451.52 um
+ring margin, across and up              18.24 um, 18.90 um
+die                                     2,238.72 x 1,489.32 um
+die area                                3.334 mm2
+utilization at the floorplan            56.25%
 ======================================  ===============
 
-Three 784 um coefficient macros in one row need a core 2,473 um wide. That
-holds only above about 1.44 mm2 of cells, so the fallback arrangement of
-section 2 applies. The fallback needs 2,245 um for two coefficient macros,
-a residue macro and two 40 um channels in one row. 56% gives 2,193 um, so
-the core takes the least width and utilization is 51.7%, under its target.
+The locked limits hold the die to 3,350,000 um2. The ring reaches 14 um
+out from the core (2 um offset, two 5 um rings 2 um apart). A margin of
+18.24 um across (38 sites) and 18.90 um up (5 rows) keeps 4.2 um clear
+outside it. Run R4's margin of 20.16 x 22.68 um would have given the same
+core a die of 3.363 mm2, over the limit.
+
+Three 784 um coefficient macros in one row need a core 2,473 um wide. Two
+coefficient macros and a residue macro need 2,245 um: that was run R4's
+fallback arrangement, which widened the core and left utilization at 51.7%.
+A 56% core is about 2,200 um wide, so an edge row holds two macros. The
+compact arrangement of section 2 follows from that. Its least core width
+is 1,749 um, set by the centre band: the line buffer, a 40 um channel,
+lane G's pair, a halo and the 120 um east strip.
 
 2. Macros
 =========
 
 Every macro keeps its gate orientation (R0 or MX here), faces its pins to
 the logic that uses it, and has a 20 um halo. Channels between macros are
-40 um or more. The following table gives the arrangement.
+40 um or more. The following table gives the compact arrangement.
 
-==========  ==================  ======  ==============================
-Macro       Place               Orient  Pins face
-==========  ==================  ======  ==============================
-c0, c1      north edge          R0      south, lane R band
-rs0         north edge, east    R0      south, clamp-and-diffuse strip
-c3, c4      south edge          MX      north, lane B band
-rs1         south edge, east    MX      north, clamp-and-diffuse strip
-c2 over c5  centre band, east   MX, R0  north and south, lane G
-lb0 / lb1   west, upper pair    MX, R0  north band and west channel
-lb2 / lb3   west, lower pair    MX, R0  west channel and south band
-==========  ==================  ======  ==============================
+==========  ===============================  ======  ================================
+Macro       Place                            Orient  Pins face
+==========  ===============================  ======  ================================
+c0, c1      north edge, from the west        R0      south, lane R band
+c3, c4      south edge, from the west        MX      north, lane B band
+c2 over c5  centre band, 140 um from east    MX, R0  north and south, lane G
+rs0         east edge, one channel under     R0      south, clamp-and-diffuse strip
+            the north row
+rs1         east edge, one channel over      MX      north, clamp-and-diffuse strip
+            the south row
+lb0 / lb1   west, upper pair                 MX, R0  north band and west channel
+lb2 / lb3   west, lower pair                 MX, R0  west channel and south band
+==========  ===============================  ======  ================================
+
+The reasons for each place are these.
+
+- Lane R's pair and lane B's pair stay on the north and south edges,
+  their buses entering the lane bands straight from the edge, as in the
+  plan of record.
+- The residue macros leave the edge rows, which hold two macros each.
+  They sit flush with the east edge, 40 um inside the edge rows, with
+  their pins facing the east strip where clamp-and-diffuse and the output
+  register sit. They are 880 um apart, against 1,244 um in run R4.
+- C1 ends 0.64 um west of RS0's west side. RS0 therefore stands under
+  the north row, not beside it; the north-east corner above RS0 and the
+  south-east corner under RS1 are open rows.
+- Lane G's pair, the line buffer, the west channel and the pins are as in
+  run R4.
+- Test pins sit in the channel between C3 and C4 (scan ports 0 to 3 and
+  test_mode) and on the open south edge east of C4 (scan ports 4 to 7 and
+  scan_en).
 
 The west channel between the two line-buffer pairs holds the input
 register, the packet decoder, the phase generator and the line-buffer
 control. The input pins sit on the west edge at that channel. The window
 register file and its read trees fill the centre between the lane bands.
-The output pins sit on the east edge beside lane G's pair. Scan pins sit
-on the south edge, in the channels between the south macros.
+The output pins sit on the east edge beside lane G's pair.
 
 Every macro output goes into a capture flop placed within 30 um of its pin
 (642 flops, 27 to 29 um away in run R2).
