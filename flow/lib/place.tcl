@@ -23,6 +23,12 @@ global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 timing_step "global placement"
 
+# Read fan-out trees
+# Planned from the first placement, before design repair can chain small
+# buffers on these nets.
+source $::env(FLOW_DIR)/lib/fanout_tree.tcl
+build_fanout_trees $tree_pattern $tree_output $tree_cell $tree_group winrf_tree
+
 # Scan chains
 source $::env(FLOW_DIR)/lib/scan.tcl
 
@@ -33,6 +39,11 @@ global_placement -incremental -timing_driven -routability_driven -density $place
 source $::env(FLOW_DIR)/lib/scan_enable.tcl
 estimate_parasitics -placement
 timing_step "scan chains and enable tree"
+
+# Port buffers and the reset delay
+source $::env(FLOW_DIR)/lib/ports.tcl
+buffer_open_ports $port_buffer
+delay_reset_pins $reset_delay_pins RESET_B $reset_delay_cell
 
 # Design repair
 # Slew, capacitance and fanout.
