@@ -16,8 +16,9 @@ section 3.
 ========
 
 The ports, their directions and their timing budgets are listed in the
-following table. Budgets count from the mean clock arrival at the port
-registers, at the slow corner.
+following table. Budgets count from the mean clock arrival at the block's
+registers, taken at each corner. The slack of each port at each corner is
+in Rochefort-XTC integration notes, section 3.
 
 ====================  ====  =====  ===================  =======================
 Port                  Dir   Width  func mode            capture and shift
@@ -67,37 +68,130 @@ its last payload word is accepted.
 3. Shared resources and their outcome
 =====================================
 
-The following table lists every place where two requests can meet, and
-what the block does.
+The following table lists every place where two requests can meet on one
+address or resource, and what the block does. Each row names the section
+of the block specification or the RTL behaviour that gives the outcome,
+and the bench run that exercises it. Bench runs are named by their case
+(``+case=NAME``). Every run compares each output word with the reference
+model, so a wrong outcome shows as a wrong or missing word unless the row
+names a check of its own. Rows are numbered for reference. Edge ``a`` is
+the edge at which a word is accepted, and column numbers are input columns.
 
-=========================  ==================================  ===================================
-Resource                   Requests that can meet              Outcome
-=========================  ==================================  ===================================
-coefficient macros         COEF write and a read for a pixel   Cannot meet: writes happen only
-                                                               outside an active frame and reads
-                                                               only inside one. The write has
-                                                               priority if they did.
-residue store macro        read of line y-1 and write of       Never on one edge: the write buffer
-                           line y on one macro                 gives way to reads. A word of line
-                                                               y-1 is read before line y
-                                                               overwrites it.
-line buffer macro          read of line y-1 and write of       Read first: the slot of line y-1 is
-                           line y+1 in one slot word           read, then written with line y+1.
-hold register              the word that ended a line and the  The ending word waits in the hold
-                           next word offered                   register and ``pix_in_ready`` falls
-                                                               one clock after it was accepted.
-                                                               The next word waits at the port.
-configuration registers    a packet that completes and a       Cannot meet: packets other than
-                           frame that is running               FRAME are discarded in an active
-                                                               frame, or held until its flush
-                                                               ends (specification 3.5).
-frame state                a FRAME header and a frame that is  The running frame ends: its line is
-                           running                             padded, it is flushed, and the new
-                                                               frame starts after the flush.
-any port                   a transfer and a reset              No transfer: ``pix_in_ready`` is 0
-                                                               while ``rst_n`` is 0 and for up to
-                                                               8 clocks after.
-=========================  ==================================  ===================================
+====  ===================  ========================  ======================================  ========================  ==========================
+No.   Resource             Requests that meet        Outcome                                 Given by                  Bench run
+====  ===================  ========================  ======================================  ========================  ==========================
+C1    line-buffer word     read of line y-1 for      Read first. Word w of a slot is read    specification 7; RTL      ``workload``, ``gaps``
+                           the window; write of      after the strobe of column 2w-4         line-buffer access        (gaps at every phase of
+                           line y+1 into the same    (words 0 and 1 after columns 972 and    schedule                  the two-column and word
+                           slot word                 974 of the line before) and written                               schedules), and every run
+                                                     with line y+1 after the strobe of                                 whose tap map reads row 0.
+                                                     column 2w+1. A macro is read only                                 No assertion checks the
+                                                     after even-column strobes and written                             order.
+                                                     only after odd-column strobes, so it
+                                                     never sees a read and a write at one
+                                                     edge.
+C2    residue macro        prefetch read of line     The read goes first and the write       RTL residue store: read   ``gaps`` (DR-8) and every
+                           y-1; write of line y,     waits one clock in a one-word write     schedule and write        run; the RTL assertions
+                           at one edge               buffer. No macro is read at two edges   buffer                    ``one_access_rs0``,
+                                                     in a row and words complete at most                               ``one_access_rs1``,
+                                                     every second clock, so the buffer                                 ``no_lost_word``,
+                                                     never holds two words. Word u of line                             ``word_ready``,
+                                                     y-1 is read after column 2u-7 of line                             ``no_overwrite_rs0`` and
+                                                     y passes S4 (words 0 to 3 in the                                  ``no_overwrite_rs1`` in
+                                                     refill after each line), before line                              every run
+                                                     y writes it after column 2u+1.
+C3    window column        write of input column     The operand registers take the value    specification 4.2, 5;     every run without gaps;
+                           x+14; operand read of     from before the edge, and the write     RTL window register file  ``tapmap`` (every port
+                           column x+2 for pixel x,   lands at that edge.                                               reads every column)
+                           at one edge
+C4    coefficient macros   COEF row write; read      Cannot meet. A COEF packet opens only   specification 3.3, 5.1,   ``blanking``, ``packets``
+                           for a pixel               while no frame is active, and writes    7; RTL coefficient store  (COEF inside a frame is
+                                                     its row two edges after its last                                  discarded). The
+                                                     payload word. Reads come only from                                write-first rule cannot
+                                                     emitting columns of an active frame,                              be reached from the ports
+                                                     the first at column 13 of input line                              and no run exercises it.
+                                                     1. If both came at one edge the write
+                                                     would go first and the read would be
+                                                     dropped.
+C5    configuration        two packets for one       The packet completed last stands. The   specification 3.3, 5.1;   ``tapmap`` (row 0 written
+      registers and        register or row;          order is free between packets for       RTL phase generator and   again between frames),
+                                                                                                                       ``reset``
+      coefficient rows     packets for different     different registers or rows. A packet   window selects            (row 200 written again),
+                           ones                      takes effect as section 2 states,                                 ``packets`` (a cut COEF
+                                                     before a following frame first uses                               for row 3, then a
+                                                     it: LENS at column 0 of input line 1,                             complete one),
+                                                     the tap map and the rows at column 13                             ``workload`` (LENS in
+                                                     of input line 1. A cut packet changes                             blanking)
+                                                     nothing.
+C6    packet in progress   an unfinished packet; a   The packet is cut and discarded. A      specification 3.3         ``packets``
+                           header, pixel or line     payload word with no unfinished packet
+                           start word                is discarded.
+C7    active frame         a LENS, TAPS, COEF or     The packet is discarded with its        specification 3.3         ``packets`` (before line
+                           unknown packet; a frame   payload, except as C11 and C12 state.                             0, inside a line, between
+                           from its FRAME to the                                                                       lines), ``blanking``
+                           end of its flush                                                                            (frame A)
+C8    line in progress     a line start before the   The line start cuts the line. The line  specification 3.2, 5.1    ``lines`` (cut lines of
+                           976th word; a pixel       is padded with zero columns to column                             500, 1 and 975 words, a
+                           word after it             975, and the line start waits in the                              line of 1,000 words)
+                                                     hold register and enters as column 0
+                                                     after the last pad. A pixel word after
+                                                     the 976th is dropped.
+C9    hold register        the word that ended a     The held word is handled first.         specification 3.2, 3.6,   ``frame_h`` (the next line
+                           line or a frame; the      pix_in_ready is 0 from edge a+1 until   5.1                       start offered in the clock
+                           next word offered         the held word has been handled, so the                            after a FRAME), ``lines``
+                                                     next word waits at the port. The
+                                                     register never holds two words.
+C10   column strobe        an accepted pixel word;   Cannot meet. pix_in_ready is 0 during   specification 3.6         ``lines``, ``frame_h``;
+                           a pad or flush column     pad and flush columns.                                            the bench also bounds
+                                                                                                                       every stretch of
+                                                                                                                       pix_in_ready at 0
+C11   unfinished last      line H-1 before its       The header ends the line. It waits in   specification 3.5         ``lines`` (a LENS header
+      line                 976th word; any header    the hold register, the line is padded                             ends a 700-word last
+                                                     to column 975 and flushed at once, and                            line, R2-3)
+                                                     the header is handled after the flush.
+C12   last line before     line H-1 complete; a      A line start or a valid FRAME starts    specification 3.5, 3.6,   ``blanking`` (R2-1:
+      its flush            word before the flush     the flush at a+1. After the flush the   5.1                       LENS, TAPS and COEF right
+                           starts                    line start is dropped and the FRAME                               after the last word,
+                                                     begins a new frame. Any other header,                             stray payload and pixels,
+                                                     a FRAME with H outside 1 to 2160                                  H = 0, a line start and a
+                                                     included, waits in the hold register                              FRAME), ``frame_h`` (a
+                                                     until the flush has ended, does not                               FRAME right after the last
+                                                     move the flush and is then handled as                             line), ``reset`` (a reset
+                                                     the first word after the frame.                                   with a header held)
+                                                     pix_in_ready stays 0 meanwhile, for up
+                                                     to 1,200 clocks. A pixel word is
+                                                     dropped and a payload word discarded.
+C13   flush start          the 1,200-clock timer;    The later of the two starts the flush.  specification 3.5, 5.1    ``workload`` (the timer),
+                           column 975 of line H-1    Flush column 0 is strobed at                                      ``lines`` (a slow last
+                           entering the window       max(s+1200, c+1), with s the edge of                              line whose column 975
+                                                     the line start of line H-1 and c the                              comes after 1,200 clocks)
+                                                     strobe of its column 975.
+C14   frame                a valid FRAME; an active  If a line of the frame has started,     specification 3.3, 3.4    ``frame_h``
+                           frame                     the line is padded if unfinished, the
+                                                     frame is flushed with the started
+                                                     lines as its H, and the new frame
+                                                     begins after the flush. Otherwise the
+                                                     new frame begins at once with the new
+                                                     H. A FRAME with H outside 1 to 2160 is
+                                                     discarded and leaves the frame as it
+                                                     is, except as C11 and C12 state.
+C15   input port           a transfer; rst_n at 0    No transfer. pix_in_ready is 0 while    specification 3.6, 5.1,   ``reset`` (a word offered
+                                                     rst_n is 0 and rises 3 edges after      8                         during reset, an access
+                                                     rst_n rises, 1 edge in test mode. A                               in the first cycle after
+                                                     word offered during reset waits at                                it); every run checks
+                                                     the port.                                                         pix_in_ready and
+                                                                                                                       pix_out_valid while rst_n
+                                                                                                                       is 0, and the rise of
+                                                                                                                       pix_in_ready after it
+C16   coefficient row      a COEF write; rst_n       With the last payload word accepted at  specification 5.1, 8;     ``reset`` (a reset inside
+                           falling                   edge a, the row is written at edge a+2  RTL packet decoder        a COEF packet, 20 clocks
+                                                     if rst_n falls after edge a+1, and is                             after a write of new data,
+                                                     not written if rst_n falls before edge                            and right after a write of
+                                                     a+1. The row holds its old or its new                             unchanged data). No run
+                                                     data, never a mix, because the macro                              tells a write from no
+                                                     control flops take reset only                                     write with rst_n falling
+                                                     synchronously.                                                    between edges a and a+2.
+====  ===================  ========================  ======================================  ========================  ==========================
 
 4. Reset
 ========
@@ -106,8 +200,6 @@ any port                   a transfer and a reset              No transfer: ``pi
 discards an unfinished packet, the word in the hold register and any pad
 or flush columns not yet run, and sets the configuration registers to
 their reset values. Output pixels still in the pipeline are lost. The
-minimum pulse is 4 clocks. ``pix_in_ready`` rises 3 clocks after ``rst_n``
-rises (1 clock in test mode). The coefficient store, the line buffer and
-the residue store keep their contents. A COEF packet whose last payload
-word was accepted 4 or more clocks before ``rst_n`` falls has written its
-row.
+minimum pulse is 4 clocks. The coefficient store, the line buffer and the
+residue store keep their contents. What a reset does to a transfer and to
+a coefficient write is in section 3 (C15 and C16).
