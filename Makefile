@@ -68,6 +68,7 @@ include flow/backend.mk
 
 # Netlist checks: equivalence, scan flush, four-state reset
 include checks/checks.mk
+include flow/views.mk
 
 # Early sign-off
 # Constraints in every mode and corner, on the synthesized netlist. The

@@ -1,0 +1,89 @@
+# ===========================================================================
+# views.mk : hand-off views of the final block and their check
+# ===========================================================================
+
+# The top Makefile sets DESIGN, BUILD, DESIGN_BUILD and CONSTRAINTS; flow.mk
+# and backend.mk set FLOW_DIR and BLOCK_DIR; tools/tools.mk sets PNR_RUN.
+
+# Source and folders
+# VIEWS_FROM is the final stage's files without their extension, so that
+# make views builds the layout up to the final stage first. A trial can
+# name a copy of them there and leave the layout alone.
+VIEWS_FROM    ?= $(DESIGN_BUILD)/6_final
+VIEWS_BUILD   ?= $(BUILD)/views
+VIEWS_CORNERS := slow typ fast
+VIEWS_MODES   := func capture shift
+
+VIEWS_GDS      = $(VIEWS_BUILD)/$(DESIGN).gds
+VIEWS_NETLISTS = $(VIEWS_BUILD)/$(DESIGN).v $(VIEWS_BUILD)/$(DESIGN)_pg.v
+VIEWS_LEF      = $(VIEWS_BUILD)/$(DESIGN).lef
+VIEWS_SPEF     = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BUILD)/spef/$(DESIGN)_$(corner).spef)
+VIEWS_LIBERTY  = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BUILD)/lib/$(DESIGN)_$(corner).lib)
+VIEWS_SDC      = $(foreach mode,$(VIEWS_MODES),\
+                     $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BUILD)/sdc/$(DESIGN)_$(mode)_$(corner).sdc))
+
+VIEWS_ENV    = DESIGN=$(DESIGN) FLOW_DIR=$(FLOW_DIR) BLOCK_DIR=$(BLOCK_DIR) \
+               VIEWS_DB=$(VIEWS_FROM).odb VIEWS_OUT=$(VIEWS_BUILD) VIEWS_CORNERS="$(VIEWS_CORNERS)"
+VIEWS_INPUTS = $(VIEWS_FROM).odb $(BLOCK_DIR)/setup.tcl $(FLOW_DIR)/views.mk /opt/signoff/sdc.tcl
+
+# Router session of a view
+# A failed session leaves none of its files behind.
+# Usage in a recipe: $(call views_session,SCRIPT,LOG,SETTINGS,FILES)
+define views_session
+	@mkdir -p $(VIEWS_BUILD)/logs
+	@echo "views: $(notdir $(basename $(2))), log in $(2)"
+	@$(VIEWS_ENV) $(3) $(PNR_RUN) $(1) > $(2) 2>&1 || { tail -n 30 $(2); rm -f $(4); exit 1; }
+endef
+
+.PHONY: views check-views check-views-bad
+
+views: $(VIEWS_GDS) $(VIEWS_NETLISTS) $(VIEWS_LEF) $(VIEWS_SPEF) $(VIEWS_LIBERTY) $(VIEWS_SDC)
+
+# Stream
+# The signed-off GDS as the final stage merged it.
+$(VIEWS_GDS): $(VIEWS_FROM).gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# Netlists, LEF abstract and parasitics
+$(VIEWS_NETLISTS) $(VIEWS_LEF) $(VIEWS_SPEF) &: $(VIEWS_INPUTS) $(FLOW_DIR)/lib/views_physical.tcl | check-tools
+	$(call views_session,$(FLOW_DIR)/lib/views_physical.tcl,$(VIEWS_BUILD)/logs/physical.log,\
+	    FLOW_CORNERS=slow,$(VIEWS_NETLISTS) $(VIEWS_LEF) $(VIEWS_SPEF))
+
+# Timing models
+# Func mode, one corner a session, so that no view can take another
+# corner's clock-to-output.
+$(VIEWS_BUILD)/lib/$(DESIGN)_%.lib: $(VIEWS_BUILD)/spef/$(DESIGN)_%.spef $(VIEWS_INPUTS) \
+                                    $(FLOW_DIR)/lib/views_timing.tcl $(CONSTRAINTS) | check-tools
+	$(call views_session,$(FLOW_DIR)/lib/views_timing.tcl,$(VIEWS_BUILD)/logs/liberty_$*.log,\
+	    VIEWS_KIND=liberty VIEWS_MODE=func FLOW_CORNERS=$*,$@ $(@:.lib=.sdc))
+
+# Constraints as signed off
+# One session for each mode and corner, as sign-off reads them: the port
+# delays count from the register clock pin nearest the mean clock arrival
+# at that corner.
+$(VIEWS_BUILD)/sdc/$(DESIGN)_%.sdc: $(VIEWS_SPEF) $(VIEWS_INPUTS) $(FLOW_DIR)/lib/views_timing.tcl \
+                                    $(CONSTRAINTS) | check-tools
+	$(call views_session,$(FLOW_DIR)/lib/views_timing.tcl,$(VIEWS_BUILD)/logs/sdc_$*.log,\
+	    VIEWS_KIND=sdc VIEWS_MODE=$(word 1,$(subst _, ,$*)) FLOW_CORNERS=$(word 2,$(subst _, ,$*)),$@)
+
+# View check
+# The LEF and Liberty views read back with the router and the timer, held
+# to the final netlist and, port by port, to the block's own timing at
+# each corner. VIEWS_CHECKED names the folder of views that it reads.
+VIEWS_CHECKED ?= $(VIEWS_BUILD)
+VIEWS_CHECK_ENV = DESIGN=$(DESIGN) FLOW_DIR=$(FLOW_DIR) BLOCK_DIR=$(BLOCK_DIR) \
+                  CHECK_DB=$(VIEWS_FROM).odb CHECK_CORNERS="$(VIEWS_CORNERS)" CHECK_PNR="$(PNR_RUN)"
+
+check-views: views | check-tools
+	@$(VIEWS_CHECK_ENV) CHECK_VIEWS=$(VIEWS_CHECKED) CHECK_WORK=$(VIEWS_CHECKED)/check \
+	    CHECK_REPORT=$(VIEWS_CHECKED)/check/views.rpt tclsh checks/views/check.tcl
+
+# Bad input
+# Corrupted copies of the views under VIEWS_TRIALS, each of which the view
+# check must fail for its own reason.
+VIEWS_TRIALS ?= $(BUILD)/views_test/bad
+
+check-views-bad: views | check-tools
+	@$(VIEWS_CHECK_ENV) CHECK_VIEWS=$(VIEWS_BUILD) CHECK_TRIALS=$(VIEWS_TRIALS) \
+	    tclsh checks/views/bad_input.tcl
