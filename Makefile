@@ -39,7 +39,7 @@ define content_key
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
 endef
 
-.PHONY: all synth test early lock bench flow-status signoff power-sources final-picture FORCE
+.PHONY: all synth test early lock bench bench-taps flow-status signoff power-sources final-picture FORCE
 FORCE:
 
 all: synth
@@ -132,3 +132,10 @@ test:
 	$(MAKE) --no-print-directory equiv
 	$(MAKE) --no-print-directory scan-flush reset-x
 	@echo "test: 11 passed, 0 failed"
+
+# Bench at TAPS 6 and 5
+# Every scenario on a copy of the bench with TAPS set on the design,
+# against case files of the reference model at that value.
+bench-taps: | check-tools
+	@CHECK_SIM="$(SIM_RUN)" CHECK_RTL="$(RTL)" CHECK_WORK=$(BUILD)/checks/taps \
+	    tclsh tb/taps_runs.tcl

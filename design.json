@@ -29,15 +29,15 @@
     "plusargs": [
       "+case=workload",
       "+case=gaps",
-      "+case=reset",
+      "+case=reset +verilator+rand+reset+2 +verilator+seed+3",
       "+case=frame_h",
       "+case=lines",
       "+case=blanking",
-      "+case=packets",
+      "+case=reset_min +then=packets +verilator+rand+reset+2 +verilator+seed+7",
       "+case=tapmap",
       "+case=workload +jitter=1",
       "+case=lines +jitter=2",
-      "+case=reset +jitter=3",
+      "+case=reset_min +then=reset +jitter=3 +verilator+rand+reset+2 +verilator+seed+11",
       "+case=blanking +jitter=4"
     ]
   },

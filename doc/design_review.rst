@@ -13,49 +13,57 @@ The plan was read against the requirements by reviewers who had no part in
 it. Each finding below is a concrete case that fails the plan as first
 written. The plan was then fixed. Each row names the bench run, assertion or
 layout run that shows the fix holds. Bench runs are named by their case
-(``+case=NAME``).
+(``+case=NAME``). The case ``reset_min`` runs ahead of ``packets`` and of
+``reset`` (``+then=NAME``), each time from a random start state.
 
 2. First review
 ===============
 
 The following table lists the findings of the first review.
 
-======  ==========================================  ========  =======================================  ===================  =======
-Tag     Failing case                                Severity  Fix                                      Covered by           State
-======  ==========================================  ========  =======================================  ===================  =======
-DR-1    Gated S3 to S6 repeat pixel 959 or hold     high      valid bits and output register on the    bench, every run:    passing
-        stale data while valid is 0                           free clock; output register loads 0      zero check on every
+======  ==========================================  ========  =======================================  ==============================  =======
+Tag     Failing case                                Severity  Fix                                      Covered by                      State
+======  ==========================================  ========  =======================================  ==============================  =======
+DR-1    Gated S3 to S6 repeat pixel 959 or hold     high      valid bits and output register on the    every bench run: the output     passing
+        stale data while valid is 0                           free clock; output register loads 0      zero check (``idle``) on every
                                                               when S6 is not valid                     clock
-DR-2    Flush with ready low freezes the window,    high      one column strobe from acceptance or     ``lines``,           passing
-        phase and line buffer                                 flush steps all three                    ``workload``
-DR-3    Bench figures fail a correct design when    medium    figures only from gapless runs, each     ``workload`` prints  passing
-        the input has gaps                                    rate over its own words                  them, ``gaps`` not
-DR-4    ``A_BM`` not all ones drops written bits    high      wrappers drive ``A_BM`` to all ones      every run reads      passing
-                                                                                                       back written data;
-                                                                                                       gate simulation
-DR-5    Reset of this block alone loses frame       high      FRAME is the only frame start, accepted  ``reset``,           passing
+DR-2    Flush with ready low freezes the window,    high      one column strobe from acceptance or     ``lines``, ``workload``         passing
+        phase and line buffer                                 flush steps all three
+DR-3    Bench figures fail a correct design when    medium    figures only from gapless runs, each     ``workload`` prints them,       passing
+        the input has gaps                                    rate over its own words                  ``gaps`` not
+DR-4    ``A_BM`` not all ones drops written bits    high      wrappers drive ``A_BM`` to all ones      every bench run reads back      passing
+                                                                                                       written data, and ``reset``
+                                                                                                       and ``reset_min`` all 8,448
+                                                                                                       coefficients; gate simulation
+DR-5    Reset of this block alone loses frame       high      FRAME is the only frame start, accepted  ``reset``, ``reset_min``,       passing
         alignment; H = 0 or H > 2160 likewise                 at any time; lines dropped until the     ``frame_h``
                                                               first FRAME; H outside 1..2160 dropped
-DR-6    Short last line holds the flush until the   high      timed flush; the ending word waits in    ``lines``            passing
+DR-6    Short last line holds the flush until the   high      timed flush; the ending word waits in    ``lines``                       passing
         next frame                                            the hold register
-DR-7    Cut line leaves stale data in both stores   high      cut line padded to column 975 with       ``lines``            passing
+DR-7    Cut line leaves stale data in both stores   high      cut line padded to column 975 with       ``lines``                       passing
                                                               zeros; the model pads the same way
-DR-8    Residue store read and write meet on one    high      prefetched reads, one-word write         ``gaps``; RTL        passing
-        single-port macro with input gaps                     buffer that gives way to reads           assertion
-DR-9    Outline left out the halos (65% instead     medium    utilization counts halos out; core       floorplan report     missed
+DR-8    Residue store read and write meet on one    high      prefetched reads, one-word write         ``gaps``; RTL assertions        passing
+        single-port macro with input gaps                     buffer that gives way to reads           ``one_access_rs0`` and
+                                                                                                       ``one_access_rs1``
+DR-9    Outline left out the halos (65% instead     medium    utilization counts halos out; core       floorplan report                missed
         of 56%)                                               from the trial synthesis
-DR-10   Multiply and lane sum have no margin as     high      carry-save S3 and S4, one carry-         placed timing at     failing
-        single stages                                         propagate add in S5                      the slow corner
-L-1     Masks of row y-1 and of the residue must    medium    masks follow the output line             ``tapmap`` (two      passing
-        follow output line 0                                                                           frames)
-L-2     Tap-map entries 108 to 127                  low       they read 0                              ``tapmap``           passing
-L-3     Reset during a COEF write corrupts a row    medium    macro control flops reset                ``reset``            passing
-                                                              synchronously
-L-4     TAPS below 11                               low       3 x ceil(TAPS/6) coefficient macros      trial synthesis      passing
-L-5     Phase register far from the input           medium    phase generator in the west channel      placed input paths   open
-L-6     Hold into the macros at the slow corner     medium    delay cells counted in the 2% budget     hold-buffer report   passing
-L-7     LB0 and LB3 nets route round their pairs    low       checked at the first global route        congestion map       passing
-======  ==========================================  ========  =======================================  ===================  =======
+DR-10   Multiply and lane sum have no margin as     high      carry-save S3 and S4, one carry-         placed timing at the slow       failing
+        single stages                                         propagate add in S5                      corner
+L-1     Masks of row y-1 and of the residue must    medium    masks follow the output line             ``tapmap`` (two frames)         passing
+        follow output line 0
+L-2     Tap-map entries 108 to 127                  low       they read 0                              ``tapmap``                      passing
+L-3     Reset during a COEF write corrupts a row    medium    macro control flops reset                ``reset``, ``reset_min``;       passing
+                                                              synchronously                            where reset falls 0 to 3
+                                                                                                       clocks after the last COEF
+                                                                                                       word, for which no outcome is
+                                                                                                       stated, only with the row's
+                                                                                                       own data
+L-4     TAPS below 11                               low       3 x ceil(TAPS/6) coefficient macros      ``tb/taps_runs.tcl``: every     passing
+                                                                                                       scenario at TAPS 6 and 5
+L-5     Phase register far from the input           medium    phase generator in the west channel      placed input paths              open
+L-6     Hold into the macros at the slow corner     medium    delay cells counted in the 2% budget     hold-buffer report              passing
+L-7     LB0 and LB3 nets route round their pairs    low       checked at the first global route        congestion map                  passing
+======  ==========================================  ========  =======================================  ==============================  =======
 
 The states come from the runs of section 4. ``missed`` is a target that
 the layout does not reach and that stands in the pending list with its
@@ -66,20 +74,20 @@ figure.
 
 The following table lists the cases of the second review.
 
-======  ==========================================  ========  ======================================  ===================  =======
-Tag     Failing case                                Severity  Fix                                     Covered by           State
-======  ==========================================  ========  ======================================  ===================  =======
-R2-1    Configuration packets sent right after the  high      a header after line H-1 waits in the    ``blanking``         passing
+======  ==========================================  ========  ======================================  ==============================  =======
+Tag     Failing case                                Severity  Fix                                     Covered by                      State
+======  ==========================================  ========  ======================================  ==============================  =======
+R2-1    Configuration packets sent right after the  high      a header after line H-1 waits in the    ``blanking``                    passing
         last line are lost, or a header read as a             hold register until the flush ends,
         line start moves output line H-1 early                then applies; only a pixel line start
                                                               (pkt = 0) ends a line
-R2-2    The 1,200-clock flush timer cuts off a      high      the flush starts at the later of 1,200  ``lines``            passing
+R2-2    The 1,200-clock flush timer cuts off a      high      the flush starts at the later of 1,200  ``lines``                       passing
         slow last line                                        clocks after the line start and the
                                                               clock after column 975 entered
-R2-3    With R2-2's rule, a short last line         high      any header ends an unfinished last      ``lines``            passing
+R2-3    With R2-2's rule, a short last line         high      any header ends an unfinished last      ``lines``                       passing
         followed by blanking packets stays open               line: it is padded and flushed, and
         and the packets are discarded                         the header is applied after the flush
-======  ==========================================  ========  ======================================  ===================  =======
+======  ==========================================  ========  ======================================  ==============================  =======
 
 R2-3 was found while the second review's fixes were built, by the
 reference model's scenario for a short last line.
@@ -100,7 +108,7 @@ R2-3
 DR-9         floorplan report: 51.7% against 56% (run records R2 and R4)
 DR-10        placed timing +0.110 ns (R2); the sign-off slack of the routed
              layout is in the README's table
-L-4          unit lint and simulations at TAPS 11, 6 and 5
+L-4          tb/taps_runs.tcl: all nine scenarios pass at TAPS 6 and 5 (18 of 18 runs)
 L-5          sign-off port budgets on the routed layout (README)
 L-6          hold-buffer share on the routed layout (README)
 L-7          routed with 0 router violations; congestion map in the run

@@ -117,6 +117,17 @@ reset       21,345   9       14,887   39,966    reset mid-frame and recovery at
                                                 all 8,448 coefficients, 4-clock
                                                 resets, reset in padding, in the
                                                 flush and with a held header
+reset_min   31,224   23      22,567   64,837    resets of 4 clocks: of the idle
+                                                block, in a line, after column
+                                                975, in pad columns, in LENS,
+                                                TAPS and COEF packets, 0 to 4
+                                                clocks after a COEF write, around
+                                                and in the last-line flush, with a
+                                                held header, again 1 to 3 clocks
+                                                after a reset; the next word in
+                                                the first clock after each; a
+                                                readback of all 8,448
+                                                coefficients
 frame_h     22,041   0       16,320   43,073    H = 0, 2161 and 4095 discarded,
                                                 H = 1 and 2160, FRAME inside a
                                                 line, between lines, after the last

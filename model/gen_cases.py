@@ -24,8 +24,16 @@ FIRST_GAP      = 16
 BLANKING_GAP   = 1500
 DRAIN_WAIT     = 3000
 
-# least gap from a COEF packet's last payload word to a reset (specification 9.3)
+# least gap from a COEF packet's last payload word to a reset (interface, section 3, row C16)
 COEF_RESET_GAP = 20
+
+# Minimum reset pulse in clocks (specification 8)
+MIN_RESET      = 4
+
+# Clocks from the acceptance of column 975 of a last line on the cadence to
+# flush column 0 (specification 5.1): a RESET op with this gap drops rst_n
+# just after that column is strobed.
+FLUSH_START    = LINE_PERIOD - (LINE_WORDS - 1)
 
 # Lens settings of a slanted lenticular sheet, 24-bit phase units
 PITCH        = 0x37A2C5
@@ -466,7 +474,7 @@ def scenario_reset():
         s.payload(word)
 
     # Reset 20 clocks after a COEF write of new data, the least gap that
-    # specification 9.3 allows; the readback below shows a dropped write.
+    # interface, section 3, row C16 allows; the readback below shows a dropped write.
     # Next word offered in reset.
     s.coef(200, rewritten_row(table[200]), 20)
     s.reset(4, COEF_RESET_GAP, 1)
@@ -913,6 +921,157 @@ def scenario_tapmap():
     return s
 
 
+def scenario_reset_min():
+    s = Scenario("reset_min", [
+        "Resets at the minimum of 4 clocks (specification 3.6, 5.1 and 8), after the bench's own",
+        "4-clock resets at power-up. The first COEF header is offered in the first clock after them.",
+        "A reset of the idle block; resets during a line, after column 975, in the pad columns of a cut",
+        "line, inside a LENS, a TAPS and a COEF packet; 0 to 3 clocks after a COEF write of unchanged data",
+        "and 4 clocks after one of new data; one clock before flush column 0, just after it, in the middle",
+        "and just after the last flush column, and as pix_in_ready rises after the flush; in the flush of",
+        "a cut last line whose header waits in the hold register; again 1, 2 and 3 clocks after a reset.",
+        "After each reset the next word is offered in its first clock: a pixel, a line start, a payload",
+        "word, a COEF or LENS header, or a FRAME.",
+        "Frames after the resets run on the reset configuration or on packets sent after the reset.",
+        "A readback of all 256 x 33 coefficients at the end shows that the store kept its rows.",
+        "Pixels lie in 0 to 40, so that most outputs of the positive store do not clamp.",
+    ], "whole lines on the cadence, with resets; figures do not apply")
+    rng = random.Random(1010)
+
+    def dark():
+        return dark_line(rng, 40)
+
+    # Store load, its first header in the first clock after the bench's reset
+    table = [random_row(rng, 0, 511) for address in range(256)]
+    s.coef_table(table, 0)
+
+    # Idle block. The frame that follows runs on the reset LENS and tap map
+    # and on the store as it was loaded.
+    s.lens(PITCH, SLANT, OFFSET, 10)
+    s.taps(workload_map())
+    s.reset(MIN_RESET, 30)
+    s.frame(2, 0)
+    s.cadence_lines([dark() for number in range(2)], 40)
+
+    # During a line, at column 500, with output line 1 in the pipeline. The
+    # rest of the line and the next line are dropped.
+    s.lens(PITCH, SLANT, OFFSET, BLANKING_GAP)
+    s.taps(workload_map())
+    s.frame(3)
+    lines = [dark() for number in range(3)]
+    s.cadence_lines(lines[:2], 40)
+    s.line(lines[2][:500], CADENCE_GAP)
+    s.reset(MIN_RESET)
+    for column in range(500, LINE_WORDS):
+        s.pixel(lines[2][column])
+    s.line(dark(), CADENCE_GAP)
+
+    # During a line, with a FRAME in the first clock. The new frame starts
+    # over stale line buffer and residue contents.
+    s.lens(PITCH, SLANT, OFFSET, 100)
+    s.frame(2)
+    s.line(dark()[:300], 40)
+    s.reset(MIN_RESET)
+    s.frame(2, 0)
+    s.cadence_lines([dark() for number in range(2)], 40)
+
+    # Right after column 975 of line 0, with the next line start in the first clock
+    s.frame(3, BLANKING_GAP)
+    s.line(dark(), 40)
+    s.reset(MIN_RESET)
+    s.line(dark(), 0)
+
+    # In the pad columns of a cut line, with its held line start lost
+    s.frame(3, 100)
+    s.line(dark(), 40)
+    s.line(dark()[:600], CADENCE_GAP)
+    s.line_start(gray(30))
+    s.reset(MIN_RESET, 100)
+    s.line_start(gray(20), 0)
+
+    # Inside a TAPS packet. Its last five words are stray, and the frame
+    # after them runs on the reset tap map and LENS. A packet that the
+    # reset left open would take three of them as a LENS payload.
+    bad_map = [rng.randrange(108) for entry in range(33)]
+    s.lens(PITCH, SLANT, OFFSET, 100)
+    s.taps(workload_map())
+    s.header(TYPE_TAPS)
+    words = taps_payload(bad_map)
+    for word in words[:6]:
+        s.payload(word)
+    s.reset(MIN_RESET)
+    for word in words[6:]:
+        s.payload(word)
+    s.frame(2)
+    s.cadence_lines([dark() for number in range(2)], 40)
+
+    # Inside a LENS packet. Its last two words and one more are stray, and
+    # LENS stays at 0 for the frame after a new tap map.
+    s.lens(PITCH, SLANT, OFFSET, BLANKING_GAP)
+    s.header(TYPE_LENS)
+    s.payload(PITCH + 0x010000)
+    s.reset(MIN_RESET)
+    s.payload(SLANT + 0x020000)
+    s.payload(OFFSET + 0x300000)
+    s.payload(PITCH + 0x000400)
+    s.taps(workload_map())
+    s.frame(2)
+    s.cadence_lines([dark() for number in range(2)], 40)
+
+    # Between a COEF header and its payload, once the parser has opened the
+    # packet. Row 77 keeps its data.
+    s.header(TYPE_COEF, 77, BLANKING_GAP)
+    s.reset(MIN_RESET, 2)
+    for word in coef_payload(rewritten_row(table[77])):
+        s.payload(word)
+
+    # 0 to 3 clocks after a COEF write of the stored data, where either
+    # outcome leaves the row as it was, then 4 clocks after a write of new
+    # data, which must have landed (interface document, section 4).
+    for gap, address in enumerate((201, 202, 203, 204)):
+        s.coef(address, table[address], 20 if gap == 0 else 0)
+        s.reset(MIN_RESET, gap)
+    s.coef(205, rewritten_row(table[205]), 0)
+    s.reset(MIN_RESET, 4)
+
+    # Around the last-line flush of one-line frames. Each FRAME comes in the
+    # first clock after the reset before it.
+    s.frame(1, 0)
+    for gap in (FLUSH_START - 1, FLUSH_START, FLUSH_START + 488, FLUSH_START + 975, FLUSH_START + 976):
+        s.line(dark(), 40)
+        s.reset(MIN_RESET, gap)
+        s.frame(1, 0)
+    s.line(dark(), 40)
+
+    # In the flush of a cut last line whose LENS header waits in the hold
+    # register; the header is lost and its payload is stray
+    s.lens(PITCH, SLANT, OFFSET, BLANKING_GAP)
+    s.frame(2)
+    s.line(dark(), 40)
+    s.line(dark()[:700], CADENCE_GAP)
+    s.header(TYPE_LENS, 0)
+    s.reset(MIN_RESET, (LINE_WORDS - 700) + 300)
+    for value in (PITCH + 0x0200, SLANT, OFFSET + 0x300000):
+        s.payload(value)
+    s.frame(2, 20)
+    s.cadence_lines([dark() for number in range(2)], 40)
+
+    # Again 1, 2 and 3 clocks after a reset ends, before pix_in_ready rises
+    s.reset(MIN_RESET, BLANKING_GAP)
+    s.reset(MIN_RESET, 1)
+    s.reset(MIN_RESET, 2)
+    s.reset(MIN_RESET, 3)
+
+    # Readback of the whole store
+    s.lens(0x010000, 0xC00000, 0, 0)
+    s.taps(readback_map())
+    s.frame(3, 5)
+    s.cadence_lines([readback_line(residue) for residue in (1, 9, 6)], 40)
+
+    s.end()
+    return s
+
+
 SCENARIOS = [
     scenario_workload,
     scenario_gaps,
@@ -922,6 +1081,7 @@ SCENARIOS = [
     scenario_blanking,
     scenario_packets,
     scenario_tapmap,
+    scenario_reset_min,
 ]
 
 

@@ -18,8 +18,9 @@ module xtc_tb;
   localparam int MAX_HEIGHT         = 2160;
   localparam int FRAME_TYPE         = 1;
 
-  // Ready figures
-  localparam int RESET_READY_CLOCKS = 8;
+  // Reset and ready figures
+  localparam int MIN_RESET          = 4;
+  localparam int READY_RISE_EDGES   = 3;
   localparam int FLUSH_READY_LOW    = 980;
   localparam int FLUSH_MARGIN       = 4;
 
@@ -41,10 +42,8 @@ module xtc_tb;
 
   // Bench limits
   localparam int RING_LINES         = 8;
-  localparam int POWER_UP_RESET     = 2;
   localparam int POWER_UP_RELEASE   = 4;
-  localparam int INITIAL_RESET      = 8;
-  localparam int POWER_UP_CLOCKS    = POWER_UP_RESET + POWER_UP_RELEASE + INITIAL_RESET;
+  localparam int POWER_UP_CLOCKS    = 2 * MIN_RESET + POWER_UP_RELEASE - 1;
   localparam int MAX_MESSAGES       = 30;
   localparam int MAX_ERRORS         = 5000;
 
@@ -102,6 +101,7 @@ module xtc_tb;
 
   // Settings
   string       case_name;
+  string       then_name;
   real         period_ns;
   int          jitter_seed;
   bit          jitter_on;
@@ -115,6 +115,8 @@ module xtc_tb;
   int          stim_resets;
   int          expect_marks;
   int          expect_pixels;
+  int          expect_end;
+  int          junction_op;
   int          max_cycles;
 
   // Failures
@@ -136,6 +138,8 @@ module xtc_tb;
   logic [51:0] op;
   int          rise_cycle;
   int          resets_done;
+  int          pixels_lost;
+  int          release_offers;
   int          words_accepted;
 
   // Expected stream
@@ -394,29 +398,25 @@ module xtc_tb;
   // Case files
   // ===========================================================================
 
-  function automatic void load_case();
+  // Reads one case into the arrays from the given positions on. Its END op
+  // and END entry are left at stim_ops and expect_end.
+  function automatic void read_case(string name, int stim_start, int expect_start);
     string stim_file;
     string expect_file;
     int    kind;
     int    code;
 
-    for (int index = 0; index < STIM_DEPTH; index++)
-      stim[index] = STIM_FILL;
-    for (int index = 0; index < EXPECT_DEPTH; index++)
-      expect_word[index] = EXPECT_FILL;
-    stim_file   = {"tests/cases/", case_name, ".stim"};
-    expect_file = {"tests/cases/", case_name, ".exp"};
-    $readmemh(stim_file, stim);
-    $readmemh(expect_file, expect_word);
+    stim_file   = {"tests/cases/", name, ".stim"};
+    expect_file = {"tests/cases/", name, ".exp"};
+    $readmemh(stim_file, stim, stim_start);
+    $readmemh(expect_file, expect_word, expect_start);
 
     // Stimulus ops up to END
-    stim_ops    = 0;
-    stim_resets = 0;
-    max_cycles  = 0;
+    stim_ops = stim_start;
     while (stim_ops < STIM_DEPTH) begin
       code = int'(stim[stim_ops][51:48]);
       if (stim[stim_ops] === STIM_FILL) begin
-        fail("format", $sformatf("%s is missing or ends after %0d ops without an END op", stim_file, stim_ops));
+        fail("format", $sformatf("%s is missing or ends after %0d ops without an END op", stim_file, stim_ops - stim_start));
         break;
       end
       if (code == OP_END) begin
@@ -425,27 +425,26 @@ module xtc_tb;
       end
       if (code == OP_RESET) begin
         stim_resets++;
-        if (stim[stim_ops][15:0] < 4)
-          fail("format", $sformatf("op %0d of %s holds reset for %0d clocks, under the minimum of 4",
-                                   stim_ops, stim_file, stim[stim_ops][15:0]));
-        max_cycles = max_cycles + int'(stim[stim_ops][47:32]) + int'(stim[stim_ops][15:0]) + RESET_READY_CLOCKS;
+        if (stim[stim_ops][15:0] < MIN_RESET)
+          fail("format", $sformatf("op %0d of %s holds reset for %0d clocks, under the minimum of %0d",
+                                   stim_ops - stim_start, stim_file, stim[stim_ops][15:0], MIN_RESET));
+        max_cycles = max_cycles + int'(stim[stim_ops][47:32]) + int'(stim[stim_ops][15:0]) + READY_RISE_EDGES;
       end else if (code == OP_WORD) begin
         max_cycles = max_cycles + int'(stim[stim_ops][47:32]) + 1;
         if (stim[stim_ops][30])
           max_cycles = max_cycles + READY_LOW_LIMIT;
       end else begin
-        fail("format", $sformatf("op %0d of %s has the unknown code %0d", stim_ops, stim_file, code));
+        fail("format", $sformatf("op %0d of %s has the unknown code %0d", stim_ops - stim_start, stim_file, code));
       end
       stim_ops++;
     end
 
     // Expected entries up to END
-    expect_pixels = 0;
-    expect_marks  = 0;
-    for (int index = 0; index < EXPECT_DEPTH; index++) begin
-      kind = int'(expect_word[index][33:32]);
-      if (expect_word[index] === EXPECT_FILL) begin
-        fail("format", $sformatf("%s is missing or ends after %0d entries without an END entry", expect_file, index));
+    expect_end = expect_start;
+    while (expect_end < EXPECT_DEPTH) begin
+      kind = int'(expect_word[expect_end][33:32]);
+      if (expect_word[expect_end] === EXPECT_FILL) begin
+        fail("format", $sformatf("%s is missing or ends after %0d entries without an END entry", expect_file, expect_end - expect_start));
         break;
       end
       if (kind == KIND_END)
@@ -455,10 +454,39 @@ module xtc_tb;
       else if (kind == KIND_PIXEL)
         expect_pixels++;
       else
-        fail("format", $sformatf("entry %0d of %s has the unknown kind %0d", index, expect_file, kind));
+        fail("format", $sformatf("entry %0d of %s has the unknown kind %0d", expect_end - expect_start, expect_file, kind));
+      expect_end++;
     end
+  endfunction
+
+  function automatic void load_case();
+    for (int index = 0; index < STIM_DEPTH; index++)
+      stim[index] = STIM_FILL;
+    for (int index = 0; index < EXPECT_DEPTH; index++)
+      expect_word[index] = EXPECT_FILL;
+    stim_ops      = 0;
+    stim_resets   = 0;
+    expect_pixels = 0;
+    expect_marks  = 0;
+    max_cycles    = 0;
+    junction_op   = -1;
+    read_case(case_name, 0, 0);
+
+    // A second case (+then=NAME) follows the first one's drain wait and a
+    // reset of the minimum length, in place of the first one's END, so it
+    // starts from reset as after power-up.
+    if (then_name != "" && errors == 0) begin
+      junction_op = stim_ops;
+      stim[junction_op]      = {OP_RESET[3:0], stim[junction_op][47:32], 16'd0, MIN_RESET[15:0]};
+      expect_word[expect_end] = {KIND_MARK[1:0], 32'd0};
+      stim_resets++;
+      expect_marks++;
+      max_cycles = max_cycles + MIN_RESET + READY_RISE_EDGES;
+      read_case(then_name, junction_op + 1, expect_end + 1);
+    end
+
     if (expect_marks != stim_resets)
-      fail("format", $sformatf("%s has %0d reset marks for %0d RESET ops", expect_file, expect_marks, stim_resets));
+      fail("format", $sformatf("the expected files have %0d reset marks for %0d RESET ops", expect_marks, stim_resets));
 
     // A correct design stalls at most READY_LOW_LIMIT clocks for each line
     // start or header, so twice the sum bounds the run with room to spare.
@@ -549,14 +577,21 @@ module xtc_tb;
     pix_in_data  = word[29:0];
   endfunction
 
-  function automatic void skip_to_mark();
-    while (expect_index < EXPECT_DEPTH && int'(expect_word[expect_index][33:32]) == KIND_PIXEL)
+  // Returns the number of expected pixels that the reset drops
+  function automatic int skip_to_mark();
+    int skipped;
+
+    skipped = 0;
+    while (expect_index < EXPECT_DEPTH && int'(expect_word[expect_index][33:32]) == KIND_PIXEL) begin
       expect_index++;
+      skipped++;
+    end
     // load_case has matched the marks with the RESET ops
     if (expect_index < EXPECT_DEPTH && int'(expect_word[expect_index][33:32]) == KIND_MARK) begin
       expect_index++;
       marks_used++;
     end
+    return skipped;
   endfunction
 
   function automatic int extra_gap();
@@ -571,6 +606,7 @@ module xtc_tb;
   // Runs once in each interval, a quarter period after the edge.
   function automatic void drive_step();
     bit settled;
+    int lost;
 
     // Word taken at the edge that opened this interval
     if (drive_state == DRIVE_OFFER && take) begin
@@ -584,24 +620,23 @@ module xtc_tb;
     while (!settled) begin
       case (drive_state)
         DRIVE_INIT: begin
-          // Power-up: reset from before the first edge, a release long
-          // enough for the synchronizer to fill, then the initial reset.
-          // A flop with an asynchronous reset on a gated clock is reset in
+          // Power-up: two resets of the minimum length with a release of
+          // four clocks between them. The first starts before the first
+          // edge, so no edge meets the start state out of reset. A flop
+          // with an asynchronous reset on a gated clock is reset in
           // simulation only on a falling edge of the synchronized reset,
-          // which a start state of 0 gives only at the second reset.
-          if (wait_count > INITIAL_RESET + POWER_UP_RELEASE) begin
-            wait_count--;
+          // which the first reset gives only from some start states and
+          // the second gives always.
+          if (cycle < MIN_RESET - 1) begin
             rst_n = 1'b0;
-            drive_idle();
-            settled = 1'b1;
-          end else if (wait_count > INITIAL_RESET) begin
-            wait_count--;
+          end else if (cycle < MIN_RESET - 1 + POWER_UP_RELEASE) begin
+            if (rst_n == 1'b0)
+              rise_cycle = cycle;
             rst_n = 1'b1;
-            drive_idle();
-            settled = 1'b1;
-          end else if (wait_count > 0) begin
-            wait_count--;
+          end else if (cycle < POWER_UP_CLOCKS) begin
             rst_n = 1'b0;
+          end
+          if (cycle < POWER_UP_CLOCKS) begin
             drive_idle();
             settled = 1'b1;
           end else begin
@@ -648,7 +683,10 @@ module xtc_tb;
             settled = 1'b1;
           end else begin
             wait_count = int'(op[15:0]);
-            skip_to_mark();
+            lost       = skip_to_mark();
+            pixels_lost += lost;
+            if (op_index == junction_op && lost > 0)
+              fail("count", $sformatf("%0d expected pixels of case %s have not come out at its end", lost, case_name));
             track_reset();
             resets_done++;
             drive_state = DRIVE_RESET_LOW;
@@ -729,10 +767,6 @@ module xtc_tb;
     ready_high = pix_in_ready === 1'b1;
     take       = rst_n == 1'b1 && pix_in_valid == 1'b1 && ready_high;
 
-    // Nothing is judged before one edge of the initial reset has passed
-    if (cycle < POWER_UP_RESET + POWER_UP_RELEASE + 1)
-      return;
-
     // Reset
     if (rst_n == 1'b0) begin
       if (pix_in_ready !== 1'b0)
@@ -743,11 +777,23 @@ module xtc_tb;
     end else begin
       if (pix_in_ready !== 1'b0 && pix_in_ready !== 1'b1)
         fail("ready", "pix_in_ready is unknown");
-      if (cycle == rise_cycle + RESET_READY_CLOCKS && !ready_high)
-        fail("reset", $sformatf("pix_in_ready is still 0 %0d clocks after rst_n rose", RESET_READY_CLOCKS));
+
+      // Ready after reset: 0 until the third edge after rst_n rises and 1
+      // from that edge, whatever the block was doing when reset came
+      if (cycle < rise_cycle + READY_RISE_EDGES && pix_in_ready !== 1'b0)
+        fail("reset", $sformatf("pix_in_ready is 1 %0d edges after rst_n rose, before edge %0d",
+                                cycle - rise_cycle, READY_RISE_EDGES));
+      if (cycle == rise_cycle + READY_RISE_EDGES && !ready_high)
+        fail("reset", $sformatf("pix_in_ready is not 1 %0d edges after rst_n rose", READY_RISE_EDGES));
+
+      // A word offered in the first clock after reset is held until that
+      // edge and taken at the next one; the ready checks above cover its
+      // timing, and the expected file what it does.
+      if (cycle == rise_cycle && pix_in_valid === 1'b1)
+        release_offers++;
 
       // Ready-low stretches after the reset window
-      if (ready_high || cycle < rise_cycle + RESET_READY_CLOCKS) begin
+      if (ready_high || cycle < rise_cycle + READY_RISE_EDGES) begin
         ready_low_run      = 0;
         ready_low_reported = 1'b0;
       end else begin
@@ -817,9 +863,11 @@ module xtc_tb;
       stream = "unbroken";
     else
       stream = {"broken: ", broken_reason};
-    $display("RUN case=%s jitter=%0d stream %s", case_name, jitter_seed, stream);
+    $display("RUN case=%s then=%s jitter=%0d stream %s", case_name, then_name, jitter_seed, stream);
     $display("RUN ops=%0d words=%0d resets=%0d pixels=%0d/%0d idle_clocks=%0d",
              stim_ops, words_accepted, resets_done, pixels_out, expect_pixels, idle_checked);
+    $display("RUN pixels_lost_in_resets=%0d words_offered_at_reset_release=%0d",
+             pixels_lost, release_offers);
     $display("RUN latencies=%0d max_latency=%0d pipeline_checks=%0d longest_ready_low=%0d",
              latencies_measured, max_latency, pipeline_checked, ready_low_longest);
     foreach (failures[check])
@@ -853,6 +901,8 @@ module xtc_tb;
     take               = 1'b0;
     words_accepted     = 0;
     resets_done        = 0;
+    pixels_lost        = 0;
+    release_offers     = 0;
     expect_index       = 0;
     marks_used         = 0;
     pixels_out         = 0;
@@ -877,6 +927,8 @@ module xtc_tb;
       case_name = "";
       fail("format", "no +case=NAME is given");
     end
+    if (!$value$plusargs("then=%s", then_name))
+      then_name = "";
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 6.172;
       fail("format", "no +period_ns=N is given");
@@ -893,10 +945,9 @@ module xtc_tb;
     load_case();
     classify();
     op_index    = 0;
-    wait_count  = POWER_UP_CLOCKS;
     drive_state = DRIVE_INIT;
 
-    // Clock, and reset before its first edge
+    // Clock
     fork
       forever #(period_ns / 2.0) clk = ~clk;
     join_none
