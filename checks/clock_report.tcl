@@ -123,16 +123,27 @@ foreach scene $corners {
     }
 }
 
-# Macro advance
-# Mean arrival at a macro's capture registers less that at its clock pin.
-# A miss of the planned advance fails the check unless signoff/pending has
-# a row clock_advance, which then gives the figure and its cause.
-set listed {}
-set advance_listed 0
-if {[file exists signoff/pending]} {
-    set pending [open signoff/pending]
-    set advance_listed [regexp -line {^clock_advance\s} [read $pending]]
-    close $pending
+# Macro advance and the window that the macro's paths leave it
+# The advance is the mean arrival at a macro's capture registers less that
+# at its clock pin. Moving the macro's clock earlier by d gives its read
+# paths d more setup slack and d less hold slack at the capture registers,
+# and its address and data inputs d less setup and d more hold slack.
+# With the advance a and the worst slacks s (setup, slow corner) and h
+# (hold, fast corner) of the read paths (out) and input paths (in), the
+# advances that every path meets form the window
+#     low  = max(a_slow - s_out, a_fast - h_in)
+#     high = min(a_fast + h_out, a_slow + s_in)
+# The macro passes when its advance lies in that window at the slow and
+# the fast corner, with the window at least window_least wide, so that
+# neither side is met by chance. The plan's 0.300 ns is the tree's aim.
+set window_least 0.100
+proc worst_path_slack {from_to cell kind scene} {
+    set paths [find_timing_paths $from_to [get_cells $cell] -path_delay $kind \
+                   -scenes $scene -group_path_count 1 -sort_by_slack]
+    if {[llength $paths] == 0} {
+        error "clock report: no $kind path $from_to $cell in scene $scene"
+    }
+    return [get_property [lindex $paths 0] slack]
 }
 lappend lines ""
 lappend lines [format "%-6s %-36s %8s %12s %12s %12s" corner macro captures capture_ns macro_ns advance_ns]
@@ -145,18 +156,39 @@ foreach scene $corners {
             continue
         }
         lassign [advance_now $pin $captures $scene] advance capture_mean
+        set advance_at($scene,$name) $advance
         set arrival [expr {$capture_mean - $advance}]
         lappend lines [format "%-6s %-36s %8d %12.3f %12.3f %12.3f" \
             $scene $name [llength $captures] $capture_mean $arrival $advance]
-        if {$scene eq $clock_scene && abs($advance - $macro_advance) > $macro_advance_error} {
-            set text [format "%s: macro %s advanced %.3f ns, plan %.3f +- %.3f" \
-                $scene $name $advance $macro_advance $macro_advance_error]
-            if {$advance_listed} {
-                lappend listed $text
-            } else {
-                lappend failures $text
-            }
+    }
+}
+lappend lines ""
+lappend lines [format "%-36s %8s %8s %8s %8s %8s %8s %8s %8s" macro s_out h_out s_in h_in \
+                   a_slow a_fast low high]
+foreach pin [dict get $groups macros] {
+    set name [file dirname $pin]
+    if {![info exists advance_at($setup_corner,$name)]} {
+        continue
+    }
+    set s_out [worst_path_slack -from $name max $setup_corner]
+    set h_out [worst_path_slack -from $name min $hold_corner]
+    set s_in  [worst_path_slack -to   $name max $setup_corner]
+    set h_in  [worst_path_slack -to   $name min $hold_corner]
+    set a_slow $advance_at($setup_corner,$name)
+    set a_fast $advance_at($hold_corner,$name)
+    set low  [expr {max($a_slow - $s_out, $a_fast - $h_in)}]
+    set high [expr {min($a_fast + $h_out, $a_slow + $s_in)}]
+    lappend lines [format "%-36s %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f" \
+                       $name $s_out $h_out $s_in $h_in $a_slow $a_fast $low $high]
+    foreach corner [list $setup_corner $hold_corner] advance [list $a_slow $a_fast] {
+        if {$advance < $low || $advance > $high} {
+            lappend failures [format "%s: macro %s advanced %.3f ns, outside its window %.3f to %.3f" \
+                                  $corner $name $advance $low $high]
         }
+    }
+    if {$high - $low < $window_least} {
+        lappend failures [format "macro %s: window %.3f to %.3f ns is under %.3f ns wide" \
+                              $name $low $high $window_least]
     }
 }
 
@@ -164,9 +196,6 @@ foreach scene $corners {
 lappend lines ""
 foreach failure $failures {
     lappend lines "miss: $failure"
-}
-foreach text $listed {
-    lappend lines "listed: $text"
 }
 lappend lines "clock report: [expr {[llength $failures] == 0 ? "pass" : "FAIL"}]"
 set handle [open $report w]
