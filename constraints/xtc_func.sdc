@@ -20,13 +20,20 @@ set_output_delay {*}$outside -max 2.5 [get_ports pix_out_*]
 set_output_delay {*}$outside -min 0.0 [get_ports pix_out_*]
 
 # Scan and test ports
-# These carry no data in this mode. They keep the test modes' share of 45%,
-# here of the functional period, because the flow leaves scan_en and
-# test_mode free in this mode and must time every path from and to them.
+# These carry no data in this mode. The scan ports keep the test modes'
+# share of 45%, here of the functional period, because the flow leaves
+# scan_en free in this mode and must time every shift path from and to
+# them. test_mode is static: it is set before a test, and sign-off holds
+# it by case analysis in every mode. Its only path, the reset bypass of
+# u_rst into the reset tree, is timed here from the clock edge within one
+# functional period, tighter than the test modes' 20 ns. With the 45%
+# share it read as a recovery miss of 0.93 ns in the flow alone (R6).
 set test_budget [expr {0.45 * $period}]
-set test_inputs [get_ports {scan_in[*] scan_en test_mode}]
+set test_inputs [get_ports {scan_in[*] scan_en}]
 set_input_delay  {*}$outside -max $test_budget $test_inputs
 set_input_delay  {*}$outside -min 0.0          $test_inputs
+set_input_delay  {*}$outside -max 0.0 [get_ports test_mode]
+set_input_delay  {*}$outside -min 0.0 [get_ports test_mode]
 set_output_delay {*}$outside -max $test_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0          [get_ports {scan_out[*]}]
 

@@ -65,7 +65,7 @@ L-6     Hold into the macros at the slow corner     medium    delay cells counte
 L-7     LB0 and LB3 nets route round their pairs    low       checked at the first global route        congestion map                  passing
 ======  ==========================================  ========  =======================================  ==============================  =======
 
-The states come from the runs of section 4. ``missed`` is a target that
+The states come from the runs of section 5. ``missed`` is a target that
 the layout does not reach and that stands in the pending list with its
 figure.
 
@@ -92,7 +92,42 @@ R2-3    With R2-2's rule, a short last line         high      any header ends an
 R2-3 was found while the second review's fixes were built, by the
 reference model's scenario for a short last line.
 
-4. Runs behind the states
+4. Review of the 56% floorplan
+==============================
+
+The compact arrangement of the floorplan document was read against the
+requirements and the plan of record by a reviewer who did not write it,
+on its first placement and global route in run R5. The following table
+lists the failing cases and what followed.
+
+======  ==========================================  ========  ======================================  ==============================  =======
+Tag     Failing case                                Severity  Fix                                     Covered by                      State
+======  ==========================================  ========  ======================================  ==============================  =======
+FR-1    The window register file (531,287 um2 by    high      none in the outline: the locked die     R6 placement and global route   open
+        fan-in) needs 948,727 um2 of rows at 56%;             area cannot give it a band of its own;
+        the centre band has 531,101, so it                    the spill is kept out of the west
+        spills into the lane bands and the west               channel (FR-2)
+        channel
+FR-2    The west channel's mouth, its only exit,    high      channel sized from the front end's      R6 global route                 see R6
+        had 1,546 nets over 1,005 tracks                      fan-in (249.46 um); a partial
+                                                              blockage holds it to 56% density
+FR-3    Corner pockets above RS0 and under RS1,     high      RS0 over C2 and RS1 under C5 across     R6 global route                 see R6
+        reached through 42 um slots, overflowed               113 um residue gaps; the regions above
+        global routing (up to 194% demand)                    and under them open west
+FR-4    Residue loop and output register spread     medium    the same move: both residue macros      R6 placement                    see R6
+        over 1,047 and 975 um                                 face clamp-and-diffuse beside the
+                                                              output pins
+FR-5    Channel and strip sized from register       medium    west channel from the front end's       floorplan report                passing
+        area only                                             fan-in; the strip keeps its 120 um
+                                                              floor (clamp-and-diffuse 36,355 um2
+                                                              also has the two residue gaps)
+FR-6    Report and document figures differ from     low       document figures taken from the         floorplan document, section 1   passing
+        the placed floorplan                                  floorplan report of the run named
+FR-7    Die aspect ratio 1.5032                     low       none: whole sites and rows; 0.2% off    floorplan report                accepted
+                                                              3:2 inside the die-area limit
+======  ==========================================  ========  ======================================  ==============================  =======
+
+5. Runs behind the states
 =========================
 
 The following table names the run behind each state.

@@ -23,6 +23,8 @@ set row_height     3.78
 set band_min       15.12
 set channel_rows   30.24
 set east_strip     120.0
+set residue_gap    113.40
+set front_fanin    107502.0
 
 # Procedures
 
@@ -254,7 +256,13 @@ foreach {layer grid} $tracks {
 # line-buffer control and the reset synchronizer. The east channel holds
 # clamp-and-diffuse and the output register. Each is as tall as its logic
 # at the planned utilization, and at least eight rows.
-set front_area [prefix_area {u_pktdec u_phase u_linebuf u_rst}]
+# The west channel counts the front end's whole fan-in, not only its
+# registers: prefix_area finds registers alone (88,104 um2 of the frozen
+# netlist), and the review of R5's floorplan attributed 107,502 um2 of
+# cells to the front end by the registers they feed. The channel's east
+# mouth is its only exit; in R5 it carried 1,546 nets over 1,005 to
+# 1,378 tracks with 207.88 um of rows.
+set front_area [expr {max([prefix_area {u_pktdec u_phase u_linebuf u_rst}], $front_fanin)}]
 set back_area  [prefix_area {u_cdiff}]
 set west_rows  [snap [expr {max($channel_rows, $front_area / ($utilization * $wide_width))}] 0.0 $row_height up]
 set east_rows  [snap [expr {max($channel_rows, $back_area / ($utilization * $narrow_width))}] 0.0 $row_height up]
@@ -319,9 +327,14 @@ set box(lb0) [place_block_macro $linebuf(0) $x0 $lb0_y MX]
 # macros, so it is at least 120 um of rows. On the first synthesized
 # netlist, global routing after placement overflowed on 52,500 tracks with
 # a 40 um strip and on 24,800 with 120 um; 160 and 200 um gave no further
-# gain. RS0 (pins south) and RS1 (pins north) sit flush with the east
-# edge, one channel inside the north and south rows, their pins facing
-# the strip's ends.
+# gain. RS0 (pins south) sits flush with the east edge over C2 (pins
+# north), and RS1 (pins north) under C5 (pins south), each 113.4 um away:
+# two halos and 73 um of rows for both macros' capture flops and the
+# residue logic, joined by the strip. The regions above RS0 and under RS1
+# open west over their full height. R5's first try put RS0 and RS1 one
+# channel inside the edge rows; the corners above and under them were
+# pockets whose only way out was a 40 um slot, and global routing failed
+# there (over 190% demand).
 set centre [expr {($y0 + $y1) / 2.0}]
 if {$arrangement eq "plan"} {
     set rs1_y [snap [expr {$centre - $east_rows / 2.0 - $halo - $macro_height}] $y0 $row_height nearest]
@@ -340,8 +353,8 @@ if {$arrangement eq "plan"} {
     set box(c2) [place_block_macro $coef(2) $pair_x $c2_y MX]
     set east_low  $c5_y
     set east_high [expr {$c2_y + $macro_height}]
-    set rs0_y [snap [expr {$top - $pair_gap - $macro_height}] $y0 $row_height down]
-    set rs1_y [snap [expr {$y0 + $macro_height + $pair_gap}] $y0 $row_height up]
+    set rs0_y [snap [expr {$c2_y + $macro_height + $residue_gap}] $y0 $row_height up]
+    set rs1_y [snap [expr {$c5_y - $residue_gap - $macro_height}] $y0 $row_height down]
     set box(rs0) [place_block_macro $residue(0) [expr {$x1 - $narrow_width}] $rs0_y R0]
     set box(rs1) [place_block_macro $residue(1) [expr {$x1 - $narrow_width}] $rs1_y MX]
 }
@@ -443,8 +456,8 @@ if {$arrangement eq "plan"} {
     puts $report "The core is under $plan_width_min um wide, so three coefficient macros no longer fit an"
     puts $report "edge row. The compact arrangement puts C0 and C1 on the north edge, C3 and C4 on the"
     puts $report "south edge, lane G's C2 back to back over C5 in the centre band east of the window"
-    puts $report "register file, RS0 and RS1 on the east edge one channel inside the edge rows, and"
-    puts $report "clamp-and-diffuse in a strip along the east edge between them."
+    puts $report "register file, RS0 over C2 and RS1 under C5 on the east edge, and clamp-and-diffuse"
+    puts $report "in the residue gaps and the strip along the east edge that joins them."
     puts $report [format "%-44s %12.1f um" "least core width of the compact arrangement" $compact_width_min]
 }
 puts $report ""

@@ -150,8 +150,11 @@ set scan_enable_trunk        sg13g2_buf_16
 # Read fan-out trees (fanout_tree.tcl)
 # Each of the 1,080 window flops feeds 33 read-port gates over the three
 # lane bands. Groups of at most 7 loads give 5 buffers for 33 (fanout
-# limit 8, one input spare); a buf_4 drives 7 gate inputs and about 150 um
-# of wire in under 0.2 ns at the slow corner. Setup repair sizes them later.
+# limit 8, one input spare). A buf_4 drives 7 gate inputs and up to
+# 250 fF of wire in under 0.4 ns at the slow corner. In R5 the trees were
+# left to repair, which sized buf_2 leaves down to buf_1 and chained two
+# more buf_1 behind them (2.9 ns at global route); the trees are now kept
+# from repair.
 set tree_pattern u_winrf.g_column*column_q*
 set tree_output  Q
 set tree_cell    sg13g2_buf_4
