@@ -20,20 +20,22 @@ set_output_delay {*}$outside -max 2.5 [get_ports pix_out_*]
 set_output_delay {*}$outside -min 0.0 [get_ports pix_out_*]
 
 # Scan and test ports
-# These carry no data in this mode. The scan ports keep the test modes'
-# share of 45%, here of the functional period, because the flow leaves
-# scan_en free in this mode and must time every shift path from and to
-# them. test_mode is static: it is set before a test, and sign-off holds
-# it by case analysis in every mode. Its only path, the reset bypass of
-# u_rst into the reset tree, is timed here from the clock edge within one
-# functional period, tighter than the test modes' 20 ns. With the 45%
-# share it read as a recovery miss of 0.93 ns in the flow alone (R6).
+# These carry no data in this mode, where sign-off holds scan_en and
+# test_mode by case analysis. The flow leaves both free, so that it times
+# and repairs the shift paths too, and every budget here is tighter than
+# the test modes', which leave 11 ns of the 20 ns period inside the block.
+# The scan chain ports keep the test modes' share of 45%, here of the
+# functional period (3.39 ns inside). scan_en and test_mode change only
+# between shift and capture cycles or before a test; they get no outside
+# delay, so that their trees (every SE and SCE pin, and the reset bypass
+# of u_rst into the reset tree) have one functional period, 6.17 ns. With
+# the 45% share they read as misses of 0.27 ns (a clock gate's SCE) and
+# 0.93 ns (reset recovery) in the flow alone (R6).
 set test_budget [expr {0.45 * $period}]
-set test_inputs [get_ports {scan_in[*] scan_en}]
-set_input_delay  {*}$outside -max $test_budget $test_inputs
-set_input_delay  {*}$outside -min 0.0          $test_inputs
-set_input_delay  {*}$outside -max 0.0 [get_ports test_mode]
-set_input_delay  {*}$outside -min 0.0 [get_ports test_mode]
+set_input_delay  {*}$outside -max $test_budget [get_ports {scan_in[*]}]
+set_input_delay  {*}$outside -min 0.0          [get_ports {scan_in[*]}]
+set_input_delay  {*}$outside -max 0.0 [get_ports {scan_en test_mode}]
+set_input_delay  {*}$outside -min 0.0 [get_ports {scan_en test_mode}]
 set_output_delay {*}$outside -max $test_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0          [get_ports {scan_out[*]}]
 

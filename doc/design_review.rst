@@ -98,23 +98,25 @@ reference model's scenario for a short last line.
 The compact arrangement of the floorplan document was read against the
 requirements and the plan of record by a reviewer who did not write it,
 on its first placement and global route in run R5. The following table
-lists the failing cases and what followed.
+lists the failing cases and what followed. The arrangement was not taken:
+the block keeps the fallback arrangement at 51.7% (floorplan document,
+section 5), so FR-3 and FR-4 pass only in the arrangement tried.
 
 ======  ==========================================  ========  ======================================  ==============================  =======
 Tag     Failing case                                Severity  Fix                                     Covered by                      State
 ======  ==========================================  ========  ======================================  ==============================  =======
-FR-1    The window register file (531,287 um2 by    high      none in the outline: the locked die     R6 placement and global route   open
+FR-1    The window register file (531,287 um2 by    high      none in the outline: the locked die     R5a to R5j global routes         open
         fan-in) needs 948,727 um2 of rows at 56%;             area cannot give it a band of its own;
         the centre band has 531,101, so it                    the spill is kept out of the west
         spills into the lane bands and the west               channel (FR-2)
         channel
-FR-2    The west channel's mouth, its only exit,    high      channel sized from the front end's      R6 global route                 see R6
+FR-2    The west channel's mouth, its only exit,    high      channel sized from the front end's      R5g, R5i global routes          open
         had 1,546 nets over 1,005 tracks                      fan-in (249.46 um); a partial
                                                               blockage holds it to 56% density
-FR-3    Corner pockets above RS0 and under RS1,     high      RS0 over C2 and RS1 under C5 across     R6 global route                 see R6
+FR-3    Corner pockets above RS0 and under RS1,     high      RS0 over C2 and RS1 under C5 across     R5g global route                passing
         reached through 42 um slots, overflowed               113 um residue gaps; the regions above
         global routing (up to 194% demand)                    and under them open west
-FR-4    Residue loop and output register spread     medium    the same move: both residue macros      R6 placement                    see R6
+FR-4    Residue loop and output register spread     medium    the same move: both residue macros      R5g placement                   passing
         over 1,047 and 975 um                                 face clamp-and-diffuse beside the
                                                               output pins
 FR-5    Channel and strip sized from register       medium    west channel from the front end's       floorplan report                passing

@@ -17,9 +17,7 @@ power grid and the clock structure. Figures name the run that gave them
 Utilization is the standard-cell area over the core area less the macros
 and their 20 um halos. The core is sized from the synthesized cell area
 with scan flops at 56%, plus the macros with their halos, on a 3:2 die.
-Width and height are rounded down to whole sites and rows, so that
-utilization is at least 56%. The following table gives the derivation for
-the frozen netlist (floorplan of run R5).
+The following table gives the derivation for the netlist of run R4.
 
 ======================================  ===============
 Figure                                  Value
@@ -27,78 +25,48 @@ Figure                                  Value
 standard-cell area of the netlist       922,969 um2
 the same with scan flops                998,956 um2
 free area at 56%                        1,783,850 um2
-macros and halos in the core            1,420,667 um2
-core                                    2,202.24 x 1,451.52 um
-ring margin, across and up              18.24 um, 18.90 um
-die                                     2,238.72 x 1,489.32 um
-die area                                3.334 mm2
-die aspect ratio                        1.503
-utilization at the floorplan            56.25%
+macros and halos in the core            1,396,008 um2
+core width at 56%                       2,193 um
+least core width of the arrangement     2,245 um
+core                                    2,245.44 x 1,481.76 um
+die                                     2,285.76 x 1,527.12 um
+utilization at the floorplan            51.7%
 ======================================  ===============
 
-The locked limits hold the die to 3,350,000 um2. The ring reaches 14 um
-out from the core (2 um offset, two 5 um rings 2 um apart). A margin of
-18.24 um across (38 sites) and 18.90 um up (5 rows) keeps 4.2 um clear
-outside it. Run R4's margin of 20.16 x 22.68 um would have given the same
-core a die of 3.363 mm2, over the limit. Whole sites across and whole rows
-up leave the aspect ratio 0.2% off 3:2.
-
-Three 784 um coefficient macros in one row need a core 2,473 um wide. Two
-coefficient macros and a residue macro need 2,245 um: that was run R4's
-fallback arrangement, which widened the core and left utilization at 51.7%.
-A 56% core is about 2,200 um wide, so an edge row holds two macros. The
-compact arrangement of section 2 follows from that. Its least core width
-is 1,749 um, set by the centre band: the line buffer, a 40 um channel,
-lane G's pair, a halo and the 120 um east strip.
+Three 784 um coefficient macros in one row need a core 2,473 um wide. That
+holds only above about 1.44 mm2 of cells, so the fallback arrangement of
+section 2 applies. The fallback needs 2,245 um for two coefficient macros,
+a residue macro and two 40 um channels in one row. 56% gives 2,193 um, so
+the core takes the least width and utilization is 51.7%, under its target.
+The die is then 3.491 mm2, over the locked die-area limit of
+3,350,000 um2. Section 5 gives the arrangements tried for the 56% outline
+and why none was taken.
 
 2. Macros
 =========
 
 Every macro keeps its gate orientation (R0 or MX here), faces its pins to
 the logic that uses it, and has a 20 um halo. Channels between macros are
-40 um or more. The following table gives the compact arrangement.
+40 um or more. The following table gives the arrangement.
 
-==========  ===============================  ======  ================================
-Macro       Place                            Orient  Pins face
-==========  ===============================  ======  ================================
-c0, c1      north edge, from the west        R0      south, lane R band
-c3, c4      south edge, from the west        MX      north, lane B band
-c2 over c5  centre band, 140 um from east    MX, R0  north and south, lane G
-rs0         east edge, 115.6 um over c2      R0      south, upper residue gap
-rs1         east edge, 115.6 um under c5     MX      north, lower residue gap
-lb0 / lb1   west, upper pair                 MX, R0  north band and west channel
-lb2 / lb3   west, lower pair                 MX, R0  west channel and south band
-==========  ===============================  ======  ================================
-
-The reasons for each place are these.
-
-- Lane R's pair and lane B's pair stay on the north and south edges,
-  their buses entering the lane bands straight from the edge, as in the
-  plan of record.
-- Lane G's pair, the line buffer and the input pins stay as in run R4.
-- The residue macros leave the edge rows, which hold two macros each.
-  RS0 faces C2 across the upper residue gap and RS1 faces C5 across the
-  lower one. Each gap holds two halos and 73 um of rows for both macros'
-  capture flops and clamp-and-diffuse. The 120 um strip between lane G's
-  pair and the east edge joins the two gaps and carries the output pins.
-- The regions above RS0 and under RS1 open west over their full height
-  (about 230 um) into the lane bands.
-- The first arrangement tried in run R5 put RS0 and RS1 one channel inside
-  the edge rows. The corners above and under them were pockets with a
-  40 um slot as their only way out, and global routing failed there
-  (section 5).
-- Test pins sit in the channel between C3 and C4 (scan ports 0 to 3 and
-  test_mode) and on the open south edge east of C4 (scan ports 4 to 7 and
-  scan_en).
+==========  ==================  ======  ==============================
+Macro       Place               Orient  Pins face
+==========  ==================  ======  ==============================
+c0, c1      north edge          R0      south, lane R band
+rs0         north edge, east    R0      south, clamp-and-diffuse strip
+c3, c4      south edge          MX      north, lane B band
+rs1         south edge, east    MX      north, clamp-and-diffuse strip
+c2 over c5  centre band, east   MX, R0  north and south, lane G
+lb0 / lb1   west, upper pair    MX, R0  north band and west channel
+lb2 / lb3   west, lower pair    MX, R0  west channel and south band
+==========  ==================  ======  ==============================
 
 The west channel between the two line-buffer pairs holds the input
 register, the packet decoder, the phase generator and the line-buffer
-control. It is sized from the front end's whole fan-in, 107,502 um2, at
-56%: 249.46 um of rows. Sized from the front end's registers alone
-(88,104 um2) it had 207.88 um, and in R5's first try 1,546 nets had to
-leave it through its east mouth over about 1,000 to 1,400 tracks. The
-input pins sit on the west edge at the channel. The window register file
-and its read trees fill the centre between the lane bands.
+control. The input pins sit on the west edge at that channel. The window
+register file and its read trees fill the centre between the lane bands.
+The output pins sit on the east edge beside lane G's pair. Scan pins sit
+on the south edge, in the channels between the south macros.
 
 Every macro output goes into a capture flop placed within 30 um of its pin
 (642 flops, 27 to 29 um away in run R2).
@@ -162,3 +130,34 @@ fails when a macro's advance lies outside its window at the slow or the
 fast corner, or when a window is under 0.100 ns wide.
 
 The scan enable reaches its 5,235 flops through a buffer tree of its own.
+
+5. The 56% outline
+==================
+
+The locked die-area limit, 3,350,000 um2, is the 3:2 die that holds the
+frozen netlist at 56%: a core about 2,200 um wide, whose edge rows hold two
+macros each. Runs R5 tried arrangements for it and judged each at global
+route (run record R5 and R6 of the 56% outline). The following table gives
+them.
+
+=============================================  ==========================================
+Arrangement                                    Outcome
+=============================================  ==========================================
+C0/C1 and C3/C4 on the edge rows; RS0 and      global route failed: corner pockets over
+RS1 on the east edge one channel inside them;  RS0 and under RS1 with a 42 um way out,
+lane G's pair in the centre band               and the west channel's mouth
+C2, RS0, channel, RS1, C5 in one column on     worse: with the line buffer it leaves a
+the east edge                                  792 um tall neck for all north-south wires
+RS0 over C2 and RS1 under C5 across 113 um     global route passed only with 200 rounds
+gaps; west channel sized from the front        (2,136 tracks over the derated capacity,
+end's fan-in (249.46 um)                       none short); detailed routing began at
+                                               62,838 violations
+=============================================  ==========================================
+
+The causes are two. The window register file needs 948,727 um2 of rows at
+56% (531,287 um2 by fan-in) and spreads over the lane bands in any
+arrangement. The west channel's east mouth is its only exit, and every
+change of the channel's size or density moved its demand with its capacity
+(1,546 to 1,779 nets over 1,005 to 1,527 tracks). The block therefore
+keeps the fallback arrangement at 51.7%, and the utilization target and
+the die-area limit stay open with these attempts.

@@ -9,8 +9,7 @@
 # such net gets one level of buffers planned from the placement: the
 # buffers of synthesis are taken out, the loads are split by place into
 # groups of at most tree_group pins, and each group gets a buffer of the
-# tree cell at the group's centre. The buffers and the nets that they
-# drive are kept from repair. The flop then drives a handful of
+# tree cell at the group's centre. The buffers are kept from resizing. The flop then drives a handful of
 # buffers, each buffer a cluster of nearby gates. Needs a global placement.
 
 # Splits a list of {pin x y} items into groups of at most $limit items:
@@ -91,14 +90,9 @@ proc build_fanout_tree {net cell limit prefix} {
         set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
         set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
                         -buffer_name $prefix -net_name $prefix]
-        # Kept from repair, with the nets it drives: resizing and
-        # rebuffering turned R5's planned trees back into buf_1 chains.
+        # Kept from resizing: repair sized R5's planned buf_2 leaves down
+        # to buf_1 (1.2 ns on 0.24 pF). Its net stays open to repair.
         set_dont_touch $buffer
-        foreach iterm [[[ord::get_db_block] findInst [get_full_name $buffer]] getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set_dont_touch [[$iterm getNet] getName]
-            }
-        }
         incr added
     }
     return $added

@@ -23,6 +23,13 @@ global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 timing_step "global placement"
 
+# Read fan-out trees
+# Off unless tree_cell names a cell (setup.tcl).
+if {$tree_cell ne ""} {
+    source $::env(FLOW_DIR)/lib/fanout_tree.tcl
+    build_fanout_trees $tree_pattern $tree_output $tree_cell $tree_group winrf_tree
+}
+
 # Scan chains
 source $::env(FLOW_DIR)/lib/scan.tcl
 
@@ -33,12 +40,6 @@ global_placement -incremental -timing_driven -routability_driven -density $place
 source $::env(FLOW_DIR)/lib/scan_enable.tcl
 estimate_parasitics -placement
 timing_step "scan chains and enable tree"
-
-# Read fan-out trees
-# Planned from the placement with the chains, before design repair can
-# chain small buffers on these nets.
-source $::env(FLOW_DIR)/lib/fanout_tree.tcl
-build_fanout_trees $tree_pattern $tree_output $tree_cell $tree_group winrf_tree
 
 # Port buffers and the reset delay
 source $::env(FLOW_DIR)/lib/ports.tcl

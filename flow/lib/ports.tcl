@@ -57,21 +57,32 @@ proc buffer_open_ports {cell} {
     return $count
 }
 
-# Puts one delay cell in front of the named pin of every instance that
-# matches a pattern, and keeps it from repair.
+# Puts a delay cell in front of the named pin of every instance that
+# matches a pattern, one for each net that reaches those pins, and keeps it
+# from repair.
 proc delay_reset_pins {pattern pin cell} {
-    set pins {}
+    set by_net [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match $pattern [$inst getName]]} {
-            lappend pins [get_pins -of_objects [get_cells [$inst getName]] -filter "name == $pin"]
+        if {![string match $pattern [$inst getName]]} {
+            continue
         }
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "ports: [$inst getName] has no connected $pin pin"
+        }
+        dict lappend by_net [[$iterm getNet] getName] \
+            [get_pins -of_objects [get_cells [$inst getName]] -filter "name == $pin"]
     }
-    if {[llength $pins] == 0} {
+    if {[dict size $by_net] == 0} {
         error "ports: no $pin pin of $pattern"
     }
-    set delay [insert_buffer -buffer_cell $cell -load_pins $pins \
-                   -buffer_name reset_delay -net_name reset_delay]
-    set_dont_touch $delay
-    puts "ports: $cell in front of [llength $pins] $pin pins of $pattern"
-    return $delay
+    set delays {}
+    dict for {net pins} $by_net {
+        set delay [insert_buffer -buffer_cell $cell -load_pins $pins \
+                       -buffer_name reset_delay -net_name reset_delay]
+        set_dont_touch $delay
+        lappend delays $delay
+        puts "ports: $cell in front of [llength $pins] $pin pins of $pattern on net $net"
+    }
+    return $delays
 }

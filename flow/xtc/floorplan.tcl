@@ -5,26 +5,24 @@
 set block [ord::get_db_block]
 
 # Plan figures
-# The core margin holds the supply ring, which reaches 14 um out from the
-# core (pdn.tcl: 2 um offset, two 5 um rings 2 um apart). 18.24 um across
-# is a whole number of sites (38) and 18.90 um up a whole number of rows
-# (5), so rows and tracks stay in step with the die's corner, and 4.2 um
-# stays clear outside the ring. The die-area goal of the locked limits
-# (3,350,000 um2) holds the compact arrangement of the 56% core with this
-# margin; R4's margin of 20.16 x 22.68 um gave 3.363 mm2.
+# The 56% outline of the locked die-area goal was tried in runs R5 (the
+# compact arrangements, runs/r06_floorplan_56.rst, and the history of this
+# file) and did not route: the fallback arrangement stands, at the
+# least width that it needs.
+# The core margin holds the supply ring. 20.16 um across is a whole number
+# of sites (42) and 22.68 um up a whole number of rows (6), so rows and
+# tracks stay in step with the die's corner.
 set utilization    0.56
 set aspect         1.5
 set halo           20.0
 set channel_min    40.0
-set margin_x       18.24
-set margin_y       18.90
+set margin_x       20.16
+set margin_y       22.68
 set site_width     0.48
 set row_height     3.78
 set band_min       15.12
 set channel_rows   30.24
 set east_strip     120.0
-set residue_gap    113.40
-set front_fanin    107502.0
 
 # Procedures
 
@@ -182,16 +180,17 @@ proc blocked_area {arrangement} {
         # line-buffer macros on the west edge. East column: two residue macros.
         return [expr {4 * $corner_wide + 2 * $edge_wide + 4 * $side_wide + 2 * $side_narrow}]
     }
-    # Compact: C0 and C3 in the west corners, C1 and C4 beside them on the
-    # north and south edges, the line buffer and the residue macros on the
-    # west and east edges, C2 and C5 inside the core.
-    return [expr {2 * $corner_wide + 2 * $edge_wide + 4 * $side_wide + 2 * $side_narrow + 2 * $full_wide}]
+    # Fallback: C0, C3 and the residue macros in corners, C1 and C4 in the
+    # middle of the edge rows, the line buffer on the west edge, C2 and C5
+    # inside the core.
+    set corner_narrow [expr {($narrow + $h) * ($height + $h)}]
+    return [expr {2 * $corner_wide + 2 * $corner_narrow + 2 * $edge_wide + 4 * $side_wide + 2 * $full_wide}]
 }
 
 # Outline
 # Core area = cell area / utilization + blocked area. The die is the core
 # plus the ring margin and is the 3:2 rectangle. Widths are whole sites and
-# heights whole rows, rounded down, so that utilization is at least plan.
+# heights whole rows, rounded up.
 proc outline_for {cell_area arrangement} {
     set free   [expr {$cell_area / $::utilization}]
     set target [expr {$free + [blocked_area $arrangement]}]
@@ -218,21 +217,21 @@ if {$plan_width >= $plan_width_min} {
     set width  $plan_width
     set height $plan_height
 } else {
-    # Under 2.47 mm an edge row holds two coefficient macros and a 40 um
-    # channel (1.61 mm). The compact arrangement keeps lane R's and lane
-    # B's pairs on the north and south edges, moves the residue macros to
-    # the east edge under and over them, and keeps lane G's pair in the
-    # centre band. Its least width is set by the centre band: the line
-    # buffer, a channel, lane G's pair and the east strip.
-    set arrangement compact
-    lassign [outline_for $scan_area compact] width height
-    set compact_width_min [expr {2 * $wide_width + 3 * $halo + $east_strip}]
-    if {$width < $compact_width_min} {
-        error "floorplan: a core of $width um is under the compact arrangement's least width $compact_width_min um"
+    # Under 2.47 mm the edge rows take two coefficient macros and a residue
+    # macro each, and lane G's pair moves into the centre band.
+    set arrangement fallback
+    lassign [outline_for $scan_area fallback] width height
+    set area_width $width
+    set fallback_width_min [expr {2 * $wide_width + $narrow_width + 2 * $channel_min}]
+    if {$width < $fallback_width_min} {
+        # Too little logic for either arrangement at 56%: the core widens to
+        # the fallback's least width and utilization falls below plan.
+        set width  $fallback_width_min
+        set height [expr {($width + 2 * $margin_x) / $aspect - 2 * $margin_y}]
     }
 }
-set width  [snap $width  0.0 $site_width down]
-set height [snap $height 0.0 $row_height down]
+set width  [snap $width  0.0 $site_width up]
+set height [snap $height 0.0 $row_height up]
 
 set x0 $margin_x
 set y0 $margin_y
@@ -256,13 +255,7 @@ foreach {layer grid} $tracks {
 # line-buffer control and the reset synchronizer. The east channel holds
 # clamp-and-diffuse and the output register. Each is as tall as its logic
 # at the planned utilization, and at least eight rows.
-# The west channel counts the front end's whole fan-in, not only its
-# registers: prefix_area finds registers alone (88,104 um2 of the frozen
-# netlist), and the review of R5's floorplan attributed 107,502 um2 of
-# cells to the front end by the registers they feed. The channel's east
-# mouth is its only exit; in R5 it carried 1,546 nets over 1,005 to
-# 1,378 tracks with 207.88 um of rows.
-set front_area [expr {max([prefix_area {u_pktdec u_phase u_linebuf u_rst}], $front_fanin)}]
+set front_area [prefix_area {u_pktdec u_phase u_linebuf u_rst}]
 set back_area  [prefix_area {u_cdiff}]
 set west_rows  [snap [expr {max($channel_rows, $front_area / ($utilization * $wide_width))}] 0.0 $row_height up]
 set east_rows  [snap [expr {max($channel_rows, $back_area / ($utilization * $narrow_width))}] 0.0 $row_height up]
@@ -285,15 +278,16 @@ if {$arrangement eq "plan"} {
     set north_row {c0 c1 c2}
     set south_row {c3 c4 c5}
 } else {
-    # C1 and C4 stand one channel east of C0 and C3, so that the north-east
-    # and south-east corners stay open for clamp-and-diffuse and the test pins.
-    set beside [expr {$x0 + $wide_width + $pair_gap}]
-    set box(c0) [place_block_macro $coef(0) $x0 $top R0]
-    set box(c1) [place_block_macro $coef(1) $beside $top R0]
-    set box(c3) [place_block_macro $coef(3) $x0 $y0 MX]
-    set box(c4) [place_block_macro $coef(4) $beside $y0 MX]
-    set north_row {c0 c1}
-    set south_row {c3 c4}
+    set middle [snap [expr {$x0 + $wide_width + ($width - 2 * $wide_width - $narrow_width) / 2.0}] \
+                     0.0 0.005 nearest]
+    set box(c0)  [place_block_macro $coef(0) $x0 $top R0]
+    set box(c1)  [place_block_macro $coef(1) $middle $top R0]
+    set box(rs0) [place_block_macro $residue(0) [expr {$x1 - $narrow_width}] $top R0]
+    set box(c3)  [place_block_macro $coef(3) $x0 $y0 MX]
+    set box(c4)  [place_block_macro $coef(4) $middle $y0 MX]
+    set box(rs1) [place_block_macro $residue(1) [expr {$x1 - $narrow_width}] $y0 MX]
+    set north_row {c0 c1 rs0}
+    set south_row {c3 c4 rs1}
 }
 
 # Line buffer
@@ -320,21 +314,14 @@ set box(lb0) [place_block_macro $linebuf(0) $x0 $lb0_y MX]
 
 # East side
 # Plan: RS0 (pins south) over the residue channel over RS1 (pins north),
-# flush with the east edge and centred in height. Compact: lane G's C2
+# flush with the east edge and centred in height. Fallback: lane G's C2
 # (pins north) back to back over C5 (pins south) in the centre band, with
 # a strip for clamp-and-diffuse between them and the east edge. The strip
 # also carries the output pins and every route between the two residue
-# macros, so it is at least 120 um of rows. On the first synthesized
-# netlist, global routing after placement overflowed on 52,500 tracks with
-# a 40 um strip and on 24,800 with 120 um; 160 and 200 um gave no further
-# gain. RS0 (pins south) sits flush with the east edge over C2 (pins
-# north), and RS1 (pins north) under C5 (pins south), each 113.4 um away:
-# two halos and 73 um of rows for both macros' capture flops and the
-# residue logic, joined by the strip. The regions above RS0 and under RS1
-# open west over their full height. R5's first try put RS0 and RS1 one
-# channel inside the edge rows; the corners above and under them were
-# pockets whose only way out was a 40 um slot, and global routing failed
-# there (over 190% demand).
+# macros in the corners, so it is at least 120 um of rows. On the first
+# synthesized netlist, global routing after placement overflowed on 52,500
+# tracks with a 40 um strip and on 24,800 with 120 um; 160 and 200 um gave
+# no further gain.
 set centre [expr {($y0 + $y1) / 2.0}]
 if {$arrangement eq "plan"} {
     set rs1_y [snap [expr {$centre - $east_rows / 2.0 - $halo - $macro_height}] $y0 $row_height nearest]
@@ -353,10 +340,6 @@ if {$arrangement eq "plan"} {
     set box(c2) [place_block_macro $coef(2) $pair_x $c2_y MX]
     set east_low  $c5_y
     set east_high [expr {$c2_y + $macro_height}]
-    set rs0_y [snap [expr {$c2_y + $macro_height + $residue_gap}] $y0 $row_height up]
-    set rs1_y [snap [expr {$c5_y - $residue_gap - $macro_height}] $y0 $row_height down]
-    set box(rs0) [place_block_macro $residue(0) [expr {$x1 - $narrow_width}] $rs0_y R0]
-    set box(rs1) [place_block_macro $residue(1) [expr {$x1 - $narrow_width}] $rs1_y MX]
 }
 
 # Rows
@@ -377,31 +360,19 @@ proc edge_channel {left right} {
     return [list $lx1 $ly0 $rx0 $ly1]
 }
 set channels {}
-set south_segments {}
 foreach row [list $north_row $south_row] {
-    foreach left [lrange $row 0 end-1] right [lrange $row 1 end] {
-        set region [edge_channel $box($left) $box($right)]
-        lappend channels [list $left $right $region]
-        if {$row eq $south_row} {
-            lappend south_segments $region
-        }
+    foreach {left right} [list [lindex $row 0] [lindex $row 1] [lindex $row 1] [lindex $row 2]] {
+        lappend channels [list $left $right [edge_channel $box($left) $box($right)]]
     }
-}
-# Where the south row ends short of the core's east edge, the open stretch
-# east of its last halo is a segment for test pins too.
-lassign $box([lindex $south_row end]) sx0 sy0 sx1 sy1
-if {$x1 - $sx1 - $halo >= 40.0} {
-    lappend south_segments [list [expr {$sx1 + $halo}] $sy0 $x1 $sy1]
 }
 
 # Pins
 # Pixel input, clock and reset on the west edge at the line-buffer channel,
-# pixel output on the east edge at the residue channel (in the compact
-# arrangement, beside lane G's pair), test ports on the south edge in the
-# first two south segments: the channels between the south macros and,
-# in the compact arrangement, the open stretch east of C4. clk sits in the
+# pixel output on the east edge at the residue channel (in the fallback,
+# beside lane G's pair), test ports on the south edge in the two channels
+# between the south macros. clk sits in the
 # middle of its edge segment. Test pins are 2.4 um apart, centred in their
-# segment.
+# channel.
 set west_pins [concat [bus pix_in_data 29 15] clk rst_n [bus pix_in_data 14 0] \
                       pix_in_valid pix_in_sol pix_in_pkt pix_in_ready]
 set east_pins [concat pix_out_valid pix_out_sol pix_out_sof [bus pix_out_data 29 0]]
@@ -410,11 +381,9 @@ set test_east [concat scan_en [bus scan_in 7 4] [bus scan_out 7 4]]
 
 place_pin_row $west_pins left  [expr {$west_high - 2.0}] [expr {$west_low + 2.0}] $pin_layer_rows
 place_pin_row $east_pins right [expr {$east_high - 2.0}] [expr {$east_low + 2.0}] $pin_layer_rows
-if {[llength $south_segments] < 2} {
-    error "floorplan: [llength $south_segments] south segments for test pins, 2 needed"
-}
-foreach pins [list $test_west $test_east] segment [lrange $south_segments 0 1] {
-    lassign $segment cx0 cy0 cx1 cy1
+set south_channels [lrange $channels 2 3]
+foreach pins [list $test_west $test_east] channel $south_channels {
+    lassign [lindex $channel 2] cx0 cy0 cx1 cy1
     set spread [expr {min(($cx1 - $cx0) * 0.8, ([llength $pins] - 1) * 2.4)}]
     set start  [expr {($cx0 + $cx1 - $spread) / 2.0}]
     place_pin_row $pins bottom $start [expr {$start + $spread}] $pin_layer_cols
@@ -439,7 +408,7 @@ puts $report [format "%-44s %12.1f um2" "macro area" $macro_area]
 puts $report [format "%-44s %12.1f um2" "macros and halos in the core ($arrangement)" [blocked_area $arrangement]]
 puts $report [format "%-44s %12.1f um" "core width of the plan's arrangement" $plan_width]
 puts $report [format "%-44s %12.1f um" "least core width of the plan's arrangement" $plan_width_min]
-puts $report [format "%-44s %12.2f x %.2f um" "core, rounded down to sites and rows" $width $height]
+puts $report [format "%-44s %12.2f x %.2f um" "core, rounded up to sites and rows" $width $height]
 puts $report [format "%-44s %12.2f x %.2f um" "die" $die_width $die_height]
 puts $report [format "%-44s %12.4f" "die aspect ratio" [expr {$die_width / $die_height}]]
 puts $report [format "%-44s %12.3f mm2" "die area" [expr {$die_width * $die_height / 1e6}]]
@@ -454,11 +423,16 @@ if {$arrangement eq "plan"} {
     puts $report "the residue store on the east edge beside the output pins."
 } else {
     puts $report "The core is under $plan_width_min um wide, so three coefficient macros no longer fit an"
-    puts $report "edge row. The compact arrangement puts C0 and C1 on the north edge, C3 and C4 on the"
-    puts $report "south edge, lane G's C2 back to back over C5 in the centre band east of the window"
-    puts $report "register file, RS0 over C2 and RS1 under C5 on the east edge, and clamp-and-diffuse"
-    puts $report "in the residue gaps and the strip along the east edge that joins them."
-    puts $report [format "%-44s %12.1f um" "least core width of the compact arrangement" $compact_width_min]
+    puts $report "edge row. The fallback puts C0, C1 and RS0 on the north edge, C3, C4 and RS1 on the"
+    puts $report "south edge, and lane G's C2 back to back over C5 in the centre band east of the"
+    puts $report "window register file, with clamp-and-diffuse in a strip along the east edge."
+}
+if {[info exists fallback_width_min] && $width <= $fallback_width_min + $site_width} {
+    puts $report ""
+    puts $report [format "At 56%% the core would be %.1f um wide, under the fallback's least width of %.1f um" \
+                      $area_width $fallback_width_min]
+    puts $report "(two coefficient macros, a residue macro and two 40 um channels). The core takes that"
+    puts $report "least width, and utilization falls below plan: see the utilization report."
 }
 puts $report ""
 puts $report [format "%-44s %12.1f um2" "west channel logic (u_pktdec u_phase u_linebuf u_rst)" $front_area]
@@ -466,7 +440,7 @@ puts $report [format "%-44s %12.2f um (%.2f to %.2f)" "west channel rows" [expr 
 puts $report [format "%-44s %12.1f um2" "east logic (u_cdiff)" $back_area]
 puts $report [format "%-44s %12.2f um (%.2f to %.2f)" "east pin segment" [expr {$east_high - $east_low}] $east_low $east_high]
 puts $report [format "%-44s %12.2f um" "lane bands beside the line buffer, each" $lane_band]
-if {$arrangement eq "compact"} {
+if {$arrangement eq "fallback"} {
     puts $report [format "%-44s %12.2f um" "east strip of rows beside lane G's pair" $strip]
 }
 puts $report ""

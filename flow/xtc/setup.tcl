@@ -150,14 +150,19 @@ set scan_enable_trunk        sg13g2_buf_16
 # Read fan-out trees (fanout_tree.tcl)
 # Each of the 1,080 window flops feeds 33 read-port gates over the three
 # lane bands. Groups of at most 7 loads give 5 buffers for 33 (fanout
-# limit 8, one input spare). A buf_4 drives 7 gate inputs and up to
-# 250 fF of wire in under 0.4 ns at the slow corner. In R5 the trees were
-# left to repair, which sized buf_2 leaves down to buf_1 and chained two
-# more buf_1 behind them (2.9 ns at global route); the trees are now kept
-# from repair.
+# limit 8, one input spare). A buf_2 drives 7 gate inputs and about
+# 150 um of wire (about 50 fF) in about 0.3 ns at the slow corner. In R5
+# repair sized these leaves down to buf_1 and chained two more buf_1
+# behind them (2.9 ns at global route), so the leaves are kept from
+# resizing. buf_4 leaves (8,376 of them, 121,000 um2) raised placed
+# utilization from 53.8% to 59.4% and failed global route (R6, 7,739
+# tracks over).
+# The trees are off: on the fallback arrangement each version of them
+# raised the demand at the west channel's mouth past its tracks, or left
+# setup 1.44 ns short at global route (R6, runs/r07_closure.rst).
 set tree_pattern u_winrf.g_column*column_q*
 set tree_output  Q
-set tree_cell    sg13g2_buf_4
+set tree_cell    ""
 set tree_group   7
 
 # Port buffers
