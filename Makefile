@@ -39,7 +39,7 @@ define content_key
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
 endef
 
-.PHONY: all synth test early lock bench bench-taps flow-status signoff power-sources final-picture FORCE
+.PHONY: all synth test early lock bench bench-taps flow-status signoff power-sources final-picture final-picture-small FORCE
 FORCE:
 
 all: synth
@@ -86,6 +86,11 @@ final-picture: $(REPORTS)/final.png
 $(REPORTS)/final.png: $(DESIGN_BUILD)/6_final.def $(FLOW_DIR)/picture.tcl
 	PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_DEF=$(DESIGN_BUILD)/6_final.def PICTURE=$@ \
 	    $(OPENROAD_RUN) $(FLOW_DIR)/picture.tcl > $(DESIGN_BUILD)/final_picture.log 2>&1
+
+# The README's small picture, 720 pixels across (doc/images/layout.png).
+final-picture-small: $(DESIGN_BUILD)/6_final.def $(FLOW_DIR)/picture.tcl
+	PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_DEF=$(DESIGN_BUILD)/6_final.def PICTURE=doc/images/layout.png \
+	    PICTURE_WIDTH=720 $(OPENROAD_RUN) $(FLOW_DIR)/picture.tcl > $(DESIGN_BUILD)/final_picture_small.log 2>&1
 
 # Whole sign-off
 # Every stage to GDS, the ECO included, then the sign-off command on the

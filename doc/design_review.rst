@@ -99,7 +99,7 @@ The compact arrangement of the floorplan document was read against the
 requirements and the plan of record by a reviewer who did not write it,
 on its first placement and global route in run R5. The following table
 lists the failing cases and what followed. The arrangement was not taken:
-the block keeps the fallback arrangement at 51.7% (floorplan document,
+the block keeps the fallback arrangement at 52.0% (floorplan document,
 section 5), so FR-3 and FR-4 pass only in the arrangement tried.
 
 ======  ==========================================  ========  ======================================  ==============================  =======
@@ -142,7 +142,7 @@ DR-8, L-1    README names: every run passes, every output word and every
 to L-3,      idle clock checked, latency exactly 1,211 clocks in the gapless
 R2-1 to      runs
 R2-3
-DR-9         floorplan report: 51.7% against 56% (run records R2 and R4)
+DR-9         floorplan report: 52.0% against 56% (run R7); the 56% outline tried in R5
 DR-10        placed timing +0.110 ns (R2); the sign-off slack of the routed
              layout is in the README's table
 L-4          tb/taps_runs.tcl: all nine scenarios pass at TAPS 6 and 5 (18 of 18 runs)

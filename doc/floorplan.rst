@@ -17,27 +17,27 @@ power grid and the clock structure. Figures name the run that gave them
 Utilization is the standard-cell area over the core area less the macros
 and their 20 um halos. The core is sized from the synthesized cell area
 with scan flops at 56%, plus the macros with their halos, on a 3:2 die.
-The following table gives the derivation for the netlist of run R4.
+The following table gives the derivation for the netlist of run R7.
 
 ======================================  ===============
 Figure                                  Value
 ======================================  ===============
-standard-cell area of the netlist       922,969 um2
-the same with scan flops                998,956 um2
-free area at 56%                        1,783,850 um2
+standard-cell area of the netlist       927,817 um2
+the same with scan flops                1,003,804 um2
+free area at 56%                        1,792,507 um2
 macros and halos in the core            1,396,008 um2
-core width at 56%                       2,193 um
+core width at 56%                       2,196 um
 least core width of the arrangement     2,245 um
 core                                    2,245.44 x 1,481.76 um
 die                                     2,285.76 x 1,527.12 um
-utilization at the floorplan            51.7%
+utilization at the floorplan            52.0%
 ======================================  ===============
 
 Three 784 um coefficient macros in one row need a core 2,473 um wide. That
 holds only above about 1.44 mm2 of cells, so the fallback arrangement of
 section 2 applies. The fallback needs 2,245 um for two coefficient macros,
-a residue macro and two 40 um channels in one row. 56% gives 2,193 um, so
-the core takes the least width and utilization is 51.7%, under its target.
+a residue macro and two 40 um channels in one row. 56% gives 2,196 um, so
+the core takes the least width and utilization is 52.0%, under its target.
 The die is then 3.491 mm2, over the locked die-area limit of
 3,350,000 um2. Section 5 gives the arrangements tried for the 56% outline
 and why none was taken.
@@ -159,5 +159,5 @@ The causes are two. The window register file needs 948,727 um2 of rows at
 arrangement. The west channel's east mouth is its only exit, and every
 change of the channel's size or density moved its demand with its capacity
 (1,546 to 1,779 nets over 1,005 to 1,527 tracks). The block therefore
-keeps the fallback arrangement at 51.7%, and the utilization target and
+keeps the fallback arrangement at 52.0% (R7), and the utilization target and
 the die-area limit stay open with these attempts.

@@ -86,7 +86,7 @@ $(DESIGN_BUILD)/5_route.odb $(DESIGN_BUILD)/5_route.def &: $(DESIGN_BUILD)/5_rou
 ECO_ROUNDS ?= 3
 
 $(DESIGN_BUILD)/5_2_eco.key: $(DESIGN_BUILD)/5_route.odb FORCE
-	$(call content_key,$@,$< $(BLOCK_DIR)/eco.tcl $(BACKEND_INPUTS),$(BACKEND_SETTINGS) rounds=$(ECO_ROUNDS))
+	$(call content_key,$@,$< $(BLOCK_DIR)/eco.tcl $(FLOW_DIR)/lib/ports.tcl $(FLOW_DIR)/lib/edit.tcl $(BACKEND_INPUTS),$(BACKEND_SETTINGS) rounds=$(ECO_ROUNDS))
 
 $(DESIGN_BUILD)/5_2_eco.odb $(DESIGN_BUILD)/5_2_eco.def &: $(DESIGN_BUILD)/5_2_eco.key | check-tools
 	@mkdir -p $(REPORTS)

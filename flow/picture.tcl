@@ -10,10 +10,14 @@ foreach lef $::env(PICTURE_LEFS) {
 read_def $::env(PICTURE_DEF)
 
 # Image
-# About 1,600 pixels across. Supply wiring would hide the cells, so it is
+# About 1,600 pixels across, or PICTURE_WIDTH. Supply wiring would hide the cells, so it is
 # left out. Instance names are drawn where they fit, which at this scale is
 # on the macros alone, so they label the macros.
-save_image -width 1600 \
+set width 1600
+if {[info exists ::env(PICTURE_WIDTH)]} {
+    set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Misc/Instances/Names true} \

@@ -40,6 +40,28 @@ foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Port buffers
+# Repair in the earlier stages took out 26 of the port buffers that
+# placement put in (R7, sign-off electrical, port_buffers). Every open port
+# gets its buffer back here, kept from repair, before this round's repair
+# times the paths through it.
+# It runs inside the incremental global route of the repair below.
+source $::env(FLOW_DIR)/lib/edit.tcl
+source $::env(FLOW_DIR)/lib/ports.tcl
+proc restore_port_buffers {cell} {
+    buffer_open_ports $cell
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getSigType] ne "SIGNAL" || $net eq "NULL" || [llength [$net getITerms]] != 1} {
+            continue
+        }
+        set cell_inst [[lindex [$net getITerms] 0] getInst]
+        if {[is_buffer $cell_inst]} {
+            set_dont_touch [$cell_inst getName]
+        }
+    }
+}
+
 # Repair
 # The flow now extracts as sign-off does: the same rules and via values,
 # capacitance scaled 1.12 at slow and 0.88 at fast. Up to R4 it read
@@ -54,6 +76,7 @@ set setup_margin 0.050
 set slew_margin  25
 remove_fillers
 global_route -start_incremental
+restore_port_buffers $port_buffer
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 if {[worst_slack max] < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin
