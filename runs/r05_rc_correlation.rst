@@ -79,6 +79,21 @@ resistive and vias 10 times too light.
 4. After
 ========
 
-The residual of the routed flow against sign-off on the closing layout
-is in the record of the run that signs off (section 5 of this record is
-filled from it).
+The routed flow and sign-off on the same layouts, R7 and R8, with the
+fix. Figures of R8 (ECO round 1 against the whole sign-off run).
+
+=====================================  ===========  ===========  ==========
+Figure                                 Flow (ECO)   Sign-off     Residual
+=====================================  ===========  ===========  ==========
+total capacitance, slow corner         1,673.0 pF   1,642.0 pF   +1.9%
+total capacitance, fast corner         1,314.5 pF   1,290.1 pF   +1.9%
+worst setup slack, func, slow          +0.038 ns    +0.134 ns    -0.096 ns
+worst hold slack, func, fast           +0.006 ns    +0.029 ns    -0.023 ns
+=====================================  ===========  ===========  ==========
+
+Up to R4 the flow read 0.28 ns of setup and 0.08 ns of hold better than
+sign-off. With the fix it reads 0.096 ns and 0.023 ns worse: it is now on
+the safe side. The rest of the difference is the final stage's fill and
+the nets that the ECO rerouted, which the flow's SPEF was extracted
+before. The ECO's margins (0.050 ns setup, 0.020 ns hold) stay; they lie
+under the residual, which already falls on the safe side.

@@ -10,7 +10,7 @@ Runs of xtc
 ========
 
 The following table lists every run that decided something. Times are
-UTC on 2026-12-25. Setup and hold are worst slacks in func mode at the slow
+UTC, on 2026-12-25 for R1 to R4 and on 2026-12-26 for R5 to R8. Setup and hold are worst slacks in func mode at the slow
 and fast corners, in ns. Overflow is in global-route tracks. DRC is the
 router's checker count. Area is the standard-cell area in um2.
 
@@ -21,6 +21,10 @@ R1    19:36  d0c0a63   synthesis            --        --       --       --      
 R2    20:23  d0c0a63   placement            +0.110    0        --       --        --     1,035,357  r02_floorplan
 R3    20:50  d0c0a63   final (trial)        -0.349    -26.99   -0.032   0         0      1,096,594  r03_first_route
 R4    22:38  4857d1c   whole sign-off       -0.273    -4.53    -0.058   0         0      1,102,900  r04_whole_signoff
+R5    01:40  9e07097   global route (56%)   --        --       --       2,136     --     --         r06_floorplan_56
+R6    02:35  9e07097   global route         -1.437    --       --       3,200     --     --         r07_closure
+R7    03:25  30d904f   whole sign-off       +0.132    0        +0.029   0         0      1,124,886  r07_closure
+R8    04:08  2dc5573   whole sign-off       +0.134    0        +0.029   0         0      1,125,300  r07_closure
 ====  =====  ========  ===================  ========  =======  =======  ========  =====  =========  ===================
 
 R2's slack has ideal clocks and estimated wires. R3's figures are from a
@@ -30,3 +34,12 @@ and +0.059 ns hold. R4's figures are from the whole sign-off run. Its
 overflow is that of detailed routing, and the R4 synthesis (75,132 cells)
 is the one that the README names. ``runs/signoff.csv`` holds R4's figures,
 written by the sign-off command.
+
+R5 stands for the attempts at the 56% outline (R5a to R5j in its
+record); its overflow is the best of them, in tracks over the global
+router's derated capacity. R6 stands for the read-tree attempts on the
+fallback arrangement (R6a to R6d); its figures are the probe that routed
+globally. R7 and R8 ran ``make final`` with 10 threads and then the whole
+sign-off run (``signoff run signoff/xtc.toml -j 11 --record``, 27 minutes).
+R8 differs from R7 by the ECO's port buffers alone. ``runs/signoff.csv``
+holds R8's figures, written by the sign-off command.

@@ -8,42 +8,49 @@ lens phase, rounds, adds the diffused residue of its neighbours and clamps.
 This repository takes the block from Verilog to a flat layout in IHP SG13G2
 at 162 MHz, with twelve SRAM macros.
 
-![Layout of the routed block](doc/images/layout.png)
+![Layout of the routed block, run R8](doc/images/layout.png)
 
-The block is **not signed off**. The whole sign-off run on the routed
-layout (run R4, built from the scripts of commit 4857d1c) passed every check but slack
-and electrical. Setup misses by 0.273 ns in the window read trees, one
-scan-stitch path misses hold by 0.058 ns, and 22 input ports have no
-buffer. Every open item stands in `signoff/pending` with its figure and
-cause, and in section 2. The run records are in `runs/`.
+The block is **not signed off**, and release 1.0 is not signed off. The
+whole sign-off run R8 (layout from the scripts of commit 2dc5573) passed
+every check but one goal: setup, hold, recovery and removal met in all
+three modes at all three corners, every port has its buffer, and DRC and
+LVS are clean. The die is 3,490,600 um2 against the locked limit of
+3,350,000 um2, and starting utilization is 51.98% against the
+requirements' 56%. The 56% outline was tried in three arrangements and
+did not route. Both items stand in `signoff/pending` with figures, cause
+and attempts, and in section 2. The run records are in `runs/`.
 
 ## 1. Targets and results
 
 The following table sets the requirements' targets against the measured
-results. Figures come from the whole sign-off run R4 (`runs/r04_whole_signoff.rst`,
-`runs/signoff.csv`) and from the project's own checks on the same layout,
-run by `make test` on the same build, unless the row says otherwise.
+results. Figures come from the whole sign-off run R8 (`runs/r07_closure.rst`,
+`runs/signoff.csv`) and from the project's own checks on the same build
+(`make test` targets, run on the R8 layout), unless the row says otherwise.
+R8's layout is built from the scripts of commit 2dc5573 and the RTL of
+commit 3fec38d.
 
 | Target (requirements) | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Function: output matches the reference model bit for bit | every word | 12 of 12 bench runs pass on the RTL; gate simulation passes on the synthesized and final netlists | sign-off bench, gatesim | met |
-| Throughput | 1 pixel per clock | 1.0 | bench `workload` and `tapmap` | met |
-| Latency, pixel in to pixel out | at most 1,216 clocks | 1,211 clocks, every pixel | bench | met |
-| Clock at the slow corner (1.08 V, 125 C) with 5% OCV | 6.172 ns, setup slack at least 0 | -0.273 ns, 54 endpoints, TNS -4.53 ns | sign-off slack | missed |
-| Hold at the fast corner | slack at least 0 | -0.058 ns at one scan-stitch path; removal -0.033 ns on `rst_n` in test modes | sign-off slack | missed |
-| Scan shift at 50 MHz | slack at least 0 | setup met; the hold and removal misses above | sign-off slack, shift mode | missed |
-| Clock uncertainty 185 ps setup, 50 ps hold | in the SDC | as limited | sign-off sdc | met |
-| Port budgets: input 4.0 ns, ready 4.0 ns, output 2.5 ns, scan 45% | in the SDC, from the mean clock arrival | as limited; port skew within the limits | sign-off sdc, clocks | met |
-| Full scan and clock gating | every flop scanned | 5,235 scan flops in 8 chains of 654 and 655; 56 clock gates; flush passes | own scan flush | met |
-| Outline | 3:2 rectangle | 2,285.76 x 1,527.12 um (1.497) | floorplan report | met |
-| Starting utilization | 56% | 51.7% (53.8% placed) | floorplan report | missed, listed |
-| Pins | input west, output east, scan south | as planned | own targets check | met |
-| Routing layers | Metal1 to TopMetal1, nothing on TopMetal2 | Metal2 to TopMetal1 signals; no TopMetal2 shape | sign-off routing, own TopMetal2 check | met |
-| Static IR drop | at most 3% per rail | VDD 0.10%, VSS 0.08% (78.1 mW, typical corner) | sign-off ir, feed points at the chip grid's crossings | met |
-| Hold buffers | under 2% of cell area | 1.934% | own hold-share check | met |
-| DRC, LVS | no marker, no mismatch | 0 markers (kit's main rules), LVS clean | sign-off drc, lvs | met, extra rules not run |
-| Size | about 100,000 cells | 75,132 synthesized cells (65,054 logic), TAPS = 11, the top of its range | synthesis report | below the estimate |
-| Electrical | Liberty and SDC limits, a buffer at every port | limits met; 22 input ports without a buffer | sign-off electrical | missed |
+| Function: output matches the reference model bit for bit | every word | 12 of 12 bench runs pass on the RTL; gate simulation passes on the synthesized and final netlists (24 of 24) | R8 sign-off bench, gatesim | met |
+| Throughput | 1 pixel per clock | 1.0 | R8 bench `workload` and `tapmap` | met |
+| Latency, pixel in to pixel out | at most 1,216 clocks | 1,211 clocks, every pixel | R8 bench | met |
+| Clock at the slow corner (1.08 V, 125 C) with 5% OCV | 6.172 ns, setup slack at least 0 | +0.134 ns worst setup slack (func mode; capture and shift +5.83 ns) | R8 sign-off slack | met |
+| Hold at the fast corner | slack at least 0 | +0.029 ns worst hold slack; removal and recovery met in every mode | R8 sign-off slack | met |
+| Scan shift at 50 MHz | slack at least 0 | met in shift and capture modes | R8 sign-off slack | met |
+| Clock uncertainty 185 ps setup, 50 ps hold | in the SDC | as limited | R8 sign-off sdc | met |
+| Port budgets: input 4.0 ns, ready 4.0 ns, output 2.5 ns, scan 45% | in the SDC, from the mean clock arrival | as limited; port skew within the limits | R8 sign-off sdc, clocks | met |
+| Full scan and clock gating | every flop scanned | 5,235 scan flops in 8 chains of 654 and 655; 56 clock gates; flush passes | own scan flush on R8 | met |
+| Outline | 3:2 rectangle | 2,285.76 x 1,527.12 um (1.497) | floorplan report, R8 | met |
+| Die area (locked goal) | at most 3,350,000 um2 | 3,490,600 um2 | R8 sign-off goals | missed, listed |
+| Starting utilization | 56% | 51.98% (53.85% placed) | own targets check, R8 | missed, listed |
+| Pins | input west, output east, scan south | as planned | own targets check, R8 | met |
+| Routing layers | Metal1 to TopMetal1, nothing on TopMetal2 | Metal2 to TopMetal1 signals; no TopMetal2 shape | R8 sign-off routing, own TopMetal2 check | met |
+| Static IR drop | at most 3% per rail | 0.098% on the worse rail, 1.18 mV (80.3 mW, typical corner) | R8 sign-off ir, feed points at the chip grid's crossings | met |
+| Hold buffers | under 2% of cell area | 1.924% | own hold-share check, R8 | met |
+| Macro clock advance | each macro inside the window its paths leave | every macro inside at slow and fast | own clock report, R8 | met |
+| DRC, LVS | no marker, no mismatch | 0 markers (kit's main rules), LVS clean | R8 sign-off drc, lvs | met, extra rules not run |
+| Size | about 100,000 cells | 74,969 synthesized cells (65,047 logic), TAPS = 11, the top of its range | synthesis report of R8 | below the estimate |
+| Electrical | Liberty and SDC limits, a buffer at every port | met | R8 sign-off electrical | met |
 
 ## 2. Closed and open
 
@@ -51,22 +58,22 @@ The following table lists what is closed and what is open.
 
 | Item | State | Evidence or cause |
 |---|---|---|
-| Specification, interface, floorplan and clocking, review table | closed | `doc/` |
-| Reference model and 8 scenarios | closed | `model/`, `tests/cases/` |
-| Bench: 12 runs, mutants 30 of 30 and 20 of 20, coverage 99.6% of lines, 98.8% of branches | closed | R4 |
-| Equivalence of the synthesized and final netlists with the RTL | closed | own check (EQUIVALENT, scan held off) and sign-off equiv and rtl |
-| Placement, grid, antenna, macros, routing, DRC, LVS, IR drop, power | closed | R4 |
-| Crossings, structure, constraints, exceptions, clocks | closed | R4 |
-| Setup in func at the slow corner | open | window read trees: each window flop drives up to 33 ports through a chain of `buf_1` cells; a planned fan-out tree is the next work |
-| Hold and removal at the fast corner | open | one scan-stitch path; `rst_n` into the synchronizer in test modes needs a delay cell |
-| Input port buffers | open | 22 `pix_in_data` ports feed the ready logic directly |
-| Starting utilization | open | the fallback arrangement's least width gives 51.7% (`doc/floorplan.rst`, section 1) |
-| Macro clock advance | open | four macros outside 0.300 +- 0.100 ns after routing (own clock report) |
+| Specification, interface, floorplan and clocking, integration notes, review tables | closed | `doc/` |
+| Reference model and 9 scenarios | closed | `model/`, `tests/cases/` |
+| Bench: 12 runs, resets at the 4-clock minimum from a random start, mutants 30 of 30 and 20 of 20, coverage 99.8% of lines, 99.2% of branches | closed | R8 sign-off bench, mutants, coverage |
+| Equivalence of the synthesized and final netlists with the RTL | closed | own check (EQUIVALENT, scan held off) and sign-off equiv and rtl, R8 |
+| Timing: setup, hold, recovery, removal in func, capture and shift | closed | R8 sign-off slack, 63 of 63 items |
+| Port buffers and electrical limits | closed | R8 sign-off electrical, 28 of 28 items |
+| Placement, grid, antenna, macros, routing, DRC, LVS, IR drop, power | closed | R8 |
+| Crossings, structure, constraints, exceptions, clocks | closed | R8 |
+| Hand-off views: GDS, netlists, LEF, Liberty and SPEF at three corners, SDC | closed | `make views`; own view check passes on R8 (all ports within 1%); it fails on four corrupted copies |
+| Die area and starting utilization at 56% | open | the fallback arrangement needs a 2,245 um core; three arrangements for the 56% outline did not route (`runs/r06_floorplan_56.rst`, floorplan document section 5) |
 | Kit's extra DRC rules and density | not run | left out as at a release over 10,000 cells; a trial had not finished them in 40 minutes |
+| Release 1.0 | not signed off | the die-area goal fails, so `signoff run --release` was not run |
 
-The RTL freeze candidate is commit 3fec38d (`rtl/` has not changed since).
-After freeze an RTL change needs a reason from a report, a review or a
-failing test.
+The RTL freeze is commit 3fec38d (`rtl/` has not changed since). After
+freeze an RTL change needs a reason from a report, a review or a failing
+test.
 
 ## 3. Build and test
 
@@ -80,7 +87,10 @@ the machine's synthesis, layout, simulation and equivalence tools
 | `make test` | the CI test (`.ci/run` calls it): locked files, the bench on the RTL with mutants and coverage, synthesis, floorplan and placement, the early sign-off check on the placed DEF, the floorplan and scan targets, clock tree, routing, ECO and GDS, the flow's status, the clock, hold-buffer and TopMetal2 checks, equivalence of the synthesized and final netlists with the RTL, the scan-chain flush and the four-state reset run |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | one stage and what it needs; a stage is redone only when the content of its inputs changes |
 | `make signoff` | every stage, then the whole sign-off run and the own checks |
-| `make final-picture` | the layout picture `build/xtc/reports/final.png`; `doc/images/layout.png` is that picture of run R4 scaled to 720 pixels |
+| `make views`, `make check-views`, `make check-views-bad` | the hand-off views in `build/views`; the own check of the views against the final netlist and the block's timing; the same check on corrupted copies, which it must fail |
+| `make bench-taps` | every scenario at TAPS 6 and 5 |
+| `make rc-fit` | the flow's unit RC fitted to sign-off's extraction (`flow/xtc/layer_rc.tcl`, generated) |
+| `make final-picture`, `make final-picture-small` | the layout picture `build/xtc/reports/final.png`, and `doc/images/layout.png` at 720 pixels (run R8) |
 | `python3 model/gen_cases.py` | the bench scenarios from the reference model (`--check` compares them with the committed files) |
 
 `build/` holds every result. On the development machine it is a link to
@@ -95,9 +105,9 @@ Everything rebuilds from the committed files with `make final`.
 | `tb/`, `tests/cases/` | the self-checking testbench and its scenario files (generated) |
 | `model/` | the bit-exact reference model and the scenario generator |
 | `constraints/` | the SDC by mode: func, capture, shift |
-| `flow/` | the Tcl flow library: setup, floorplan, power grid, scan, placement, clock tree, routing, ECO, final views |
-| `checks/` | the project's own checks: clock report, hold share, TopMetal2, targets, scan flush, reset |
+| `flow/` | the Tcl flow library: setup, floorplan, power grid, scan, placement, clock tree, routing, ECO, final and hand-off views |
+| `checks/` | the project's own checks: clock report, hold share, TopMetal2, targets, scan flush, reset, views |
 | `tools/` | everything that names the machine's EDA tools |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
-| `doc/` | specification, interface, floorplan and clocking, reference model, design review |
-| `runs/` | the table of runs and a record of each run that decided something |
+| `doc/` | specification, interface, floorplan and clocking, integration notes, reference model, design review |
+| `runs/` | the table of runs, a record of each run that decided something, excerpts of the sign-off reports |
