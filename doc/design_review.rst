@@ -150,4 +150,6 @@ L-5          sign-off port budgets on the routed layout (README)
 L-6          hold-buffer share on the routed layout (README)
 L-7          routed with 0 router violations; congestion map in the run
              records
+FR-1 to      global routes of R5 and R6 of the 56% outline (its run
+FR-7         record, section 1); floorplan reports of R5 and R7
 ===========  ================================================================

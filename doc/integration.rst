@@ -15,10 +15,17 @@ twelve SRAM macros inside.
 
 This datasheet gives what the chip needs to place, connect, clock, reset,
 test and power the block. Unless a table says otherwise, its figures come
-from run R4, the whole sign-off run on the routed layout, built from the
-RTL of commit 3fec38d and the scripts of commit 4857d1c. The block is not
-signed off at run R4, and section 9 lists what is open. A new floorplan
-follows, so every figure here is to be refreshed from the next whole run.
+from run R8, the whole sign-off run on the closing layout, built from the
+RTL of commit 3fec38d and the scripts of commit 2dc5573. Its netlist of
+74,969 cells is the synthesis of commit 30d904f, which commit 2dc5573
+leaves unchanged. The block is not signed off at run R8, and section 9
+lists what is open.
+
+Run R8 keeps the floorplan, outline, pins and power grid of run R4. The
+outline, core, pin and supply-strap figures of sections 2 and 7.1 are
+therefore those of run R4. They were read again from the floorplan
+report and the DEF of run R8 and are unchanged. Section 8.2 gives the
+one measurement that was not repeated on run R8.
 
 1. Instances and strips
 =======================
@@ -106,7 +113,7 @@ clocks. A full coefficient table with LENS, TAPS and FRAME is 3,089 words.
 
 In a stream without gaps every output pixel leaves exactly 1,211 clocks
 after its input pixel, against the limit of 1,216 (bench runs workload
-and tapmap of run R4). Output line y therefore starts 1,219 clocks after
+and tapmap of run R8). Output line y therefore starts 1,219 clocks after
 the line start of input line y, and its 960 pixels leave on consecutive
 clocks. Instances whose line starts are offered on the same clock give
 their output lines on the same clock at the shared line latch. A gap in
@@ -117,7 +124,7 @@ length of the gap (specification, section 5).
 ===================
 
 The following table gives the outline and the layers of the block (run
-R4).
+R8).
 
 ============================  ===============================================
 Item                          Value
@@ -131,14 +138,18 @@ supply pins                   TopMetal1
 TopMetal2                     no shape (the project's TopMetal2 check)
 macros                        ten RM_IHPSG13_1P_256x64_c2_bm_bist and two
                               RM_IHPSG13_1P_256x48_c2_bm_bist
-cells                         75,132 synthesized; 85,666 placed in the
+cells                         74,969 synthesized; 86,863 placed in the
                               routed layout (sign-off's count)
-standard-cell area            1,102,896 um2
+standard-cell area            1,125,307 um2 (sign-off's figure)
+hold cells                    1,864, of them 927 delay cells; 21,647.6 um2,
+                              1.924% of the standard-cell area, under the
+                              specification's 2% (the project's hold-share
+                              report)
 ============================  ===============================================
 
 Every signal pin is a 1.2 x 0.3 um rectangle that touches the outline.
 The following table gives the pins, in um from the lower-left corner of
-the outline (run R4).
+the outline (run R8, unchanged from run R4).
 
 ==================================================  =====  ======  ====================
 Pins                                                Edge   Layer   Centres
@@ -170,13 +181,17 @@ Sign-off takes that arrival at each corner from the register clock pin
 nearest the mean, and section 4 gives it. Every port is driven by an
 sg13g2_buf_4 and loaded with 20 fF in the constraints. The uncertainty is
 185 ps for setup and 50 ps for hold, with 5% OCV on cells and nets.
+Inside the block every port of run R8 reaches its logic through a buffer
+(sign-off's electrical check finds 0 ports without one).
 
 .. note::
 
-   The per-corner Liberty views were not built for run R4. The figures of
-   this section come from the sign-off timing of run R4, not from the
-   views. The tables of this section are to be regenerated from the
-   Liberty views once they are built.
+   The figures of this section come from the sign-off timing of run R8,
+   not from the Liberty views. ``make views`` built the views from R8's
+   final database, and the own view check found every port's setup, hold
+   and clock-to-output in each view within 1% of the block's own timing
+   at that corner (largest difference 0.009 ns). The tables are not yet
+   generated from the views.
 
 Sign-off lists one path for each endpoint, and a figure below is the worst
 of those paths that start or end at the port group. The following table
@@ -186,18 +201,18 @@ gives the worst slack in ns of each port group in the functional mode.
 Ports             Budget (ns)    Setup   Setup   Setup   Hold    Hold    Hold
                   max / min      slow    typ     fast    slow    typ     fast
 ================  =============  ======  ======  ======  ======  ======  ======
-pix_in_data       in 4.0 / 0     +0.067  +0.823  +1.255  +0.878  +0.483  +0.275
-pix_in_valid      in 4.0 / 0     +0.516  +1.117  +1.463  +0.789  +0.418  +0.204
-pix_in_sol        in 4.0 / 0     +0.167  +0.916  +1.347  +0.881  +0.479  +0.250
-pix_in_pkt        in 4.0 / 0     +0.472  +1.093  +1.441  +0.623  +0.306  +0.130
-pix_in_ready      out 4.0 / 0    +1.285  +1.513  +1.638  +0.574  +0.370  +0.261
-pix_out_valid     out 2.5 / 0    +2.793  +3.058  +3.201  +0.564  +0.329  +0.201
-pix_out_data      out 2.5 / 0    +2.828  +3.103  +3.238  +0.350  +0.181  +0.100
-pix_out_sol       out 2.5 / 0    +2.911  +3.146  +3.270  +0.454  +0.246  +0.140
-pix_out_sof       out 2.5 / 0    +2.873  +3.125  +3.257  +0.484  +0.263  +0.151
-scan_in           in 2.777 / 0   +1.748  +2.301  +2.614  +0.474  +0.271  +0.157
-scan_out          out 2.777 / 0  +1.514  +2.222  +2.626  +0.767  +0.430  +0.253
-rst_n             6.172 bound    +5.441  +5.748  +5.908  none    none    none
+pix_in_data       in 4.0 / 0     +0.366  +0.971  +1.326  +0.570  +0.330  +0.189
+pix_in_valid      in 4.0 / 0     +0.679  +1.181  +1.393  +0.645  +0.378  +0.217
+pix_in_sol        in 4.0 / 0     +0.517  +1.076  +1.399  +0.676  +0.387  +0.223
+pix_in_pkt        in 4.0 / 0     +0.174  +0.851  +1.247  +0.731  +0.432  +0.251
+pix_in_ready      out 4.0 / 0    +1.263  +1.553  +1.711  +0.584  +0.328  +0.192
+pix_out_valid     out 2.5 / 0    +2.842  +3.111  +3.248  +0.511  +0.275  +0.158
+pix_out_data      out 2.5 / 0    +2.558  +2.944  +3.150  +0.387  +0.205  +0.118
+pix_out_sol       out 2.5 / 0    +2.815  +3.095  +3.239  +0.533  +0.287  +0.165
+pix_out_sof       out 2.5 / 0    +2.855  +3.118  +3.252  +0.500  +0.269  +0.155
+scan_in           in 2.777 / 0   +1.193  +1.976  +2.404  +0.658  +0.366  +0.210
+scan_out          out 2.777 / 0  +1.704  +2.295  +2.636  +0.756  +0.403  +0.226
+rst_n             6.172 bound    +4.629  +5.237  +5.571  none    none    none
 ================  =============  ======  ======  ======  ======  ======  ======
 
 The rst_n row is the recovery slack into the synchronizer under a bound of
@@ -216,45 +231,46 @@ plus the hold uncertainty.
 ================  ==============================  ======  ======  ======
 Ports             Figure                          slow    typ     fast
 ================  ==============================  ======  ======  ======
-pix_in_data       latest arrival                  4.067   4.823   5.255
-pix_in_valid      latest arrival                  4.516   5.117   5.463
-pix_in_sol        latest arrival                  4.167   4.916   5.347
-pix_in_pkt        latest arrival                  4.472   5.093   5.441
-pix_in_data       earliest change                 -0.878  -0.483  -0.275
-pix_in_valid      earliest change                 -0.789  -0.418  -0.204
-pix_in_sol        earliest change                 -0.881  -0.479  -0.250
-pix_in_pkt        earliest change                 -0.623  -0.306  -0.130
-pix_in_ready      clock to output, max            0.702   0.474   0.349
-pix_out_valid     clock to output, max            0.694   0.429   0.286
-pix_out_data      clock to output, max            0.659   0.384   0.249
-pix_out_sol       clock to output, max            0.576   0.341   0.217
-pix_out_sof       clock to output, max            0.614   0.362   0.230
-pix_in_ready      clock to output, min            0.624   0.420   0.311
-pix_out_valid     clock to output, min            0.614   0.379   0.251
-pix_out_data      clock to output, min            0.400   0.231   0.150
-pix_out_sol       clock to output, min            0.504   0.296   0.190
-pix_out_sof       clock to output, min            0.534   0.313   0.201
+pix_in_data       latest arrival                  4.366   4.971   5.326
+pix_in_valid      latest arrival                  4.679   5.181   5.393
+pix_in_sol        latest arrival                  4.517   5.076   5.399
+pix_in_pkt        latest arrival                  4.174   4.851   5.247
+pix_in_data       earliest change                 -0.570  -0.330  -0.189
+pix_in_valid      earliest change                 -0.645  -0.378  -0.217
+pix_in_sol        earliest change                 -0.676  -0.387  -0.223
+pix_in_pkt        earliest change                 -0.731  -0.432  -0.251
+pix_in_ready      clock to output, max            0.724   0.434   0.276
+pix_out_valid     clock to output, max            0.645   0.376   0.239
+pix_out_data      clock to output, max            0.929   0.543   0.337
+pix_out_sol       clock to output, max            0.672   0.392   0.248
+pix_out_sof       clock to output, max            0.632   0.369   0.235
+pix_in_ready      clock to output, min            0.634   0.378   0.242
+pix_out_valid     clock to output, min            0.561   0.325   0.208
+pix_out_data      clock to output, min            0.437   0.255   0.168
+pix_out_sol       clock to output, min            0.583   0.337   0.215
+pix_out_sof       clock to output, min            0.550   0.319   0.205
 ================  ==============================  ======  ======  ======
 
 In the capture and shift modes every port has 45% of the 20 ns period,
 9.0 ns, as its input or output delay. The two modes give the same slacks
-to within 1 ps. The following table gives the worst slack in ns of each
-port group in these modes.
+to within 1 ps in run R8. The following table gives the worst slack in ns
+of each port group in these modes.
 
 =========================  =======  =======  =======  ======  ======  ======
 Ports                      Setup    Setup    Setup    Hold    Hold    Hold
                            slow     typ      fast     slow    typ     fast
 =========================  =======  =======  =======  ======  ======  ======
-pix_in_* inputs            +8.895   +9.651   +10.083  +0.623  +0.306  +0.130
-pix_in_ready, pix_out_*    +10.113  +10.341  +10.466  +0.350  +0.181  +0.100
-scan_in                    +9.353   +9.906   +10.219  +0.474  +0.271  +0.157
-scan_out                   +9.120   +9.828   +10.232  +0.767  +0.430  +0.253
-rst_n                      +7.418   +8.762   +9.498   +0.258  +0.062  -0.033
+pix_in_* inputs            +9.002   +9.679   +10.075  +0.570  +0.330  +0.189
+pix_in_ready, pix_out_*    +9.886   +10.272  +10.478  +0.387  +0.205  +0.118
+scan_in                    +8.798   +9.582   +10.010  +0.658  +0.366  +0.210
+scan_out                   +9.309   +9.900   +10.241  +0.756  +0.403  +0.226
+rst_n                      +5.827   +7.733   +8.822   +0.924  +0.521  +0.301
 =========================  =======  =======  =======  ======  ======  ======
 
 The rst_n row gives recovery and removal, since test_mode bypasses the
 synchronizer and rst_n reaches the registers' reset pins directly. Its
-removal miss at the fast corner is open (section 9).
+removal slack at the fast corner, +0.301 ns into u_rst.sync_q[0], was a
+miss of -0.033 ns at run R4 and is met at run R8.
 
 4. Clock
 ========
@@ -266,50 +282,59 @@ purpose (Rochefort-XTC floorplan and clocking, section 4).
 
 The following table gives the insertion delay in ns from the clk pin to
 the register clock pins at each corner, from the project's clock report
-on the layout of run R4. That report reads the layout with the flow's
-extraction and the 5% derates. Skew is the spread within a group.
+on the layout of run R8. That report reads the layout with the flow's
+extraction at sign-off's corner scales and the 5% derates. Skew is the
+spread within a group.
 
 ======  =============  =====  =====  =====  =====  =====
 Corner  Group          Pins   Min    Mean   Max    Skew
 ======  =============  =====  =====  =====  =====  =====
-slow    window         1080   1.783  1.860  2.023  0.239
-slow    other flops    4155   1.727  1.855  2.130  0.403
-slow    macros         12     1.413  1.568  1.694  0.281
-typ     window         1080   1.149  1.206  1.359  0.210
-typ     other flops    4155   1.126  1.218  1.361  0.235
-typ     macros         12     0.931  1.032  1.115  0.184
-fast    window         1080   0.786  0.830  0.978  0.192
-fast    other flops    4155   0.781  0.848  0.940  0.158
-fast    macros         12     0.656  0.725  0.785  0.129
+slow    window         1080   2.165  2.215  2.349  0.184
+slow    other flops    4155   2.020  2.194  2.543  0.524
+slow    macros         12     1.722  1.930  2.090  0.368
+typ     window         1080   1.402  1.441  1.553  0.151
+typ     other flops    4155   1.279  1.425  1.658  0.379
+typ     macros         12     1.080  1.254  1.392  0.312
+fast    window         1080   0.952  0.990  1.088  0.136
+fast    other flops    4155   0.871  0.981  1.148  0.277
+fast    macros         12     0.725  0.867  0.988  0.263
 ======  =============  =====  =====  =====  =====  =====
 
-Over all 5,235 flops the skew is 0.403 ns at the slow corner, 0.235 ns at
-the typical corner and 0.197 ns at the fast corner. The window columns sit
-+0.005, -0.012 and -0.018 ns from the other flops, within the plan's
-0.100 ns. The macros are clocked 0.147 to 0.505 ns (slow), 0.073 to
-0.280 ns (typical) and 0.025 to 0.180 ns (fast) ahead of their capture
-flops.
+The other flops hold both the earliest and the latest flop clock pin, so
+their skew is also that of all 5,235 flops: 0.524 ns at the slow corner,
+0.379 ns at the typical corner and 0.277 ns at the fast corner. The
+window columns sit +0.021, +0.016 and +0.010 ns from the other flops,
+within the plan's 0.100 ns. The macros are clocked 0.088 to 0.374 ns
+(slow), 0.025 to 0.256 ns (typical) and -0.007 to 0.181 ns (fast) ahead
+of their capture flops. The least advance is that of lb0 at every
+corner, and at the fast corner lb0's clock pin is 0.007 ns later than its
+capture flops. At the slow corner lb0 and lb3 sit 0.212 and 0.197 ns
+under the tree's aim of 0.300 ns. The report holds each macro's advance
+to the window that its read and input paths leave, at the slow and fast
+corners, and all twelve lie inside their windows.
 
-Sign-off of run R4 reads the same tree with its own extraction. The
+Sign-off of run R8 reads the same tree with its own extraction. The
 following table gives its figures in ns over the 5,235 flops, and the
 skew of the registers on port paths against their mean, with its limit.
 
 ======  =====  =====  =====  ======  ============================
 Corner  Min    Mean   Max    Spread  Port-register skew, func
 ======  =====  =====  =====  ======  ============================
-slow    1.745  1.890  2.203  0.458   0.274 (at most 0.5)
-typ     1.126  1.240  1.456  0.330   0.200 (at most 0.5)
-fast    0.766  0.863  1.024  0.258   0.159 (at most 0.5)
+slow    1.895  2.056  2.364  0.469   0.153 (at most 0.5)
+typ     1.199  1.333  1.540  0.342   0.128 (at most 0.5)
+fast    0.816  0.915  1.064  0.249   0.094 (at most 0.5)
 ======  =====  =====  =====  ======  ============================
 
-In the test modes the port-register skew is 0.313, 0.216 and 0.161 ns,
-at most 0.6 ns. The worst slew at a register clock pin is 100.03 ps at
+In the test modes the port-register skew is 0.309, 0.207 and 0.149 ns,
+at most 0.6 ns. The worst slew at a register clock pin is 122.75 ps at
 the typical corner, against a limit of 150 ps.
 
 For the chip's clock tree, the block's clk pin is a sink with the mean
-insertion delay of the sign-off table: 1.890 ns slow, 1.240 ns typical and
-0.863 ns fast. The port budgets of section 3 count from that arrival. The
-clk net carries 49.7 fF at the slow corner in sign-off's timing, the
+insertion delay of the sign-off table: 2.056 ns slow, 1.333 ns typical and
+0.915 ns fast. The port budgets of section 3 count from that arrival. The
+mean over the 5,235 flops in the project's clock report is about 0.14 ns
+(slow), 0.10 ns (typical) and 0.07 ns (fast) later than sign-off's. The
+clk net carries 42.0 fF at the slow corner in sign-off's timing, the
 constraints' 20 fF port load included.
 
 5. Reset
@@ -332,9 +357,9 @@ test bypass                   with test_mode at 1, rst_n drives the
                               registers' reset directly
 timing in operation           bounded to 6.172 ns without clock latency, no
                               hold or removal check; recovery slack
-                              +5.441 ns at the slow corner (run R4)
+                              +4.629 ns at the slow corner (run R8)
 timing in test modes          a tester port at 9.0 ns; removal slack
-                              -0.033 ns at the fast corner (run R4, open)
+                              +0.301 ns at the fast corner (run R8)
 ============================  ===============================================
 
 Each instance may be reset alone. Its frame then ends, its lines are
@@ -349,7 +374,7 @@ coefficient write is in Rochefort-XTC interface, section 3.
 
 Every flop is a scan flop: 5,235 in eight chains, stitched by placement
 after the first global placement. The following table gives the chains
-of run R4.
+of run R8, from the project's targets report on its placed layout.
 
 =====  ===========  ============  =====
 Chain  Input        Output        Flops
@@ -384,10 +409,11 @@ last flop of its chain. In operation every scan_out pin therefore follows
 that flop and toggles, and the chip leaves it unused.
 
 The project's scan flush shifts a pattern through all eight chains of the
-final netlist of run R4, without cell delays, at a 20 ns clock. It passes
-on every chain with no miss. Sign-off of run R4 meets setup in capture
-and shift at every corner. Hold misses at one scan-stitch path at the fast
-corner (section 9).
+final netlist of run R8, without cell delays, at a 20 ns clock. It passes
+on every chain with no miss, with 671 or 672 bits checked at each chain's
+output. Sign-off of run R8 meets setup and hold in capture and shift at
+every corner. The least hold slack is +0.029 ns, at the fast corner in
+shift mode.
 
 7. Power
 ========
@@ -399,7 +425,7 @@ VDD and VSS are the block's only supplies. The SRAM array supply is tied
 to VDD inside the block. Both supply pins are TopMetal1 straps, 4 um wide
 and 100.8 um apart for each net, running north to south over the core,
 with the sides of the supply ring. The following table gives them in um
-from the lower-left corner of the outline (run R4).
+from the lower-left corner of the outline (run R8, unchanged from run R4).
 
 =====  ======  ================================  =========================
 Net    Straps  Strap centres, x                  Ring sides on TopMetal1
@@ -438,24 +464,23 @@ offsets, and the IR drop is computed again.
 
 The limit is 3% per rail, 36 mV at 1.2 V, and it is the block's share.
 The drop of the chip's grid from its pads to the feed points adds to
-it. The following table gives the block's drop in run R4: static, with
-ideal supplies at the feed points, for the 78.1 mW of the workload at the
-typical corner.
+it. The following table gives the block's drop in run R8: static, with
+ideal supplies at the 176 VDD and 161 VSS feed points of section 7.2, for
+the 80.3 mW of the workload at the typical corner.
 
 =====  ======  ==================  ======================================
 Rail   Limit   Drop                Worst place (um)
 =====  ======  ==================  ======================================
-VDD    3%      0.103%, 1.23 mV     u_cdiff.store_wen[0] at
-                                   (2,153.81, 835.87)
-VSS    3%      0.081%, 0.971 mV    a cell at (264.82, 794.08)
+VDD    3%      0.098%, 1.18 mV     cell _126498_ at (364.80, 737.52)
+VSS    3%      0.073%, 0.874 mV    cell _092750_ at (462.98, 680.66)
 =====  ======  ==================  ======================================
 
 7.4 Power on the workload
 -------------------------
 
-Sign-off of run R4 computes power on the bench run workload: a full
+Sign-off of run R8 computes power on the bench run workload: a full
 coefficient load, then two frames of eight lines of random pixels with a
-LENS packet in between, 163,291 ns at 6.172 ns. It uses the functional
+LENS packet in between, 163,273 ns at 6.172 ns. It uses the functional
 mode at the typical corner (1.20 V, 25 C). The activity comes from a
 simulation without cell delays, so glitch power is left out. The
 following table gives the result.
@@ -463,18 +488,18 @@ following table gives the result.
 ===========================  ==========
 Part                         Power (mW)
 ===========================  ==========
-internal                     55.04
-switching                    23.05
-leakage                      0.017
-total                        78.11
-of it, clock tree            11.44
-of it, sequential cells      25.18
-of it, combinational cells   20.18
+internal                     56.66
+switching                    23.61
+leakage                      0.018
+total                        80.28
+of it, clock tree            13.01
+of it, sequential cells      24.95
+of it, combinational cells   21.00
 of it, SRAM macros           21.32
 ===========================  ==========
 
-That is 12,755 nJ over the run, about 65 mA on each rail at 1.2 V. The
-four instances draw 312.5 mW together on the same workload.
+That is 13,108 nJ over the run, about 67 mA on each rail at 1.2 V. The
+four instances draw 321.1 mW together on the same workload.
 
 8. Abutment
 ===========
@@ -488,18 +513,21 @@ meet hold across the boundary on the following terms, with the windows of
 section 3 at the fast corner:
 
 - the interleaver's outputs change no earlier than the block's mean
-  register clock arrival less 0.130 ns (pix_in_pkt, the least margin);
+  register clock arrival less 0.189 ns (pix_in_data, the least margin);
 - a register that captures the block's outputs at the block's mean
-  register clock arrival needs no more hold than 0.150 ns (pix_out_data);
+  register clock arrival needs no more hold than 0.168 ns (pix_out_data);
 - the chip's tree clocks the interleaver and the output latch to within
   those margins of the block's mean insertion delay (section 4).
 
-Some input paths inside the block carry hold delay cells. In run R4
-pix_in_data[27] reaches u_pktdec.input_data_q[27] through two
-sg13g2_dlygate4sd3_1 cells, and that leaves pix_in_data 0.067 ns of setup
-slack at the slow corner. Any skew that clocks the interleaver later, or
-the block earlier, than the mean insertion delay of section 4 comes out of
-that margin.
+Some input paths inside the block carry hold cells. In run R8 pix_in_pkt
+reaches u_pktdec.ready_port_q through its port buffer, six logic gates and
+two sg13g2_buf_1 hold buffers. pix_in_data[27] reaches
+u_pktdec.input_data_q[27] through its port buffer and one
+sg13g2_dlygate4sd3_1. Both paths are read from sign-off's path reports at
+the typical corner. pix_in_pkt keeps 0.174 ns of setup slack at the slow
+corner, the least of the inputs. Any skew that clocks the interleaver
+later, or the block earlier, than the mean insertion delay of section 4
+comes out of that margin.
 
 8.2 Keep-out
 ------------
@@ -510,7 +538,11 @@ block. The block's signal wires also run in the margin between its supply
 ring and the outline. The following table gives the nearest shape to the
 outline on each layer apart from the pins, measured on the GDS of run R4,
 and the kit's least spacing to a neighbouring wire from its technology
-LEF.
+LEF. That measurement is not one of the project's checks, and it was not
+repeated on run R8. Run R8 keeps the outline, pins, ring and straps of
+run R4, but its signal nets were routed again and its ECO added port
+buffers, so the figures of the signal layers can differ in run R8. The
+project's TopMetal2 check finds no TopMetal2 shape in run R8.
 
 =========  ==================================  ==============================
 Layer      Nearest shape to the outline (um)   Kit's least spacing (um)
@@ -531,10 +563,10 @@ TopMetal2  no shape                            2.0; 5.0 beside a wire wider
 
 The chip keeps its own shapes at least 1 um outside the outline on Metal1
 to TopMetal1, apart from the wires that reach the block's pins. That
-covers TopMetal1, where the block's wires come 0.82 um from the outline
-and the kit asks 1.64 um, and every layer below it. The chip's TopMetal2
-straps over the block keep the kit's TM2.bR rule (5 um between straps
-wider than 5 um that run side by side for over 50 um).
+covers TopMetal1, where the block's wires came 0.82 um from the outline
+in run R4 and the kit asks 1.64 um, and every layer below it. The chip's
+TopMetal2 straps over the block keep the kit's TM2.bR rule (5 um between
+straps wider than 5 um that run side by side for over 50 um).
 
 Sign-off's antenna check covers the nets inside the block. A chip wire
 into an input pin adds to the antenna area of the net behind that pin, so
@@ -544,32 +576,34 @@ block has not been checked by DRC in abutment.
 9. Open items
 =============
 
-The following table lists what is open at run R4, with its figure. The
-items that sign-off or the project's checks measure also stand in the
-sign-off pending list.
+The following table lists what is open at run R8, with its figure.
+Sign-off of run R8 ended SIGNOFF FAIL: 28 checks passed, and the goals
+check failed on the die area alone. The die area and the starting
+utilization stand in the sign-off pending list, with the attempts at the
+56% outline (Rochefort-XTC floorplan and clocking, section 5). Setup,
+hold and removal in every mode and corner, the port buffers and the macro
+clock advance were open at run R4 and are met at run R8. The macro clock
+advance is now held to each macro's window (section 4), not to the
+tree's aim of 0.300 +- 0.100 ns.
 
 ===========================  ============================================  =================================
-Item                         Figure (run R4)                               Meaning for the chip
+Item                         Figure (run R8)                               Meaning for the chip
 ===========================  ============================================  =================================
-setup at the slow corner     -0.273 ns, 54 of 11,104 endpoints, TNS        the block does not yet meet
-                             -4.53 ns, in the window read trees            162 MHz at the slow corner
-hold at the fast corner      -0.058 ns at one scan-stitch path, in every   a scan shift may fail at the fast
-                             mode                                          corner
-removal in the test modes    -0.033 ns, rst_n into the synchronizer at     the tester's reset release needs
-                             the fast corner                               that margin
-input port buffers           22 pix_in_data ports meet logic with no       the fix may cost some of the
-                             buffer between                                input setup margin below
-pix_in_data setup margin     +0.067 ns at the slow corner                  little room for clock skew or a
-                                                                           slow interleaver
-starting utilization         51.7% against 56%                             a new floorplan at 56% changes
-                                                                           the outline, pins and straps
-macro clock advance          lb0 0.147, lb1 0.490, lb3 0.505, coef2 0.402  judged by sign-off slack only
-                             ns against 0.300 +- 0.100 ns (slow)
-hand-off views               the Liberty and LEF views were not built      section 3 comes from sign-off
-                             for run R4                                    timing, not from the views
+die area                     3,490,631 um2 against the specification's     the outline of section 2 is over
+                             limit of 3,350,000 um2 (sign-off's goals      the limit, and the chip's
+                             check)                                        floorplan takes that outline
+starting utilization         51.98% against 56% (the project's targets     a floorplan at 56% would change
+                             report)                                       the outline, pins and straps
+input setup margin           +0.174 ns for pix_in_pkt at the slow corner,  little room for clock skew or a
+                             the least of the inputs                       slow interleaver
+hand-off views               built from R8 and checked; the tables of      the tables can be regenerated
+                             section 3 are not generated from them         from the views
 kit's extra DRC rules        not run, nor the density rules                the chip's DRC runs them
-glitch power                 left out of the 78.11 mW                      the real power is higher
+SRAM macros                  DRC and LVS take the twelve macros as the     the block's checks stop at the
+                             kit's black boxes                             macros' edges
+glitch power                 left out of the 80.28 mW                      the real power is higher
 chip grid                    feed points at the pitch of section 7.2       IR drop holds only for that grid
-abutment                     not checked by DRC                            section 8.2 rests on a
-                                                                           measurement, not a check
+abutment                     not checked by DRC; the keep-out of section   section 8.2 rests on a
+                             8.2 was measured on run R4 only               measurement of run R4, not a
+                                                                           check
 ===========================  ============================================  =================================

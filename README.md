@@ -14,7 +14,7 @@ The block is **not signed off**, and release 1.0 is not signed off. The
 whole sign-off run R8 (layout from the scripts of commit 2dc5573) passed
 every check but one goal: setup, hold, recovery and removal met in all
 three modes at all three corners, every port has its buffer, and DRC and
-LVS are clean. The die is 3,490,600 um2 against the locked limit of
+LVS are clean. The die is 3,490,631 um2 against the locked limit of
 3,350,000 um2, and starting utilization is 51.98% against the
 requirements' 56%. The 56% outline was tried in three arrangements and
 did not route. Both items stand in `signoff/pending` with figures, cause
@@ -41,7 +41,7 @@ commit 3fec38d.
 | Port budgets: input 4.0 ns, ready 4.0 ns, output 2.5 ns, scan 45% | in the SDC, from the mean clock arrival | as limited; port skew within the limits | R8 sign-off sdc, clocks | met |
 | Full scan and clock gating | every flop scanned | 5,235 scan flops in 8 chains of 654 and 655; 56 clock gates; flush passes | own scan flush on R8 | met |
 | Outline | 3:2 rectangle | 2,285.76 x 1,527.12 um (1.497) | floorplan report, R8 | met |
-| Die area (locked goal) | at most 3,350,000 um2 | 3,490,600 um2 | R8 sign-off goals | missed, listed |
+| Die area (locked goal) | at most 3,350,000 um2 | 3,490,631 um2 | R8 sign-off goals | missed, listed |
 | Starting utilization | 56% | 51.98% (53.85% placed) | own targets check, R8 | missed, listed |
 | Pins | input west, output east, scan south | as planned | own targets check, R8 | met |
 | Routing layers | Metal1 to TopMetal1, nothing on TopMetal2 | Metal2 to TopMetal1 signals; no TopMetal2 shape | R8 sign-off routing, own TopMetal2 check | met |
