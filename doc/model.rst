@@ -10,8 +10,9 @@
 
 The reference model is ``model/xtc_model.py``. It is written in Python 3.11
 with the standard library only. It works at transaction level. Its output is
-a function of the accepted word sequence alone. Ready, gaps, latency and the
-clock at which a flush starts do not change it.
+a function of the accepted word sequence and of the gap before each reset
+(9.3). Ready, the other gaps, latency, the mode and the clock at which a
+flush starts do not change it.
 
 The model implements sections 3, 4 and 8 of this specification. It holds
 the packet parser, the configuration registers, the frame and line state,
@@ -78,12 +79,16 @@ keeps its rows. When line ``H-1`` has ended and its flush is pending, the
 model lists the pixels of that flush before the MARK, because the flush may
 have started before ``rst_n`` falls.
 
-Whether a COEF packet completed just before ``rst_n`` falls is written
-cannot be told from the word sequence. The scenarios therefore leave at
-least 20 clocks between the last payload word of a COEF packet and a reset,
-except for one packet that rewrites a row with its stored data.
-The reset scenario writes new data to one row 20 clocks before a reset and
-reads the row back after it, so a dropped write changes the output.
+A RESET op with a gap of g clocks after a word accepted at edge a drops
+``rst_n`` between edges a+g and a+g+1. When that word is the last payload
+word of a COEF packet, a gap of 0 drops ``rst_n`` before edge a+1, and the
+row keeps its old data. A gap of 1 or more lets the write land at edge a+2,
+and the row takes the new data (Rochefort-XTC interface, section 3, row
+C16). The model applies this rule in every mode. The coef_race scenario
+tests it at gaps 0 to 3 with rows whose every coefficient changes, and reads
+the rows back. The reset and reset_min scenarios reset inside a COEF
+packet, 4 and 20 clocks after a write of new data, and 0 to 3 clocks after
+writes of unchanged data.
 
 9.4 Scenarios
 -------------
@@ -154,6 +159,13 @@ tapmap      127,866  0       116,160  252,708   reset tap map, every entry 0 to 
                                                 read port reads every subpixel, row
                                                 and column at a nonzero weight,
                                                 with no clamping
+coef_race   9,022    4       5,760    16,517    resets 0 to 3 clocks after the last
+                                                word of a COEF packet with new data,
+                                                from the start state (C16); a COEF
+                                                packet inside line 1 whose write
+                                                would meet the next pixel's read
+                                                (C4); a readback of all 8,448
+                                                coefficients
 ==========  =======  ======  =======  ========  ===================================
 
 The workload and tapmap scenarios are unbroken streams. They send whole

@@ -12,7 +12,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import xtc_model as model
 from xtc_model import End, Reset, Word
-from xtc_model import LINE_WORDS, TYPE_COEF, TYPE_FRAME, TYPE_LENS, TYPE_TAPS
+from xtc_model import LINE_WORDS, LOOK_AHEAD, TYPE_COEF, TYPE_FRAME, TYPE_LENS, TYPE_TAPS
 
 REPOSITORY   = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_FOLDER = os.path.join(REPOSITORY, "tests", "cases")
@@ -29,6 +29,10 @@ COEF_RESET_GAP = 20
 
 # Minimum reset pulse in clocks (specification 8)
 MIN_RESET      = 4
+
+# Rows written again 0, 1, 2 and 3 clocks before a reset (interface,
+# section 3, row C16)
+RACE_ROWS      = (210, 211, 212, 213)
 
 # Clocks from the acceptance of column 975 of a last line on the cadence to
 # flush column 0 (specification 5.1): a RESET op with this gap drops rst_n
@@ -1072,6 +1076,59 @@ def scenario_reset_min():
     return s
 
 
+def scenario_coef_race():
+    s = Scenario("coef_race", [
+        "A reset racing a coefficient write, and a COEF packet beside a coefficient read",
+        "(interface, section 3, rows C16 and C4; specification 5.1 and 8).",
+        "First, from the start state: rows 210 to 213 are written, then written again with every",
+        "coefficient moved by 256, and rst_n falls 0, 1, 2 and 3 clocks after the last payload word.",
+        "Row 210 keeps its old data; rows 211 to 213 take the new data. Each reset lasts 4 clocks,",
+        "the minimum; after the first two the next header is offered from the first clock of the reset.",
+        "Then the rest of the store is loaded. A COEF packet inside line 1 of a frame, whose last",
+        "word is followed at once by an emitting pixel, is discarded: it names the row that the",
+        "pixel reads, at the edge where its write would land.",
+        "A readback of all 256 x 33 coefficients shows each row whole, old or new.",
+        "Pixels of the frame lie in 0 to 40, so that most outputs of the positive store do not clamp.",
+    ], "resets right after COEF packets, a packet inside a line; figures do not apply")
+    rng = random.Random(1011)
+
+    table = [random_row(rng, 0, 511) for address in range(256)]
+
+    # Resets 0 to 3 clocks after the last word of a COEF packet with new data
+    for gap, address in enumerate(RACE_ROWS):
+        s.coef(address, table[address], 0)
+        s.coef(address, rewritten_row(table[address]), 0)
+        s.reset(MIN_RESET, gap, 1 if gap < 2 else 0)
+
+    # Rest of the store
+    for address in range(256):
+        if address not in RACE_ROWS:
+            s.coef(address, table[address])
+
+    # A discarded COEF packet inside line 1. Its last word is accepted at
+    # edge a and the next pixel, column 500, at a+1: that pixel's row is read
+    # at a+2, the edge at which the row would be written (row C4).
+    s.lens(PITCH, SLANT, OFFSET, 10)
+    s.taps(workload_map())
+    s.frame(3)
+    lines = [dark_line(rng, 40) for number in range(3)]
+    s.line(lines[0], 40)
+    s.line(lines[1][:500], CADENCE_GAP)
+    s.coef(phase_at(500 - LOOK_AHEAD, 0), random_row(rng, 0, 511))
+    for column in range(500, LINE_WORDS):
+        s.pixel(lines[1][column])
+    s.line(lines[2], CADENCE_GAP)
+
+    # Readback of the whole store
+    s.lens(0x010000, 0xC00000, 0, BLANKING_GAP)
+    s.taps(readback_map())
+    s.frame(3, 5)
+    s.cadence_lines([readback_line(residue) for residue in (1, 9, 6)], 40)
+
+    s.end()
+    return s
+
+
 SCENARIOS = [
     scenario_workload,
     scenario_gaps,
@@ -1082,6 +1139,7 @@ SCENARIOS = [
     scenario_packets,
     scenario_tapmap,
     scenario_reset_min,
+    scenario_coef_race,
 ]
 
 

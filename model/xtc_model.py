@@ -208,6 +208,10 @@ class XtcModel:
         self.expected = []
         self.inserted_columns = 0
 
+        # Row and old contents of a COEF write made by the last word, which
+        # a RESET op with no gap drops (interface, section 3, row C16)
+        self.fresh_write = None
+
         # The coefficient store is not reset and holds no known value at power-up.
         self.coef = [None] * 256
         self.apply_reset()
@@ -237,16 +241,25 @@ class XtcModel:
     def run(self, ops):
         for op in ops:
             if isinstance(op, Word):
+                self.fresh_write = None
                 self.word(op.pkt, op.sol, op.data)
             elif isinstance(op, Reset):
-                self.reset()
+                self.reset(op.gap)
             elif isinstance(op, End):
                 self.end()
             else:
                 raise ModelError(f"unknown stimulus op {op!r}")
+            if not isinstance(op, Word):
+                self.fresh_write = None
         return self.expected
 
-    def reset(self):
+    def reset(self, gap=0):
+        # The row of a COEF packet whose last word was accepted at edge a is
+        # written at edge a+2. A reset with no gap drops rst_n before edge
+        # a+1 and the row keeps its old data; any gap lets the write land.
+        if self.fresh_write is not None and gap == 0:
+            address, old_row = self.fresh_write
+            self.coef[address] = old_row
         # A pending flush may already have started when rst_n falls, so its
         # pixels are listed before the mark; the bench treats any that have
         # not come out as lost.
@@ -321,7 +334,9 @@ class XtcModel:
                 self.tap_map[22 + tap] = value & 0x7F
         elif packet.kind == TYPE_COEF:
             row = [[signed10(value >> shift) for value in words] for shift in (20, 10, 0)]
-            self.coef[packet.header & 0xFF] = row
+            address = packet.header & 0xFF
+            self.fresh_write = (address, self.coef[address])
+            self.coef[address] = row
 
     # Pixel words
 
