@@ -30,9 +30,9 @@
       "+case=workload",
       "+case=gaps",
       "+case=reset +verilator+rand+reset+2 +verilator+seed+3",
-      "+case=frame_h",
-      "+case=lines",
-      "+case=blanking",
+      "+case=frame_h +then=lines",
+      "+case=coef_race +then=blanking +verilator+rand+reset+2 +verilator+seed+5",
+      "+case=coef_race +then=reset_min +mode=capture +verilator+rand+reset+2 +verilator+seed+13",
       "+case=reset_min +then=packets +verilator+rand+reset+2 +verilator+seed+7",
       "+case=tapmap",
       "+case=workload +jitter=1",

@@ -444,3 +444,17 @@ func       0            0              6.172 ns (162 MHz)
 capture    0            1              20 ns (50 MHz)
 shift      1            1              20 ns (50 MHz)
 =========  ===========  =============  ========================================
+
+In capture mode the block works as in func mode, at the 20 ns test clock.
+Every rule of sections 3 to 7 holds clock for clock, the 1,200-clock
+cadence and the flush timer included. Only the reset path differs. ``rst_n``
+reaches the registers without the synchronizer. Its fall resets them at
+once, as in func mode, and its rise takes effect at the next rising edge of
+``clk``. ``pix_in_ready`` therefore rises 1 edge after ``rst_n`` rises
+(5.1), and a word offered in the first clock after the rise is accepted at
+the second edge. The tester changes ``rst_n`` inside the input budget of
+the capture mode (Rochefort-XTC interface, section 1). The minimum reset
+pulse is 4 clocks in every mode. ``test_mode`` changes only while ``rst_n``
+is 0, so that the reset of the registers cannot glitch. A COEF write that
+meets a reset has the same outcome in both modes (Rochefort-XTC interface,
+section 3, row C16).

@@ -18,9 +18,11 @@ module xtc_tb;
   localparam int MAX_HEIGHT         = 2160;
   localparam int FRAME_TYPE         = 1;
 
-  // Reset and ready figures
+  // Reset and ready figures. In capture mode rst_n bypasses the
+  // synchronizer, so ready rises at the first edge.
   localparam int MIN_RESET          = 4;
-  localparam int READY_RISE_EDGES   = 3;
+  localparam int READY_RISE_FUNC    = 3;
+  localparam int READY_RISE_CAPTURE = 1;
   localparam int FLUSH_READY_LOW    = 980;
   localparam int FLUSH_MARGIN       = 4;
 
@@ -39,6 +41,9 @@ module xtc_tb;
   localparam int KIND_PIXEL         = 0;
   localparam int KIND_MARK          = 1;
   localparam int KIND_END           = 3;
+
+  // Test clock of the capture mode
+  localparam real CAPTURE_PERIOD_NS = 20.0;
 
   // Bench limits
   localparam int RING_LINES         = 8;
@@ -102,6 +107,9 @@ module xtc_tb;
   // Settings
   string       case_name;
   string       then_name;
+  string       mode_name;
+  bit          capture_mode;
+  int          ready_rise_edges;
   real         period_ns;
   int          jitter_seed;
   bit          jitter_on;
@@ -428,7 +436,7 @@ module xtc_tb;
         if (stim[stim_ops][15:0] < MIN_RESET)
           fail("format", $sformatf("op %0d of %s holds reset for %0d clocks, under the minimum of %0d",
                                    stim_ops - stim_start, stim_file, stim[stim_ops][15:0], MIN_RESET));
-        max_cycles = max_cycles + int'(stim[stim_ops][47:32]) + int'(stim[stim_ops][15:0]) + READY_RISE_EDGES;
+        max_cycles = max_cycles + int'(stim[stim_ops][47:32]) + int'(stim[stim_ops][15:0]) + ready_rise_edges;
       end else if (code == OP_WORD) begin
         max_cycles = max_cycles + int'(stim[stim_ops][47:32]) + 1;
         if (stim[stim_ops][30])
@@ -481,7 +489,7 @@ module xtc_tb;
       expect_word[expect_end] = {KIND_MARK[1:0], 32'd0};
       stim_resets++;
       expect_marks++;
-      max_cycles = max_cycles + MIN_RESET + READY_RISE_EDGES;
+      max_cycles = max_cycles + MIN_RESET + ready_rise_edges;
       read_case(then_name, junction_op + 1, expect_end + 1);
     end
 
@@ -778,13 +786,14 @@ module xtc_tb;
       if (pix_in_ready !== 1'b0 && pix_in_ready !== 1'b1)
         fail("ready", "pix_in_ready is unknown");
 
-      // Ready after reset: 0 until the third edge after rst_n rises and 1
-      // from that edge, whatever the block was doing when reset came
-      if (cycle < rise_cycle + READY_RISE_EDGES && pix_in_ready !== 1'b0)
+      // Ready after reset: 0 until the third edge after rst_n rises (the
+      // first in capture mode) and 1 from that edge, whatever the block was
+      // doing when reset came
+      if (cycle < rise_cycle + ready_rise_edges && pix_in_ready !== 1'b0)
         fail("reset", $sformatf("pix_in_ready is 1 %0d edges after rst_n rose, before edge %0d",
-                                cycle - rise_cycle, READY_RISE_EDGES));
-      if (cycle == rise_cycle + READY_RISE_EDGES && !ready_high)
-        fail("reset", $sformatf("pix_in_ready is not 1 %0d edges after rst_n rose", READY_RISE_EDGES));
+                                cycle - rise_cycle, ready_rise_edges));
+      if (cycle == rise_cycle + ready_rise_edges && !ready_high)
+        fail("reset", $sformatf("pix_in_ready is not 1 at edge %0d after rst_n rose", ready_rise_edges));
 
       // A word offered in the first clock after reset is held until that
       // edge and taken at the next one; the ready checks above cover its
@@ -793,7 +802,7 @@ module xtc_tb;
         release_offers++;
 
       // Ready-low stretches after the reset window
-      if (ready_high || cycle < rise_cycle + READY_RISE_EDGES) begin
+      if (ready_high || cycle < rise_cycle + ready_rise_edges) begin
         ready_low_run      = 0;
         ready_low_reported = 1'b0;
       end else begin
@@ -863,7 +872,8 @@ module xtc_tb;
       stream = "unbroken";
     else
       stream = {"broken: ", broken_reason};
-    $display("RUN case=%s then=%s jitter=%0d stream %s", case_name, then_name, jitter_seed, stream);
+    $display("RUN case=%s then=%s jitter=%0d mode=%s period_ns=%0.3f stream %s",
+             case_name, then_name, jitter_seed, mode_name, period_ns, stream);
     $display("RUN ops=%0d words=%0d resets=%0d pixels=%0d/%0d idle_clocks=%0d",
              stim_ops, words_accepted, resets_done, pixels_out, expect_pixels, idle_checked);
     $display("RUN pixels_lost_in_resets=%0d words_offered_at_reset_release=%0d",
@@ -933,6 +943,21 @@ module xtc_tb;
       period_ns = 6.172;
       fail("format", "no +period_ns=N is given");
     end
+
+    // Mode: func, or capture (test_mode 1, scan_en 0) at the test clock,
+    // which takes the place of +period_ns
+    if (!$value$plusargs("mode=%s", mode_name))
+      mode_name = "func";
+    capture_mode     = 1'b0;
+    ready_rise_edges = READY_RISE_FUNC;
+    if (mode_name == "capture") begin
+      capture_mode     = 1'b1;
+      ready_rise_edges = READY_RISE_CAPTURE;
+      period_ns        = CAPTURE_PERIOD_NS;
+    end else if (mode_name != "func") begin
+      fail("format", $sformatf("+mode=%s is neither func nor capture", mode_name));
+    end
+
     if ($value$plusargs("jitter=%d", jitter_seed)) begin
       jitter_on    = 1'b1;
       jitter_state = 32'h9E37_79B9 ^ jitter_seed;
@@ -953,6 +978,10 @@ module xtc_tb;
     join_none
     #(period_ns / 8.0);
     rst_n = 1'b0;
+
+    // test_mode changes only while rst_n is 0 (specification, section 8)
+    test_mode = capture_mode;
+    scan_en   = 1'b0;
 
     // One pass per interval: drive, then sample
     if (errors > 0)
