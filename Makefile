@@ -39,7 +39,7 @@ define content_key
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
 endef
 
-.PHONY: all synth test early lock bench bench-taps flow-status signoff power-sources final-picture final-picture-small FORCE
+.PHONY: all synth test early lock bench bench-checks bench-taps bench-broken flow-status signoff power-sources final-picture final-picture-small FORCE
 FORCE:
 
 all: synth
@@ -110,8 +110,13 @@ power-sources: $(DESIGN_BUILD)/2_floorplan.def
 lock:
 	$(SIGNOFF) lock
 
+# Sign-off takes the bench as a black box. The bench's assertions on the
+# shared macros bind into the design, so they run in the project's own
+# runs after it, with the broken copies that each must catch.
 bench:
 	$(PIN) $(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench -j $(THREADS)
+	$(MAKE) --no-print-directory bench-checks
+	$(MAKE) --no-print-directory bench-broken
 
 # Flow status
 # The routed block fails here on a router violation, and on negative slack
@@ -144,3 +149,17 @@ test:
 bench-taps: | check-tools
 	@CHECK_SIM="$(SIM_RUN)" CHECK_RTL="$(RTL)" CHECK_WORK=$(BUILD)/checks/taps \
 	    tclsh tb/taps_runs.tcl
+
+# Bench runs with the bound assertions
+# Every run of the bench in design.json again, with the checkers of
+# tb/xtc_checks.sv bound into the line buffer and the MAC lanes.
+bench-checks: | check-tools
+	@CHECK_SIM="$(SIM_RUN)" CHECK_RTL="$(RTL)" CHECK_WORK=$(BUILD)/checks/runs \
+	    tclsh tb/check_runs.tcl
+
+# Bench checks on broken RTL
+# Copies of the RTL with one line broken each, on which the bench's
+# assertions and the capture and race scenarios must fail.
+bench-broken: | check-tools
+	@CHECK_SIM="$(SIM_RUN)" CHECK_RTL="$(RTL)" CHECK_WORK=$(BUILD)/checks/broken \
+	    tclsh tb/broken_runs.tcl

@@ -64,6 +64,7 @@ foreach taps {6 5} {
         puts $list [file normalize $source]
     }
     puts $list $folder/xtc_tb.sv
+    puts $list $root/tb/xtc_checks.sv
     close $list
 
     # One run per scenario
