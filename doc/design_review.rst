@@ -52,12 +52,13 @@ DR-10   Multiply and lane sum have no margin as     high      carry-save S3 and 
 L-1     Masks of row y-1 and of the residue must    medium    masks follow the output line             ``tapmap`` (two frames)         passing
         follow output line 0
 L-2     Tap-map entries 108 to 127                  low       they read 0                              ``tapmap``                      passing
-L-3     Reset during a COEF write corrupts a row    medium    macro control flops reset                ``reset``, ``reset_min``;       passing
-                                                              synchronously                            where reset falls 0 to 3
-                                                                                                       clocks after the last COEF
-                                                                                                       word, for which no outcome is
-                                                                                                       stated, only with the row's
-                                                                                                       own data
+L-3     Reset during a COEF write corrupts a row    medium    macro control flops reset synchronously  ``coef_race`` in func and in    passing
+                                                                                                       capture mode: resets 0 to 3
+                                                                                                       clocks after the last word of
+                                                                                                       a COEF packet with new data,
+                                                                                                       each row read back whole
+                                                                                                       against interface row C16;
+                                                                                                       ``reset``, ``reset_min``
 L-4     TAPS below 11                               low       3 x ceil(TAPS/6) coefficient macros      ``tb/taps_runs.tcl``: every     passing
                                                                                                        scenario at TAPS 6 and 5
 L-5     Phase register far from the input           medium    phase generator in the west channel      placed input paths              open
@@ -129,7 +130,35 @@ FR-7    Die aspect ratio 1.5032                     low       none: whole sites 
                                                               3:2 inside the die-area limit
 ======  ==========================================  ========  ======================================  ==============================  =======
 
-5. Runs behind the states
+5. Cases without a test at run R8
+=================================
+
+The following cases had no test when the sign-off run R8 was made. They
+are not review findings. Each row names the test that now covers the case.
+
+======  ==========================================  ========  =======================================  ==============================  =======
+Tag     Failing case                                Severity  Fix                                      Covered by                      State
+======  ==========================================  ========  =======================================  ==============================  =======
+T-1     The bench never ran with test_mode at 1,    medium    a capture-mode run at the 20 ns test     run 6 of the bench:             passing
+        so the bypassed synchronizer and the                  clock; the specification states the      ``coef_race`` and
+        1-edge ready rule of capture mode had no              mode's behaviour (section 8)             ``reset_min`` with
+        test                                                                                           ``+mode=capture``;
+                                                                                                       ``capture_no_bypass`` in
+                                                                                                       ``tb/broken_runs.tcl``
+T-2     No run told a COEF write from none with     medium    the model applies the outcome of row     ``coef_race`` in runs 5 and 6;  passing
+        rst_n falling 0 to 3 clocks after the last            C16; rows of new data read back after    ``c16_async_write_enable`` in
+        payload word (interface row C16)                      each reset                               ``tb/broken_runs.tcl``
+T-3     No check of the line buffer's               medium    bench assertions ``c1_one_access`` and   ``tb/check_runs.tcl`` on every  passing
+        read-before-write order (interface row C1)            ``c1_read_first`` at the macro pins      bench entry; ``c1_one_access``
+                                                                                                       and ``c1_read_first`` in
+                                                                                                       ``tb/broken_runs.tcl``
+T-4     No run exercised the rule that a COEF       low       bench assertion ``c4_no_meet``; a        ``coef_race``;                  passing
+        write and a coefficient read cannot meet              discarded COEF packet whose write would  ``tb/check_runs.tcl``;
+        (interface row C4)                                    land on a read edge                      ``c4_no_meet`` in
+                                                                                                       ``tb/broken_runs.tcl``
+======  ==========================================  ========  =======================================  ==============================  =======
+
+6. Runs behind the states
 =========================
 
 The following table names the run behind each state.
@@ -145,11 +174,15 @@ R2-3
 DR-9         floorplan report: 52.0% against 56% (run R7); the 56% outline tried in R5
 DR-10        placed timing +0.110 ns (R2); the sign-off slack of the routed
              layout is in the README's table
-L-4          tb/taps_runs.tcl: all nine scenarios pass at TAPS 6 and 5 (18 of 18 runs)
+L-4          tb/taps_runs.tcl: all ten scenarios pass at TAPS 6 and 5 (20 of 20 runs)
 L-5          sign-off port budgets on the routed layout (README)
 L-6          hold-buffer share on the routed layout (README)
 L-7          routed with 0 router violations; congestion map in the run
              records
 FR-1 to      global routes of R5 and R6 of the 56% outline (its run
 FR-7         record, section 1); floorplan reports of R5 and R7
+T-1 to T-4   ``make bench`` on the RTL of commit 3fec38d: the sign-off bench
+             (twelve runs pass), ``tb/check_runs.tcl`` (twelve of twelve runs
+             pass with the assertions bound) and ``tb/broken_runs.tcl`` (each
+             of the five broken copies fails with its check's message)
 ===========  ================================================================

@@ -80,16 +80,19 @@ the edge at which a word is accepted, and column numbers are input columns.
 ====  ===================  ========================  ======================================  ========================  ==========================
 No.   Resource             Requests that meet        Outcome                                 Given by                  Bench run
 ====  ===================  ========================  ======================================  ========================  ==========================
-C1    line-buffer word     read of line y-1 for      Read first. Word w of a slot is read    specification 7; RTL      ``workload``, ``gaps``
-                           the window; write of      after the strobe of column 2w-4         line-buffer access        (gaps at every phase of
-                           line y+1 into the same    (words 0 and 1 after columns 972 and    schedule                  the two-column and word
-                           slot word                 974 of the line before) and written                               schedules), and every run
-                                                     with line y+1 after the strobe of                                 whose tap map reads row 0.
-                                                     column 2w+1. A macro is read only                                 No assertion checks the
-                                                     after even-column strobes and written                             order.
-                                                     only after odd-column strobes, so it
-                                                     never sees a read and a write at one
-                                                     edge.
+C1    line-buffer word     read of line y-1 for the  Read first. Word w of a slot is read    specification 7; RTL      ``workload``, ``gaps``
+                           window; write of line     after the strobe of column 2w-4 (words  line-buffer access        (gaps at every phase of
+                           y+1 into the same slot    0 and 1 after columns 972 and 974 of    schedule                  the two-column and word
+                           word                      the line before) and written with line                            schedules), and every run
+                                                     y+1 after the strobe of column 2w+1. A                            whose tap map reads row 0.
+                                                     macro is read only after even-column                              The bench assertions
+                                                     strobes and written only after                                    ``c1_one_access`` and
+                                                     odd-column strobes, so it never sees a                            ``c1_read_first`` check
+                                                     read and a write at one edge.                                     the order at the pins of
+                                                                                                                       the four macros, in the
+                                                                                                                       project's own run of every
+                                                                                                                       bench entry (testbench,
+                                                                                                                       section 4).
 C2    residue macro        prefetch read of line     The read goes first and the write       RTL residue store: read   ``gaps`` (DR-8) and every
                            y-1; write of line y,     waits one clock in a one-word write     schedule and write        run; the RTL assertions
                            at one edge               buffer. No macro is read at two edges   buffer                    ``one_access_rs0``,
@@ -104,15 +107,23 @@ C3    window column        write of input column     The operand registers take 
                            x+14; operand read of     from before the edge, and the write     RTL window register file  ``tapmap`` (every port
                            column x+2 for pixel x,   lands at that edge.                                               reads every column)
                            at one edge
-C4    coefficient macros   COEF row write; read      Cannot meet. A COEF packet opens only   specification 3.3, 5.1,   ``blanking``, ``packets``
-                           for a pixel               while no frame is active, and writes    7; RTL coefficient store  (COEF inside a frame is
-                                                     its row two edges after its last                                  discarded). The
-                                                     payload word. Reads come only from                                write-first rule cannot
-                                                     emitting columns of an active frame,                              be reached from the ports
-                                                     the first at column 13 of input line                              and no run exercises it.
-                                                     1. If both came at one edge the write
-                                                     would go first and the read would be
-                                                     dropped.
+C4    coefficient macros   COEF row write; read for  Cannot meet. A COEF packet opens only   specification 3.3, 5.1,   ``coef_race`` (a COEF
+                           a pixel                   while no frame is active, and writes    7; RTL coefficient store  packet inside line 1, its
+                                                     its row two edges after its last                                  last word followed at once
+                                                     payload word. Reads come only from                                by an emitting pixel, so
+                                                     emitting columns of an active frame,                              that its write would land
+                                                     the first at column 13 of input line                              on the edge of that
+                                                     1. If both came at one edge the write                             pixel's read; the packet
+                                                     would go first and the read would be                              is discarded),
+                                                     dropped.                                                          ``blanking``, ``packets``.
+                                                                                                                       The bench assertion
+                                                                                                                       ``c4_no_meet`` fails on an
+                                                                                                                       edge with both, in the
+                                                                                                                       project's own run of every
+                                                                                                                       bench entry (testbench,
+                                                                                                                       section 4). The
+                                                                                                                       write-first rule cannot be
+                                                                                                                       reached from the ports.
 C5    configuration        two packets for one       The packet completed last stands. The   specification 3.3, 5.1;   ``tapmap`` (row 0 written
       registers and        register or row;          order is free between packets for       RTL phase generator and   again between frames),
                                                                                                                        ``reset``
@@ -176,21 +187,31 @@ C14   frame                a valid FRAME; an active  If a line of the frame has 
                                                      discarded and leaves the frame as it
                                                      is, except as C11 and C12 state.
 C15   input port           a transfer; rst_n at 0    No transfer. pix_in_ready is 0 while    specification 3.6, 5.1,   ``reset`` (a word offered
-                                                     rst_n is 0 and rises 3 edges after      8                         during reset, an access
-                                                     rst_n rises, 1 edge in test mode. A                               in the first cycle after
-                                                     word offered during reset waits at                                it); every run checks
-                                                     the port.                                                         pix_in_ready and
+                                                     rst_n is 0 and rises 3 edges after      8                         during reset, an access in
+                                                     rst_n rises, 1 edge in test mode. A                               the first cycle after it),
+                                                     word offered during reset waits at the                            ``reset_min`` in func and
+                                                     port.                                                             in capture mode; every run
+                                                                                                                       checks pix_in_ready and
                                                                                                                        pix_out_valid while rst_n
                                                                                                                        is 0, and the rise of
-                                                                                                                       pix_in_ready after it
-C16   coefficient row      a COEF write; rst_n       With the last payload word accepted at  specification 5.1, 8;     ``reset`` (a reset inside
-                           falling                   edge a, the row is written at edge a+2  RTL packet decoder        a COEF packet, 20 clocks
-                                                     if rst_n falls after edge a+1, and is                             after a write of new data,
-                                                     not written if rst_n falls before edge                            and right after a write of
-                                                     a+1. The row holds its old or its new                             unchanged data). No run
-                                                     data, never a mix, because the macro                              tells a write from no
-                                                     control flops take reset only                                     write with rst_n falling
-                                                     synchronously.                                                    between edges a and a+2.
+                                                                                                                       pix_in_ready after it, at
+                                                                                                                       3 edges in func mode and
+                                                                                                                       at 1 edge in capture mode
+C16   coefficient row      a COEF write; rst_n       With the last payload word accepted at  specification 5.1, 8;     ``coef_race`` in func and
+                           falling                   edge a, the write enable is loaded at   RTL packet decoder        in capture mode, each from
+                                                     edge a+1 and the row is written at                                a random start: rst_n
+                                                     edge a+2. The row is written if rst_n                             falls 0, 1, 2 and 3 clocks
+                                                     falls after edge a+1, and is not                                  after the last word of a
+                                                     written if rst_n falls before edge                                packet whose every
+                                                     a+1. The row holds its old or its new                             coefficient differs from
+                                                     data, never a mix, because the macro                              the old row, and a
+                                                     control flops take reset only                                     readback of all rows shows
+                                                     synchronously. Both modes give the                                row 210 old and rows 211
+                                                     same outcome, since rst_n is asserted                             to 213 new. ``reset`` and
+                                                     asynchronously in both.                                           ``reset_min`` (a reset
+                                                                                                                       inside a COEF packet, 4
+                                                                                                                       and 20 clocks after a
+                                                                                                                       write of new data).
 ====  ===================  ========================  ======================================  ========================  ==========================
 
 4. Reset

@@ -59,8 +59,9 @@ The following table lists what is closed and what is open.
 | Item | State | Evidence or cause |
 |---|---|---|
 | Specification, interface, floorplan and clocking, integration notes, review tables | closed | `doc/` |
-| Reference model and 9 scenarios | closed | `model/`, `tests/cases/` |
+| Reference model and 10 scenarios | closed | `model/`, `tests/cases/` |
 | Bench: 12 runs, resets at the 4-clock minimum from a random start, mutants 30 of 30 and 20 of 20, coverage 99.8% of lines, 99.2% of branches | closed | R8 sign-off bench, mutants, coverage |
+| Bench after R8: a run in capture mode (test_mode at 1, 20 ns clock); resets 0 to 3 clocks after a COEF write, each row read back (interface row C16); assertions on interface rows C1 and C4 in the project's own runs of every bench entry, each seen to fail on a broken RTL copy; mutants 30 of 30 and 20 of 20, coverage 99.8% of lines, 99.6% of branches | closed | `make bench` on the RTL of commit 3fec38d (`tb/README.rst`, sections 3 and 4); not yet run at gate level |
 | Equivalence of the synthesized and final netlists with the RTL | closed | own check (EQUIVALENT, scan held off) and sign-off equiv and rtl, R8 |
 | Timing: setup, hold, recovery, removal in func, capture and shift | closed | R8 sign-off slack, 63 of 63 items |
 | Port buffers and electrical limits | closed | R8 sign-off electrical, 28 of 28 items |
@@ -84,10 +85,13 @@ the machine's synthesis, layout, simulation and equivalence tools
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test (`.ci/run` calls it): locked files, the bench on the RTL with mutants and coverage, synthesis, floorplan and placement, the early sign-off check on the placed DEF, the floorplan and scan targets, clock tree, routing, ECO and GDS, the flow's status, the clock, hold-buffer and TopMetal2 checks, equivalence of the synthesized and final netlists with the RTL, the scan-chain flush and the four-state reset run |
+| `make test` | the CI test (`.ci/run` calls it): locked files, the bench on the RTL with mutants and coverage, the bench's assertions in runs of every bench entry and on broken RTL copies, synthesis, floorplan and placement, the early sign-off check on the placed DEF, the floorplan and scan targets, clock tree, routing, ECO and GDS, the flow's status, the clock, hold-buffer and TopMetal2 checks, equivalence of the synthesized and final netlists with the RTL, the scan-chain flush and the four-state reset run |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | one stage and what it needs; a stage is redone only when the content of its inputs changes |
 | `make signoff` | every stage, then the whole sign-off run and the own checks |
 | `make views`, `make check-views`, `make check-views-bad` | the hand-off views in `build/views`; the own check of the views against the final netlist and the block's timing; the same check on corrupted copies, which it must fail |
+| `make bench` | sign-off's lock, design, bench, mutants and coverage checks, then `make bench-checks` and `make bench-broken` |
+| `make bench-checks` | every bench entry of `design.json` again, with the assertions of `tb/xtc_checks.sv` bound into the design |
+| `make bench-broken` | the bench on five broken RTL copies, each of which its check must catch |
 | `make bench-taps` | every scenario at TAPS 6 and 5 |
 | `make rc-fit` | the flow's unit RC fitted to sign-off's extraction (`flow/xtc/layer_rc.tcl`, generated) |
 | `make final-picture`, `make final-picture-small` | the layout picture `build/xtc/reports/final.png`, and `doc/images/layout.png` at 720 pixels (run R8) |
