@@ -184,5 +184,9 @@ FR-7         record, section 1); floorplan reports of R5 and R7
 T-1 to T-4   ``make bench`` on the RTL of commit 3fec38d: the sign-off bench
              (twelve runs pass), ``tb/check_runs.tcl`` (twelve of twelve runs
              pass with the assertions bound) and ``tb/broken_runs.tcl`` (each
-             of the five broken copies fails with its check's message)
+             of the five broken copies fails with its check's message). T-1
+             also on the synthesized netlist of that RTL (74,969 cells), run
+             in poppy from an unknown start with the kit's cell models: all
+             twelve runs pass, and a copy with the bypass select tied to 0
+             fails run 6 at its first reset
 ===========  ================================================================

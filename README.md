@@ -61,7 +61,7 @@ The following table lists what is closed and what is open.
 | Specification, interface, floorplan and clocking, integration notes, review tables | closed | `doc/` |
 | Reference model and 10 scenarios | closed | `model/`, `tests/cases/` |
 | Bench: 12 runs, resets at the 4-clock minimum from a random start, mutants 30 of 30 and 20 of 20, coverage 99.8% of lines, 99.2% of branches | closed | R8 sign-off bench, mutants, coverage |
-| Bench after R8: a run in capture mode (test_mode at 1, 20 ns clock); resets 0 to 3 clocks after a COEF write, each row read back (interface row C16); assertions on interface rows C1 and C4 in the project's own runs of every bench entry, each seen to fail on a broken RTL copy; mutants 30 of 30 and 20 of 20, coverage 99.8% of lines, 99.6% of branches | closed | `make bench` on the RTL of commit 3fec38d (`tb/README.rst`, sections 3 and 4); not yet run at gate level |
+| Bench after R8: a run in capture mode (test_mode at 1, 20 ns clock); resets 0 to 3 clocks after a COEF write, each row read back (interface row C16); assertions on interface rows C1 and C4 in the project's own runs of every bench entry, each seen to fail on a broken RTL copy; mutants 30 of 30 and 20 of 20, coverage 99.8% of lines, 99.6% of branches | closed | `make bench` on the RTL of commit 3fec38d (`tb/README.rst`, sections 3 and 4); the twelve runs also pass on the synthesized netlist of that RTL in poppy from an unknown start; sign-off's gate simulation of the new runs not yet made |
 | Equivalence of the synthesized and final netlists with the RTL | closed | own check (EQUIVALENT, scan held off) and sign-off equiv and rtl, R8 |
 | Timing: setup, hold, recovery, removal in func, capture and shift | closed | R8 sign-off slack, 63 of 63 items |
 | Port buffers and electrical limits | closed | R8 sign-off electrical, 28 of 28 items |
