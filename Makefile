@@ -39,7 +39,7 @@ define content_key
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
 endef
 
-.PHONY: all synth test early lock bench bench-checks bench-taps bench-broken flow-status signoff power-sources final-picture final-picture-small FORCE
+.PHONY: all synth test early lock budget bench bench-checks bench-taps bench-broken flow-status signoff power-sources final-picture final-picture-small FORCE
 FORCE:
 
 all: synth
@@ -99,6 +99,19 @@ signoff: final
 	$(PIN) $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN)
 	$(MAKE) --no-print-directory check-targets check-clock check-hold check-tm2
 	$(MAKE) --no-print-directory equiv scan-flush reset-x
+
+# Routing budget
+# Region areas and the nets between regions of the synthesized netlist
+# (flow/lib/budget.py). BUDGET_BOUNDARIES names a floorplan's boundary
+# table, as the 56% attempt's floorplan wrote it (run record R9), to add the
+# nets and tracks of each boundary.
+BUDGET_BOUNDARIES ?=
+BUDGET_LEFS = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
+
+budget: $(DESIGN_BUILD)/synth.v
+	@mkdir -p $(REPORTS)
+	python3 flow/lib/budget.py $< $(BUDGET_LEFS) --out $(REPORTS)/budget.rpt --tsv $(REPORTS)/budget.tsv \
+	    $(if $(BUDGET_BOUNDARIES),--boundaries $(BUDGET_BOUNDARIES) --budget $(REPORTS)/routing_budget.rpt)
 
 # IR-drop feed points
 # signoff/xtc_power.toml is generated from the floorplan's grid and

@@ -136,9 +136,9 @@ The scan enable reaches its 5,235 flops through a buffer tree of its own.
 
 The locked die-area limit, 3,350,000 um2, is the 3:2 die that holds the
 frozen netlist at 56%: a core about 2,200 um wide, whose edge rows hold two
-macros each. Runs R5 tried arrangements for it and judged each at global
-route (run record R5 and R6 of the 56% outline). The following table gives
-them.
+macros each. Runs R5 and R9 tried arrangements for it and judged each at global
+route (run records R5 and R6 of the 56% outline, and R9). The following
+table gives them.
 
 =============================================  ==========================================
 Arrangement                                    Outcome
@@ -152,12 +152,69 @@ RS0 over C2 and RS1 under C5 across 113 um     global route passed only with 200
 gaps; west channel sized from the front        (2,136 tracks over the derated capacity,
 end's fan-in (249.46 um)                       none short); detailed routing began at
                                                62,838 violations
+R5g's macros; register file in ten kept bit    global route came within 258 tracks
+slices; line buffer in face-to-face pairs      (none short); setup 2.2 to 4.5 ns short at
+with a channel each; front end east of the     global route, cells of one cone placed on
+stack (R9a to R9f)                             both sides of a macro
 =============================================  ==========================================
 
 The causes are two. The window register file needs 948,727 um2 of rows at
 56% (531,287 um2 by fan-in) and spreads over the lane bands in any
 arrangement. The west channel's east mouth is its only exit, and every
 change of the channel's size or density moved its demand with its capacity
-(1,546 to 1,779 nets over 1,005 to 1,527 tracks). The block therefore
-keeps the fallback arrangement at 52.0% (R7), and the utilization target and
-the die-area limit stay open with these attempts.
+(1,546 to 1,779 nets over 1,005 to 1,527 tracks).
+
+A fourth attempt, runs R9a to R9f, removed both causes. The register file
+was built as ten kept bit slices, which cut the nets from the shared select
+logic to the bit positions from 31,787 to 2,640. The line buffer stood in
+two face-to-face pairs, each facing its own channel, with the rest of the
+front end east of the stack. Global routing then came within 258 tracks of
+the derated capacity, none of them short of free tracks. Setup at global
+route stayed 2.2 to 4.5 ns short in every run, because the placer put the
+cells of one cone on both sides of a macro (run record R9). The block
+therefore keeps the fallback arrangement at 52.0% (R7), and the
+utilization target and the die-area limit stay open with these attempts.
+
+6. Routing budget of the 56% core
+=================================
+
+The routing budget counts, for each boundary that the data flow crosses,
+the nets that cross it in the synthesized netlist and the tracks that its
+edge gives. ``flow/lib/budget.py`` puts every cell into a region of the data
+flow: registers and macros by their names, and each combinational cell by
+the registers it feeds, or else by those that feed it. A net crosses a
+boundary once if its driver lies on one side and any load on the other.
+Tracks are those of the layers that run across the edge (Metal3 and Metal5
+across a vertical edge, Metal2, Metal4 and TopMetal1 across a horizontal
+one), less the router's 5% derating and the grid's straps. The budget
+holds every boundary to 80% of its tracks.
+
+The following table gives the budget of the fourth attempt's floorplan
+(die 2,225.76 x 1,481.76 um, sliced netlist), with the demand that its
+global route measured (run R9f).
+
+=================================  ========  ====  ======  ======  ========
+Boundary                           Length    Nets  Tracks  Budget  Measured
+=================================  ========  ====  ======  ======  ========
+pixel input to front end           120.9 um  35    535     7%      7%
+channel A mouth (front end, slot   120.9 um  282   535     53%     66%
+0 of the line buffer)
+channel B mouth (slot 1)           120.9 um  279   535     52%     57%
+window to lane R band              804.5 um  111   3,398   3%      48%
+window to lane B band              804.5 um  111   3,398   3%      53%
+window to lane G pair              281.3 um  111   1,246   9%      21%
+coefficient macros to their lanes  2 x 784   233   6,628   4%      --
+(each pair)
+clamp-and-diffuse to residue       2 x 596   144   5,040   3%      --
+macros
+clamp-and-diffuse to output pins   281.3 um  33    1,246   3%      --
+=================================  ========  ====  ======  ======  ========
+
+Measured demand counts every net whose global route crosses the edge, so
+the lane bands' share includes nets that pass. The channels are sized so
+that their mouths' nets take at most 55% of the tracks, since R9b measured
+1.1 to 1.4 times the netlist's count at the mouths. The front end's own
+density is held to 50%, since macro pins line both long sides of each
+channel. In the fallback arrangement the same script gives the frozen
+netlist's regions and region pairs (``make budget``), but its boundaries
+were never drawn as segments.
