@@ -1,0 +1,61 @@
+.. ===========================================================================
+.. r10_signoff.rst : whole sign-off of R8's layout with the new bench runs
+.. ===========================================================================
+
+===========================================================
+R10: whole sign-off of R8's layout with the bench after R8
+===========================================================
+
+R10 is the whole sign-off run on the released layout after the bench's
+listed gaps were closed. The layout is run R8's, unchanged: every stage's
+content key matched, so ``make final THREADS=10`` redid nothing. The RTL is
+the frozen RTL of commit 3fec38d. The bench is that of commit 5e26d66:
+a run in capture mode, the reset that races a coefficient write, and the
+assertions of interface rows C1 and C4 in the project's own runs (bench
+README, sections 3 and 4).
+
+1. Result
+=========
+
+The run was ``signoff run signoff/xtc.toml -j 13 --record`` (25 minutes).
+It gave these lines.
+
+::
+
+    PASS  lock, design, size, bench (15 of 15), coverage, placement,
+          structure, grid, antenna, macros, crossings, parasitics,
+          electrical (28 of 28), mutants, slack (63 of 63), equiv, corners,
+          exceptions, constrained, clocks, sdc, gatesim (24 of 24), rtl,
+          power, routing, ir, lvs, drc
+    OPEN  goals        2 of 3 items passed
+          fail die_area_um2: 3.4906e+06 (at most 3.35e+06) [open: ...]
+    figures: setup_slack_ns=0.13399 hold_slack_ns=0.029472 power_mw=80.281
+             cell_area_um2=1.1253e+06 wire_length_um=7.7285e+06
+    SIGNOFF OPEN xtc (not signed off): 28 passed; open: goals
+
+The die-area goal reads as a listed miss (OPEN), since its pending row
+stood before the run. The row's text in the run is the one from before
+run R9; the pending list now names the four attempts.
+
+2. What changed against R8
+==========================
+
+The following table compares the figures that moved.
+
+==============================  ===========  ===========
+Figure                          R8           R10
+==============================  ===========  ===========
+bench runs                      12           12 (runs 4 to 6 new)
+branch coverage                 99.2%        99.6%
+line coverage                   99.8%        99.8%
+mutants killed                  30 of 30,    30 of 30,
+                                20 of 20     20 of 20
+gate simulation                 24 of 24     24 of 24
+setup slack, func, slow         +0.134 ns    +0.134 ns
+hold slack, func, fast          +0.029 ns    +0.029 ns
+==============================  ===========  ===========
+
+Gate simulation runs every bench entry on the synthesized and the final
+netlists, so the capture-mode run and the coefficient race now also pass
+on the routed netlist. Timing, power, IR drop, DRC and LVS are those of
+R8's layout, which did not change.
