@@ -153,9 +153,9 @@ gaps; west channel sized from the front        (2,136 tracks over the derated ca
 end's fan-in (249.46 um)                       none short); detailed routing began at
                                                62,838 violations
 R5g's macros; register file in ten kept bit    global route came within 258 tracks
-slices; line buffer in face-to-face pairs      (none short); setup 2.2 to 4.5 ns short at
-with a channel each; front end east of the     global route, cells of one cone placed on
-stack (R9a to R9f)                             both sides of a macro
+slices; line buffer in face-to-face pairs      (none short); setup 1.9 to 4.5 ns short at
+with a channel each; front end outside the     global route (R9b's failed), cells of one
+channels (R9a to R9f)                          cone placed on both sides of a macro
 =============================================  ==========================================
 
 The causes are two. The window register file needs 948,727 um2 of rows at
@@ -164,16 +164,20 @@ arrangement. The west channel's east mouth is its only exit, and every
 change of the channel's size or density moved its demand with its capacity
 (1,546 to 1,779 nets over 1,005 to 1,527 tracks).
 
-A fourth attempt, runs R9a to R9f, removed both causes. The register file
+A fourth attempt, runs R9a to R9f, went at both causes. The register file
 was built as ten kept bit slices, which cut the nets from the shared select
-logic to the bit positions from 31,787 to 2,640. The line buffer stood in
-two face-to-face pairs, each facing its own channel, with the rest of the
-front end east of the stack. Global routing then came within 258 tracks of
-the derated capacity, none of them short of free tracks. Setup at global
-route stayed 2.2 to 4.5 ns short in every run, because the placer put the
-cells of one cone on both sides of a macro (run record R9). The block
-therefore keeps the fallback arrangement at 52.0% (R7), and the
-utilization target and the die-area limit stay open with these attempts.
+logic to the bit positions from 31,787 to 2,640. Its area did not fall:
+by fan-in it holds 575,448 um2 in the sliced netlist (R9f's budget
+report). The line buffer stood in two face-to-face pairs, each facing its
+own channel, with the rest of the front end outside the channels. In R9f
+the placer put most of it in the lane bands over LB0 and under LB3.
+Global routing then came within 258 tracks of the derated capacity, none
+of them short of free tracks. Setup at global route stayed 1.9 to 4.5 ns
+short after repair in the five runs whose global route finished (R9b's
+failed), because the placer put the cells of one cone on both sides of a
+macro (run record R9). The block therefore keeps the fallback arrangement
+at 52.0% (R7), and the utilization target and the die-area limit stay
+open with these attempts.
 
 6. Routing budget of the 56% core
 =================================
@@ -187,7 +191,9 @@ boundary once if its driver lies on one side and any load on the other.
 Tracks are those of the layers that run across the edge (Metal3 and Metal5
 across a vertical edge, Metal2, Metal4 and TopMetal1 across a horizontal
 one), less the router's 5% derating and the grid's straps. The budget
-holds every boundary to 80% of its tracks.
+reports each boundary's share of its tracks against a limit of 80%. The
+script itself fails no boundary over that limit (design review, row
+FR-15).
 
 The following table gives the budget of the fourth attempt's floorplan
 (die 2,225.76 x 1,481.76 um, sliced netlist), with the demand that its
@@ -197,7 +203,7 @@ global route measured (run R9f).
 Boundary                           Length    Nets  Tracks  Budget  Measured
 =================================  ========  ====  ======  ======  ========
 pixel input to front end           120.9 um  35    535     7%      7%
-channel A mouth (front end, slot   120.9 um  282   535     53%     66%
+channel A mouth (input pins, slot  120.9 um  282   535     53%     66%
 0 of the line buffer)
 channel B mouth (slot 1)           120.9 um  279   535     52%     57%
 window to lane R band              804.5 um  111   3,398   3%      48%
@@ -213,8 +219,11 @@ clamp-and-diffuse to output pins   281.3 um  33    1,246   3%      --
 Measured demand counts every net whose global route crosses the edge, so
 the lane bands' share includes nets that pass. The channels are sized so
 that their mouths' nets take at most 55% of the tracks, since R9b measured
-1.1 to 1.4 times the netlist's count at the mouths. The front end's own
-density is held to 50%, since macro pins line both long sides of each
-channel. In the fallback arrangement the same script gives the frozen
-netlist's regions and region pairs (``make budget``), but its boundaries
-were never drawn as segments.
+1.1 to 1.4 times the netlist's count at the mouths. A channel's logic is
+sized at 50% density, since macro pins line both long sides of each
+channel, but the mouths set the channels' height: R9f's fences held each
+slot's control at 5.1% (its placement log). The fence of the line
+buffer's write data and row registers east of the stack is sized at 50%
+(49.6% at R9f's placement). In the fallback arrangement the same script
+gives the frozen netlist's regions and region pairs (``make budget``), but
+its boundaries were never drawn as segments.
