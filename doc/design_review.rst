@@ -103,6 +103,15 @@ lists the failing cases and what followed. The arrangement was not taken:
 the block keeps the fallback arrangement at 52.0% (floorplan document,
 section 5), so FR-3 and FR-4 pass only in the arrangement tried.
 
+Rows FR-8 to FR-29 are the review of the fourth attempt at the 56%
+outline, runs R9a to R9f: its run record, sections 5 and 6 of the
+floorplan document, the attempt's two patches and the budget script, read
+against the requirements and the plan of record. That attempt was not
+taken either. Its own cases are accepted with it. Errors of fact in the
+record and the floorplan document are corrected there. Cases whose fix
+lies in the released tree stay open. FR-1 and FR-2 stay open, since the
+block keeps the fallback arrangement.
+
 ======  ==========================================  ========  ======================================  ==============================  =======
 Tag     Failing case                                Severity  Fix                                     Covered by                      State
 ======  ==========================================  ========  ======================================  ==============================  =======
@@ -128,7 +137,192 @@ FR-6    Report and document figures differ from     low       document figures t
         the placed floorplan                                  floorplan report of the run named
 FR-7    Die aspect ratio 1.5032                     low       none: whole sites and rows; 0.2% off    floorplan report                accepted
                                                               3:2 inside the die-area limit
+FR-8    R9's 56.16% counts the netlist less its     high      none: the attempt was not adopted. A    R9f floorplan and budget        accepted
+        7,890 synthesis buffers (65,627 um2). With            later attempt counts synthesis's        reports
+        them, as the floorplan document (section              buffers, or the specification states a
+        1) sizes the core, R9f's floorplan is at              new definition first
+        59.93% (1,043,139 um2 over 1,740,566 um2),
+        and 56% needs a 3.423 mm2 die, over the
+        locked 3,350,000 um2
+FR-9    Channel A's fence keeps the front end out   high      none: the attempt was not adopted. A    R9f: timing from the pixel      accepted
+        of the channel where the 36 west pins sit,            later attempt fences the input          inputs on a copy of its
+        though the plan of record puts the input              register at the pins and budgets the    global-route database
+        flops at the west pins (section 12). R9f              nets that leave the pins' channel
+        placed the input register over LB0:
+        input_data_q[25] at (51.8, 1,281.4) um,
+        its pin at y = 1,013.5 um. At global route
+        that pin's net carries 0.633 pF and misses
+        setup by 0.33 ns at the slow corner
+        (pix_in_valid by 0.09 ns)
+FR-10   Lane G has no band against its macros,      high      none: the attempt was not adopted. A    R9f placed DEF and region map;  accepted
+        where the plan of record puts each lane               later arrangement sizes the residue     R9f global-route timing report
+        (section 9). Over 476 um of C2's 784 um               gaps from lane G's and
+        pin edge, RS0's halo leaves 75.58 um of               clamp-and-diffuse's area
+        rows, which RS0's capture flops and
+        clamp-and-diffuse share (C5 and RS1
+        likewise). Lane G needs 191,448 um2 of
+        rows at 56%. R9f placed 6,310 of its 7,757
+        placed cells in the corners beyond RS0 and
+        RS1, and its adder was the worst path
+        before repair (-8.05 ns)
+FR-11   Hold cells reach 2.894% of the              medium    none: the attempt was not adopted. A    R9f: own hold-share check on    accepted
+        standard-cell area at R9f's global route              later record gives each run's hold      copies of its clock-tree and
+        (2,776 cells, 34,394 um2), over the 2%                slack and hold-cell share               global-route databases
+        limit. The clock tree left 1.517%. Hold is
+        still -0.064 ns at the fast corner after
+        repair. The record reports neither
+FR-12   The attempt derates every layer by 5%, the  medium    none: the attempt was not adopted. A    R9f: global route of a copy of  accepted
+        kit platform's stock value, where the                 later attempt is judged at the          its clock-tree database at the
+        released route holds back 65% of Metal2,              released settings or by a detailed      released settings; R5j
+        50% of Metal3 and 15% of the rest. Its 258            route
+        and 627 tracks of overflow are against 5%.
+        At 5% R5j's 2,136 tracks began detailed
+        routing at 62,838 violations. At the
+        released settings R9f's clock-tree
+        database overflows by 5,002 tracks on
+        3,804 gcell edges
+FR-13   R9f's change 'buf_1 kept out of repair'     medium    every stage that repairs sets the       R9f placed, clock-tree and      open
+        held at placement only. The placed DEF has            list, as the flow's settings say. The   global-route DEFs
+        no buf_1 and 8,045 more inv_1 than the                record's table now reads placement's
+        floorplan. Only the placement stage sets              repair
+        the flow's list of cells kept out of
+        repair, so the clock-tree and global-route
+        repairs put in 5,694 and then 7,400 buf_1,
+        1,073 of them hold buffers
+FR-14   The budget has no boundary across a macro.  medium    a boundary across each macro on Metal5  R9f route log (resources,       open
+        The SRAM views obstruct Metal1 to Metal4,             and TopMetal1, with capacities from     final congestion); R9a
+        so a route over a macro has only Metal5               the router's resource report
+        across and TopMetal1 up and down. The
+        budget takes TopMetal1 at 12.5% below its
+        tracks, where the global router takes
+        43.4%. 329 of R9f's 627 overflow tracks
+        were on TopMetal1 (R9a: 1,053 of 1,497,
+        over the line buffer)
+FR-15   budget.py holds no boundary to 80% and      medium    budget.py fails on a region that no     no run; a probe of budget.py    open
+        checks no region name. A boundary at 656%             cell or port has and on a boundary      on R9f's netlist
+        of its tracks and a side named 'slot 0                over --share, and is seen to fail on
+        logc' (208 nets counted instead of 282)               each once
+        both exit 0. The floorplan's mouth sides
+        leave 'input pins' out, since its region
+        list comes from cells alone, and the
+        script cannot see it. It was never seen to
+        fail on a bad input
+FR-16   The budget's sides hold only where fences   medium    none: the attempt was not adopted. A    R9f boundary report             accepted
+        hold them. No lane or slice was fenced, so            later budget draws boundaries between
+        the lane-band boundaries read 3% in the               fenced regions only, or marks the
+        budget and 48% and 53% at global route. A             others as estimates
+        boundary with unfenced sides can pass the
+        budget and fail the route
+FR-17   The record said every boundary stays under  low       claim corrected to the six measured     R9f boundary table and          accepted
+        80% in the measured demand. The route                 boundaries. None for the segments: the  boundary report
+        measured 6 of the 13 and skips the pin                attempt was not adopted
+        edges by name. Five of the six pin-edge
+        segments lie where no pins are. C2 and C5
+        run to x = 2,852 um, past the die's
+        2,225.76 um. C3 and C4 lie on the macros'
+        south edge, though MX puts their pins
+        north. RS0 and RS1 lie under C3 and C4.
+        Each line-buffer pair's segment runs along
+        its channel's floor to x = 1,587.2 um
+FR-18   The record and the floorplan document       medium    corrected in place: the attempt went    R9f budget report and region    passing
+        (section 5) said the attempt removed the              at both causes and left FR-1's area as  map
+        causes of FR-1 and FR-2. Slicing cut the              it was
+        select nets, not the register file's area:
+        575,448 um2 by fan-in in the sliced
+        netlist (1,027,586 um2 of rows at 56%),
+        against FR-1's 531,287 um2. R9f's slices
+        spread over the centre and into the lane
+        bands
+FR-19   The floorplan document (section 5) said     low       corrected in place                      R9a to R9f make logs; R9f       passing
+        setup stayed 2.2 to 4.5 ns short at global                                                    clock-tree and repaired timing
+        route in every run, but R9a was 1.92 ns                                                       reports
+        short and R9b has no timing. The record
+        said slack fell 2.2 to 4.5 ns below the
+        placed timing. Those are the slacks. R9f
+        lost 1.78 ns from its clock tree (-0.452
+        ns) to its repaired global route (-2.230
+        ns)
+FR-20   The record and the floorplan document       low       corrected in place                      R9f placed DEF and placement    passing
+        (section 5) placed the rest of the front                                                      log
+        end east of the stack. In R9f it was free,
+        and 1,194 of its 1,416 placed cells stood
+        over LB0, 208 under LB3 and 10 east of the
+        stack. Section 6 held the front end's
+        density to 50%, but R9f's channel fences
+        held each slot's control at 5.1%
+FR-21   The record said placement's repair rebuilt  low       corrected in place                      R9e and R9f placement           passing
+        the buffering and more, 136,276 um2 in                                                        utilization reports; R9f
+        R9f. R9f's cells grew by 136,073 um2:                                                         placed DEF
+        63,386 um2 of buffers and delay cells
+        (under synthesis's 65,627 um2), 54,998 um2
+        of inverters (9,213 more) and 17,636 um2
+        of tie cells (2,430 added). R9e's 124,907
+        um2 is 124,462 um2 in its report
+FR-22   Figures that differ from their reports.     low       corrected in place                      R9b and R9c make logs; R9f      passing
+        R9b's short edges read 85 (its route log:                                                     floorplan, synthesis area and
+        65). Placed utilization started at 63.2%                                                      budget reports
+        (R9c: 63.14%). The channels read 120.96 um
+        (120.94 um built, 115.69 and 114.46 um
+        needed). The netlist table was 'counted by
+        budget.py', but its cell counts and areas
+        are synthesis's, and it compared a bit
+        position by fan-in with one by kept module
+        (4,787 to 4,828 cells by fan-in)
+FR-23   The record put the mouths' excess over the  low       record corrected. The budget counts     R9f boundary report; guides of  open
+        netlist at 1.1 to 1.4 times, from routes              clock and scan nets at a channel's      a copy of its global-route
+        that pass and detours. That range is                  mouth                                   database
+        R9b's, and R9f's is 1.26 and 1.09. The
+        budget also leaves out clock and test
+        nets. After repair channel A's mouth
+        carried 11 clock nets, 10 scan-enable nets
+        and 7 that cross only for a scan-chain
+        load
+FR-24   The record gives 9,168 buf_1 to R9e, the    low       the record names the run and report of  no run                          open
+        attempt's setup.tcl gives them to R9c, and            each figure, or drops it
+        no report of either run is kept. The
+        outcome's 'about 200,000 um2 more rows'
+        has no derivation
+FR-25   The record's checks of the sliced RTL       medium    each figure names its run and commit,   no run                          open
+        (bench 15 of 15, mutants 30 of 30 and 20              and the RTL patch carries the
+        of 20, coverage 99.8% and 99.2%, gate                 equivalence check. Else the record
+        simulation 12 of 12) name no run, commit              marks them as not kept
+        or report, and equal R8's figures on the
+        frozen RTL. Its eqcheck proofs come from
+        make equiv-rtl of commit 4f0bc54, which
+        neither the released history nor the
+        patches hold
+FR-26   The RTL patch was not the attempt's diff.   low       patch regenerated with git diff         git apply --check of both       passing
+        It left out the Makefile lines of commit              b135d41 79ad7eb. The record names both  patches on this commit
+        79ad7eb that run the slice check after                patches' commits
+        synthesis, while its own tools text says
+        make synth runs it. Neither patch named
+        its commits
+FR-27   R9 has no row in the table of runs, the     low       a row for R9 in the table of runs       no run                          open
+        record quotes no report line, and the                 (R9f: global route, -2.230 ns, TNS
+        README still says the 56% outline was                 -205.05 ns, hold -0.064 ns, 627
+        tried in three arrangements                           tracks), report lines in the record,
+                                                              four attempts in the README
+FR-28   The outcome's fifth attempt fences each     low       the slice ends at its read              no run                          open
+        slice, and each kept slice holds its 33               multiplexers and the operand registers
+        operand registers. A slice fence holds                stay outside it, or the specification
+        them in the window's box, against the plan            states the departure
+        of record's operand registers at their
+        multipliers (section 4). Each multiplier's
+        ten operand bits would come from ten boxes
+FR-29   The attempt's floorplan report gives lane   low       none: the attempt was not adopted       R9f floorplan report            accepted
+        bands of 148.46 um each. The placed line
+        buffer leaves 138.24 um north and 147.40
+        um south, since each line-buffer macro is
+        rounded up to a row
 ======  ==========================================  ========  ======================================  ==============================  =======
+
+Figures that the run record does not give were read from R9f's databases
+and reports (section 6): its floorplan, placement, clock-tree and
+global-route reports, its placed, clock-tree and global-route DEFs, and
+probes on copies of its clock-tree and global-route databases. Of R9a to
+R9e only the slack and utilization lines of their make logs are kept, and
+R9b's global-route warnings. Their other figures (overflow, mouths,
+causes) were not checked.
 
 5. Cases without a test at run R8
 =================================
@@ -181,6 +375,52 @@ L-7          routed with 0 router violations; congestion map in the run
              records
 FR-1 to      global routes of R5 and R6 of the 56% outline (its run
 FR-7         record, section 1); floorplan reports of R5 and R7
+FR-8         R9f floorplan report: 56.16% on 977,511.6 um2 with the buffers
+             removed, die 3.298 mm2. R9f budget report: 1,043,138.5 um2 with
+             them. The 3.423 mm2 die is the floorplan's outline formula at
+             56% with that area
+FR-9         a copy of R9f's global-route database, timed in the router with
+             the flow's setup, func constraints and global-route estimates:
+             pix_in_data[25] to u_pktdec.input_data_q[25] -0.330 ns,
+             pix_in_valid to u_pktdec.col_we_q -0.09 ns at the slow corner.
+             R9f placed DEF for the cells' places
+FR-10        R9f placed DEF with the budget's member table (lane G's cells by
+             place). R9f global-route timing report: -8.047 ns at
+             u_mac.g_lane[1] before repair
+FR-11        ``checks/hold_share.tcl`` on copies of R9f's clock-tree and
+             global-route databases: 1.517% (pass) and 2.894% (FAIL). R9f
+             repaired timing report: hold -0.064 ns at the fast corner
+FR-12        global route of a copy of R9f's clock-tree database with the
+             released route's layer adjustments, 2 threads: 5,002 tracks over
+             on 3,804 gcell edges, all with free tracks (627 at 5% in R9f).
+             R5j in the record of R5 and R6 of the 56% outline
+FR-13        buf_1 cells in R9f's placed, clock-tree and global-route DEFs:
+             0, 5,694 and 7,400
+FR-14        R9f route log: TopMetal1 derated from 112,404 to 63,648 tracks
+             (43.38%), and 329 of the final 627 overflow tracks on it
+FR-15        ``flow/lib/budget.py`` on R9f's netlist with two bad boundary
+             tables: a boundary at 656% and a misspelled region, both exit 0
+FR-16        R9f boundary report: lane bands 1,642 and 1,798 nets measured
+FR-17        R9f boundary table and boundary report (six boundaries measured)
+FR-18        R9f budget report (ten slices 533,368.5 um2, select logic
+             42,079.6 um2) and region map
+FR-19        make logs of R9a to R9f (setup slack after repair); R9f
+             clock-tree timing report (-0.452 ns)
+FR-20        R9f placed DEF with the member table; R9f placement log (fence
+             densities 5.1%, 5.1% and 49.6%)
+FR-21        placement utilization reports in the make logs of R9e and R9f;
+             R9f placed DEF by kind of cell
+FR-22        make logs of R9b (65 gcell edges short) and R9c (63.14%); R9f
+             floorplan, synthesis area and budget reports
+FR-23        guides of a copy of R9f's global-route database across channel
+             A's mouth: 358 nets, 11 of them clock nets, 10 scan-enable nets,
+             7 that cross for a scan-chain load alone
+FR-24        no run: the run record and the attempt's setup.tcl
+FR-25        no run: the run record, the attempt's commits and the README
+FR-26        ``git apply --check`` of both patches on this commit
+FR-27        no run: the table of runs, the run record and the README
+FR-28        no run: the RTL patch and the plan of record
+FR-29        R9f floorplan report and its macro table
 T-1 to T-4   ``make bench`` on the RTL of commit 3fec38d: the sign-off bench
              (twelve runs pass), ``tb/check_runs.tcl`` (twelve of twelve runs
              pass with the assertions bound) and ``tb/broken_runs.tcl`` (each
