@@ -39,7 +39,7 @@ define content_key
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
 endef
 
-.PHONY: all synth test early lock budget bench bench-checks bench-taps bench-broken flow-status signoff power-sources final-picture final-picture-small FORCE
+.PHONY: all synth test early lock budget check-budget-bad bench bench-checks bench-taps bench-broken flow-status signoff power-sources final-picture final-picture-small FORCE
 FORCE:
 
 all: synth
@@ -113,6 +113,25 @@ budget: $(DESIGN_BUILD)/synth.v
 	python3 flow/lib/budget.py $< $(BUDGET_LEFS) --out $(REPORTS)/budget.rpt --tsv $(REPORTS)/budget.tsv \
 	    $(if $(BUDGET_BOUNDARIES),--boundaries $(BUDGET_BOUNDARIES) --budget $(REPORTS)/routing_budget.rpt)
 
+# The budget on two bad boundary tables, made from the 56% attempt's: a
+# region name misspelled, and channel A's mouth cut to 1 um. budget.py
+# must fail on each.
+BUDGET_BAD = $(BUILD)/checks/budget
+
+check-budget-bad: $(DESIGN_BUILD)/synth.v
+	@mkdir -p $(BUDGET_BAD)
+	@sed 's/slot 0 logic,/slot 0 logc,/' runs/r09/boundaries.tsv > $(BUDGET_BAD)/misspelled.tsv
+	@awk -F'\t' 'BEGIN {OFS = FS} $$1 == "channel A mouth" {$$5 = $$3 + 1} {print}' \
+	    runs/r09/boundaries.tsv > $(BUDGET_BAD)/narrow_mouth.tsv
+	@for trial in misspelled narrow_mouth; do \
+	    if python3 flow/lib/budget.py $< $(BUDGET_LEFS) --out $(BUDGET_BAD)/$$trial.rpt \
+	           --boundaries $(BUDGET_BAD)/$$trial.tsv --budget $(BUDGET_BAD)/$$trial.budget \
+	           > $(BUDGET_BAD)/$$trial.log 2>&1; then \
+	        echo "budget bad input: $$trial passed, it must fail"; exit 1; \
+	    fi; \
+	    echo "budget bad input: $$trial fails as it should: $$(tail -n 1 $(BUDGET_BAD)/$$trial.log)"; \
+	done
+
 # IR-drop feed points
 # signoff/xtc_power.toml is generated from the floorplan's grid and
 # committed; run this after a change of the grid.
@@ -148,13 +167,14 @@ test:
 	$(MAKE) --no-print-directory lock
 	$(MAKE) --no-print-directory bench
 	$(MAKE) --no-print-directory synth floorplan place
+	$(MAKE) --no-print-directory check-budget-bad
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check-targets
 	$(MAKE) --no-print-directory final flow-status
 	$(MAKE) --no-print-directory check-clock check-hold check-tm2
 	$(MAKE) --no-print-directory equiv
 	$(MAKE) --no-print-directory scan-flush reset-x
-	@echo "test: 11 passed, 0 failed"
+	@echo "test: 12 passed, 0 failed"
 
 # Bench at TAPS 6 and 5
 # Every scenario on a copy of the bench with TAPS set on the design,

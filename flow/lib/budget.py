@@ -305,6 +305,11 @@ if args.boundaries:
                 tracks.append((layer, int(length * layer_per_um)))
             if side(first) is None:
                 raise SystemExit("budget: boundary %s: the first side must name its regions" % name)
+            known = set(region.values())
+            for named in (side(first) or set()) | (side(second) or set()):
+                if named not in known:
+                    raise SystemExit("budget: boundary %s names region '%s', which holds no cell or port"
+                                     % (name, named))
             nets = crossing(side(first), side(second))
             total = sum(count for layer, count in tracks)
             boundary_rows.append((name, kind, length, nets, tracks, total, nets / (args.share * per_um)))
@@ -338,8 +343,15 @@ if args.members:
     with open(args.members, "w") as table:
         for name in sorted(cells):
             table.write("%s\t%s\n" % (name, region[name]))
+# A boundary over its share fails the run, after the reports are written,
+# so that a floorplan is not taken on a budget it breaks.
+over = [row for row in boundary_rows if row[2] > 0 and row[3] > args.share * row[5]]
 if args.counts:
     with open(args.counts, "w") as table:
         for name, kind, length, nets, tracks, total, least in boundary_rows:
             table.write("%s\t%d\t%.2f\n" % (name, nets, least))
 print("budget: %d cells, %d glue, report in %s" % (len(cells), glue, args.out))
+for name, kind, length, nets, tracks, total, least in over:
+    print("budget: %s carries %d nets over %d tracks, above %.0f%%" % (name, nets, total, 100 * args.share))
+if over:
+    sys.exit(1)
