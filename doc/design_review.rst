@@ -198,9 +198,9 @@ FR-14   The budget has no boundary across a macro.  medium    a boundary across 
         43.4%. 329 of R9f's 627 overflow tracks
         were on TopMetal1 (R9a: 1,053 of 1,497,
         over the line buffer)
-FR-15   budget.py holds no boundary to 80% and      medium    budget.py fails on a region that no     no run; a probe of budget.py    open
-        checks no region name. A boundary at 656%             cell or port has and on a boundary      on R9f's netlist
-        of its tracks and a side named 'slot 0                over --share, and is seen to fail on
+FR-15   budget.py holds no boundary to 80% and      medium    budget.py fails on a region that no     make check-budget-bad: a        passing
+        checks no region name. A boundary at 656%             cell or port has and on a boundary      misspelled region and a 1 um
+        of its tracks and a side named 'slot 0                over --share, and is seen to fail on    mouth, each fails budget.py
         logc' (208 nets counted instead of 282)               each once
         both exit 0. The floorplan's mouth sides
         leave 'input pins' out, since its region
@@ -277,15 +277,15 @@ FR-23   The record put the mouths' excess over the  low       record corrected. 
         carried 11 clock nets, 10 scan-enable nets
         and 7 that cross only for a scan-chain
         load
-FR-24   The record gives 9,168 buf_1 to R9e, the    low       the record names the run and report of  no run                          open
-        attempt's setup.tcl gives them to R9c, and            each figure, or drops it
-        no report of either run is kept. The
+FR-24   The record gives 9,168 buf_1 to R9e, the    low       the record names the run and report of  the run record (section 5) and  passing
+        attempt's setup.tcl gives them to R9c, and            each figure, or drops it                the attempt's setup.tcl in the
+        no report of either run is kept. The                                                          flow patch
         outcome's 'about 200,000 um2 more rows'
         has no derivation
-FR-25   The record's checks of the sliced RTL       medium    each figure names its run and commit,   no run                          open
-        (bench 15 of 15, mutants 30 of 30 and 20              and the RTL patch carries the
-        of 20, coverage 99.8% and 99.2%, gate                 equivalence check. Else the record
-        simulation 12 of 12) name no run, commit              marks them as not kept
+FR-25   The record's checks of the sliced RTL       medium    each figure names its run and commit,   the run record, section 1:      passing
+        (bench 15 of 15, mutants 30 of 30 and 20              and the RTL patch carries the           each check names its command
+        of 20, coverage 99.8% and 99.2%, gate                 equivalence check. Else the record      and commit; the RTL patch
+        simulation 12 of 12) name no run, commit              marks them as not kept                  carries make equiv-rtl
         or report, and equal R8's figures on the
         frozen RTL. Its eqcheck proofs come from
         make equiv-rtl of commit 4f0bc54, which
@@ -297,8 +297,8 @@ FR-26   The RTL patch was not the attempt's diff.   low       patch regenerated 
         synthesis, while its own tools text says
         make synth runs it. Neither patch named
         its commits
-FR-27   R9 has no row in the table of runs, the     low       a row for R9 in the table of runs       no run                          open
-        record quotes no report line, and the                 (R9f: global route, -2.230 ns, TNS
+FR-27   R9 has no row in the table of runs, the     low       a row for R9 in the table of runs       the table of runs (row R9),     passing
+        record quotes no report line, and the                 (R9f: global route, -2.230 ns, TNS      the README's sections 1 and 2
         README still says the 56% outline was                 -205.05 ns, hold -0.064 ns, 627
         tried in three arrangements                           tracks), report lines in the record,
                                                               four attempts in the README
@@ -398,8 +398,8 @@ FR-13        buf_1 cells in R9f's placed, clock-tree and global-route DEFs:
              0, 5,694 and 7,400
 FR-14        R9f route log: TopMetal1 derated from 112,404 to 63,648 tracks
              (43.38%), and 329 of the final 627 overflow tracks on it
-FR-15        ``flow/lib/budget.py`` on R9f's netlist with two bad boundary
-             tables: a boundary at 656% and a misspelled region, both exit 0
+FR-15        ``make check-budget-bad``: budget.py fails on the 56% attempt's
+             boundary table with a misspelled region and with a 1 um mouth
 FR-16        R9f boundary report: lane bands 1,642 and 1,798 nets measured
 FR-17        R9f boundary table and boundary report (six boundaries measured)
 FR-18        R9f budget report (ten slices 533,368.5 um2, select logic
@@ -415,10 +415,12 @@ FR-22        make logs of R9b (65 gcell edges short) and R9c (63.14%); R9f
 FR-23        guides of a copy of R9f's global-route database across channel
              A's mouth: 358 nets, 11 of them clock nets, 10 scan-enable nets,
              7 that cross for a scan-chain load alone
-FR-24        no run: the run record and the attempt's setup.tcl
-FR-25        no run: the run record, the attempt's commits and the README
+FR-24        the run record, section 5, and the attempt's setup.tcl (flow patch)
+FR-25        the run record, section 1; ``runs/r09/winrf_slices.patch`` holds
+             ``make equiv-rtl``
 FR-26        ``git apply --check`` of both patches on this commit
-FR-27        no run: the table of runs, the run record and the README
+FR-27        the table of runs (row R9), the run record's report lines
+             (section 3) and the README
 FR-28        no run: the RTL patch and the plan of record
 FR-29        R9f floorplan report and its macro table
 T-1 to T-4   ``make bench`` on the RTL of commit 3fec38d: the sign-off bench
