@@ -135,8 +135,9 @@ test:
 	$(MAKE) --no-print-directory final flow-status
 	$(MAKE) --no-print-directory check-clock check-hold check-tm2
 	$(MAKE) --no-print-directory equiv
+	$(MAKE) --no-print-directory hold-full hold-full-bad
 	$(MAKE) --no-print-directory scan-flush reset-x
-	@echo "test: 11 passed, 0 failed"
+	@echo "test: 12 passed, 0 failed"
 
 # Bench at TAPS 6 and 5
 # Every scenario on a copy of the bench with TAPS set on the design,

@@ -1,5 +1,6 @@
 # ===========================================================================
-# checks.mk : equivalence, scan flush and reset checks of the netlists
+# checks.mk : equivalence, scan flush and reset checks, and the proof of
+#             the hold register's full-flag reset
 # ===========================================================================
 
 # The top Makefile includes this file after tools/tools.mk and the flow.
@@ -17,7 +18,7 @@ YOSYS         ?= yosys
 
 include tools/equiv/equiv.mk
 
-.PHONY: scan-flush reset-x reset-x-rtl reset-x-synth
+.PHONY: scan-flush reset-x reset-x-rtl reset-x-synth hold-full hold-full-bad
 
 # Layout netlist
 # Written from the database by the router, without fill or tap cells.
@@ -54,3 +55,18 @@ reset-x-synth: $(DESIGN_BUILD)/synth.v | check-tools
 	    CHECK_REMOVED=$(DESIGN_BUILD)/reports/synth_removed.txt \
 	    CHECK_WORK=$(CHECKS_BUILD)/reset_x/synth \
 	    tclsh checks/reset_x/reset_x.tcl
+
+# Full flag of the hold register
+# A formal proof on xtc_pktdec alone: the block as it stands and a copy
+# whose hold_full_q has no reset give the same outputs out of reset
+# (checks/hold_full/hold_full.tcl). hold-full-bad runs the same check on
+# two copies that do change an output, which it must find. Both read the
+# RTL alone and take seconds.
+HOLD_FULL_ENV = CHECK_RTL="$(RTL)" CHECK_SBY="$(FORMAL_RUN)" CHECK_TIMEOUT_S=600 \
+                CHECK_WORK=$(CHECKS_BUILD)/hold_full
+
+hold-full:
+	@$(HOLD_FULL_ENV) CHECK_CASES=no_reset tclsh checks/hold_full/hold_full.tcl
+
+hold-full-bad:
+	@$(HOLD_FULL_ENV) CHECK_CASES="full_at_reset ready_unreset" tclsh checks/hold_full/hold_full.tcl

@@ -39,10 +39,13 @@ OPENROAD_RUN = QT_QPA_PLATFORM=offscreen $(PIN) $(OPENROAD) -no_init -no_splash 
 # Router settings of its own, read by the layout stages through their hooks
 PNR_HOOKS = tools/pnr_hooks
 
-# Simulation and equivalence
+# Simulation, equivalence and formal proof
 SIM_RUN   = $(PIN) $(SIM) sim
 # The thread count of an equivalence run is the job file's own key.
 EQUIV_RUN = $(PIN) $(EQUIV) --config
+# sby runs one solver for each run; it finds Yosys and the solver on PATH.
+FORMAL     = sby
+FORMAL_RUN = $(PIN) $(FORMAL)
 
 # Tool check
 # A missing tool stops the build here rather than in the middle of a stage.
