@@ -35,7 +35,7 @@ define views_session
 	@$(VIEWS_ENV) $(3) $(PNR_RUN) $(1) > $(2) 2>&1 || { tail -n 30 $(2); rm -f $(4); exit 1; }
 endef
 
-.PHONY: views check-views check-views-bad
+.PHONY: views check-views check-views-bad integration-tables
 
 views: $(VIEWS_GDS) $(VIEWS_NETLISTS) $(VIEWS_LEF) $(VIEWS_SPEF) $(VIEWS_LIBERTY) $(VIEWS_SDC)
 
@@ -87,3 +87,30 @@ VIEWS_TRIALS ?= $(BUILD)/views_test/bad
 check-views-bad: views | check-tools
 	@$(VIEWS_CHECK_ENV) CHECK_VIEWS=$(VIEWS_BUILD) CHECK_TRIALS=$(VIEWS_TRIALS) \
 	    tclsh checks/views/bad_input.tcl
+
+# Integration notes' tables
+# The port and keep-out tables that doc/integration.rst includes, from the
+# Liberty views, the view check's figures and the final DEF
+# (checks/views/integration_tables.py). The target builds nothing: make
+# views and make check-views write its inputs first. INTEGRATION_RUN names
+# the run of the layout, which the tables state; INTEGRATION_SIGNOFF holds
+# sign-off's port figures of a run, for the comparison.
+INTEGRATION_PORTS   ?= doc/integration_ports.rst
+INTEGRATION_KEEPOUT ?= doc/integration_keepout.rst
+INTEGRATION_DEF     ?= $(VIEWS_FROM).def
+INTEGRATION_SIGNOFF ?= checks/views/signoff_ports_r8.tsv
+INTEGRATION_RUN     ?=
+# the kit's cell Liberty of each corner, for the constraints' driving cell
+INTEGRATION_KIT_LIBS = slow=$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                       typ=$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       fast=$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+INTEGRATION_LEFS     = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+                       $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
+
+integration-tables:
+	$(if $(INTEGRATION_RUN),,$(error name the layout's run: make integration-tables INTEGRATION_RUN=Rn))
+	python3 checks/views/integration_tables.py --views $(VIEWS_BUILD) --design $(DESIGN) \
+	    --def $(INTEGRATION_DEF) $(foreach lib,$(INTEGRATION_KIT_LIBS),--kit-lib $(lib)) \
+	    $(foreach lef,$(INTEGRATION_LEFS),--lef $(lef)) --signoff $(INTEGRATION_SIGNOFF) \
+	    --chip-margin 1.0 --run $(INTEGRATION_RUN) \
+	    --out-ports $(INTEGRATION_PORTS) --out-keepout $(INTEGRATION_KEEPOUT)
