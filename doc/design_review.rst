@@ -152,4 +152,73 @@ L-7          routed with 0 router violations; congestion map in the run
              records
 FR-1 to      global routes of R5 and R6 of the 56% outline (its run
 FR-7         record, section 1); floorplan reports of R5 and R7
+HF-1         ``make hold-full`` and ``make hold-full-bad`` on the RTL of
+             commit 3fec38d (section 6)
 ===========  ================================================================
+
+6. Gaps after closure
+=====================
+
+The closing notes of run R8 listed gaps of the verification that no review
+had named. The following table lists the one that this section closes.
+
+======  ==========================================  ========  ======================================  ==============================  =======
+Tag     Failing case                                Severity  Fix                                     Covered by                      State
+======  ==========================================  ========  ======================================  ==============================  =======
+HF-1    A lost reset of the hold register's full    low       none in the design: a formal proof      ``make hold-full`` (formal      proved
+        flag ``hold_full_q`` alone is caught by no            shows that the flag's reset changes no  proof, sby); ``make
+        bench run, and was only reasoned harmless             output of ``xtc_pktdec`` out of reset   hold-full-bad`` (two bad
+                                                                                                      copies, both found)
+======  ==========================================  ========  ======================================  ==============================  =======
+
+The proof is ``checks/hold_full/hold_full.tcl``, and ``make test`` runs it.
+It compares ``xtc_pktdec`` as it stands with a copy, made in the build
+folder, in which ``hold_full_q`` is a plain flop with no reset that loads
+its next state at every clock, in reset too. ``rtl/`` is not changed. sby
+proves by temporal induction, in Yosys's multiclock model, where the
+asynchronous clears act between clock edges, that every output port of the
+two modules is equal at every moment at which ``rst_n`` is high, from any
+power-up and for any inputs. The environment is the specification's
+(Rochefort-XTC block specification, section 8):
+
+- each reset lasts at least 4 rising edges of ``clk``, the first one from
+  power-up;
+- ``scan_en`` is 0, as in the func and capture modes; in shift mode the
+  scan flops take their chain, which the RTL does not model;
+- at power-up ``clk`` is low, and the registers and clock-gate latches
+  that no reset sets hold alike values in both copies. Every register with
+  a reset, the flag among them, powers up free in each copy.
+
+A relation between the registers of the two copies, stated in the miter
+and proved with the claim, makes the claim inductive. A cover run finds a
+run in which the copy powers up with the flag set and later strobes a
+column out of reset, so the proof's runs include that case. On the RTL of
+commit 3fec38d the proof took 11 s and the cover 5 s. ``make
+hold-full-bad`` runs the claim alone, bounded to 20 clocks, on two copies
+that do change an output: ``hold_full_q`` reset to 1, and ``ready_q``
+with no reset. Both fail at the claim, on ``col_row2`` in the first clock
+after reset (5 s and 3 s).
+
+eqcheck was tried first, in its mode reset on ``xtc_pktdec`` alone. With
+``rst_n`` free after the first reset it found a difference after a reset
+shorter than one clock, which the specification rules out. With a harness
+that held every reset to at least 2 clocks and masked the outputs in
+reset, its search for a relation between the registers ended with no
+answer after 543 s (exit 2). An undecided proof is not a pass, so the
+proof is sby's.
+
+Probes of the same miter, run once by hand and not part of the check,
+found the following:
+
+- In reset the outputs do differ. Without the flag's reset, the first
+  clock edge of a reset that finds the hold register full loads the held
+  word into ``input_data_q``, so ``col_row2`` shows that word for one
+  clock while ``rst_n`` is low. ``col_we`` is 0 then. In the RTL the line
+  buffer and the window register file read ``col_row2`` only with
+  ``col_we``; that is read from the RTL, not proved.
+- A reset of one clock is not enough: the copy then shows the held word
+  on ``col_row2`` in the first clock after reset. With resets of at least
+  2 clocks the proof passes. The specification's minimum is 4.
+- With ``scan_en`` free, a pulse of ``scan_en`` during reset loads that
+  word into a payload staging register, which shows on ``coef_wr_data``
+  after reset.

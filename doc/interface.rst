@@ -201,5 +201,8 @@ discards an unfinished packet, the word in the hold register and any pad
 or flush columns not yet run, and sets the configuration registers to
 their reset values. Output pixels still in the pipeline are lost. The
 minimum pulse is 4 clocks. The coefficient store, the line buffer and the
-residue store keep their contents. What a reset does to a transfer and to
+residue store keep their contents. The reset of the flag that marks the hold
+register full changes no output out of reset: a formal proof shows the
+outputs equal with and without it (Design review results, section 6,
+HF-1). What a reset does to a transfer and to
 a coefficient write is in section 3 (C15 and C16).
