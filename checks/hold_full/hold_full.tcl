@@ -121,11 +121,13 @@ proc write_sby {path sources} {
     append text "reach: mode cover\nreach: depth 40\n"
     append text "differ: mode bmc\ndiffer: depth 40\n\n"
     append text "\[engines\]\nsmtbmc yices\n\n"
+    # SYNTHESIS leaves out the RTL's own assertions, which hold only under
+    # the bench's inputs, as the project's other tools read the RTL.
     set names [lmap source $sources {file tail $source}]
     append text "\[script\]\nread_verilog -formal power_up.v\n"
-    append text "prove: read_slang -DRELATION $names --top hold_full_miter\n"
-    append text "reach: read_slang $names --top hold_full_miter\n"
-    append text "differ: read_slang $names --top hold_full_miter\n"
+    append text "prove: read_slang -DSYNTHESIS -DRELATION $names --top hold_full_miter\n"
+    append text "reach: read_slang -DSYNTHESIS $names --top hold_full_miter\n"
+    append text "differ: read_slang -DSYNTHESIS $names --top hold_full_miter\n"
     append text "prep -top hold_full_miter\n\n"
     append text "\[files\]\n$::here/power_up.v\n[join $sources \n]\n"
     write_file $path $text
