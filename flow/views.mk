@@ -93,8 +93,9 @@ check-views-bad: views | check-tools
 # Liberty views, the view check's figures and the final DEF
 # (checks/views/integration_tables.py). The target builds nothing: make
 # views and make check-views write its inputs first. INTEGRATION_RUN names
-# the run of the layout, which the tables state; INTEGRATION_SIGNOFF holds
-# sign-off's port figures of a run, for the comparison.
+# the run of the layout, which the tables state with the commit that the
+# table of runs gives it; INTEGRATION_SIGNOFF holds sign-off's port figures
+# of a run, for the comparison.
 INTEGRATION_PORTS   ?= doc/integration_ports.rst
 INTEGRATION_KEEPOUT ?= doc/integration_keepout.rst
 INTEGRATION_DEF     ?= $(VIEWS_FROM).def
@@ -112,5 +113,5 @@ integration-tables:
 	python3 checks/views/integration_tables.py --views $(VIEWS_BUILD) --design $(DESIGN) \
 	    --def $(INTEGRATION_DEF) $(foreach lib,$(INTEGRATION_KIT_LIBS),--kit-lib $(lib)) \
 	    $(foreach lef,$(INTEGRATION_LEFS),--lef $(lef)) --signoff $(INTEGRATION_SIGNOFF) \
-	    --chip-margin 1.0 --run $(INTEGRATION_RUN) \
+	    --chip-margin 1.0 --run $(INTEGRATION_RUN) --runs runs/runs.rst \
 	    --out-ports $(INTEGRATION_PORTS) --out-keepout $(INTEGRATION_KEEPOUT)
