@@ -299,9 +299,10 @@ ones for the block, for these reasons:
 - The flow's clock tree arrives later than sign-off's: by about 0.14 ns
   at the slow corner, 0.10 ns at the typical corner and 0.07 ns at the
   fast corner over the 5,235 flops (section 4). The views' latest
-  clock-to-output is later than sign-off's by 0.066 to 0.154 ns, which
-  is that difference. The other differences were not broken down path by
-  path.
+  clock-to-output is later than sign-off's by 0.139 to 0.154 ns (slow),
+  0.093 to 0.102 ns (typical) and 0.066 to 0.071 ns (fast), within
+  0.015 ns of that difference at each corner. The other differences were
+  not broken down path by path.
 
 In most figures the views are stricter than sign-off: later latest
 outputs, earlier earliest outputs, and earlier latest arrivals for

@@ -689,7 +689,8 @@ def main():
             "the data must be stable from the setup time before the rising edge at",
             "that pin to the hold time after it. Each figure is the larger of the",
             "rising and falling data, and a bus gives its worst bit. The views carry",
-            "the block's clock tree in these times; they carry no uncertainty or",
+            "the block's clock tree in these times, so a negative setup time lets the",
+            "data arrive after the edge at the pin. They carry no uncertainty or",
             "derate, which the chip's timing adds.", ""]
     rows = []
     for group in INPUTS:
