@@ -89,7 +89,7 @@ the machine's synthesis, layout, simulation and equivalence tools
 | `make signoff` | every stage, then the whole sign-off run and the own checks |
 | `make views`, `make check-views`, `make check-views-bad` | the hand-off views in `build/views`; the own check of the views against the final netlist and the block's timing; the same check on corrupted copies, which it must fail |
 | `make hold-full`, `make hold-full-bad` | the formal proof that `xtc_pktdec` gives the same outputs out of reset with and without the reset of `hold_full_q`; the same check on two copies that do change an output, which it must find |
-| `make integration-tables INTEGRATION_RUN=Rn` | the port tables and the keep-out table of the integration notes (`doc/integration_ports.rst`, `doc/integration_keepout.rst`, generated), from `build/views`, the own view check's figures and `build/xtc/6_final.def`; `make views` and `make check-views` first |
+| `make integration-tables INTEGRATION_RUN=Rn` | the port tables and the keep-out table of the integration notes (`doc/integration_ports.rst`, `doc/integration_keepout.rst`, generated), from `build/views`, the own view check's figures and `build/xtc/6_final.def`; `make views` and `make check-views` first, and the run's row in `runs/runs.rst` |
 | `make bench-taps` | every scenario at TAPS 6 and 5 |
 | `make rc-fit` | the flow's unit RC fitted to sign-off's extraction (`flow/xtc/layer_rc.tcl`, generated) |
 | `make final-picture`, `make final-picture-small` | the layout picture `build/xtc/reports/final.png`, and `doc/images/layout.png` at 720 pixels (run R8) |
