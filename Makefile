@@ -173,6 +173,7 @@ test:
 	$(MAKE) --no-print-directory final flow-status
 	$(MAKE) --no-print-directory check-clock check-hold check-tm2
 	$(MAKE) --no-print-directory equiv
+	$(MAKE) --no-print-directory hold-full hold-full-bad
 	$(MAKE) --no-print-directory scan-flush reset-x
 	@echo "test: 12 passed, 0 failed"
 
