@@ -2,9 +2,9 @@
 .. r10_signoff.rst : whole sign-off of R8's layout with the new bench runs
 .. ===========================================================================
 
-===========================================================
-R10: whole sign-off of R8's layout with the bench after R8
-===========================================================
+==================================================================
+R10 and R11: whole sign-off of R8's layout with the bench after R8
+==================================================================
 
 R10 is the whole sign-off run on the released layout after the bench's
 listed gaps were closed. The layout is run R8's, unchanged: every stage's
@@ -59,3 +59,29 @@ Gate simulation runs every bench entry on the synthesized and the final
 netlists, so the capture-mode run and the coefficient race now also pass
 on the routed netlist. Timing, power, IR drop, DRC and LVS are those of
 R8's layout, which did not change.
+
+3. R11: the release run
+=======================
+
+R11 is the release run of release 1.0: ``make signoff THREADS=10`` and
+then ``make views`` and ``make check-views`` from a clean clone of commit
+7cd0dbc in ``/tmp``, with an empty HOME and ``build/`` linked to the build
+cache (10 threads; sign-off 25 minutes). Every layout stage's key matched,
+so ``make final`` redid nothing, and the layout is run R8's. Sign-off gave
+the lines of R10, with one difference: the lock check read not applicable,
+since that checkout had no locked copy beside it to compare. ``signoff run
+--only lock`` from a checkout of the same commit in the project's working
+folder passed it (2 of 2).
+
+::
+
+    SIGNOFF OPEN xtc (not signed off): 28 passed; open: goals;
+        not applicable: lock, frozen, rebuilt, levels, faults
+    figures: setup_slack_ns=0.13399 hold_slack_ns=0.029472 power_mw=80.281
+
+The own checks of ``make signoff`` then passed: targets (utilization
+listed), clock report, hold share, TopMetal2, eqcheck on the synthesized
+and final netlists, the scan flush and the four-state reset run. The views
+were written again from the same layout and passed the own view check
+(every port within 1% of the flow's timing). Since sign-off ended OPEN on
+the die-area goal, ``signoff run --release`` was not run.

@@ -10,7 +10,7 @@ Runs of xtc
 ========
 
 The following table lists every run that decided something. Times are
-UTC, on 2026-12-25 for R1 to R4 and on 2026-12-26 for R5 to R10. Setup and hold are worst slacks in func mode at the slow
+UTC, on 2026-12-25 for R1 to R4 and on 2026-12-26 for R5 to R11. Setup and hold are worst slacks in func mode at the slow
 and fast corners, in ns. Overflow is in global-route tracks. DRC is the
 router's checker count. Area is the standard-cell area in um2.
 
@@ -27,6 +27,7 @@ R7    03:25  30d904f   whole sign-off       +0.132    0        +0.029   0       
 R8    04:08  2dc5573   whole sign-off       +0.134    0        +0.029   0         0      1,125,300  r07_closure
 R9    05:48  patches   global route (56%)   -2.230    --       -0.064   258       --     1,113,584  r09_floorplan_56_slices
 R10   06:22  5e26d66   whole sign-off       +0.134    0        +0.029   0         0      1,125,300  r10_signoff
+R11   07:11  7cd0dbc   release sign-off     +0.134    0        +0.029   0         0      1,125,300  r10_signoff
 ====  =====  ========  ===================  ========  =======  =======  ========  =====  =========  ===================
 
 R2's slack has ideal clocks and estimated wires. R3's figures are from a
@@ -48,5 +49,7 @@ fourth attempt at the 56% outline (R9a to R9f in its record), on the
 attempt's branch commits, which the record's patches hold. Its slack and
 area are R9f's at global route after repair, and its overflow is R9d's,
 the best of them. R10 is the whole sign-off run on R8's layout with the
-bench of commit 5e26d66. ``runs/signoff.csv`` holds R10's figures, written
-by the sign-off command; they equal R8's.
+bench of commit 5e26d66. R11 is the release run, ``make signoff`` from a
+clean checkout of commit 7cd0dbc, on the same layout. ``runs/signoff.csv``
+holds R10's figures, written by the sign-off command; they equal R8's and
+R11's.

@@ -10,48 +10,52 @@ at 162 MHz, with twelve SRAM macros.
 
 ![Layout of the routed block, run R8](doc/images/layout.png)
 
-The block is **not signed off**, and release 1.0 is not signed off. The
-whole sign-off run R10 (layout of run R8, from the scripts of commit
-2dc5573 and the RTL of commit 3fec38d; bench of commit 5e26d66) passed
+The block is **not signed off**, and release 1.0 is **not signed off**.
+Release 1.0 is the commit that carries this README. Its sign-off is run
+R11: `make signoff` and `make views` from a clean checkout of commit
+7cd0dbc, which differs from the release in documents alone. R11 passed
 every check and left one goal open: setup, hold, recovery and removal met
 in all three modes at all three corners, every port has its buffer, and
-DRC and LVS are clean. The die is 3,490,631 um2 against the locked limit of
-3,350,000 um2, and starting utilization is 51.98% against the
-requirements' 56%. The 56% outline was tried four times and did not route
-or did not time. Both items stand in `signoff/pending` with figures, cause
-and attempts, and in section 2. The run records are in `runs/`.
+DRC and LVS are clean. The open item is the locked die-area goal: the die
+is 3,490,631 um2 against at most 3,350,000 um2, and starting utilization
+is 51.98% against the requirements' 56%. The 56% outline was tried four
+times and did not route or did not time; the best attempt came within 258
+global-route tracks but stayed 2.2 ns short of setup at global route.
+Both items stand in `signoff/pending` with figures, cause and attempts,
+and in section 2. The layout is that of run R8 (scripts of commit
+2dc5573, RTL of commit 3fec38d). The run records are in `runs/`.
 
 ## 1. Targets and results
 
 The following table sets the requirements' targets against the measured
-results. Figures come from the whole sign-off run R10 (`runs/r10_signoff.rst`,
-`runs/signoff.csv`) and from the project's own checks on the same build
-(`make test` targets, run on the R8 layout), unless the row says otherwise.
-R10 signed off R8's layout, which is built from the scripts of commit
-2dc5573 and the RTL of commit 3fec38d, with the bench of commit 5e26d66.
+results. Figures come from the release run R11 (`runs/r10_signoff.rst`,
+section 3; `runs/signoff.csv`), `make signoff` from a clean checkout of
+commit 7cd0dbc, with its own checks on the same build, unless the row says
+otherwise. R11 signed off R8's layout, which is built from the scripts of
+commit 2dc5573 and the RTL of commit 3fec38d.
 
 | Target (requirements) | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Function: output matches the reference model bit for bit | every word | 12 of 12 bench runs pass on the RTL, one of them in capture mode; gate simulation passes on the synthesized and final netlists (24 of 24) | R10 sign-off bench, gatesim | met |
-| Throughput | 1 pixel per clock | 1.0 | R10 bench `workload` and `tapmap` | met |
-| Latency, pixel in to pixel out | at most 1,216 clocks | 1,211 clocks, every pixel | R10 bench | met |
-| Clock at the slow corner (1.08 V, 125 C) with 5% OCV | 6.172 ns, setup slack at least 0 | +0.134 ns worst setup slack (func mode; capture and shift +5.83 ns) | R10 sign-off slack | met |
-| Hold at the fast corner | slack at least 0 | +0.029 ns worst hold slack; removal and recovery met in every mode | R10 sign-off slack | met |
-| Scan shift at 50 MHz | slack at least 0 | met in shift and capture modes | R10 sign-off slack | met |
-| Clock uncertainty 185 ps setup, 50 ps hold | in the SDC | as limited | R10 sign-off sdc | met |
-| Port budgets: input 4.0 ns, ready 4.0 ns, output 2.5 ns, scan 45% | in the SDC, from the mean clock arrival | as limited; port skew within the limits | R10 sign-off sdc, clocks | met |
-| Full scan and clock gating | every flop scanned | 5,235 scan flops in 8 chains of 654 and 655; 56 clock gates; flush passes | own scan flush on R8 | met |
-| Outline | 3:2 rectangle | 2,285.76 x 1,527.12 um (1.497) | floorplan report, R8 | met |
-| Die area (locked goal) | at most 3,350,000 um2 | 3,490,631 um2 | R10 sign-off goals (open, listed) | missed, listed |
-| Starting utilization | 56% | 51.98% (53.85% placed) | own targets check, R8 | missed, listed |
-| Pins | input west, output east, scan south | as planned | own targets check, R8 | met |
-| Routing layers | Metal1 to TopMetal1, nothing on TopMetal2 | Metal2 to TopMetal1 signals; no TopMetal2 shape | R10 sign-off routing, own TopMetal2 check | met |
-| Static IR drop | at most 3% per rail | 0.098% on the worse rail, 1.18 mV (80.3 mW, typical corner) | R10 sign-off ir, feed points at the chip grid's crossings | met |
-| Hold buffers | under 2% of cell area | 1.924% | own hold-share check, R8 | met |
-| Macro clock advance | each macro inside the window its paths leave | every macro inside at slow and fast | own clock report, R8 | met |
-| DRC, LVS | no marker, no mismatch | 0 markers (kit's main rules), LVS clean | R10 sign-off drc, lvs | met, extra rules not run |
-| Size | about 100,000 cells | 74,969 synthesized cells (65,047 logic), TAPS = 11, the top of its range | synthesis report of R8 | below the estimate |
-| Electrical | Liberty and SDC limits, a buffer at every port | met | R10 sign-off electrical | met |
+| Function: output matches the reference model bit for bit | every word | 12 of 12 bench runs pass on the RTL, one of them in capture mode; gate simulation passes on the synthesized and final netlists (24 of 24) | R11 sign-off bench, gatesim | met |
+| Throughput | 1 pixel per clock | 1.0 | R11 bench `workload` and `tapmap` | met |
+| Latency, pixel in to pixel out | at most 1,216 clocks | 1,211 clocks, every pixel | R11 bench | met |
+| Clock at the slow corner (1.08 V, 125 C) with 5% OCV | 6.172 ns, setup slack at least 0 | +0.134 ns worst setup slack (func mode; capture and shift +5.83 ns) | R11 sign-off slack | met |
+| Hold at the fast corner | slack at least 0 | +0.029 ns worst hold slack; removal and recovery met in every mode | R11 sign-off slack | met |
+| Scan shift at 50 MHz | slack at least 0 | met in shift and capture modes | R11 sign-off slack | met |
+| Clock uncertainty 185 ps setup, 50 ps hold | in the SDC | as limited | R11 sign-off sdc | met |
+| Port budgets: input 4.0 ns, ready 4.0 ns, output 2.5 ns, scan 45% | in the SDC, from the mean clock arrival | as limited; port skew within the limits | R11 sign-off sdc, clocks | met |
+| Full scan and clock gating | every flop scanned | 5,235 scan flops in 8 chains of 654 and 655; 56 clock gates; flush passes | own scan flush, R11 | met |
+| Outline | 3:2 rectangle | 2,285.76 x 1,527.12 um (1.497) | floorplan report of R8's layout | met |
+| Die area (locked goal) | at most 3,350,000 um2 | 3,490,631 um2 | R11 sign-off goals (open, listed) | missed, listed |
+| Starting utilization | 56% | 51.98% (53.85% placed) | own targets check, R11 | missed, listed |
+| Pins | input west, output east, scan south | as planned | own targets check, R11 | met |
+| Routing layers | Metal1 to TopMetal1, nothing on TopMetal2 | Metal2 to TopMetal1 signals; no TopMetal2 shape | R11 sign-off routing, own TopMetal2 check | met |
+| Static IR drop | at most 3% per rail | 0.098% on the worse rail, 1.18 mV (80.3 mW, typical corner) | R11 sign-off ir, feed points at the chip grid's crossings | met |
+| Hold buffers | under 2% of cell area | 1.924% | own hold-share check, R11 | met |
+| Macro clock advance | each macro inside the window its paths leave | every macro inside at slow and fast | own clock report, R11 | met |
+| DRC, LVS | no marker, no mismatch | 0 markers (kit's main rules), LVS clean | R11 sign-off drc, lvs | met, extra rules not run |
+| Size | about 100,000 cells | 74,969 synthesized cells (65,047 logic), TAPS = 11, the top of its range | synthesis report of R8's netlist | below the estimate |
+| Electrical | Liberty and SDC limits, a buffer at every port | met | R11 sign-off electrical | met |
 
 ## 2. Closed and open
 
@@ -61,17 +65,19 @@ The following table lists what is closed and what is open.
 |---|---|---|
 | Specification, interface, floorplan and clocking, integration notes, review tables | closed | `doc/` |
 | Reference model and 10 scenarios | closed | `model/`, `tests/cases/` |
-| Bench: 12 runs, resets at the 4-clock minimum from a random start, a run in capture mode (test_mode at 1, 20 ns clock), resets 0 to 3 clocks after a COEF write with each row read back (interface row C16); mutants 30 of 30 and 20 of 20, coverage 99.8% of lines, 99.6% of branches | closed | R10 sign-off bench, mutants, coverage, gatesim (every run also on the synthesized and final netlists) |
+| Bench: 12 runs, resets at the 4-clock minimum from a random start, a run in capture mode (test_mode at 1, 20 ns clock), resets 0 to 3 clocks after a COEF write with each row read back (interface row C16); mutants 30 of 30 and 20 of 20, coverage 99.8% of lines, 99.6% of branches | closed | R11 sign-off bench, mutants, coverage, gatesim (every run also on the synthesized and final netlists) |
 | Assertions of interface rows C1 and C4 | closed | the project's own runs of every bench entry with the assertions bound in (`make bench-checks`); each seen to fail on a broken RTL copy (`make bench-broken`); sign-off's bench refuses binds, so its runs do not carry them (`tb/README.rst`, sections 3 and 4) |
-| Equivalence of the synthesized and final netlists with the RTL | closed | own check (EQUIVALENT, scan held off) and sign-off equiv and rtl, R10 |
-| Timing: setup, hold, recovery, removal in func, capture and shift | closed | R10 sign-off slack, 63 of 63 items |
-| Port buffers and electrical limits | closed | R10 sign-off electrical, 28 of 28 items |
-| Placement, grid, antenna, macros, routing, DRC, LVS, IR drop, power | closed | R10 |
-| Crossings, structure, constraints, exceptions, clocks | closed | R10 |
-| Hand-off views: GDS, netlists, LEF, Liberty and SPEF at three corners, SDC | closed | `make views`; own view check passes on R8's layout (all ports within 1%); it fails on four corrupted copies |
+| Equivalence of the synthesized and final netlists with the RTL | closed | own check (EQUIVALENT, scan held off) and sign-off equiv and rtl, R11 |
+| Timing: setup, hold, recovery, removal in func, capture and shift | closed | R11 sign-off slack, 63 of 63 items |
+| Port buffers and electrical limits | closed | R11 sign-off electrical, 28 of 28 items |
+| Placement, grid, antenna, macros, routing, DRC, LVS, IR drop, power | closed | R11 |
+| Crossings, structure, constraints, exceptions, clocks | closed | R11 |
+| Hand-off views: GDS, netlists, LEF, Liberty and SPEF at three corners, SDC | closed | `make views` in R11; own view check passes (all ports within 1% of the flow's timing); it fails on four corrupted copies |
+| Integration notes' port and keep-out tables from the views | closed | `make integration-tables INTEGRATION_RUN=R8` (views of R8's layout); 45 of 54 port figures differ from sign-off's by more than 1%, since the views carry the flow's clock arrival (0.07 to 0.14 ns later than sign-off's); the notes keep sign-off's windows for the three inputs where the views are looser (integration notes, sections 3 and 9) |
+| Hold register's full-flag reset | closed | `make hold-full`: sby proves that `xtc_pktdec` gives the same outputs out of reset with and without it; `make hold-full-bad` finds two bad copies (review row HF-1) |
 | Die area and starting utilization at 56% | open | the fallback arrangement needs a 2,245 um core; four attempts at the 56% outline did not route or did not time (`runs/r06_floorplan_56.rst`, `runs/r09_floorplan_56_slices.rst`, floorplan document sections 5 and 6); best global route 258 tracks over and none short (R9d), best setup at global route 2.2 ns short (R9f) |
 | Kit's extra DRC rules and density | not run | left out as at a release over 10,000 cells; a trial had not finished them in 40 minutes |
-| Release 1.0 | not signed off | the die-area goal is open, so `signoff run --release` was not run |
+| Release 1.0 | not signed off | R11 ends SIGNOFF OPEN on the die-area goal, so `signoff run --release` was not run. R11 ran from a checkout in `/tmp`, where the lock check found no locked copy to compare and reads not applicable; `signoff run --only lock` from a checkout of the same commit in the project's working folder passed it (2 of 2) |
 
 The RTL freeze is commit 3fec38d (`rtl/` has not changed since). After
 freeze an RTL change needs a reason from a report, a review or a failing
