@@ -356,7 +356,7 @@ T-4     No run exercised the rule that a COEF       low       bench assertion ``
 =====================
 
 The closing notes of run R8 listed gaps of the verification that no review
-had named. The following table lists the one that this section closes.
+had named. The following table lists the ones that this section closes.
 
 ======  ==========================================  ========  ======================================  ==============================  =======
 Tag     Failing case                                Severity  Fix                                     Covered by                      State
@@ -365,6 +365,12 @@ HF-1    A lost reset of the hold register's full    low       none in the design
         flag ``hold_full_q`` alone is caught by no            shows that the flag's reset changes no  proof, sby); ``make
         bench run, and was only reasoned harmless             output of ``xtc_pktdec`` out of reset   hold-full-bad`` (two bad
                                                                                                       copies, both found)
+IN-1    The integration notes' port tables came     medium    both generated from the hand-off views  ``make integration-tables       passing
+        from sign-off's timing, not from the                  and the final DEF by a committed        INTEGRATION_RUN=R8``
+        Liberty views that chip integration                   script; each figure over 1% from        (integration notes, sections 3
+        receives, and the keep-out table was run              sign-off's is explained, and the three  and 8.2)
+        R4's measurement                                      inputs where the views are looser keep
+                                                              sign-off's windows
 ======  ==========================================  ========  ======================================  ==============================  =======
 
 The proof is ``checks/hold_full/hold_full.tcl``, and ``make test`` runs it.
@@ -500,5 +506,7 @@ T-1 to T-4   ``make bench`` on the RTL of commit 3fec38d: the sign-off bench
              fails run 6 at its first reset
 HF-1         ``make hold-full`` and ``make hold-full-bad`` on the RTL of
              commit 3fec38d (section 6)
+IN-1         ``make integration-tables INTEGRATION_RUN=R8`` on the views of
+             R8's layout; ``make check-views`` in run R11
 ===========  ================================================================
 
