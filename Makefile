@@ -39,7 +39,7 @@ define content_key
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
 endef
 
-.PHONY: all synth test early lock budget check-budget-bad bench bench-checks bench-taps bench-broken flow-status signoff power-sources final-picture final-picture-small FORCE
+.PHONY: all synth test early lock budget check-budget-bad plan-tables bench bench-checks bench-taps bench-broken flow-status signoff power-sources final-picture final-picture-small FORCE
 FORCE:
 
 all: synth
@@ -131,6 +131,49 @@ check-budget-bad: $(DESIGN_BUILD)/synth.v
 	    fi; \
 	    echo "budget bad input: $$trial fails as it should: $$(tail -n 1 $(BUDGET_BAD)/$$trial.log)"; \
 	done
+
+# Plan tables of the floorplan document, section 7 (generated)
+# The outline of a fifth-attempt build's floorplan beside runs R8 and R9f,
+# the cells that each layout step added in R8, R9f and that build, its
+# placed regions and its routing budget beside its global route's demand.
+# BUILD names that build: this commit with runs/r13/locked_die_flow.patch
+# applied and `make route THREADS=8`, which stops at the route gate
+# (run R13l). PLAN_R8 and PLAN_R9F name build folders of those runs: R8's
+# is `make final` at this commit, R9f's `make route THREADS=8` at this
+# commit with the patches of runs/r09 applied. PLAN_RUN names the run in
+# runs/runs.rst.
+PLAN_R8  ?=
+PLAN_R9F ?=
+PLAN_RUN ?=
+PLAN_LEFS = $(BUDGET_LEFS)
+PLAN_STAGES = floorplan=2_floorplan.def placement=3_place.def clock-tree=4_cts.def \
+              global-route=5_1_grt.def final=6_final.def
+# This build's stages: final only where the build reached it.
+PLAN_BUILD_STAGES = $(if $(wildcard $(DESIGN_BUILD)/6_final.def),$(PLAN_STAGES),$(filter-out final=6_final.def,$(PLAN_STAGES)))
+
+plan-tables: FORCE
+	@test -n "$(PLAN_R8)" -a -n "$(PLAN_R9F)" -a -n "$(PLAN_RUN)" \
+	    || { echo "plan-tables: give PLAN_R8, PLAN_R9F and PLAN_RUN"; exit 1; }
+	python3 flow/lib/outline.py --lef $(PLAN_LEFS) \
+	    --label R8 --def $(PLAN_R8)/xtc/2_floorplan.def --margin 20.16 22.68 --netlist $(PLAN_R8)/xtc/synth.v \
+	    --label R9f --def $(PLAN_R9F)/xtc/2_floorplan.def --margin 18.24 18.90 --netlist $(PLAN_R9F)/xtc/synth.v \
+	    --label "$(PLAN_RUN)" --def $(DESIGN_BUILD)/2_floorplan.def --margin 20.16 22.68 --netlist $(DESIGN_BUILD)/synth.v \
+	    --label "$(PLAN_RUN), sliced netlist" --def $(DESIGN_BUILD)/2_floorplan.def --margin 20.16 22.68 \
+	    --netlist $(PLAN_R9F)/xtc/synth.v --out doc/plan_outline.rst > /dev/null
+	python3 flow/lib/growth.py --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef --title "run R8" \
+	    --stage $(foreach s,$(PLAN_STAGES),$(subst =,=$(PLAN_R8)/xtc/,$(s))) \
+	    --out $(REPORTS)/growth_r8.rpt --rst doc/plan_growth_r8.rst
+	python3 flow/lib/growth.py --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef --title "run R9f" \
+	    --stage $(foreach s,$(filter-out final=6_final.def,$(PLAN_STAGES)),$(subst =,=$(PLAN_R9F)/xtc/,$(s))) \
+	    --out $(REPORTS)/growth_r9f.rpt --rst doc/plan_growth_r9f.rst
+	python3 flow/lib/growth.py --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef --title "run $(PLAN_RUN)" \
+	    --stage $(foreach s,$(PLAN_BUILD_STAGES),$(subst =,=$(DESIGN_BUILD)/,$(s))) \
+	    --out $(REPORTS)/growth.rpt --rst doc/plan_growth.rst
+	python3 flow/lib/region_plan.py $(DESIGN_BUILD)/3_place.def $(DESIGN_BUILD)/members.tsv $(PLAN_LEFS) \
+	    --merge "register file=^(slice [0-9]+|window select)$$" \
+	    --title "run $(PLAN_RUN), placement" --out $(REPORTS)/regions.rpt --rst doc/plan_regions.rst
+	python3 flow/lib/budget_rst.py $(REPORTS)/routing_budget.rpt $(REPORTS)/5_1_boundaries.rpt \
+	    doc/plan_budget.rst --title "run $(PLAN_RUN)"
 
 # IR-drop feed points
 # signoff/xtc_power.toml is generated from the floorplan's grid and

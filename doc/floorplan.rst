@@ -227,3 +227,165 @@ buffer's write data and row registers east of the stack is sized at 50%
 (49.6% at R9f's placement). In the fallback arrangement the same script
 gives the frozen netlist's regions and region pairs (``make budget``), but
 its boundaries were never drawn as segments.
+
+7. Release 1.1: the fallback arrangement on the locked die
+==========================================================
+
+Release 1.1 puts the fallback arrangement of section 2 on the locked die
+at 56%. Sections 5 and 6 moved macros or cut the register file apart to
+find room. This plan keeps R8's arrangement and data flow, which routed
+and closed at 52.0%, and takes the room from the keep-outs that carry no
+cells: the channels between the edge rows' macros. The tables of this
+section are generated (``make plan-tables``, from the synthesized
+netlist and the DEFs of runs R8, R9f and R13) by the scripts that each
+names.
+
+7.1 Outline
+-----------
+
+The core is sized from the netlist's cell area with scan flops at 56%, plus
+the macros and their halos, on a 3:2 die, and rounded down to whole sites
+and rows. The fallback's edge rows then fill the core's width: two
+coefficient macros and a residue macro leave 30.56 um for two channels. The
+following table gives the outline of the plan (run R13) beside R8's and
+R9f's, and the sliced netlist of R9 on the plan's floorplan.
+
+.. include:: plan_outline.rst
+
+The frozen netlist starts at 56.35% on a die of 3.344 mm2 (R13f's
+floorplan). The sliced netlist would start at 58.5% on the same die, over
+the target's 56.5%; at 56% it needs some 70,000 um2 more core.
+
+7.2 Halos and channels
+----------------------
+
+Each keep-out is sized from what it carries. The utilization's definition
+does not change: cells over the core less the macros and their halos, each
+halo counted as drawn.
+
+================================  ==========  ==================================================
+Edge                              Keep-out    What it carries
+================================  ==========  ==================================================
+macro pin edge (every macro)      20 um       pin access to 200 to 350 pins on 784 um, the
+                                              capture flops just outside it, tie cells
+edge-row sides facing each other  half the    nothing on the north edge; nine scan pins
+(c0/c1, c1/rs0, c3/c4, c4/rs1)    channel,    each on the south edge, on Metal4 at 1.44 um;
+                                  15.28 um    the core ring. One keep-out, no rows (under
+                                  channels    the 14 um least row piece)
+line-buffer backs (lb0/lb1,       21.9 um     no pins; the 43.8 um gap carries routes between
+lb2/lb3)                          (half the   the west channel and the lane bands on Metal5
+                                  gap)        and TopMetal1 over the macros
+c2/c5 backs, east sides, the      20 um       routes between the window and clamp-and-diffuse,
+stack's east side                             lane G's pins
+================================  ==========  ==================================================
+
+The targets check holds each narrowed edge to this rule: the two halos
+meet across the gap, so the gap is one keep-out, and the gap is at least
+10 um (``checks/targets.tcl``; ``make check-targets-bad`` cuts one
+narrowed halo to 1 um, and the check fails).
+
+The line buffer's stack stands 1.76 um in from the core's west edge, so
+that its east edge lies on the global router's 7.2 um gcell grid
+(``flow/xtc/floorplan.tcl``, run R13f).
+
+7.3 Growth after the floorplan
+------------------------------
+
+The following tables give the cells that each layout step added in runs
+R8 and R9f, by class and by the repair that made them (``flow/lib/growth.py``;
+a cell's name tells its repair). Synthesis's buffers count in R8's
+floorplan and are replaced in placement; R9f removed them before the
+floorplan (review row FR-8), so its placement step shows their
+replacements as growth.
+
+Run R8:
+
+.. include:: plan_growth_r8.rst
+
+Run R9f:
+
+.. include:: plan_growth_r9f.rst
+
+The following table gives each cause, and the setting or structure that
+removes it in the plan.
+
+==========================  ===============================  ==================================================
+Growth                      Cause                            Removed by
+==========================  ===============================  ==================================================
+2,430 tie cells, 17,636     design repair gives every        shared ties: each group of up to 8 neighbouring
+um2 (R8 and R9f)            constant macro pin (BIST inputs, constant pins on one tie just outside the halo,
+                            delay pins) a tie of its own     its net kept from repair (``flow/lib/ties.tcl``);
+                                                             533 ties in R13
+10,126 inverters at         buf_1 was kept out of            the release's settings: buf_1 is not kept out
+placement (R9f)             placement's repair, so           (R8: 2,950 inverters)
+                            rebuffering used inverter pairs
+65,627 um2 rebuilt in       the floorplan removed            synthesis's buffers stay in the netlist and in
+placement (R9f)             synthesis's buffers, and         the starting utilization, as the own check
+                            placement buffered the nets      counts them
+                            again
+hold delay cells on long    hold repair leaves its cells     hold cells move to the pins that they delay, the
+wires (R9f: 0.53 pF)        beside the driver                last of a chain first; repair runs again; each
+                                                             hold cell is held to 0.020 pF of wire and 0.75 ns
+                                                             of slew (``flow/lib/hold_sinks.tcl``)
+clock tree, 1,306 cells,    the tree itself (buf_8 leaves    not removed: the tree's plan (section 4)
+34,670 um2 (R8)             for 8 sinks, 300 ps advance
+                            taps)
+scan-enable tree, 885       8 sinks a leaf, 4 a trunk        not removed: the tree's plan (``setup.tcl``)
+buffers
+==========================  ===============================  ==================================================
+
+7.4 Region plan
+---------------
+
+The following table gives each region of the data flow as R13 placed it
+(``flow/lib/region_plan.py``): its cells and area from the netlist, the
+box from the 5th to the 95th percentile of its cells in x and, apart, in
+y (81% of its cells or more), the density in that box (its
+area over the box less macros and halos) and the macros that the box holds
+or touches. The register file's slices are budget.py's bit positions of
+the frozen netlist.
+
+.. include:: plan_regions.rst
+
+One fence shapes global placement: the west channel's rows hold the front
+end, the line buffer's interface and both slots' control (2,941 cells of
+budget.py's regions) and nothing else. Without it the placer filled the
+channel's east half with window and operand registers, and the channel's
+mouth carried 819 to 1,112 nets on its 921 tracks (runs R13d, R13e,
+R13g); with it, 282 (R13i). The fence ends once placement is done
+(``flow/lib/regions.tcl``, ``dissolve_fences``): while it stood, the clock
+tree could put no buffer in the channel and fed it from across the line
+buffer, 1.1 ns late (R13h). The macros' capture flops stand at their pins
+and leave the fence.
+
+No region's box holds a line-buffer or coefficient macro of the edge
+rows. The register file's and its slices' boxes span lane G's pair (c2
+and c5), which stands in the centre band: the window's read ports reach
+the lanes on both sides of it, as in R8. The other regions have no fence:
+lanes and register file are placed by timing, as in R8.
+
+7.5 Routing budget
+------------------
+
+The budget of section 6 redone for the plan's boundaries, with the demand
+that R13's global route measured (``flow/lib/budget.py``, route.tcl's
+``write_boundary_demand``; ``flow/lib/budget_rst.py``). Every boundary is
+under 80% of its tracks in the budget and as measured.
+
+.. include:: plan_budget.rst
+
+The route gate holds the global route to no gcell edge over the capacity
+less 5% on Metal2 to Metal5. TopMetal1 is not derated: its 3.28 um pitch
+gives a 7.2 um gcell two tracks, and any derate rounds that down to one,
+so a 5% derate took 45% of its capacity (R13b).
+
+7.6 Runs and choice
+-------------------
+
+The frozen register file is taken. At the locked die it starts at 56.35%
+with every halo on a pin edge at 20 um; the sliced one would start at
+58.5% (section 7.1), and would need the halos on the macros' backs and
+pin edges cut as well. The slices cut the select nets that cross the bit
+positions, but in R13 the global route's overflow lay at the line buffer
+and under the power straps, not in the register file's select fabric.
+The runs that led to the plan are given in run record R13.

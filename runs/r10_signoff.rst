@@ -64,10 +64,12 @@ R8's layout, which did not change.
 =======================
 
 R11 is the release run of release 1.0: ``make signoff THREADS=10`` and
-then ``make views`` and ``make check-views`` from a clean clone of commit
-7cd0dbc in ``/tmp``, with an empty HOME and ``build/`` linked to the build
-cache (10 threads; sign-off 25 minutes). Every layout stage's key matched,
-so ``make final`` redid nothing, and the layout is run R8's. Sign-off gave
+then ``make views`` and ``make check-views`` from a fresh clone of commit
+7cd0dbc outside the project's working folder, with an empty HOME and
+``build/`` linked to the build cache (10 threads; sign-off 25 minutes).
+Every stage's key matched, so no stage was rebuilt from the committed
+files: R11 signed off the cached databases of run R8. Run R12
+(``runs/r12_rebuild.rst``) is the rebuild from a plain empty ``build/``. Sign-off gave
 the lines of R10, with one difference: the lock check read not applicable,
 since that checkout had no locked copy beside it to compare. ``signoff run
 --only lock`` from a checkout of the same commit in the project's working

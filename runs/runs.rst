@@ -28,6 +28,8 @@ R8    04:08  2dc5573   whole sign-off       +0.134    0        +0.029   0       
 R9    05:48  patches   global route (56%)   -2.230    --       -0.064   258       --     1,113,584  r09_floorplan_56_slices
 R10   06:22  5e26d66   whole sign-off       +0.134    0        +0.029   0         0      1,125,300  r10_signoff
 R11   07:11  7cd0dbc   release sign-off     +0.134    0        +0.029   0         0      1,125,300  r10_signoff
+R12   09:04  8b60aa0   rebuild, sign-off    +0.134    0        +0.029   0         0      1,125,300  r12_rebuild
+R13   10:26  a5 tree   global route (56%)   see record  --     see record  see record  --   see record  r13_locked_die
 ====  =====  ========  ===================  ========  =======  =======  ========  =====  =========  ===================
 
 R2's slack has ideal clocks and estimated wires. R3's figures are from a

@@ -77,7 +77,7 @@ The following table lists what is closed and what is open.
 | Hold register's full-flag reset | closed | `make hold-full`: sby proves that `xtc_pktdec` gives the same outputs out of reset with and without it; `make hold-full-bad` finds two bad copies (review row HF-1) |
 | Die area and starting utilization at 56% | open | the fallback arrangement needs a 2,245 um core; four attempts at the 56% outline did not route or did not time (`runs/r06_floorplan_56.rst`, `runs/r09_floorplan_56_slices.rst`, floorplan document sections 5 and 6); best global route 258 tracks over and none short (R9d), best setup at global route 2.2 ns short (R9f) |
 | Kit's extra DRC rules and density | not run | left out as at a release over 10,000 cells; a trial had not finished them in 40 minutes |
-| Release 1.0 | not signed off | R11 ends SIGNOFF OPEN on the die-area goal, so `signoff run --release` was not run. R11 ran from a checkout in `/tmp`, where the lock check found no locked copy to compare and reads not applicable; `signoff run --only lock` from a checkout of the same commit in the project's working folder passed it (2 of 2) |
+| Release 1.0 | not signed off | R11 ends SIGNOFF OPEN on the die-area goal, so `signoff run --release` was not run. R11 ran in a fresh clone whose `build/` was a link to the build cache, so no stage was rebuilt and the lock check found no locked copy beside it (not applicable). R12 rebuilt every stage from a fresh clone with a plain empty `build/` and gave the same final DEF and R10's figures, the lock check passing (`runs/r12_rebuild.rst`) |
 
 The RTL freeze is commit 3fec38d (`rtl/` has not changed since). After
 freeze an RTL change needs a reason from a report, a review or a failing
@@ -111,7 +111,7 @@ the machine's synthesis, layout, simulation and equivalence tools
 | `python3 model/gen_cases.py` | the bench scenarios from the reference model (`--check` compares them with the committed files) |
 
 `build/` holds every result. On the development machine it is a link to
-`/var/cache/xtc-build`, so that CI reuses stages whose inputs are unchanged.
+the build cache, so that CI reuses stages whose inputs are unchanged.
 Everything rebuilds from the committed files with `make final`.
 
 ## 4. Repository
