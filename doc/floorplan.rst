@@ -136,8 +136,8 @@ The scan enable reaches its 5,235 flops through a buffer tree of its own.
 
 The locked die-area limit, 3,350,000 um2, is the 3:2 die that holds the
 frozen netlist at 56%: a core about 2,200 um wide, whose edge rows hold two
-macros each. Runs R5 and R9 tried arrangements for it and judged each at global
-route (run records R5 and R6 of the 56% outline, and R9). The following
+macros each. Runs R5, R9 and R13 tried arrangements for it and judged each at global
+route (run records R5 and R6 of the 56% outline, R9 and R13). The following
 table gives them.
 
 =============================================  ==========================================
@@ -156,6 +156,10 @@ R5g's macros; register file in ten kept bit    global route came within 258 trac
 slices; line buffer in face-to-face pairs      (none short); setup 1.9 to 4.5 ns short at
 with a channel each; front end outside the     global route (R9b's failed), cells of one
 channels (R9a to R9f)                          cone placed on both sides of a macro
+the fallback arrangement with 16.48 um         global route came within one gcell edge
+channels between the edge rows' macros, on     (one track) of the route gate at the 5%
+the locked die at 56.00% (R13a to R13n,        derate, setup and hold met at global
+section 7)                                     route (R13m); not routed in detail
 =============================================  ==========================================
 
 The causes are two. The window register file needs 948,727 um2 of rows at
@@ -175,9 +179,12 @@ Global routing then came within 258 tracks of the derated capacity, none
 of them short of free tracks. Setup at global route stayed 1.9 to 4.5 ns
 short after repair in the five runs whose global route finished (R9b's
 failed), because the placer put the cells of one cone on both sides of a
-macro (run record R9). The block therefore keeps the fallback arrangement
-at 52.0% (R7), and the utilization target and the die-area limit stay
-open with these attempts.
+macro (run record R9). A fifth attempt, runs R13a to R13n, kept the
+fallback arrangement and its data flow and took the room from the edge
+rows' channels (section 7); its best run stopped one track short of the
+route gate. The block therefore keeps the fallback arrangement at 52.0%
+(R7), and the utilization target and the die-area limit stay open with
+these attempts.
 
 6. Routing budget of the 56% core
 =================================
@@ -228,75 +235,77 @@ buffer's write data and row registers east of the stack is sized at 50%
 gives the frozen netlist's regions and region pairs (``make budget``), but
 its boundaries were never drawn as segments.
 
-7. Release 1.1: the fallback arrangement on the locked die
-==========================================================
+7. The fifth attempt: the fallback arrangement on the locked die
+=================================================================
 
-Release 1.1 puts the fallback arrangement of section 2 on the locked die
-at 56%. Sections 5 and 6 moved macros or cut the register file apart to
-find room. This plan keeps R8's arrangement and data flow, which routed
-and closed at 52.0%, and takes the room from the keep-outs that carry no
-cells: the channels between the edge rows' macros. The tables of this
-section are generated (``make plan-tables``, from the synthesized
-netlist and the DEFs of runs R8, R9f and R13) by the scripts that each
-names.
+The fifth attempt (runs R13a to R13n, run record R13) put the fallback
+arrangement of section 2 on the locked die at 56%. Sections 5 and 6
+moved macros or cut the register file apart to find room. This plan keeps
+R8's arrangement and data flow, which routed and closed at 52.0%, and
+takes the room from the keep-outs that hold no cells: the channels
+between the edge rows' macros. It was not adopted: its best run, R13m,
+stopped one gcell edge short of the route gate. Its flow stands in
+``runs/r13/locked_die_flow.patch``. The tables of this section are
+generated (``make plan-tables``, from the synthesized netlist and the DEFs
+of runs R8, R9f and R13m) by the scripts that each names.
 
 7.1 Outline
 -----------
 
-The core is sized from the netlist's cell area with scan flops at 56%, plus
-the macros and their halos, on a 3:2 die, and rounded down to whole sites
-and rows. The fallback's edge rows then fill the core's width: two
-coefficient macros and a residue macro leave 30.56 um for two channels. The
-following table gives the outline of the plan (run R13) beside R8's and
-R9f's, and the sliced netlist of R9 on the plan's floorplan.
+The core is sized from the netlist's cell area with scan flops at 56%,
+plus the macros and their halos as drawn, on a 3:2 die; the width is
+rounded down to sites and the height to the nearest row. The fallback's
+edge rows then fill the core's width: two coefficient macros and a residue
+macro leave 32.96 um for two channels. The following table gives the
+outline of R13m beside R8's and R9f's, and the sliced netlist of R9 on
+R13m's floorplan (``flow/lib/outline.py``).
 
 .. include:: plan_outline.rst
 
-The frozen netlist starts at 56.35% on a die of 3.344 mm2 (R13f's
-floorplan). The sliced netlist would start at 58.5% on the same die, over
-the target's 56.5%; at 56% it needs some 70,000 um2 more core.
+The frozen netlist starts at 56.00% on a die of 3,342,633 um2 (R13m). The
+sliced netlist would start at 58.19% on the same die, over the target's
+56.5%; at 56% it needs 70,166 um2 more free area.
 
 7.2 Halos and channels
 ----------------------
 
-Each keep-out is sized from what it carries. The utilization's definition
-does not change: cells over the core less the macros and their halos, each
-halo counted as drawn.
+Each keep-out of the plan was sized from what it carries, except the
+macros' backs. Utilization's definition does not change: cells over the
+core less the macros and their halos, each halo counted as drawn.
 
 ================================  ==========  ==================================================
 Edge                              Keep-out    What it carries
 ================================  ==========  ==================================================
 macro pin edge (every macro)      20 um       pin access to 200 to 350 pins on 784 um, the
-                                              capture flops just outside it, tie cells
-edge-row sides facing each other  half the    nothing on the north edge; nine scan pins
-(c0/c1, c1/rs0, c3/c4, c4/rs1)    channel,    each on the south edge, on Metal4 at 1.44 um;
-                                  15.28 um    the core ring. One keep-out, no rows (under
-                                  channels    the 14 um least row piece)
-line-buffer backs (lb0/lb1,       21.9 um     no pins; the 43.8 um gap carries routes between
-lb2/lb3)                          (half the   the west channel and the lane bands on Metal5
-                                  gap)        and TopMetal1 over the macros
-c2/c5 backs, east sides, the      20 um       routes between the window and clamp-and-diffuse,
-stack's east side                             lane G's pins
+                                              capture flops and shared ties just outside it
+edge-row sides facing each other  8.24 um     nothing on the north edge; nine scan pins each
+(c0/c1, c1/rs0, c3/c4, c4/rs1)    each, one   on the south edge, on Metal4 at 1.44 um; the
+                                  16.48 um    core ring. No rows (under the 14 um least row
+                                  channel     piece)
+line-buffer backs (lb0/lb1,       21.88 um    no pins, no cells; kept at R8's 43.76 um gap and
+lb2/lb3)                          (half the   not narrowed
+                                  gap)
+c2/c5 backs                       20 um       no pins; open at both ends, so routes between
+                                              the window and the east strip can pass; kept
+the other sides                   20 um       routes along the macros, lane G's logic
 ================================  ==========  ==================================================
 
-The targets check holds each narrowed edge to this rule: the two halos
-meet across the gap, so the gap is one keep-out, and the gap is at least
-10 um (``checks/targets.tcl``; ``make check-targets-bad`` cuts one
-narrowed halo to 1 um, and the check fails).
-
 The line buffer's stack stands 1.76 um in from the core's west edge, so
-that its east edge lies on the global router's 7.2 um gcell grid
-(``flow/xtc/floorplan.tcl``, run R13f).
+that its east edge lies on the global router's 7.2 um gcell grid (runs
+R13e and R13i: the gcells that the edge cut held the last overflow). The
+targets check of the attempt holds each narrowed edge to this rule: the
+two halos meet across the gap, so the gap is one keep-out, and the gap is
+at least 10 um; a copy with one narrowed halo cut to 1 um fails it.
 
 7.3 Growth after the floorplan
 ------------------------------
 
-The following tables give the cells that each layout step added in runs
-R8 and R9f, by class and by the repair that made them (``flow/lib/growth.py``;
-a cell's name tells its repair). Synthesis's buffers count in R8's
-floorplan and are replaced in placement; R9f removed them before the
-floorplan (review row FR-8), so its placement step shows their
-replacements as growth.
+The following tables give the cells that each layout step added, by
+class and by the repair that made them (``flow/lib/growth.py``; a cell's
+name tells its repair). Synthesis's buffers count in the floorplan of R8
+and R13m and are replaced in placement; R9f removed them before the
+floorplan (review row FR-8), so its placement shows their replacements as
+growth.
 
 Run R8:
 
@@ -306,86 +315,90 @@ Run R9f:
 
 .. include:: plan_growth_r9f.rst
 
-The following table gives each cause, and the setting or structure that
-removes it in the plan.
+Run R13m, to global route:
+
+.. include:: plan_growth.rst
+
+The following table gives each cause and what the attempt did about it.
 
 ==========================  ===============================  ==================================================
-Growth                      Cause                            Removed by
+Growth                      Cause                            In the attempt
 ==========================  ===============================  ==================================================
-2,430 tie cells, 17,636     design repair gives every        shared ties: each group of up to 8 neighbouring
-um2 (R8 and R9f)            constant macro pin (BIST inputs, constant pins on one tie just outside the halo,
-                            delay pins) a tie of its own     its net kept from repair (``flow/lib/ties.tcl``);
-                                                             533 ties in R13
-10,126 inverters at         buf_1 was kept out of            the release's settings: buf_1 is not kept out
-placement (R9f)             placement's repair, so           (R8: 2,950 inverters)
+2,430 tie cells, 17,636     design repair gives every        shared ties: up to 8 neighbouring constant pins
+um2 (R8, R9f)               constant macro pin (BIST inputs  within 30 um on one tie just outside the halo,
+                            and masks) a tie of its own      its net kept from repair (``ties.tcl``): 533 ties,
+                                                             3,868 um2 (R13m)
+10,126 inverters at         buf_1 was kept out of            the release's settings: buf_1 not kept out
+placement (R9f)             placement's repair, so           (2,045 inverters in R13m, 2,950 in R8)
                             rebuffering used inverter pairs
 65,627 um2 rebuilt in       the floorplan removed            synthesis's buffers stay in the netlist and in
-placement (R9f)             synthesis's buffers, and         the starting utilization, as the own check
-                            placement buffered the nets      counts them
+placement (R9f)             synthesis's buffers, and         the starting utilization, as the own check counts
+                            placement buffered the nets      them
                             again
-hold delay cells on long    hold repair leaves its cells     hold cells move to the pins that they delay, the
-wires (R9f: 0.53 pF)        beside the driver                last of a chain first; repair runs again; each
-                                                             hold cell is held to 0.020 pF of wire and 0.75 ns
-                                                             of slew (``flow/lib/hold_sinks.tcl``)
-clock tree, 1,306 cells,    the tree itself (buf_8 leaves    not removed: the tree's plan (section 4)
-34,670 um2 (R8)             for 8 sinks, 300 ps advance
-                            taps)
-scan-enable tree, 885       8 sinks a leaf, 4 a trunk        not removed: the tree's plan (``setup.tcl``)
-buffers
+hold delay cells on long    hold repair leaves its cells     hold cells split where loads lie over 60 um apart
+wires (R9f: 0.53 pF)        beside the driver                and moved to their loads (``hold_sinks.tcl``);
+                                                             one over the 0.020 pF wire limit at R13m's global
+                                                             route (0.051 pF)
+clock tree, 1,306 cells,    the tree itself (buf_8 leaves    kept: the tree's plan (section 4); 1,169 cells in
+34,670 um2 (R8)             for 8 sinks, the macro taps)     R13m
+scan-enable tree, 885       8 sinks a leaf, 4 a trunk        kept: the tree's plan (``setup.tcl``)
+buffers (R8)
 ==========================  ===============================  ==================================================
 
 7.4 Region plan
 ---------------
 
-The following table gives each region of the data flow as R13 placed it
+The following table gives each region of the data flow as R13m placed it
 (``flow/lib/region_plan.py``): its cells and area from the netlist, the
 box from the 5th to the 95th percentile of its cells in x and, apart, in
-y (81% of its cells or more), the density in that box (its
-area over the box less macros and halos) and the macros that the box holds
-or touches. The register file's slices are budget.py's bit positions of
-the frozen netlist.
+y (81% of its cells or more), the density in that box (its area over the
+box less macros and halos) and the macros that the box overlaps or
+touches. The macros' capture flops, fixed at their pins, count apart.
 
 .. include:: plan_regions.rst
 
-One fence shapes global placement: the west channel's rows hold the front
+One fence shaped global placement: the west channel's rows held the front
 end, the line buffer's interface and both slots' control (2,941 cells of
-budget.py's regions) and nothing else. Without it the placer filled the
-channel's east half with window and operand registers, and the channel's
-mouth carried 819 to 1,112 nets on its 921 tracks (runs R13d, R13e,
-R13g); with it, 282 (R13i). The fence ends once placement is done
-(``flow/lib/regions.tcl``, ``dissolve_fences``): while it stood, the clock
-tree could put no buffer in the channel and fed it from across the line
-buffer, 1.1 ns late (R13h). The macros' capture flops stand at their pins
-and leave the fence.
-
-No region's box holds a line-buffer or coefficient macro of the edge
-rows. The register file's and its slices' boxes span lane G's pair (c2
-and c5), which stands in the centre band: the window's read ports reach
-the lanes on both sides of it, as in R8. The other regions have no fence:
-lanes and register file are placed by timing, as in R8.
+budget.py's regions), with the ties made inside the channel, and nothing
+else. Without it the placer filled the channel's east half with window
+and operand registers, and the channel's mouth carried 819 to 1,112 nets
+on its 921 tracks (R13d, R13e, R13g); with it, 262 (R13m). The fence ended
+once placement was done: while it stood, the clock tree could put no
+buffer in the channel and fed it from across the line buffer, 1.1 ns late
+(R13h). The other regions had no fence and were placed by timing, as in
+R8. Their boxes overlap c2 and c5 (the register file's, lane G's and
+clamp-and-diffuse's) and LB0 (lane R's), as the window's read ports reach
+the lanes on both sides of lane G's pair. Fences for every region, which
+issue 15 asks for, were not built or judged.
 
 7.5 Routing budget
 ------------------
 
-The budget of section 6 redone for the plan's boundaries, with the demand
-that R13's global route measured (``flow/lib/budget.py``, route.tcl's
-``write_boundary_demand``; ``flow/lib/budget_rst.py``). Every boundary is
-under 80% of its tracks in the budget and as measured.
+The budget of section 6 for the attempt's boundaries, with the demand
+that R13m's global route measured (``flow/lib/budget.py``, the route
+stage's boundary demand, ``flow/lib/budget_rst.py``). The budget counts
+the nets between the regions on the two sides in the netlist; the
+measured demand counts every net whose global route crosses the segment,
+nets that pass included, so the lane bands' measured demand is 14 to 15
+times their budget. Pin edges have no measured figure: every route to a
+pin ends there. Every boundary is under 80% of its tracks in the budget,
+and the five measured ones are under 80% as measured.
 
 .. include:: plan_budget.rst
 
-The route gate holds the global route to no gcell edge over the capacity
-less 5% on Metal2 to Metal5. TopMetal1 is not derated: its 3.28 um pitch
+The route gate held the global route to no gcell edge over the capacity
+less 5% on Metal2 to Metal5. TopMetal1 was not derated: its 3.28 um pitch
 gives a 7.2 um gcell two tracks, and any derate rounds that down to one,
-so a 5% derate took 45% of its capacity (R13b).
+so a 5% derate took 45% of its capacity (R13b: 113,164 tracks to 61,912).
 
-7.6 Runs and choice
--------------------
+7.6 Choice of the register file
+-------------------------------
 
-The frozen register file is taken. At the locked die it starts at 56.35%
-with every halo on a pin edge at 20 um; the sliced one would start at
-58.5% (section 7.1), and would need the halos on the macros' backs and
-pin edges cut as well. The slices cut the select nets that cross the bit
-positions, but in R13 the global route's overflow lay at the line buffer
-and under the power straps, not in the register file's select fabric.
-The runs that led to the plan are given in run record R13.
+The frozen register file was taken. On R13m's die it starts at 56.00%;
+the sliced one would start at 58.19% and needs 70,166 um2 more free area
+at 56%, which the macros' back gaps (three of 43.76 um by 784.48 um) could
+give if narrowed. In R13 the global route's overflow lay at the line
+buffer, under the power straps and at the west channel's mouth, not in
+the register file's select fabric, so the slices were not needed for the
+routes that the gate judged. The sliced register file on narrowed backs
+was not tried.

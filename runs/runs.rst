@@ -10,7 +10,7 @@ Runs of xtc
 ========
 
 The following table lists every run that decided something. Times are
-UTC, on 2026-12-25 for R1 to R4 and on 2026-12-26 for R5 to R11. Setup and hold are worst slacks in func mode at the slow
+UTC, on 2026-12-25 for R1 to R4 and on 2026-12-26 for R5 to R13. Setup and hold are worst slacks in func mode at the slow
 and fast corners, in ns. Overflow is in global-route tracks. DRC is the
 router's checker count. Area is the standard-cell area in um2.
 
@@ -29,7 +29,7 @@ R9    05:48  patches   global route (56%)   -2.230    --       -0.064   258     
 R10   06:22  5e26d66   whole sign-off       +0.134    0        +0.029   0         0      1,125,300  r10_signoff
 R11   07:11  7cd0dbc   release sign-off     +0.134    0        +0.029   0         0      1,125,300  r10_signoff
 R12   09:04  8b60aa0   rebuild, sign-off    +0.134    0        +0.029   0         0      1,125,300  r12_rebuild
-R13   10:26  a5 tree   global route (56%)   see record  --     see record  see record  --   see record  r13_locked_die
+R13   10:44  patch     global route (56%)   +0.024    --       +0.027   1         --     1,096,302  r13_locked_die
 ====  =====  ========  ===================  ========  =======  =======  ========  =====  =========  ===================
 
 R2's slack has ideal clocks and estimated wires. R3's figures are from a
@@ -52,6 +52,16 @@ attempt's branch commits, which the record's patches hold. Its slack and
 area are R9f's at global route after repair, and its overflow is R9d's,
 the best of them. R10 is the whole sign-off run on R8's layout with the
 bench of commit 5e26d66. R11 is the release run, ``make signoff`` from a
-clean checkout of commit 7cd0dbc, on the same layout. ``runs/signoff.csv``
+fresh clone of commit 7cd0dbc whose ``build/`` was a link to the build
+cache, so that no stage was rebuilt: it signed off R8's cached layout. ``runs/signoff.csv``
 holds R10's figures, written by the sign-off command; they equal R8's and
 R11's.
+R12 is the rebuild of release 1.0: ``make signoff THREADS=10`` from a
+fresh clone of commit 8b60aa0 with a plain empty ``build/``, every stage
+rebuilt from the committed files (41 minutes); its final DEF equals R8's
+and its figures R10's. R13 stands for the fifth attempt at the 56%
+outline (R13a to R13n in its record), on this commit with the record's
+patch; its figures are R13m's at global route after repair, and its
+overflow is the router's count of gcell edges over the 5%-derated
+capacity. Its area is the standard-cell area of R13m's global-route
+database.

@@ -11,51 +11,53 @@ at 162 MHz, with twelve SRAM macros.
 ![Layout of the routed block, run R8](doc/images/layout.png)
 
 The block is **not signed off**, and release 1.0 is **not signed off**.
-Release 1.0 is the commit that carries this README. Its sign-off is run
-R11: `make signoff` and `make views` from a clean checkout of commit
-7cd0dbc, which differs from the release in documents alone. R11 passed
-every check and left one goal open: setup, hold, recovery and removal met
-in all three modes at all three corners, every port has its buffer, and
-DRC and LVS are clean. The open item is the locked die-area goal: the die
-is 3,490,631 um2 against at most 3,350,000 um2, and starting utilization
-is 51.98% against the requirements' 56%. The 56% outline was tried four
-times and did not route or did not time; the best attempt came within 258
-global-route tracks but stayed 2.2 ns short of setup at global route.
+No release 1.1 is stated. Release 1.0's layout is that of run R8 (scripts
+of commit 2dc5573, RTL of commit 3fec38d). Run R12 rebuilt it from a fresh
+clone of commit 8b60aa0 with a plain empty `build/`: every stage ran from
+the committed files, the final DEF came out byte for byte the same, and
+sign-off passed every check (29, the lock check among them) but one goal.
+Setup, hold, recovery and removal are met in all three modes at all three
+corners, every port has its buffer, and DRC and LVS are clean. The open
+item is the locked die-area goal: the die is 3,490,631 um2 against at most
+3,350,000 um2, and starting utilization is 51.98% against the
+requirements' 56%. The 56% outline was tried five times. The fifth attempt
+(run R13) kept R8's arrangement on the locked die at 56.00%; its best run
+met setup and hold at global route but stopped one gcell edge, one track,
+short of the route gate at the 5% derate, so it was not routed in detail.
 Both items stand in `signoff/pending` with figures, cause and attempts,
-and in section 2. The layout is that of run R8 (scripts of commit
-2dc5573, RTL of commit 3fec38d). The run records are in `runs/`.
+and in section 2. The run records are in `runs/`.
 
 ## 1. Targets and results
 
 The following table sets the requirements' targets against the measured
-results. Figures come from the release run R11 (`runs/r10_signoff.rst`,
-section 3; `runs/signoff.csv`), `make signoff` from a clean checkout of
-commit 7cd0dbc, with its own checks on the same build, unless the row says
-otherwise. R11 signed off R8's layout, which is built from the scripts of
-commit 2dc5573 and the RTL of commit 3fec38d.
+results. Figures come from run R12 (`runs/r12_rebuild.rst`), `make signoff
+THREADS=10` from a fresh clone of commit 8b60aa0 with a plain empty
+`build/`, with its own checks on the same build, unless the row says
+otherwise. R12 rebuilt R8's layout; its figures equal those of runs R10
+and R11 (`runs/signoff.csv` holds R10's, written by the sign-off command).
 
 | Target (requirements) | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Function: output matches the reference model bit for bit | every word | 12 of 12 bench runs pass on the RTL, one of them in capture mode; gate simulation passes on the synthesized and final netlists (24 of 24) | R11 sign-off bench, gatesim | met |
-| Throughput | 1 pixel per clock | 1.0 | R11 bench `workload` and `tapmap` | met |
-| Latency, pixel in to pixel out | at most 1,216 clocks | 1,211 clocks, every pixel | R11 bench | met |
-| Clock at the slow corner (1.08 V, 125 C) with 5% OCV | 6.172 ns, setup slack at least 0 | +0.134 ns worst setup slack (func mode; capture and shift +5.83 ns) | R11 sign-off slack | met |
-| Hold at the fast corner | slack at least 0 | +0.029 ns worst hold slack; removal and recovery met in every mode | R11 sign-off slack | met |
-| Scan shift at 50 MHz | slack at least 0 | met in shift and capture modes | R11 sign-off slack | met |
-| Clock uncertainty 185 ps setup, 50 ps hold | in the SDC | as limited | R11 sign-off sdc | met |
-| Port budgets: input 4.0 ns, ready 4.0 ns, output 2.5 ns, scan 45% | in the SDC, from the mean clock arrival | as limited; port skew within the limits | R11 sign-off sdc, clocks | met |
-| Full scan and clock gating | every flop scanned | 5,235 scan flops in 8 chains of 654 and 655; 56 clock gates; flush passes | own scan flush, R11 | met |
+| Function: output matches the reference model bit for bit | every word | 12 of 12 bench runs pass on the RTL, one of them in capture mode; gate simulation passes on the synthesized and final netlists (24 of 24) | R12 sign-off bench, gatesim | met |
+| Throughput | 1 pixel per clock | 1.0 | R12 bench `workload` and `tapmap` | met |
+| Latency, pixel in to pixel out | at most 1,216 clocks | 1,211 clocks, every pixel | R12 bench | met |
+| Clock at the slow corner (1.08 V, 125 C) with 5% OCV | 6.172 ns, setup slack at least 0 | +0.134 ns worst setup slack (func mode; capture and shift +5.83 ns) | R12 sign-off slack | met |
+| Hold at the fast corner | slack at least 0 | +0.029 ns worst hold slack; removal and recovery met in every mode | R12 sign-off slack | met |
+| Scan shift at 50 MHz | slack at least 0 | met in shift and capture modes | R12 sign-off slack | met |
+| Clock uncertainty 185 ps setup, 50 ps hold | in the SDC | as limited | R12 sign-off sdc | met |
+| Port budgets: input 4.0 ns, ready 4.0 ns, output 2.5 ns, scan 45% | in the SDC, from the mean clock arrival | as limited; port skew within the limits | R12 sign-off sdc, clocks | met |
+| Full scan and clock gating | every flop scanned | 5,235 scan flops in 8 chains of 654 and 655; 56 clock gates; flush passes | own scan flush, R12 | met |
 | Outline | 3:2 rectangle | 2,285.76 x 1,527.12 um (1.497) | floorplan report of R8's layout | met |
-| Die area (locked goal) | at most 3,350,000 um2 | 3,490,631 um2 | R11 sign-off goals (open, listed) | missed, listed |
-| Starting utilization | 56% | 51.98% (53.85% placed) | own targets check, R11 | missed, listed |
-| Pins | input west, output east, scan south | as planned | own targets check, R11 | met |
-| Routing layers | Metal1 to TopMetal1, nothing on TopMetal2 | Metal2 to TopMetal1 signals; no TopMetal2 shape | R11 sign-off routing, own TopMetal2 check | met |
-| Static IR drop | at most 3% per rail | 0.098% on the worse rail, 1.18 mV (80.3 mW, typical corner) | R11 sign-off ir, feed points at the chip grid's crossings | met |
-| Hold buffers | under 2% of cell area | 1.924% | own hold-share check, R11 | met |
-| Macro clock advance | each macro inside the window its paths leave | every macro inside at slow and fast | own clock report, R11 | met |
-| DRC, LVS | no marker, no mismatch | 0 markers (kit's main rules), LVS clean | R11 sign-off drc, lvs | met, extra rules not run |
+| Die area (locked goal) | at most 3,350,000 um2 | 3,490,631 um2 | R12 sign-off goals (open, listed) | missed, listed |
+| Starting utilization | 56% | 51.98% (53.85% placed) | own targets check, R12 | missed, listed |
+| Pins | input west, output east, scan south | as planned | own targets check, R12 | met |
+| Routing layers | Metal1 to TopMetal1, nothing on TopMetal2 | Metal2 to TopMetal1 signals; no TopMetal2 shape | R12 sign-off routing, own TopMetal2 check | met |
+| Static IR drop | at most 3% per rail | 0.098% on the worse rail, 1.18 mV (80.3 mW, typical corner) | R12 sign-off ir, feed points at the chip grid's crossings | met |
+| Hold buffers | under 2% of cell area | 1.924% | own hold-share check, R12 | met |
+| Macro clock advance | each macro inside the window its paths leave | every macro inside at slow and fast | own clock report, R12 | met |
+| DRC, LVS | no marker, no mismatch | 0 markers (kit's main rules), LVS clean | R12 sign-off drc, lvs | met, extra rules not run |
 | Size | about 100,000 cells | 74,969 synthesized cells (65,047 logic), TAPS = 11, the top of its range | synthesis report of R8's netlist | below the estimate |
-| Electrical | Liberty and SDC limits, a buffer at every port | met | R11 sign-off electrical | met |
+| Electrical | Liberty and SDC limits, a buffer at every port | met | R12 sign-off electrical | met |
 
 ## 2. Closed and open
 
@@ -65,19 +67,20 @@ The following table lists what is closed and what is open.
 |---|---|---|
 | Specification, interface, floorplan and clocking, integration notes, review tables | closed | `doc/` |
 | Reference model and 10 scenarios | closed | `model/`, `tests/cases/` |
-| Bench: 12 runs, resets at the 4-clock minimum from a random start, a run in capture mode (test_mode at 1, 20 ns clock), resets 0 to 3 clocks after a COEF write with each row read back (interface row C16); mutants 30 of 30 and 20 of 20, coverage 99.8% of lines, 99.6% of branches | closed | R11 sign-off bench, mutants, coverage, gatesim (every run also on the synthesized and final netlists) |
+| Bench: 12 runs, resets at the 4-clock minimum from a random start, a run in capture mode (test_mode at 1, 20 ns clock), resets 0 to 3 clocks after a COEF write with each row read back (interface row C16); mutants 30 of 30 and 20 of 20, coverage 99.8% of lines, 99.6% of branches | closed | R12 sign-off bench, mutants, coverage, gatesim (every run also on the synthesized and final netlists) |
 | Assertions of interface rows C1 and C4 | closed | the project's own runs of every bench entry with the assertions bound in (`make bench-checks`); each seen to fail on a broken RTL copy (`make bench-broken`); sign-off's bench refuses binds, so its runs do not carry them (`tb/README.rst`, sections 3 and 4) |
-| Equivalence of the synthesized and final netlists with the RTL | closed | own check (EQUIVALENT, scan held off) and sign-off equiv and rtl, R11 |
-| Timing: setup, hold, recovery, removal in func, capture and shift | closed | R11 sign-off slack, 63 of 63 items |
-| Port buffers and electrical limits | closed | R11 sign-off electrical, 28 of 28 items |
-| Placement, grid, antenna, macros, routing, DRC, LVS, IR drop, power | closed | R11 |
-| Crossings, structure, constraints, exceptions, clocks | closed | R11 |
-| Hand-off views: GDS, netlists, LEF, Liberty and SPEF at three corners, SDC | closed | `make views` in R11; own view check passes (all ports within 1% of the flow's timing); it fails on four corrupted copies |
+| Equivalence of the synthesized and final netlists with the RTL | closed | own check (EQUIVALENT, scan held off) and sign-off equiv and rtl, R12 |
+| Timing: setup, hold, recovery, removal in func, capture and shift | closed | R12 sign-off slack, 63 of 63 items |
+| Port buffers and electrical limits | closed | R12 sign-off electrical, 28 of 28 items |
+| Placement, grid, antenna, macros, routing, DRC, LVS, IR drop, power | closed | R12 |
+| Crossings, structure, constraints, exceptions, clocks | closed | R12 |
+| Hand-off views: GDS, netlists, LEF, Liberty and SPEF at three corners, SDC | closed | `make views` in R11 (not run in R12, which rebuilt the same layout); own view check passes (all ports within 1% of the flow's timing); it fails on four corrupted copies |
 | Integration notes' port and keep-out tables from the views | closed | `make integration-tables INTEGRATION_RUN=R8` (views of R8's layout); 45 of 54 port figures differ from sign-off's by more than 1%, since the views carry the flow's clock arrival (0.07 to 0.14 ns later than sign-off's); the notes keep sign-off's windows for the three inputs where the views are looser (integration notes, sections 3 and 9) |
 | Hold register's full-flag reset | closed | `make hold-full`: sby proves that `xtc_pktdec` gives the same outputs out of reset with and without it; `make hold-full-bad` finds two bad copies (review row HF-1) |
-| Die area and starting utilization at 56% | open | the fallback arrangement needs a 2,245 um core; four attempts at the 56% outline did not route or did not time (`runs/r06_floorplan_56.rst`, `runs/r09_floorplan_56_slices.rst`, floorplan document sections 5 and 6); best global route 258 tracks over and none short (R9d), best setup at global route 2.2 ns short (R9f) |
+| Die area and starting utilization at 56% | open | the fallback arrangement at R8's 40 um channels needs a 2,245 um core. Five attempts at the 56% outline did not route or did not time (`runs/r06_floorplan_56.rst`, `runs/r09_floorplan_56_slices.rst`, `runs/r13_locked_die.rst`, floorplan document sections 5 to 7). The fifth kept R8's arrangement with 16.48 um channels between the edge rows' macros on a 3,342,633 um2 die at 56.00%: its best run, R13m, met setup (+0.024 ns) and hold (+0.027 ns) at global route and stopped one gcell edge, one track, short of the route gate at the 5% derate, so it was not routed in detail; its flow is `runs/r13/locked_die_flow.patch` |
 | Kit's extra DRC rules and density | not run | left out as at a release over 10,000 cells; a trial had not finished them in 40 minutes |
-| Release 1.0 | not signed off | R11 ends SIGNOFF OPEN on the die-area goal, so `signoff run --release` was not run. R11 ran in a fresh clone whose `build/` was a link to the build cache, so no stage was rebuilt and the lock check found no locked copy beside it (not applicable). R12 rebuilt every stage from a fresh clone with a plain empty `build/` and gave the same final DEF and R10's figures, the lock check passing (`runs/r12_rebuild.rst`) |
+| Release 1.0 | not signed off | run R11 ended SIGNOFF OPEN on the die-area goal, so `signoff run --release` was not run. R11 ran in a fresh clone whose `build/` was a link to the build cache, so no stage was rebuilt and the lock check found no locked copy beside it (not applicable). R12 rebuilt every stage from a fresh clone with a plain empty `build/`: the same final DEF, R10's figures, 29 checks passed with the lock and the goal open (`runs/r12_rebuild.rst`) |
+| Release 1.1 | not stated | the fifth 56% attempt (run R13) did not reach its route gate (issue 15, section 5) |
 
 The RTL freeze is commit 3fec38d (`rtl/` has not changed since). After
 freeze an RTL change needs a reason from a report, a review or a failing
@@ -105,6 +108,7 @@ the machine's synthesis, layout, simulation and equivalence tools
 | `make hold-full`, `make hold-full-bad` | the formal proof that `xtc_pktdec` gives the same outputs out of reset with and without the reset of `hold_full_q`; the same check on two copies that do change an output, which it must find |
 | `make check-budget-bad` | the budget script on two bad boundary tables (a misspelled region, a 1 um mouth), each of which it must fail |
 | `make bench-taps` | every scenario at TAPS 6 and 5 |
+| `make plan-tables BUILD=... PLAN_R8=... PLAN_R9F=... PLAN_RUN=Rn` | the generated tables of the floorplan document, section 7 (`doc/plan_*.rst`), from a build of the fifth attempt (this commit with `runs/r13/locked_die_flow.patch` applied, `make route THREADS=8`) and the build folders of runs R8 and R9f |
 | `make budget` | region areas and nets between the data flow's regions of the synthesized netlist; with `BUDGET_BOUNDARIES`, the routing budget of a floorplan's boundaries (floorplan document, section 6) |
 | `make rc-fit` | the flow's unit RC fitted to sign-off's extraction (`flow/xtc/layer_rc.tcl`, generated) |
 | `make final-picture`, `make final-picture-small` | the layout picture `build/xtc/reports/final.png`, and `doc/images/layout.png` at 720 pixels (run R8) |
