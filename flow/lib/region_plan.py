@@ -85,10 +85,11 @@ with open(args.def_file) as handle:
         elif line.startswith("END COMPONENTS"):
             break
         elif inside and line.lstrip().startswith("-"):
-            match = re.match(r"\s*-\s+(\S+)\s+(\S+)\s+\+\s+(PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)"
+            match = re.match(r"\s*-\s+(\S+)\s+(\S+)(?:\s+\+\s+SOURCE\s+\w+)?\s+\+\s+(PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)"
                              r"(?:\s+\+\s+HALO\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+))?", line)
             if not match:
-                continue
+                sys.exit("region_plan: unparsed or unplaced component in %s: %s"
+                         % (args.def_file, line.strip()[:120]))
             name, master = match.group(1), match.group(2)
             x, y = float(match.group(4)) / units, float(match.group(5)) / units
             if master not in sizes:

@@ -77,7 +77,7 @@ The following table lists what is closed and what is open.
 | Hand-off views: GDS, netlists, LEF, Liberty and SPEF at three corners, SDC | closed | `make views` in R11 (not run in R12, which rebuilt the same layout); own view check passes (all ports within 1% of the flow's timing); it fails on four corrupted copies |
 | Integration notes' port and keep-out tables from the views | closed | `make integration-tables INTEGRATION_RUN=R8` (views of R8's layout); 45 of 54 port figures differ from sign-off's by more than 1%, since the views carry the flow's clock arrival (0.07 to 0.14 ns later than sign-off's); the notes keep sign-off's windows for the three inputs where the views are looser (integration notes, sections 3 and 9) |
 | Hold register's full-flag reset | closed | `make hold-full`: sby proves that `xtc_pktdec` gives the same outputs out of reset with and without it; `make hold-full-bad` finds two bad copies (review row HF-1) |
-| Die area and starting utilization at 56% | open | the fallback arrangement at R8's 40 um channels needs a 2,245 um core. Five attempts at the 56% outline did not route or did not time (`runs/r06_floorplan_56.rst`, `runs/r09_floorplan_56_slices.rst`, `runs/r13_locked_die.rst`, floorplan document sections 5 to 7). The fifth kept R8's arrangement with 16.48 um channels between the edge rows' macros on a 3,342,633 um2 die at 56.00%: its best run, R13m, met setup (+0.024 ns) and hold (+0.027 ns) at global route and stopped one gcell edge, one track, short of the route gate at the 5% derate, so it was not routed in detail; its flow is `runs/r13/locked_die_flow.patch` |
+| Die area and starting utilization at 56% | open | the fallback arrangement at R8's 40 um channels needs a 2,245 um core. Five attempts at the 56% outline did not route or did not time (`runs/r06_floorplan_56.rst`, `runs/r09_floorplan_56_slices.rst`, `runs/r13_locked_die.rst`, floorplan document sections 5 to 7; `signoff/pending` gives each with its best figures). The fifth kept R8's arrangement with 16.48 um channels between the edge rows' macros on a 3,342,633 um2 die at 56.00%: its best run, R13m, met setup (+0.024 ns) and hold (+0.027 ns) at global route and stopped one gcell edge, one track, short of the route gate at the 5% derate, so it was not routed in detail; its flow is `runs/r13/locked_die_flow.patch` |
 | Kit's extra DRC rules and density | not run | left out as at a release over 10,000 cells; a trial had not finished them in 40 minutes |
 | Release 1.0 | not signed off | run R11 ended SIGNOFF OPEN on the die-area goal, so `signoff run --release` was not run. R11 ran in a fresh clone whose `build/` was a link to the build cache, so no stage was rebuilt and the lock check found no locked copy beside it (not applicable). R12 rebuilt every stage from a fresh clone with a plain empty `build/`: the same final DEF, R10's figures, 29 checks passed with the lock and the goal open (`runs/r12_rebuild.rst`) |
 | Release 1.1 | not stated | the fifth 56% attempt (run R13) did not reach its route gate (issue 15, section 5) |
