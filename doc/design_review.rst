@@ -550,9 +550,9 @@ PR-6    Six boundaries of the budget were never     medium    segments redrawn a
         measured, and some were drawn at the                  edge; the floorplan document says       floorplan document, section
         wrong place; "under 80% as measured"                  which boundaries are measured and what  7.5
         claimed for all                                       the budget counts
-PR-7    The region boxes straddle macros, listed    medium    a macro is "in" a box at any overlap;   plan_regions table of R13m      open
-        as beside them under a 25% rule; only the             the missing fences stated as not
-        front end was fenced, not every region                built
+PR-7    The region boxes straddle macros, listed    medium    a macro is "in" a box at any overlap;   plan_regions table of R13m;     open
+        as beside them under a 25% rule; only the             fences for lanes R and B tried; the     R13q (lane fences: 65 edges
+        front end was fenced, not every region                others stated as not built              over, setup -0.798 ns)
 PR-8    The hold share under 2% was not shown at    medium    the own hold-share script run on the    R13m: 1.791% at global route    open
         the end of any run; R13b had 2.914% at                global-route database                   (1,585 cells); no final
         global route                                                                                  database

@@ -158,7 +158,7 @@ with a channel each; front end outside the     global route (R9b's failed), cell
 channels (R9a to R9f)                          cone placed on both sides of a macro
 the fallback arrangement with 16.48 um         global route came within one gcell edge
 channels between the edge rows' macros, on     (one track) of the route gate at the 5%
-the locked die at 56.00% (R13a to R13p,        derate, setup and hold met at global
+the locked die at 56.00% (R13a to R13q,        derate, setup and hold met at global
 section 7)                                     route (R13m); not routed in detail
 =============================================  ==========================================
 
@@ -179,7 +179,7 @@ Global routing then came within 258 tracks of the derated capacity, none
 of them short of free tracks. Setup at global route stayed 1.9 to 4.5 ns
 short after repair in the five runs whose global route finished (R9b's
 failed), because the placer put the cells of one cone on both sides of a
-macro (run record R9). A fifth attempt, runs R13a to R13p, kept the
+macro (run record R9). A fifth attempt, runs R13a to R13q, kept the
 fallback arrangement and its data flow and took the room from the edge
 rows' channels (section 7); its best run stopped one track short of the
 route gate. The block therefore keeps the fallback arrangement at 52.0%
@@ -238,7 +238,7 @@ its boundaries were never drawn as segments.
 7. The fifth attempt: the fallback arrangement on the locked die
 =================================================================
 
-The fifth attempt (runs R13a to R13p, run record R13) put the fallback
+The fifth attempt (runs R13a to R13q, run record R13) put the fallback
 arrangement of section 2 on the locked die at 56%. Sections 5 and 6
 moved macros or cut the register file apart to find room. This plan keeps
 R8's arrangement and data flow, which routed and closed at 52.0%, and
@@ -369,7 +369,10 @@ buffer in the channel and fed it from across the line buffer, 1.1 ns late
 R8. Their boxes overlap c2 and c5 (the register file's, lane G's and
 clamp-and-diffuse's) and LB0 (lane R's), as the window's read ports reach
 the lanes on both sides of lane G's pair. Fences for every region, which
-issue 15 asks for, were not built or judged.
+issue 15 asks for, were not built: fences for lanes R and B in their
+bands were judged once (R13q) and moved the register file into the
+centre, where the overflow then lay (65 edges, setup -0.798 ns); the
+register file and lane G got none.
 
 7.5 Routing budget
 ------------------

@@ -11,7 +11,7 @@ The fifth attempt at the 56% outline keeps the fallback arrangement of run
 R8, the frozen RTL of commit 3fec38d and R8's data flow, and puts them on
 the locked die. The channels between the edge rows' macros, which hold no
 cells, shrink from 40 um to 16.48 um; the core shrinks to the 56% outline.
-Sixteen runs, R13a to R13p, were judged at placement and global route.
+Seventeen runs, R13a to R13q, were judged at placement and global route.
 The best, R13m, came within one gcell edge of the route gate, with setup
 and hold met at global route, and did not pass it; R13o met timing with
 the most margin (+0.170 ns) and was two edges over. No run was routed in
@@ -64,7 +64,8 @@ The changes against the release flow, each in the patch:
   60 um apart, moved to their loads, and held to 0.020 pF of wire and
   0.75 ns of slew; called after each hold repair, in the ECO too.
 - ``flow/lib/regions.tcl``: the fence, joined by cells made inside it,
-  ended after placement.
+  ended after placement; ``lane_fences`` in ``floorplan.tcl`` (0 in R13m,
+  1 in R13q) adds fences for lanes R and B in their bands.
 - ``flow/lib/place.tcl``: the route gate's derates given to the
   routability-driven placer.
 - ``flow/lib/route.tcl``: global route at a 5% derate on Metal2 to Metal5
@@ -123,6 +124,9 @@ R13o   R13m without the Metal5 mesh over the   2 / 2        -0.690 / +0.170   +0
 R13p   R13o with the channel sized from its    4 / 5        -1.264 / -0.014   -0.001    314
        fenced logic at 50% (185.20 um;
        ``channel_from_fence`` 1)
+R13q   R13o with lanes R and B fenced in       71 / 65      -1.792 / -0.798   -0.058    322
+       their bands during placement
+       (``lane_fences`` 1)
 =====  ======================================  ===========  ================  ========  =====
 
 R13a's global route used R8's capacity adjustments (Metal2 65%, Metal3
@@ -173,6 +177,10 @@ tracks (396 tracks over); every other run with none.
   a Metal5 mesh strap, 24 tracks used of 24. A trial of R13m's
   global route with the router's early end turned off stopped at the same
   round with the same overflow.
+- R13q: with lanes R and B fenced in their bands, the register file left
+  the bands for the centre, and the overflow moved there, beside c2 and
+  c5 (x 1,200 to 1,500 um); the window-to-lane-G boundary carried 632 nets
+  against 370 in R13m, and setup fell to -0.798 ns after repair.
 
 R13m's worst setup endpoints after repair at global route (slow corner,
 global-route estimates, its ``5_1_grt_repaired_timing.rpt``):
@@ -215,7 +223,7 @@ after global route (the one edge over).
 
 The plan's design review (rows PR-1 to PR-13 of the design review
 document) read the plan after R13k; the rows give what each finding led
-to. Open after R13p:
+to. Open after R13q:
 
 - The route gate was not passed: R13m is one track over at one gcell edge.
 - No run was routed in detail. The congestion that the router reports
@@ -229,8 +237,9 @@ to. Open after R13p:
 - The line-buffer macros' clock advance was 0.191 to 0.300 ns at R13m's
   clock tree (LB2 0.191 ns, against the plan's 0.300 ns); the window
   check runs only on a routed layout.
-- Fences for the lanes and the register file were not built or judged;
-  only the west channel was fenced, and only during placement.
+- Fences for lanes R and B were judged once (R13q) and made it worse; a
+  fence for the register file and lane G was not built. Only the west
+  channel's fence is in R13m, and only during placement.
 - The macros' back gaps (the line buffer's and c2/c5's, 43.76 um) were not
   narrowed, though they hold no cells; the sliced register file, which
   would need 70,166 um2 more free area at 56% on R13m's die, was not tried

@@ -60,7 +60,7 @@ R12 is the rebuild of release 1.0: ``make signoff THREADS=10`` from a
 fresh clone of commit 8b60aa0 with a plain empty ``build/``, every stage
 rebuilt from the committed files (41 minutes); its final DEF equals R8's
 and its figures R10's. R13 stands for the fifth attempt at the 56%
-outline (R13a to R13p in its record), on this commit with the record's
+outline (R13a to R13q in its record), on this commit with the record's
 patch; its figures are R13m's at global route after repair, and its
 overflow is the router's count of gcell edges over the 5%-derated
 capacity. Its area is the standard-cell area of R13m's global-route
