@@ -212,7 +212,7 @@ test:
 	$(MAKE) --no-print-directory synth floorplan place
 	$(MAKE) --no-print-directory check-budget-bad
 	$(MAKE) --no-print-directory early
-	$(MAKE) --no-print-directory check-targets
+	$(MAKE) --no-print-directory check-targets check-targets-bad
 	$(MAKE) --no-print-directory final flow-status
 	$(MAKE) --no-print-directory check-clock check-hold check-tm2
 	$(MAKE) --no-print-directory equiv

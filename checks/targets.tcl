@@ -15,6 +15,11 @@ set target_aspect      1.5
 set aspect_error       0.01
 set halo_min           20.0
 set channel_min        40.0
+# A narrowed edge (floorplan document, section 2): where two macros face
+# each other across a gap that carries no cells, the gap may be under
+# channel_min if it is one keep-out, the two halos meeting, and at least
+# narrow_gap_min wide.
+set narrow_gap_min     10.0
 set chain_spread_share 0.01
 set macro_orients      {R0 MX MY R180}
 set allowed_layers     {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
@@ -109,17 +114,69 @@ if {[llength $macros] == 0} {
     error "targets: no macro in $database"
 }
 set halo_dbu [expr {round($halo_min * $dbu)}]
+# Halo sides as placed: west, south, east, north.
+proc halo_sides {inst} {
+    set halo [$inst getHalo]
+    return [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]]
+}
+# The macro that faces a side of another across a gap, with the gap, or
+# an empty list.
+proc facing {inst side macros} {
+    set a [$inst getBBox]
+    set best {}
+    foreach other $macros {
+        if {$other eq $inst} {
+            continue
+        }
+        set b [$other getBBox]
+        set overlap_x [expr {min([$a xMax], [$b xMax]) - max([$a xMin], [$b xMin])}]
+        set overlap_y [expr {min([$a yMax], [$b yMax]) - max([$a yMin], [$b yMin])}]
+        switch $side {
+            0 { set gap [expr {[$a xMin] - [$b xMax]}]; set overlap $overlap_y }
+            1 { set gap [expr {[$a yMin] - [$b yMax]}]; set overlap $overlap_x }
+            2 { set gap [expr {[$b xMin] - [$a xMax]}]; set overlap $overlap_y }
+            3 { set gap [expr {[$b yMin] - [$a yMax]}]; set overlap $overlap_x }
+        }
+        if {$gap >= 0 && $overlap > 0 && ($best eq {} || $gap < [lindex $best 1])} {
+            set best [list $other $gap]
+        }
+    }
+    return $best
+}
+set opposite {2 3 0 1}
+set side_names {west south east north}
+set narrowed_pairs {}
 foreach inst $macros {
     set name [$inst getName]
     result [expr {[lsearch -exact $macro_orients [$inst getOrient]] >= 0}] "macro $name orientation [$inst getOrient]"
-    set halo [$inst getHalo]
-    if {$halo eq "NULL"} {
+    if {[$inst getHalo] eq "NULL"} {
         result 0 "macro $name has no halo"
-    } else {
-        set least [expr {min([$halo xMin], [$halo yMin], [$halo xMax], [$halo yMax])}]
-        result [expr {$least >= $halo_dbu}] [format "macro %s halo %.1f um" $name [microns $least]]
+        continue
+    }
+    set sides [halo_sides $inst]
+    for {set side 0} {$side < 4} {incr side} {
+        set width [lindex $sides $side]
+        if {$width >= $halo_dbu} {
+            continue
+        }
+        # A narrowed edge must face a macro whose own halo closes the gap.
+        set found [facing $inst $side $macros]
+        set text [format "macro %s %s halo %.2f um" $name [lindex $side_names $side] [microns $width]]
+        if {$found eq {}} {
+            result 0 "$text faces no macro"
+            continue
+        }
+        lassign $found other gap
+        set other_width [lindex [halo_sides $other] [lindex $opposite $side]]
+        set closed [expr {abs($width + $other_width - $gap) <= 1}]
+        set wide_enough [expr {[microns $gap] >= $narrow_gap_min}]
+        result [expr {$closed && $wide_enough}] \
+            [format "%s: gap %.2f um to %s, one keep-out %s, at least %.1f um" $text [microns $gap] \
+                 [$other getName] [expr {$closed ? "yes" : "no"}] $narrow_gap_min]
+        lappend narrowed_pairs [lsort [list $name [$other getName]]]
     }
 }
+result 1 "every other macro edge has a halo of $halo_min um or more"
 foreach first $macros {
     foreach second $macros {
         if {[$first getName] >= [$second getName]} {
@@ -130,15 +187,17 @@ foreach first $macros {
         set gap_x [expr {max([$b xMin] - [$a xMax], [$a xMin] - [$b xMax], 0)}]
         set gap_y [expr {max([$b yMin] - [$a yMax], [$a yMin] - [$b yMax], 0)}]
         set gap   [microns [expr {max($gap_x, $gap_y)}]]
-        if {$gap < $channel_min} {
+        set pair  [lsort [list [$first getName] [$second getName]]]
+        if {$gap < $channel_min && [lsearch -exact $narrowed_pairs $pair] < 0} {
             result 0 [format "channel %.1f um between %s and %s" $gap [$first getName] [$second getName]]
         }
     }
 }
-result 1 "channels between macros $channel_min um or more, where not listed above"
+result 1 "channels between macros $channel_min um or more, where not narrowed or listed above"
 
 # Keep-outs
-# No standard cell may stand in a macro's halo.
+# No standard cell may stand in a macro's halo, as each macro's halo box
+# draws it.
 set intruders {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -148,8 +207,9 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     foreach macro $macros {
         set keep [$macro getBBox]
-        if {[$box xMax] > [$keep xMin] - $halo_dbu && [$box xMin] < [$keep xMax] + $halo_dbu &&
-            [$box yMax] > [$keep yMin] - $halo_dbu && [$box yMin] < [$keep yMax] + $halo_dbu} {
+        lassign [halo_sides $macro] west south east north
+        if {[$box xMax] > [$keep xMin] - $west && [$box xMin] < [$keep xMax] + $east &&
+            [$box yMax] > [$keep yMin] - $south && [$box yMin] < [$keep yMax] + $north} {
             lappend intruders "[$inst getName] at [$macro getName]"
         }
     }

@@ -34,6 +34,7 @@ LAYOUT_ENV = DESIGN=$(DESIGN) FLOW_DIR=$(FLOW_DIR) BLOCK_DIR=$(BLOCK_DIR) \
 # The thread count and the router's version are in LAYOUT_SETTINGS: the
 # detailed router's result depends on both.
 BACKEND_INPUTS   = $(BLOCK_DIR)/setup.tcl $(FLOW_DIR)/lib/backend.tcl $(FLOW_DIR)/backend.mk \
+                   $(FLOW_DIR)/lib/hold_sinks.tcl $(FLOW_DIR)/lib/regions.tcl \
                    $(CONSTRAINTS) /opt/signoff/sdc.tcl $(wildcard tools/tools.mk $(PNR_HOOKS)/*.tcl)
 BACKEND_SETTINGS = $(LAYOUT_SETTINGS) hooks=$(PNR_HOOKS) slack_share=$(ROUTE_SLACK_SHARE)
 
@@ -45,7 +46,7 @@ define layout_stage
 	@$(LAYOUT_ENV) $(PNR_RUN) $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
 endef
 
-.PHONY: cts route eco final checks check-clock check-hold check-tm2 check-targets
+.PHONY: cts route eco final checks check-clock check-hold check-tm2 check-targets check-targets-bad
 
 cts:   $(DESIGN_BUILD)/4_cts.odb
 route: $(DESIGN_BUILD)/5_route.odb
@@ -144,3 +145,19 @@ check-targets: $(TARGETS_DB) | check-tools
 	    $(PNR_RUN) checks/targets.tcl > $(REPORTS)/targets.log 2>&1 \
 	    || { tail -n 30 $(REPORTS)/targets.log; exit 1; }
 	@cat $(REPORTS)/targets.rpt
+
+# The targets check on a copy of the placed design whose narrowed halo no
+# longer closes its channel (checks/targets_bad.tcl); it must fail.
+TARGETS_BAD = $(BUILD)/checks/targets_bad
+
+check-targets-bad: $(TARGETS_DB) | check-tools
+	@mkdir -p $(TARGETS_BAD)
+	@$(LAYOUT_ENV) CHECK_DB=$(TARGETS_DB) BAD_DB=$(TARGETS_BAD)/narrowed.odb \
+	    $(PNR_RUN) checks/targets_bad.tcl > $(TARGETS_BAD)/make.log 2>&1 \
+	    || { tail -n 20 $(TARGETS_BAD)/make.log; exit 1; }
+	@if $(LAYOUT_ENV) CHECK_DB=$(TARGETS_BAD)/narrowed.odb CHECK_REPORT=$(TARGETS_BAD)/targets.rpt \
+	        NETLIST=$(DESIGN_BUILD)/synth.v $(PNR_RUN) checks/targets.tcl > $(TARGETS_BAD)/targets.log 2>&1; then \
+	    echo "targets bad input: the check passed, it must fail"; exit 1; \
+	fi
+	@grep "MISS" $(TARGETS_BAD)/targets.rpt | head -n 3
+	@echo "targets bad input: fails as it should"

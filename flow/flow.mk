@@ -45,6 +45,7 @@ endef
 FLOORPLAN_INPUTS := $(DESIGN_BUILD)/synth.v \
                     $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/pdn.tcl \
                     $(FLOW_DIR)/lib/floorplan.tcl $(FLOW_DIR)/lib/scan_swap.tcl \
+                    $(FLOW_DIR)/lib/budget.py $(FLOW_DIR)/lib/regions.tcl \
                     $(FLOW_DIR)/lib/report.tcl $(FLOW_DIR)/flow.mk $(LAYOUT_VIEWS)
 
 floorplan: $(DESIGN_BUILD)/2_floorplan.odb $(REPORTS)/floorplan.png
@@ -64,7 +65,7 @@ $(DESIGN_BUILD)/2_floorplan.odb: $(DESIGN_BUILD)/2_floorplan.key | check-tools
 PLACE_INPUTS := $(DESIGN_BUILD)/2_floorplan.key \
                 $(BLOCK_DIR)/setup.tcl $(FLOW_DIR)/lib/place.tcl $(FLOW_DIR)/lib/scan.tcl \
                 $(FLOW_DIR)/lib/scan_enable.tcl $(FLOW_DIR)/lib/capture.tcl $(FLOW_DIR)/lib/edit.tcl \
-                $(FLOW_DIR)/lib/fanout_tree.tcl $(FLOW_DIR)/lib/ports.tcl \
+                $(FLOW_DIR)/lib/fanout_tree.tcl $(FLOW_DIR)/lib/ports.tcl $(FLOW_DIR)/lib/ties.tcl $(FLOW_DIR)/lib/regions.tcl \
                 $(FLOW_DIR)/lib/report.tcl $(FLOW_DIR)/flow.mk $(CONSTRAINTS) /opt/signoff/sdc.tcl
 
 place: $(DESIGN_BUILD)/3_place.odb place-timing place-picture

@@ -127,3 +127,78 @@ proc advance_now {pin captures scene} {
     set mean [mean_arrival $captures $scene]
     return [list [expr {$mean - [late_arrival $pin $scene]}] $mean]
 }
+
+# Boundary demand
+# The nets whose global routes cross each boundary segment of the
+# floorplan (boundaries.tsv, floorplan.tcl), by layer, beside the budget
+# that floorplan.tcl wrote from the netlist. Segments along macro pin edges
+# and the die's edge stand for a length only and are left out.
+proc write_boundary_demand {file report} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set segments {}
+    set handle [open $file]
+    while {[gets $handle line] >= 0} {
+        if {[string match "#*" $line]} {
+            continue
+        }
+        lassign [split $line "\t"] name x0 y0 x1 y1
+        if {[string match "* pins" $name] || [string match "*to output pins" $name]} {
+            continue
+        }
+        set kind [expr {abs($x1 - $x0) < 1e-6 ? "VERTICAL" : "HORIZONTAL"}]
+        lappend segments [list $name $kind [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+                              [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+    }
+    close $handle
+    set counts [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set crossed [dict create]
+        foreach guide [$net getGuides] {
+            set box   [$guide getBox]
+            set layer [$guide getLayer]
+            set direction [$layer getDirection]
+            foreach segment $segments {
+                lassign $segment name kind x0 y0 x1 y1
+                # a vertical segment is crossed by horizontal routes, and
+                # the other way round
+                if {$kind eq "VERTICAL" && $direction eq "HORIZONTAL"} {
+                    set hit [expr {[$box xMin] <= $x0 && [$box xMax] > $x0 &&
+                                   [$box yMin] < $y1 && [$box yMax] > $y0}]
+                } elseif {$kind eq "HORIZONTAL" && $direction eq "VERTICAL"} {
+                    set hit [expr {[$box yMin] <= $y0 && [$box yMax] > $y0 &&
+                                   [$box xMin] < $x1 && [$box xMax] > $x0}]
+                } else {
+                    continue
+                }
+                if {$hit} {
+                    dict set crossed [list $name [$layer getName]] 1
+                    dict set crossed [list $name all] 1
+                }
+            }
+        }
+        foreach key [dict keys $crossed] {
+            dict incr counts $key
+        }
+    }
+    set out [open $report w]
+    puts $out "Nets whose global routes cross each boundary of the floorplan, by layer"
+    puts $out "written by route.tcl (write_boundary_demand); budget in floorplan's routing_budget.rpt"
+    puts $out ""
+    puts $out [format "%-34s %6s  %s" boundary nets "by layer"]
+    foreach segment $segments {
+        set name [lindex $segment 0]
+        set layers {}
+        foreach layer {Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+            if {[dict exists $counts [list $name $layer]]} {
+                lappend layers "$layer [dict get $counts [list $name $layer]]"
+            }
+        }
+        set total [expr {[dict exists $counts [list $name all]] ? [dict get $counts [list $name all]] : 0}]
+        puts $out [format "%-34s %6d  %s" $name $total [join $layers ", "]]
+    }
+    close $out
+}

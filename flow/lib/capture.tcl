@@ -96,6 +96,10 @@ foreach macro [$block getInsts] {
         $flop setOrient [row_orient $row_y]
         $flop setLocation $left $row_y
         $flop setPlacementStatus FIRM
+        # A capture flop stands at its pin, so it leaves any fence.
+        if {[$flop getGroup] ne "NULL"} {
+            [$flop getGroup] removeInst $flop
+        }
         lset reach $lane [expr {$left + $width}]
         incr index
         incr captured

@@ -12,6 +12,7 @@ file mkdir $reports
 # Libraries and placed design
 source $::env(BLOCK_DIR)/setup.tcl
 source $::env(FLOW_DIR)/lib/backend.tcl
+source $::env(FLOW_DIR)/lib/regions.tcl
 read_db $results/3_place.odb
 read_block_constraints $sdc
 tool_hook setup
@@ -42,8 +43,26 @@ set macro_cells      [get_cells -hierarchical -filter "ref_name =~ $macro_master
 set macro_clock_pins [get_pins -of_objects $macro_cells -filter "name == $macro_clock_pin"]
 set_clock_uncertainty -hold [expr {$hold_uncertainty + $macro_hold_margin - $hold_margin}] $macro_clock_pins
 repair_timing -hold -hold_margin $hold_margin
+
+# Hold cells at their sinks (hold_sinks.tcl)
+# The moves put long wires on the paths' drivers, so design, setup and
+# hold repair run again, and their new hold cells move too.
+source $::env(FLOW_DIR)/lib/hold_sinks.tcl
+split_hold_cells $hold_split_span
+hold_cells_to_sinks
+join_fences
+detailed_placement
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+split_hold_cells $hold_split_span
+hold_cells_to_sinks
+join_fences
 detailed_placement
 check_placement
+estimate_parasitics -placement
+check_hold_cells $hold_cap_limit $hold_slew_limit $reports/4_cts_hold_cells.rpt
 
 # Reports
 write_timing_report $reports/4_cts_timing.rpt "clock tree stage, placement estimates"

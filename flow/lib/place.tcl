@@ -5,6 +5,7 @@
 source $::env(BLOCK_DIR)/setup.tcl
 source $::env(FLOW_DIR)/lib/report.tcl
 source $::env(FLOW_DIR)/lib/edit.tcl
+source $::env(FLOW_DIR)/lib/regions.tcl
 file mkdir $::env(REPORTS)
 
 # Floorplan
@@ -15,6 +16,22 @@ set_routing_layers -signal $signal_layers
 
 # SRAM capture flops
 source $::env(FLOW_DIR)/lib/capture.tcl
+
+# Shared tie cells for the macros' constant pins (ties.tcl)
+source $::env(FLOW_DIR)/lib/ties.tcl
+share_macro_ties $tie_group $tie_span
+# A tie made inside a fence (the west channel's, for LB1's and LB2's pins)
+# joins it, or global placement would push it across the line buffer.
+join_fences
+
+# Routing capacity for the placer
+# The routability-driven placer weighs congestion against the same derated
+# capacity as the global route's gate (route.tcl): 5% on Metal2 to
+# Metal5, none on TopMetal1.
+foreach layer {Metal2 Metal3 Metal4 Metal5} {
+    set_global_routing_layer_adjustment $layer $grt_derate
+}
+set_global_routing_layer_adjustment TopMetal1 $grt_derate_topmetal1
 
 # Global placement
 # Timing and room for routes both drive it. The window's read trees make
@@ -49,6 +66,7 @@ delay_reset_pins $reset_delay_pins RESET_B $reset_delay_cell
 # Design repair
 # Slew, capacitance and fanout.
 repair_design
+join_fences
 detailed_placement
 estimate_parasitics -placement
 timing_step "design repair"
@@ -63,6 +81,7 @@ timing_step "design repair"
 repair_timing -setup
 
 # Legal placement
+join_fences
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -73,6 +92,11 @@ check_placement -verbose
 global_connect
 estimate_parasitics -placement
 timing_step "timing repair and legal placement"
+
+# Fences
+# They have set global placement; the clock tree and later repair place
+# freely (regions.tcl).
+dissolve_fences
 
 # Reports
 write_utilization $::env(REPORTS)/3_place_utilization.rpt "placement"

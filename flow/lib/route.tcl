@@ -12,6 +12,7 @@ file mkdir $reports
 # Libraries and clock tree
 source $::env(BLOCK_DIR)/setup.tcl
 source $::env(FLOW_DIR)/lib/backend.tcl
+source $::env(FLOW_DIR)/lib/regions.tcl
 read_db $results/4_cts.odb
 set ::clock_tree_built 1
 read_block_constraints $sdc
@@ -27,26 +28,46 @@ lassign [split $signal_layers -] bottom_layer top_layer
 set_routing_layers -signal $signal_layers -clock Metal4-$top_layer
 
 # Global-route capacity
-# Crowding Metal2 slows the detailed router most, so the global router is
-# given less of it and of Metal3 than of the upper layers. Above the
-# adjusted capacity the router still finds free tracks, so congestion
-# against it shows in the report without stopping the route.
-set_global_routing_layer_adjustment Metal2    0.65
-set_global_routing_layer_adjustment Metal3    0.50
-set_global_routing_layer_adjustment Metal4    0.15
-set_global_routing_layer_adjustment Metal5    0.15
-set_global_routing_layer_adjustment TopMetal1 0.15
+# Metal2 to Metal5 are derated by 5%, the share of tracks that the routing
+# budget holds back (floorplan document, section 6): 15 to 17 tracks to a
+# 7.2 um gcell, of which the derate takes one. TopMetal1's 3.28 um pitch
+# gives a gcell two tracks, and any derate rounds that down to one, so a
+# 5% derate there took 45% of its capacity (run R13b, 113,164 tracks to
+# 61,912); it gets none (setup.tcl).
+foreach layer {Metal2 Metal3 Metal4 Metal5} {
+    set_global_routing_layer_adjustment $layer $grt_derate
+}
+set_global_routing_layer_adjustment TopMetal1 $grt_derate_topmetal1
 
 # Global route
-# Overflow ends the stage here, after the congestion report and the
-# database are written, since detailed routing would not close on it.
+# The router may take grt_rounds rounds against congestion. A route that
+# ends with gcell edges over the derated capacity is written with its
+# congestion report and map, and ends the stage: detailed routing starts
+# only from a route with no overflow (the route gate, floorplan document,
+# section 6), after the repair and timing below have been reported. The
+# report lists one entry per gcell edge over capacity.
 set failed [catch {
-    global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
+    global_route -congestion_iterations $grt_rounds -allow_congestion \
+        -congestion_report_file $reports/5_1_congestion.rpt -verbose
 } message]
 write_db  $results/5_1_grt.odb
 write_def $results/5_1_grt.def
 if {$failed} {
     error "global route: $message"
+}
+proc grt_overflow {report} {
+    set handle [open $report]
+    set count [regexp -all {violation type:} [read $handle]]
+    close $handle
+    return $count
+}
+set overflow [grt_overflow $reports/5_1_congestion.rpt]
+puts "global route: $overflow gcell edges over the derated capacity"
+
+# Demand at the floorplan's boundaries, beside the budget that the
+# floorplan wrote (floorplan document, section 6)
+if {[file exists $results/boundaries.tsv]} {
+    write_boundary_demand $results/boundaries.tsv $reports/5_1_boundaries.rpt
 }
 
 # Repair on global routes
@@ -60,10 +81,18 @@ if {[worst_slack max] < 0.0 || [worst_slack min] < 0.0} {
     repair_design
     repair_timing -setup
     repair_timing -hold -hold_margin 0.0
+    source $::env(FLOW_DIR)/lib/hold_sinks.tcl
+    split_hold_cells $hold_split_span
+    hold_cells_to_sinks
+    join_fences
     detailed_placement
     global_route -end_incremental
     estimate_parasitics -global_routing
     write_timing_report $reports/5_1_grt_repaired_timing.rpt "global route after repair, global-route estimates"
+    # The incremental route rewrites the congestion report.
+    set overflow [grt_overflow $reports/5_1_congestion.rpt]
+    puts "global route after repair: $overflow gcell edges over the derated capacity"
+    set hold_over [check_hold_cells $hold_cap_limit $hold_slew_limit $reports/5_1_hold_cells.rpt]
     write_db  $results/5_1_grt.odb
     write_def $results/5_1_grt.def
 }
@@ -77,6 +106,12 @@ set setup_slack [worst_slack max]
 puts "global route: setup slack $setup_slack ns against a floor of $slack_floor ns"
 if {$setup_slack < $slack_floor} {
     error "global route: setup slack $setup_slack ns is under the floor of $slack_floor ns"
+}
+if {$overflow > 0} {
+    error "global route: $overflow gcell edges over the capacity at a $grt_derate derate; no detailed route"
+}
+if {[info exists hold_over] && $hold_over > 0} {
+    error "global route: $hold_over hold cells over their load or slew limit; no detailed route"
 }
 
 # Antennas

@@ -21,6 +21,7 @@ set spef     [expr {$round == 1 ? "$results/5_route.spef" : "$results/5_2_eco.sp
 # Routed design
 source $::env(BLOCK_DIR)/setup.tcl
 source $::env(FLOW_DIR)/lib/backend.tcl
+source $::env(FLOW_DIR)/lib/regions.tcl
 read_db $database
 set ::clock_tree_built 1
 read_block_constraints $sdc
@@ -84,6 +85,11 @@ if {[worst_slack max] < $setup_margin} {
 if {[worst_slack min] < 0.0} {
     repair_timing -hold -hold_margin 0.020
 }
+# Hold cells at their sinks (hold_sinks.tcl), as after the tree
+source $::env(FLOW_DIR)/lib/hold_sinks.tcl
+split_hold_cells $hold_split_span
+hold_cells_to_sinks
+join_fences
 detailed_placement
 
 # Wires of the changed nets
@@ -132,6 +138,7 @@ write_def $results/5_2_eco.def
 # The round's verdict goes to a file that the make file reads.
 read_routed_parasitics $results/5_2_eco.spef
 write_timing_report $reports/5_2_eco_after_$round.rpt "ECO round $round, after the repair, extracted"
+check_hold_cells $hold_cap_limit $hold_slew_limit $reports/5_2_eco_hold_cells_$round.rpt
 set setup_slack [worst_slack max]
 set hold_slack  [worst_slack min]
 set handle [open $results/5_2_eco.status w]

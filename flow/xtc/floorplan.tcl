@@ -16,6 +16,21 @@ set utilization    0.56
 set aspect         1.5
 set halo           20.0
 set channel_min    40.0
+set edge_channel_min 12.0
+set back_gap       40.0
+set front_regions  {{front end} {LB interface} {slot 0 logic} {slot 1 logic}}
+set channel_density 0.50
+# 0 in run R13m: the channel sized by the whole front end at 56%; 1 in run
+# R13p: by its fenced logic at channel_density.
+set channel_from_fence 0
+# 0 in run R13m; 1 in run R13q: fences for lanes R and B (below).
+set lane_fences    0
+# The front-end fence keeps the west channel to its own logic (run
+# record R13).
+set front_fence    1
+# The global router's gcell: 15 tracks of Metal2 (0.48 um), from the die's
+# origin.
+set gcell          7.2
 set margin_x       20.16
 set margin_y       22.68
 set site_width     0.48
@@ -76,12 +91,21 @@ proc prefix_area {prefixes} {
 
 # Places a macro with its lower left corner at x y, fixes it and gives it
 # its halo. Returns the placed box.
-proc place_block_macro {inst x y orient} {
+# The halo is $::halo on every edge unless the optional dict narrows an
+# edge (west, east, south, north, in um as placed): section "Halos".
+proc place_block_macro {inst x y orient {narrowed {}}} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
-    set halo [expr {round($::halo * $dbu)}]
-    odb::dbBox_create $inst $halo $halo $halo $halo
+    set sides {}
+    foreach side {west south east north} {
+        set width $::halo
+        if {[dict exists $narrowed $side]} {
+            set width [dict get $narrowed $side]
+        }
+        lappend sides [expr {round($width * $dbu)}]
+    }
+    odb::dbBox_create $inst {*}$sides
     set box [$inst getBBox]
     return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
                  [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
@@ -162,8 +186,12 @@ foreach inst [$block getInsts] {
 # Blocked area
 # Macros with their halos, clipped to the core. Macros on the core's edges
 # lose the halo outside the core: per arrangement, three macros of each edge
-# row lose one side, and the corner ones a second.
-proc blocked_area {arrangement} {
+# row lose one side, and the corner ones a second. In the fallback the edge
+# rows fill the core's width: the channels between their macros are kept
+# out whole (section "Edge rows"), so each edge row blocks the core's width
+# times the macro height and one halo. The blocked area then depends on the
+# width, which outline_for passes.
+proc blocked_area {arrangement {width 0.0}} {
     set wide   $::wide_width
     set narrow $::narrow_width
     set height $::macro_height
@@ -180,29 +208,36 @@ proc blocked_area {arrangement} {
         # line-buffer macros on the west edge. East column: two residue macros.
         return [expr {4 * $corner_wide + 2 * $edge_wide + 4 * $side_wide + 2 * $side_narrow}]
     }
-    # Fallback: C0, C3 and the residue macros in corners, C1 and C4 in the
-    # middle of the edge rows, the line buffer on the west edge, C2 and C5
-    # inside the core.
-    set corner_narrow [expr {($narrow + $h) * ($height + $h)}]
-    return [expr {2 * $corner_wide + 2 * $corner_narrow + 2 * $edge_wide + 4 * $side_wide + 2 * $full_wide}]
+    # Fallback: two edge rows across the core, the line buffer on the west
+    # edge, C2 and C5 inside the core.
+    # A line-buffer pair's backs share its gap as drawn: back_gap rounded
+    # up to whole rows (43.76 um), half to each halo.
+    set back     [expr {([snap [expr {$height + $::back_gap}] 0.0 $::row_height up] - $height) / 2.0}]
+    set edge_row [expr {$width * ($height + $h)}]
+    set lb_wide  [expr {($wide + $h) * ($height + $h + $back)}]
+    return [expr {2 * $edge_row + 4 * $lb_wide + 2 * $full_wide}]
 }
 
 # Outline
 # Core area = cell area / utilization + blocked area. The die is the core
-# plus the ring margin and is the 3:2 rectangle. Widths are whole sites and
-# heights whole rows, rounded up.
+# plus the ring margin and is the 3:2 rectangle. The fallback's blocked area
+# grows with the width, so the width is found by repeating the sum until it
+# settles (four rounds move it by under 0.01 um).
 proc outline_for {cell_area arrangement} {
     set free   [expr {$cell_area / $::utilization}]
-    set target [expr {$free + [blocked_area $arrangement]}]
     set mx [expr {2 * $::margin_x}]
     set my [expr {2 * $::margin_y}]
-    # (aspect * die_height - mx) * (die_height - my) = target
-    set a $::aspect
-    set b [expr {-($a * $my + $mx)}]
-    set c [expr {$mx * $my - $target}]
-    set die_height [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
-    set width  [expr {$a * $die_height - $mx}]
-    set height [expr {$die_height - $my}]
+    set width 2200.0
+    for {set round 0} {$round < 6} {incr round} {
+        set target [expr {$free + [blocked_area $arrangement $width]}]
+        # (aspect * die_height - mx) * (die_height - my) = target
+        set a $::aspect
+        set b [expr {-($a * $my + $mx)}]
+        set c [expr {$mx * $my - $target}]
+        set die_height [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
+        set width  [expr {$a * $die_height - $mx}]
+        set height [expr {$die_height - $my}]
+    }
     return [list $width $height]
 }
 
@@ -222,7 +257,7 @@ if {$plan_width >= $plan_width_min} {
     set arrangement fallback
     lassign [outline_for $scan_area fallback] width height
     set area_width $width
-    set fallback_width_min [expr {2 * $wide_width + $narrow_width + 2 * $channel_min}]
+    set fallback_width_min [expr {2 * $wide_width + $narrow_width + 2 * $edge_channel_min}]
     if {$width < $fallback_width_min} {
         # Too little logic for either arrangement at 56%: the core widens to
         # the fallback's least width and utilization falls below plan.
@@ -230,8 +265,14 @@ if {$plan_width >= $plan_width_min} {
         set height [expr {($width + 2 * $margin_x) / $aspect - 2 * $margin_y}]
     }
 }
-set width  [snap $width  0.0 $site_width up]
-set height [snap $height 0.0 $row_height up]
+# Widths are whole sites and heights whole rows. The width is rounded
+# down and the height to the nearest row (3.78 um, the coarser step), so
+# that utilization lands within a tenth of a percent of the target.
+set width  [snap $width  0.0 $site_width down]
+set height [snap $height 0.0 $row_height nearest]
+if {[info exists fallback_width_min] && $width < $fallback_width_min} {
+    set width [snap $fallback_width_min 0.0 $site_width up]
+}
 
 set x0 $margin_x
 set y0 $margin_y
@@ -257,7 +298,29 @@ foreach {layer grid} $tracks {
 # at the planned utilization, and at least eight rows.
 set front_area [prefix_area {u_pktdec u_phase u_linebuf u_rst}]
 set back_area  [prefix_area {u_cdiff}]
-set west_rows  [snap [expr {max($channel_rows, $front_area / ($utilization * $wide_width))}] 0.0 $row_height up]
+# With the fence, the channel holds its fenced logic alone (the members
+# of front_regions), at channel_density: macro pins line both of its long
+# sides. Sized by the whole front end at 56% it was 207.88 um tall, and
+# some 100,000 um2 of its rows stood free once the fence ended, while the
+# lane bands beside the line buffer held the last overflow of the global
+# route (runs R13k to R13o).
+if {$front_fence && $channel_from_fence} {
+    set fenced_area 0.0
+    foreach region $front_regions {
+        foreach name [dict get $members $region] {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                error "floorplan: no instance $name of region $region"
+            }
+            set fenced_area [expr {$fenced_area + [scan_cell_area [$inst getMaster]]}]
+        }
+    }
+    set west_rows [snap [expr {max($channel_rows, $fenced_area / ($channel_density * $wide_width))}] \
+                       0.0 $row_height up]
+} else {
+    set west_rows [snap [expr {max($channel_rows, $front_area / ($utilization * $wide_width))}] \
+                       0.0 $row_height up]
+}
 set east_rows  [snap [expr {max($channel_rows, $back_area / ($utilization * $narrow_width))}] 0.0 $row_height up]
 
 # Edge rows
@@ -280,12 +343,14 @@ if {$arrangement eq "plan"} {
 } else {
     set middle [snap [expr {$x0 + $wide_width + ($width - 2 * $wide_width - $narrow_width) / 2.0}] \
                      0.0 0.005 nearest]
-    set box(c0)  [place_block_macro $coef(0) $x0 $top R0]
-    set box(c1)  [place_block_macro $coef(1) $middle $top R0]
-    set box(rs0) [place_block_macro $residue(0) [expr {$x1 - $narrow_width}] $top R0]
-    set box(c3)  [place_block_macro $coef(3) $x0 $y0 MX]
-    set box(c4)  [place_block_macro $coef(4) $middle $y0 MX]
-    set box(rs1) [place_block_macro $residue(1) [expr {$x1 - $narrow_width}] $y0 MX]
+    set gap_w [expr {($middle - $x0 - $wide_width) / 2.0}]
+    set gap_e [expr {($x1 - $narrow_width - $middle - $wide_width) / 2.0}]
+    set box(c0)  [place_block_macro $coef(0) $x0 $top R0 [list east $gap_w]]
+    set box(c1)  [place_block_macro $coef(1) $middle $top R0 [list west $gap_w east $gap_e]]
+    set box(rs0) [place_block_macro $residue(0) [expr {$x1 - $narrow_width}] $top R0 [list west $gap_e]]
+    set box(c3)  [place_block_macro $coef(3) $x0 $y0 MX [list east $gap_w]]
+    set box(c4)  [place_block_macro $coef(4) $middle $y0 MX [list west $gap_w east $gap_e]]
+    set box(rs1) [place_block_macro $residue(1) [expr {$x1 - $narrow_width}] $y0 MX [list west $gap_e]]
     set north_row {c0 c1 rs0}
     set south_row {c3 c4 rs1}
 }
@@ -296,21 +361,65 @@ if {$arrangement eq "plan"} {
 # bands above and below share what the stack leaves.
 set band_bottom [expr {$y0 + $macro_height + $halo}]
 set band_top    [expr {$y1 - $macro_height - $halo}]
-set stack       [expr {4 * $macro_height + 2 * $pair_gap + 2 * $halo + $west_rows + 2 * $halo}]
+set stack       [expr {4 * $macro_height + 2 * $back_gap + 2 * $halo + $west_rows + 2 * $halo}]
 set lane_band   [expr {($band_top - $band_bottom - $stack) / 2.0}]
 if {$lane_band < $band_min} {
     error "floorplan: the line-buffer stack leaves lane bands of $lane_band um"
 }
 set lb3_y [snap [expr {$band_bottom + $lane_band + $halo}] $y0 $row_height nearest]
-set lb2_y [snap [expr {$lb3_y + $macro_height + $pair_gap}] $y0 $row_height up]
+set lb2_y [snap [expr {$lb3_y + $macro_height + $back_gap}] $y0 $row_height up]
 set west_low  [expr {$lb2_y + $macro_height + $halo}]
 set lb1_y [snap [expr {$west_low + $west_rows + $halo}] $y0 $row_height up]
 set west_high [expr {$lb1_y - $halo}]
-set lb0_y [snap [expr {$lb1_y + $macro_height + $pair_gap}] $y0 $row_height up]
-set box(lb3) [place_block_macro $linebuf(3) $x0 $lb3_y R0]
-set box(lb2) [place_block_macro $linebuf(2) $x0 $lb2_y MX]
-set box(lb1) [place_block_macro $linebuf(1) $x0 $lb1_y R0]
-set box(lb0) [place_block_macro $linebuf(0) $x0 $lb0_y MX]
+set lb0_y [snap [expr {$lb1_y + $macro_height + $back_gap}] $y0 $row_height up]
+# Each pair's backs share the gap between them, half to each halo.
+set lb_back_3 [expr {($lb2_y - $lb3_y - $macro_height) / 2.0}]
+set lb_back_1 [expr {($lb0_y - $lb1_y - $macro_height) / 2.0}]
+# The stack's east edge lies on the global router's gcell grid. Routes
+# run along that edge to and from the lane bands, and a gcell that the
+# edge cuts keeps only a sliver of its tracks: at the 5% derate the global
+# route's last overflow lay in that column (runs R13e and R13i).
+set lb_x [snap [expr {ceil(($x0 + $wide_width) / $gcell - 1e-9) * $gcell - $wide_width}] 0.0 0.005 nearest]
+set box(lb3) [place_block_macro $linebuf(3) $lb_x $lb3_y R0 [list north $lb_back_3]]
+set box(lb2) [place_block_macro $linebuf(2) $lb_x $lb2_y MX [list south $lb_back_3]]
+set box(lb1) [place_block_macro $linebuf(1) $lb_x $lb1_y R0 [list north $lb_back_1]]
+set box(lb0) [place_block_macro $linebuf(0) $lb_x $lb0_y MX [list south $lb_back_1]]
+
+# Front-end fence
+# The west channel's rows hold the front end, the line buffer's interface
+# and both slots' control, and nothing else: in run R13b the placer filled
+# the channel's east half with window and operand registers, whose wires
+# then ran over the line buffer to the lane bands (worst paths at global
+# route, -1.15 ns). budget.py's regions name the members.
+set channel_cells {}
+foreach region [expr {$front_fence ? $front_regions : {}}] {
+    if {![dict exists $members $region]} {
+        error "floorplan: no cell in region $region of the front-end fence"
+    }
+    set channel_cells [concat $channel_cells [dict get $members $region]]
+}
+if {$front_fence} {
+    lappend fences [list front_end [list $x0 $west_low [expr {$lb_x + $wide_width}] $west_high] $channel_cells]
+}
+
+# Lane fences (lane_fences 1, run R13q)
+# Lane R in the band under C0 and C1, between their halo and LB0's; lane
+# B in the band over C3 and C4, between their halo and LB3's. Neither box
+# holds a macro. Like the channel's, they shape global placement only.
+if {$lane_fences} {
+    lassign $box(c1)  c1_x0 c1_y0 c1_x1 c1_y1
+    lassign $box(c4)  c4_x0 c4_y0 c4_x1 c4_y1
+    lassign $box(lb0) lb0_x0 lb0_y0 lb0_x1 lb0_y1
+    lassign $box(lb3) lb3_x0 lb3_y0 lb3_x1 lb3_y1
+    foreach {fence region x_end y_low y_high} [list \
+        lane_r "lane R" $c1_x1 [expr {$lb0_y1 + $halo}] [expr {$c1_y0 - $halo}] \
+        lane_b "lane B" $c4_x1 [expr {$c4_y1 + $halo}] [expr {$lb3_y0 - $halo}]] {
+        if {![dict exists $members $region]} {
+            error "floorplan: no cell in region $region of fence $fence"
+        }
+        lappend fences [list $fence [list $x0 $y_low $x_end $y_high] [dict get $members $region]]
+    }
+}
 
 # East side
 # Plan: RS0 (pins south) over the residue channel over RS1 (pins north),
@@ -388,6 +497,67 @@ foreach pins [list $test_west $test_east] channel $south_channels {
     set start  [expr {($cx0 + $cx1 - $spread) / 2.0}]
     place_pin_row $pins bottom $start [expr {$start + $spread}] $pin_layer_cols
 }
+# Routing budget
+# The boundaries that the data flow crosses, each a segment with the
+# regions of budget.py on its two sides ("*": every other region); budget.py
+# counts the nets that cross each and the tracks that its layers give
+# (floorplan document, section 6), and the global route measures the same
+# segments (route.tcl). The mouth of the west channel leaves the line
+# buffer out of both sides: LB1's and LB2's pins face the channel, and
+# LB0's and LB3's nets cross the stack, not the mouth.
+if {$arrangement eq "fallback"} {
+    set mouth_x [expr {$lb_x + $wide_width + $halo}]
+    set window {"window select"}
+    for {set bit 0} {$bit < 10} {incr bit} {
+        lappend window "slice $bit"
+    }
+    set outside {}
+    foreach region [dict keys $members] {
+        if {$region ni $front_regions && ![string match "LB slot *" $region]} {
+            lappend outside $region
+        }
+    }
+    lassign $box(lb0) lb0_x0 lb0_y0 lb0_x1 lb0_y1
+    lassign $box(lb3) lb3_x0 lb3_y0 lb3_x1 lb3_y1
+    lassign $box(c1)  c1_x0 c1_y0 c1_x1 c1_y1
+    lassign $box(c2)  c2_x0 c2_y0 c2_x1 c2_y1
+    lassign $box(c5)  c5_x0 c5_y0 c5_x1 c5_y1
+    lassign $box(c4)  c4_x0 c4_y0 c4_x1 c4_y1
+    lassign $box(rs0) rs0_x0 rs0_y0 rs0_x1 rs0_y1
+    lassign $box(rs1) rs1_x0 rs1_y0 rs1_x1 rs1_y1
+    set band_y_north [expr {$lb0_y1 + $halo}]
+    set band_y_south [expr {$lb3_y0 - $halo}]
+    set boundaries [list \
+        [list "input pins to front end" $x0 $west_low $x0 $west_high {"input pins"} {"front end"}] \
+        [list "west channel mouth" $mouth_x $west_low $mouth_x $west_high $front_regions $outside] \
+        [list "window to lane R band" $mouth_x $band_y_north $c1_x1 $band_y_north {"lane R"} $window] \
+        [list "window to lane B band" $mouth_x $band_y_south $c1_x1 $band_y_south {"lane B"} $window] \
+        [list "window to lane G pair" [expr {$c2_x0 - $halo}] $c5_y0 [expr {$c2_x0 - $halo}] $c2_y1 \
+             {"lane G"} $window] \
+        [list "LB1 pins" $lb_x [expr {$west_high + $halo}] [expr {$lb_x + $wide_width}] [expr {$west_high + $halo}] \
+             {"LB slot 0"} "*"] \
+        [list "LB2 pins" $lb_x [expr {$west_low - $halo}] [expr {$lb_x + $wide_width}] [expr {$west_low - $halo}] \
+             {"LB slot 1"} "*"] \
+        [list "C0 and C1 pins" $x0 $c1_y0 $c1_x1 $c1_y0 {"coef R"} "*"] \
+        [list "C3 and C4 pins" $x0 $c4_y1 $c4_x1 $c4_y1 {"coef B"} "*"] \
+        [list "C2 pins" $c2_x0 $c2_y1 $c2_x1 $c2_y1 {"coef G"} "*"] \
+        [list "C5 pins" $c5_x0 $c5_y0 $c5_x1 $c5_y0 {"coef G"} "*"] \
+        [list "RS0 pins" $rs0_x0 $rs0_y0 $rs0_x1 $rs0_y0 {"residue macros"} "*"] \
+        [list "RS1 pins" $rs1_x0 $rs1_y1 $rs1_x1 $rs1_y1 {"residue macros"} "*"] \
+        [list "clamp-and-diffuse to output pins" $x1 $east_low $x1 $east_high {"output pins"} \
+             {"clamp-diffuse"}]]
+    set handle [open $::env(RESULTS)/boundaries.tsv w]
+    puts $handle "# boundary\tx0\ty0\tx1\ty1\tfirst side\tsecond side (um; written by flow/xtc/floorplan.tcl)"
+    foreach boundary $boundaries {
+        lassign $boundary name bx0 by0 bx1 by1 first second
+        set second [expr {$second eq "*" ? "*" : [join $second ,]}]
+        puts $handle [join [list $name $bx0 $by0 $bx1 $by1 [join $first ,] $second] "\t"]
+    }
+    close $handle
+    exec python3 $::env(FLOW_DIR)/lib/budget.py $::env(NETLIST) {*}$region_lefs \
+        --out $::env(REPORTS)/budget.rpt --boundaries $::env(RESULTS)/boundaries.tsv \
+        --budget $::env(REPORTS)/routing_budget.rpt
+}
 
 # Floorplan report
 set free_area [expr {$scan_area / $utilization}]
@@ -405,10 +575,10 @@ puts $report [format "%-44s %12.1f um2" "standard-cell area with scan flops" $sc
 puts $report [format "%-44s %12.2f" "utilization" $utilization]
 puts $report [format "%-44s %12.1f um2" "free area = scan area / utilization" $free_area]
 puts $report [format "%-44s %12.1f um2" "macro area" $macro_area]
-puts $report [format "%-44s %12.1f um2" "macros and halos in the core ($arrangement)" [blocked_area $arrangement]]
+puts $report [format "%-44s %12.1f um2" "macros and halos in the core ($arrangement)" [blocked_area $arrangement $width]]
 puts $report [format "%-44s %12.1f um" "core width of the plan's arrangement" $plan_width]
 puts $report [format "%-44s %12.1f um" "least core width of the plan's arrangement" $plan_width_min]
-puts $report [format "%-44s %12.2f x %.2f um" "core, rounded up to sites and rows" $width $height]
+puts $report [format "%-44s %12.2f x %.2f um" "core, in whole sites and rows" $width $height]
 puts $report [format "%-44s %12.2f x %.2f um" "die" $die_width $die_height]
 puts $report [format "%-44s %12.4f" "die aspect ratio" [expr {$die_width / $die_height}]]
 puts $report [format "%-44s %12.3f mm2" "die area" [expr {$die_width * $die_height / 1e6}]]

@@ -26,7 +26,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 #
 # Metal1 rails (the cells' own 0.44 um) reach TopMetal1 by a via stack at
 # every crossing. A rail drops under 0.1 mV over half the strap pitch.
-#
+# Each stack has at most stack_columns cuts across the strap: a stack as
+# wide as the 4 um strap (10 to 12 cuts) blocked most of a gcell's Metal2
+# and Metal4 tracks under every strap, and at the 56% outline the global
+# route's only overflow at the 5% derate (76 gcell edges, one track each)
+# lay in those columns beside the line buffer (run R13d). The cuts carry
+# the current: Via1 to Via4 allow 0.4 mA per um2 of cut (the technology
+# LEF's DCCURRENTDENSITY, per area on a cut layer), 14.4 uA for a 0.19 um
+# cut. The cells draw some 46 mA a rail (R10: 80.3 mW in all, the macros'
+# own share on their grid) through about 2,600 stacks a net (382 rows
+# over 22 straps, less the rows cut at the macros), 18 uA a stack on
+# average; four cuts take 58 uA, three times that.
+
 # Metal5 straps (2.0 um, a pair each 98.28 um) tie the TopMetal1 straps
 # into a mesh over the rows. They take 4% of the Metal5 tracks. Each lies
 # midway between two Metal1 rails, 0.67 um clear of both, so that the
@@ -42,6 +53,8 @@ set rail_width          0.44
 set top_strap_width     4.0
 set top_strap_pitch     100.8
 set top_strap_offset    20.0
+# 1 in run R13m; 0 in runs R13o, R13p and R13q (below).
+set core_mesh          1
 set mesh_strap_width    2.0
 set mesh_strap_pitch    98.28
 set mesh_strap_spacing  47.14
@@ -49,6 +62,7 @@ set mesh_strap_offset   35.91
 set macro_strap_width   2.0
 set macro_strap_pitch   29.4
 set macro_strap_offset  3.0
+set stack_columns       4
 set ring_width          5.0
 set ring_spacing        2.0
 set ring_offset         2.0
@@ -61,11 +75,20 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_ring -grid core -layers {Metal5 TopMetal1} -widths $ring_width \
     -spacings $ring_spacing -core_offsets $ring_offset
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins -extend_to_core_ring
-add_pdn_stripe -grid core -layer Metal5 -width $mesh_strap_width -pitch $mesh_strap_pitch \
-    -spacing $mesh_strap_spacing -offset $mesh_strap_offset -starts_with POWER -extend_to_core_ring
+# With core_mesh at 0 the Metal5 mesh over the rows is left out: at the
+# 56% outline the global route's last overflow at the 5% derate lay in
+# gcell rows under its straps, where a 2 um strap takes five of a gcell's
+# seventeen Metal5 tracks (runs R13j to R13m). The TopMetal1 straps reach
+# every rail by their own stacks and are fed from the chip's grid every
+# 200 um; the static drop with the mesh was 0.098% of the 3% allowed
+# (R10), and none was measured without it.
+if {$core_mesh} {
+    add_pdn_stripe -grid core -layer Metal5 -width $mesh_strap_width -pitch $mesh_strap_pitch \
+        -spacing $mesh_strap_spacing -offset $mesh_strap_offset -starts_with POWER -extend_to_core_ring
+}
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_strap_width -pitch $top_strap_pitch \
     -offset $top_strap_offset -extend_to_core_ring
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $stack_columns
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM grids

@@ -165,6 +165,35 @@ set tree_output  Q
 set tree_cell    ""
 set tree_group   7
 
+# Tie cells of the macros' constant pins (ties.tcl)
+# At most 8 pins a tie, the Liberty fanout limit, over at most 30 um of
+# the pin edge: each pin's wire is then the halo's 20 um and under 15 um
+# along the edge.
+set tie_group 8
+set tie_span  30.0
+
+# Hold cells (hold_sinks.tcl)
+# Each hold cell stands at the pins that it delays and drives at most
+# hold_cap_limit of wire, about 90 um at the flow's unit capacitance; the
+# pins it drives come on top (a macro input is 0.003 to 0.012 pF in the
+# kit's Liberty). Its output slew stays under hold_slew_limit,
+# well inside Liberty's 2.5 ns limit, so that it adds delay, not slew, to
+# the path's end. Run R9f had one drive 0.53 pF.
+set hold_cap_limit  0.020
+set hold_slew_limit 0.750
+# Loads further apart than this get a hold cell each (split_hold_cells).
+set hold_split_span 60.0
+
+# Global route (route.tcl)
+# The routing budget's derate on every layer, and the rounds that the
+# router may spend against congestion: in run R9 overflow was still
+# falling after 50.
+set grt_derate 0.05
+set grt_rounds 200
+# TopMetal1 has two tracks to a gcell, which a derate of any size halves
+# (route.tcl): it keeps its full capacity.
+set grt_derate_topmetal1 0.0
+
 # Port buffers
 # Every input but the clock, and every output, meets one buffer next to
 # its pin (sign-off's electrical check). Repairs leave port buffers as
