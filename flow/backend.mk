@@ -24,6 +24,8 @@ LAYOUT_SETTINGS   ?= threads=$(THREADS) $(PNR_VERSION)
 PYTHON            ?= $(or $(PYTHON_EXE),python3)
 PNR_HOOKS         ?=
 ROUTE_SLACK_SHARE ?= 0.10
+# The global route stage's database, the detailed route's input
+GRT_DB             = $(DESIGN_BUILD)/5_1_antennas.odb
 
 LAYOUT_ENV = DESIGN=$(DESIGN) FLOW_DIR=$(FLOW_DIR) BLOCK_DIR=$(BLOCK_DIR) \
              FLOW_SDC=$(FLOW_SDC) RESULTS=$(DESIGN_BUILD) REPORTS=$(REPORTS) \
@@ -46,9 +48,10 @@ define layout_stage
 	@$(LAYOUT_ENV) $(PNR_RUN) $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
 endef
 
-.PHONY: cts route eco final checks check-clock check-hold check-tm2 check-targets check-targets-bad
+.PHONY: cts grt route eco final checks check-clock check-hold check-tm2 check-targets check-targets-bad
 
 cts:   $(DESIGN_BUILD)/4_cts.odb
+grt:   $(GRT_DB)
 route: $(DESIGN_BUILD)/5_route.odb
 eco:   $(DESIGN_BUILD)/5_2_eco.odb
 final: $(DESIGN_BUILD)/6_final.gds
@@ -61,24 +64,54 @@ $(DESIGN_BUILD)/4_cts.odb $(DESIGN_BUILD)/4_cts.def &: $(DESIGN_BUILD)/4_cts.key
 	$(call layout_stage,$(FLOW_DIR)/lib/cts.tcl,$(DESIGN_BUILD)/4_cts.log)
 	@cat $(REPORTS)/4_cts_macro_advance.rpt
 
-# Global and detailed route
-# The congestion map is drawn whenever global routing ran, also when
-# overflow stopped the stage.
-$(DESIGN_BUILD)/5_route.key: $(DESIGN_BUILD)/4_cts.odb FORCE
-	$(call content_key,$@,$< $(FLOW_DIR)/lib/route.tcl $(FLOW_DIR)/lib/congestion_map.py $(BACKEND_INPUTS),$(BACKEND_SETTINGS))
+# Global route
+# Global route, repair on the global routes, the route gate and the
+# antenna diodes. The congestion map is drawn whenever global routing ran,
+# also when the gate stopped the stage.
+$(DESIGN_BUILD)/5_1_grt.key: $(DESIGN_BUILD)/4_cts.odb FORCE
+	$(call content_key,$@,$< $(FLOW_DIR)/lib/global_route.tcl $(FLOW_DIR)/lib/route_gate.tcl $(FLOW_DIR)/lib/congestion_map.py $(BACKEND_INPUTS),$(BACKEND_SETTINGS))
 
-$(DESIGN_BUILD)/5_route.odb $(DESIGN_BUILD)/5_route.def &: $(DESIGN_BUILD)/5_route.key | check-tools
-	@echo "5_route of $(DESIGN), log in $(DESIGN_BUILD)/5_route.log"
+$(GRT_DB): $(DESIGN_BUILD)/5_1_grt.key | check-tools
+	@echo "5_1_grt of $(DESIGN), log in $(DESIGN_BUILD)/5_1_grt.log"
 	@mkdir -p $(REPORTS)
-	@$(LAYOUT_ENV) $(PNR_RUN) $(FLOW_DIR)/lib/route.tcl > $(DESIGN_BUILD)/5_route.log 2>&1; \
+	@$(LAYOUT_ENV) $(PNR_RUN) $(FLOW_DIR)/lib/global_route.tcl > $(DESIGN_BUILD)/5_1_grt.log 2>&1; \
 	status=$$?; \
 	if [ -f $(REPORTS)/5_1_congestion.rpt ]; then \
 	    $(PYTHON) $(FLOW_DIR)/lib/congestion_map.py \
 	        --def $(DESIGN_BUILD)/5_1_grt.def --lef $(LAYOUT_LEFS) --map $(PLATFORM_DIR)/sg13g2.map \
 	        --report $(REPORTS)/5_1_congestion.rpt --out $(REPORTS)/5_1_congestion.png; \
 	fi; \
+	if [ $$status -ne 0 ]; then tail -n 30 $(DESIGN_BUILD)/5_1_grt.log; exit $$status; fi
+	@grep -h "^global route" $(DESIGN_BUILD)/5_1_grt.log
+
+# Detailed route
+# ROUTE_THREADS is the detailed router's thread count (THREADS unless
+# given), so that two routes can share the machine's cores while the
+# stages before them keep the thread count that made them. It is private
+# to this stage: the stages before keep THREADS. The route watcher runs
+# beside the router and stops a route that has stopped converging
+# (flow/lib/route_watch.py).
+ROUTE_THREADS := $(or $(ROUTE_THREADS),$(THREADS))
+ROUTE_STOP     = $(DESIGN_BUILD)/5_route.stop
+
+$(DESIGN_BUILD)/5_route.key: private override THREADS := $(ROUTE_THREADS)
+$(DESIGN_BUILD)/5_route.key: $(GRT_DB) FORCE
+	$(call content_key,$@,$< $(FLOW_DIR)/lib/route.tcl $(FLOW_DIR)/lib/route_watch.py $(BACKEND_INPUTS),$(BACKEND_SETTINGS))
+
+$(DESIGN_BUILD)/5_route.odb: private override THREADS := $(ROUTE_THREADS)
+$(DESIGN_BUILD)/5_route.def: private override THREADS := $(ROUTE_THREADS)
+$(DESIGN_BUILD)/5_route.odb $(DESIGN_BUILD)/5_route.def &: $(DESIGN_BUILD)/5_route.key | check-tools
+	@echo "5_route of $(DESIGN) at $(THREADS) threads, log in $(DESIGN_BUILD)/5_route.log"
+	@mkdir -p $(REPORTS)
+	@rm -f $(ROUTE_STOP) $(DESIGN_BUILD)/5_route.log
+	@$(PYTHON) $(FLOW_DIR)/lib/route_watch.py --log $(DESIGN_BUILD)/5_route.log --stop $(ROUTE_STOP) \
+	    --report $(REPORTS)/5_2_route_passes.rpt & watcher=$$!; \
+	$(LAYOUT_ENV) ROUTE_STOP_FILE=$(ROUTE_STOP) $(PNR_RUN) $(FLOW_DIR)/lib/route.tcl > $(DESIGN_BUILD)/5_route.log 2>&1; \
+	status=$$?; \
+	kill $$watcher 2> /dev/null; \
+	cat $(REPORTS)/5_2_route_passes.rpt; \
 	if [ $$status -ne 0 ]; then tail -n 30 $(DESIGN_BUILD)/5_route.log; exit $$status; fi
-	@grep -h "global route: setup slack\|Number of violations =" $(DESIGN_BUILD)/5_route.log | tail -n 2
+	@grep -h "Number of violations =" $(DESIGN_BUILD)/5_route.log | tail -n 1
 
 # Repair on the routed block
 # Each round runs in a session of its own and the next starts from its
