@@ -18,7 +18,8 @@ YOSYS         ?= yosys
 
 include tools/equiv/equiv.mk
 
-.PHONY: scan-flush reset-x reset-x-rtl reset-x-synth hold-full hold-full-bad
+.PHONY: scan-flush reset-x reset-x-rtl reset-x-synth hold-full hold-full-bad \
+        check-via-em check-via-em-bad check-route-watch
 
 # Layout netlist
 # Written from the database by the router, without fill or tap cells.
@@ -77,3 +78,68 @@ hold-full:
 
 hold-full-bad:
 	@$(HOLD_FULL_ENV) CHECK_CASES="full_at_reset ready_unreset" tclsh checks/hold_full/hold_full.tcl
+
+# Via current of the power grid
+# Each supply's via currents from sign-off's power analysis of the workload
+# (its ir folder, VIA_EM_IR) against the technology LEF's limit for the
+# via's cuts (checks/via_em.py). Runs after make signoff.
+VIA_EM_IR ?= $(BUILD)/signoff/$(DESIGN)/ir
+VIA_EM_DB ?= $(DESIGN_BUILD)/6_final.odb
+TECH_LEF   = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+
+check-via-em: $(VIA_EM_DB) | check-tools
+	@mkdir -p $(REPORTS)
+	@$(LAYOUT_ENV) CHECK_DB=$(VIA_EM_DB) CHECK_REPORT=$(REPORTS)/grid_vias.tsv \
+	    $(PNR_RUN) checks/via_dump.tcl > $(REPORTS)/grid_vias.log 2>&1 \
+	    || { tail -n 20 $(REPORTS)/grid_vias.log; exit 1; }
+	@$(PYTHON) checks/via_em.py --lef $(TECH_LEF) --vias $(REPORTS)/grid_vias.tsv \
+	    --current VDD=$(VIA_EM_IR)/VDD.current.csv --current VSS=$(VIA_EM_IR)/VSS.current.csv \
+	    --report $(REPORTS)/via_em.rpt
+
+# The via current check on two bad inputs, which it must fail: VDD's
+# currents 100 times the workload's, and a via table with a cut count lost.
+VIA_EM_BAD = $(BUILD)/checks/via_em
+
+check-via-em-bad: check-via-em
+	@mkdir -p $(VIA_EM_BAD)
+	@awk -F, 'BEGIN {OFS = FS} NR > 1 {$$7 = $$7 * 100} {print}' $(VIA_EM_IR)/VDD.current.csv \
+	    > $(VIA_EM_BAD)/VDD_x100.csv
+	@awk -F'\t' 'BEGIN {OFS = FS} NR == 1 {NF = 8} {print}' $(REPORTS)/grid_vias.tsv > $(VIA_EM_BAD)/short_line.tsv
+	@if $(PYTHON) checks/via_em.py --lef $(TECH_LEF) --vias $(REPORTS)/grid_vias.tsv \
+	        --current VDD=$(VIA_EM_BAD)/VDD_x100.csv --report $(VIA_EM_BAD)/x100.rpt > /dev/null; then \
+	    echo "via current bad input: currents x100 passed, it must fail"; exit 1; \
+	fi
+	@echo "via current bad input: currents x100 fail as they should: $$(grep 'vias over their limit' $(VIA_EM_BAD)/x100.rpt)"
+	@if $(PYTHON) checks/via_em.py --lef $(TECH_LEF) --vias $(VIA_EM_BAD)/short_line.tsv \
+	        --current VDD=$(VIA_EM_IR)/VDD.current.csv --report $(VIA_EM_BAD)/short.rpt > $(VIA_EM_BAD)/short.log 2>&1; then \
+	    echo "via current bad input: a short line passed, it must fail"; exit 1; \
+	fi
+	@echo "via current bad input: a short line fails as it should: $$(tail -n 1 $(VIA_EM_BAD)/short.log)"
+
+# The route watcher on two logs made from recorded counts: run R13a's
+# first ten passes, which stalled between 882 and 967 and must be
+# stopped, and run R8's passes to 0, which must run to their end.
+WATCH_BAD    = $(BUILD)/checks/route_watch
+R13A_PASSES  = 31573 33295 18178 13011 8446 1418 909 882 967 882
+R8_PASSES    = 8904 1612 999 364 225 65 0 0 0 0 0
+
+check-route-watch:
+	@mkdir -p $(WATCH_BAD)
+	@rm -f $(WATCH_BAD)/*.stop
+	@for count in $(R13A_PASSES); do \
+	    echo "[INFO DRT-0195] Start 0th optimization iteration."; \
+	    echo "[INFO DRT-0199]   Number of violations = $$count."; \
+	done > $(WATCH_BAD)/r13a.log
+	@{ for count in $(R8_PASSES); do \
+	    echo "[INFO DRT-0195] Start 0th optimization iteration."; \
+	    echo "[INFO DRT-0199]   Number of violations = $$count."; \
+	  done; echo "[INFO DRT-0198] Complete detail routing."; } > $(WATCH_BAD)/r8.log
+	@timeout 60 $(PYTHON) $(FLOW_DIR)/lib/route_watch.py --log $(WATCH_BAD)/r13a.log --stop $(WATCH_BAD)/r13a.stop \
+	    --report $(WATCH_BAD)/r13a.rpt --poll 0.05 > /dev/null \
+	    || { echo "route watch: did not stop R13a's passes"; exit 1; }
+	@test -f $(WATCH_BAD)/r13a.stop || { echo "route watch: R13a's passes not stopped"; exit 1; }
+	@echo "route watch: R13a's passes stopped as they should: $$(cat $(WATCH_BAD)/r13a.stop)"
+	@timeout 60 $(PYTHON) $(FLOW_DIR)/lib/route_watch.py --log $(WATCH_BAD)/r8.log --stop $(WATCH_BAD)/r8.stop \
+	    --report $(WATCH_BAD)/r8.rpt --poll 0.05 > /dev/null
+	@test ! -f $(WATCH_BAD)/r8.stop || { echo "route watch: R8's passes were stopped, they must run"; exit 1; }
+	@echo "route watch: R8's passes ran to their end as they should"
