@@ -54,7 +54,7 @@ set top_strap_width     4.0
 set top_strap_pitch     100.8
 set top_strap_offset    20.0
 # 1 in run R13m; 0 in runs R13o, R13p and R13q (below).
-set core_mesh          1
+set core_mesh          0
 set mesh_strap_width    2.0
 set mesh_strap_pitch    98.28
 set mesh_strap_spacing  47.14
