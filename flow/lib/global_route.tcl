@@ -47,10 +47,8 @@ set_global_routing_layer_adjustment TopMetal1 $grt_derate_topmetal1
 # congestion report and map. What the router prints is kept (tee) so that
 # the route gate can read the router's own overflow figures (below).
 set failed [catch {
-    tee -variable grt_text {
-        global_route -congestion_iterations $grt_rounds -allow_congestion \
-            -congestion_report_file $reports/5_1_congestion.rpt -verbose
-    }
+    tee -variable grt_text [list global_route -congestion_iterations $grt_rounds -allow_congestion \
+        -congestion_report_file $reports/5_1_congestion.rpt -verbose]
 } message]
 write_db  $results/5_1_grt.odb
 write_def $results/5_1_grt.def
@@ -82,9 +80,7 @@ if {[worst_slack max] < 0.0 || [worst_slack min] < 0.0} {
     hold_cells_to_sinks
     join_fences
     detailed_placement
-    tee -variable grt_text {
-        global_route -end_incremental
-    }
+    tee -variable grt_text [list global_route -end_incremental]
     estimate_parasitics -global_routing
     write_timing_report $reports/5_1_grt_repaired_timing.rpt "global route after repair, global-route estimates"
     # The incremental route prints its overflow anew and rewrites the
