@@ -11,6 +11,13 @@ DESIGN_BUILD := $(BUILD)/$(DESIGN)
 SIGNOFF        = signoff
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 
+# Thread counts
+# Layout results depend on the thread count, which is in every layout key.
+# Release 1.1's layout was made with 8 threads, its detailed route with 7
+# (run record R14), so these are the defaults; CI gives the same.
+THREADS       ?= 8
+ROUTE_THREADS ?= 7
+
 include tools/tools.mk
 
 # Sources
@@ -98,6 +105,7 @@ final-picture-small: $(DESIGN_BUILD)/6_final.def $(FLOW_DIR)/picture.tcl
 signoff: final
 	$(PIN) $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN)
 	$(MAKE) --no-print-directory check-targets check-clock check-hold check-tm2
+	$(MAKE) --no-print-directory check-via-em check-via-em-bad
 	$(MAKE) --no-print-directory equiv scan-flush reset-x
 
 # Routing budget
@@ -213,12 +221,13 @@ test:
 	$(MAKE) --no-print-directory check-budget-bad
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check-targets check-targets-bad
+	$(MAKE) --no-print-directory check-route-watch
 	$(MAKE) --no-print-directory final flow-status
 	$(MAKE) --no-print-directory check-clock check-hold check-tm2
 	$(MAKE) --no-print-directory equiv
 	$(MAKE) --no-print-directory hold-full hold-full-bad
 	$(MAKE) --no-print-directory scan-flush reset-x
-	@echo "test: 12 passed, 0 failed"
+	@echo "test: 13 passed, 0 failed"
 
 # Bench at TAPS 6 and 5
 # Every scenario on a copy of the bench with TAPS set on the design,

@@ -91,7 +91,7 @@ $(GRT_DB): $(DESIGN_BUILD)/5_1_grt.key | check-tools
 # to this stage: the stages before keep THREADS. The route watcher runs
 # beside the router and stops a route that has stopped converging
 # (flow/lib/route_watch.py).
-ROUTE_THREADS := $(or $(ROUTE_THREADS),$(THREADS))
+ROUTE_THREADS ?= $(THREADS)
 ROUTE_STOP     = $(DESIGN_BUILD)/5_route.stop
 
 $(DESIGN_BUILD)/5_route.key: private override THREADS := $(ROUTE_THREADS)

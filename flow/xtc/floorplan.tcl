@@ -19,15 +19,6 @@ set channel_min    40.0
 set edge_channel_min 12.0
 set back_gap       40.0
 set front_regions  {{front end} {LB interface} {slot 0 logic} {slot 1 logic}}
-set channel_density 0.50
-# 0 in run R13m: the channel sized by the whole front end at 56%; 1 in run
-# R13p: by its fenced logic at channel_density.
-set channel_from_fence 0
-# 0 in run R13m; 1 in run R13q: fences for lanes R and B (below).
-set lane_fences    0
-# The front-end fence keeps the west channel to its own logic (run
-# record R13).
-set front_fence    1
 # The global router's gcell: 15 tracks of Metal2 (0.48 um), from the die's
 # origin.
 set gcell          7.2
@@ -298,29 +289,12 @@ foreach {layer grid} $tracks {
 # at the planned utilization, and at least eight rows.
 set front_area [prefix_area {u_pktdec u_phase u_linebuf u_rst}]
 set back_area  [prefix_area {u_cdiff}]
-# With the fence, the channel holds its fenced logic alone (the members
-# of front_regions), at channel_density: macro pins line both of its long
-# sides. Sized by the whole front end at 56% it was 207.88 um tall, and
-# some 100,000 um2 of its rows stood free once the fence ended, while the
-# lane bands beside the line buffer held the last overflow of the global
-# route (runs R13k to R13o).
-if {$front_fence && $channel_from_fence} {
-    set fenced_area 0.0
-    foreach region $front_regions {
-        foreach name [dict get $members $region] {
-            set inst [$block findInst $name]
-            if {$inst eq "NULL"} {
-                error "floorplan: no instance $name of region $region"
-            }
-            set fenced_area [expr {$fenced_area + [scan_cell_area [$inst getMaster]]}]
-        }
-    }
-    set west_rows [snap [expr {max($channel_rows, $fenced_area / ($channel_density * $wide_width))}] \
-                       0.0 $row_height up]
-} else {
-    set west_rows [snap [expr {max($channel_rows, $front_area / ($utilization * $wide_width))}] \
-                       0.0 $row_height up]
-}
+# The west channel is sized by the whole front end at the planned
+# utilization (207.88 um tall). A channel sized by its fenced logic alone
+# gave each lane band 11 um more and left more overflow at global route
+# (run R13p, run record R13).
+set west_rows [snap [expr {max($channel_rows, $front_area / ($utilization * $wide_width))}] \
+                   0.0 $row_height up]
 set east_rows  [snap [expr {max($channel_rows, $back_area / ($utilization * $narrow_width))}] 0.0 $row_height up]
 
 # Edge rows
@@ -392,34 +366,13 @@ set box(lb0) [place_block_macro $linebuf(0) $lb_x $lb0_y MX [list south $lb_back
 # then ran over the line buffer to the lane bands (worst paths at global
 # route, -1.15 ns). budget.py's regions name the members.
 set channel_cells {}
-foreach region [expr {$front_fence ? $front_regions : {}}] {
+foreach region $front_regions {
     if {![dict exists $members $region]} {
         error "floorplan: no cell in region $region of the front-end fence"
     }
     set channel_cells [concat $channel_cells [dict get $members $region]]
 }
-if {$front_fence} {
-    lappend fences [list front_end [list $x0 $west_low [expr {$lb_x + $wide_width}] $west_high] $channel_cells]
-}
-
-# Lane fences (lane_fences 1, run R13q)
-# Lane R in the band under C0 and C1, between their halo and LB0's; lane
-# B in the band over C3 and C4, between their halo and LB3's. Neither box
-# holds a macro. Like the channel's, they shape global placement only.
-if {$lane_fences} {
-    lassign $box(c1)  c1_x0 c1_y0 c1_x1 c1_y1
-    lassign $box(c4)  c4_x0 c4_y0 c4_x1 c4_y1
-    lassign $box(lb0) lb0_x0 lb0_y0 lb0_x1 lb0_y1
-    lassign $box(lb3) lb3_x0 lb3_y0 lb3_x1 lb3_y1
-    foreach {fence region x_end y_low y_high} [list \
-        lane_r "lane R" $c1_x1 [expr {$lb0_y1 + $halo}] [expr {$c1_y0 - $halo}] \
-        lane_b "lane B" $c4_x1 [expr {$c4_y1 + $halo}] [expr {$lb3_y0 - $halo}]] {
-        if {![dict exists $members $region]} {
-            error "floorplan: no cell in region $region of fence $fence"
-        }
-        lappend fences [list $fence [list $x0 $y_low $x_end $y_high] [dict get $members $region]]
-    }
-}
+lappend fences [list front_end [list $x0 $west_low [expr {$lb_x + $wide_width}] $west_high] $channel_cells]
 
 # East side
 # Plan: RS0 (pins south) over the residue channel over RS1 (pins north),

@@ -38,11 +38,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # over 22 straps, less the rows cut at the macros), 18 uA a stack on
 # average; four cuts take 58 uA, three times that.
 
-# Metal5 straps (2.0 um, a pair each 98.28 um) tie the TopMetal1 straps
-# into a mesh over the rows. They take 4% of the Metal5 tracks. Each lies
-# midway between two Metal1 rails, 0.67 um clear of both, so that the
-# rails' via stacks to TopMetal1 pass beside it (a strap over a rail
-# blocks that rail's stacks). The pitch is 26 rows and VDD to VSS 13.
+# No Metal5 mesh runs over the rows. At the 56% outline the global
+# route's last overflow at the 5% derate lay in gcell rows under such a
+# mesh's straps, where a 2 um strap takes five of a gcell's seventeen
+# Metal5 tracks (runs R13j to R13m, run record R13); without it the layout
+# of run R13o routed clean (run record R14). The TopMetal1 straps reach
+# every rail by their own stacks and are fed from the chip's grid where
+# its TopMetal2 straps cross them.
 #
 # Over each SRAM, Metal5 straps (2.0 um, a pair each 29.4 um, four pairs on
 # the 118.78 um macro) cross all its Metal4 supply pins, 64 to 68 a net, and
@@ -53,12 +55,6 @@ set rail_width          0.44
 set top_strap_width     4.0
 set top_strap_pitch     100.8
 set top_strap_offset    20.0
-# 1 in run R13m; 0 in runs R13o, R13p and R13q (below).
-set core_mesh          0
-set mesh_strap_width    2.0
-set mesh_strap_pitch    98.28
-set mesh_strap_spacing  47.14
-set mesh_strap_offset   35.91
 set macro_strap_width   2.0
 set macro_strap_pitch   29.4
 set macro_strap_offset  3.0
@@ -75,17 +71,6 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_ring -grid core -layers {Metal5 TopMetal1} -widths $ring_width \
     -spacings $ring_spacing -core_offsets $ring_offset
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins -extend_to_core_ring
-# With core_mesh at 0 the Metal5 mesh over the rows is left out: at the
-# 56% outline the global route's last overflow at the 5% derate lay in
-# gcell rows under its straps, where a 2 um strap takes five of a gcell's
-# seventeen Metal5 tracks (runs R13j to R13m). The TopMetal1 straps reach
-# every rail by their own stacks and are fed from the chip's grid every
-# 200 um; the static drop with the mesh was 0.098% of the 3% allowed
-# (R10), and none was measured without it.
-if {$core_mesh} {
-    add_pdn_stripe -grid core -layer Metal5 -width $mesh_strap_width -pitch $mesh_strap_pitch \
-        -spacing $mesh_strap_spacing -offset $mesh_strap_offset -starts_with POWER -extend_to_core_ring
-}
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_strap_width -pitch $top_strap_pitch \
     -offset $top_strap_offset -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $stack_columns
