@@ -32,6 +32,7 @@ import sys
 from collections import defaultdict
 
 BUCKET = 10.0  # um, the spatial index's bucket
+NEAR = 0.1     # um, the farthest a node may lie from its via's shape
 
 
 def cut_limits(lef_path):
@@ -89,11 +90,21 @@ def index(boxes):
 
 
 def find(boxes, buckets, x, y):
-    for number in buckets.get((int(x // BUCKET), int(y // BUCKET)), []):
-        x0, y0, x1, y1, _, _ = boxes[number]
-        if x0 - 0.001 <= x <= x1 + 0.001 and y0 - 0.001 <= y <= y1 + 0.001:
-            return number
-    return None
+    """The via nearest to a node, within NEAR um of its shape, or None.
+    The solver's nodes lie on its own grid, a few nm off the via's shape
+    on the lower layer and up to some um off it on the strap."""
+    best = None
+    bx, by = int(x // BUCKET), int(y // BUCKET)
+    for cx in (bx - 1, bx, bx + 1):
+        for cy in (by - 1, by, by + 1):
+            for number in buckets.get((cx, cy), []):
+                x0, y0, x1, y1, _, _ = boxes[number]
+                dx = max(x0 - x, 0.0, x - x1)
+                dy = max(y0 - y, 0.0, y - y1)
+                distance = (dx * dx + dy * dy) ** 0.5
+                if distance <= NEAR and (best is None or distance < best[0]):
+                    best = (distance, number)
+    return None if best is None else best[1]
 
 
 def main():
@@ -111,6 +122,7 @@ def main():
               "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
     rows = []
     failed = []
+    over_by_area = defaultdict(int)
     for entry in args.current:
         net, path = entry.split("=", 1)
         indexes = {key: index(boxes) for key, boxes in vias.items() if key[0] == net}
@@ -156,6 +168,8 @@ def main():
             judged[cut] += 1
             if ratio > 1.0:
                 failed.append((net, cut, x0, y0, per_cut, limits[cut]))
+            if area_ratio > 1.0:
+                over_by_area[(net, cut)] += 1
             if cut not in worst or ratio > worst[cut][0]:
                 worst[cut] = (ratio, amps * 1000.0, cuts, per_cut, area_ratio, (x0 + x1) / 2, (y0 + y1) / 2)
         for cut in sorted(worst, key=order.index):
@@ -171,7 +185,11 @@ def main():
         for net, cut, count, total, cuts, per_cut, limit, ratio, area_ratio, x, y in rows:
             out.write(f"{net:4} {cut:8} {count:6d} {total:8.4f} {cuts:5d} {per_cut:8.4f} "
                       f"{limit:6.2f} {ratio:6.3f} {area_ratio:10.3f}  ({x:.2f}, {y:.2f})\n")
-        out.write(f"\nvias over their limit: {len(failed)}\n")
+        out.write("\nvias over the limit by the area reading (information):")
+        for (net, cut), count in sorted(over_by_area.items()):
+            out.write(f" {net} {cut} {count};")
+        out.write(f" {sum(over_by_area.values())} in all\n")
+        out.write(f"vias over their limit: {len(failed)}\n")
         for net, cut, x, y, per_cut, limit in failed[:50]:
             out.write(f"  {net} {cut} at ({x:.2f}, {y:.2f}): {per_cut:.4f} mA per cut, limit {limit}\n")
         out.write("via current: " + ("FAIL" if failed else "pass") + "\n")

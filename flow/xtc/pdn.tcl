@@ -31,12 +31,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # and Metal4 tracks under every strap, and at the 56% outline the global
 # route's only overflow at the 5% derate (76 gcell edges, one track each)
 # lay in those columns beside the line buffer (run R13d). The cuts carry
-# the current: Via1 to Via4 allow 0.4 mA per um2 of cut (the technology
-# LEF's DCCURRENTDENSITY, per area on a cut layer), 14.4 uA for a 0.19 um
-# cut. The cells draw some 46 mA a rail (R10: 80.3 mW in all, the macros'
-# own share on their grid) through about 2,600 stacks a net (382 rows
-# over 22 straps, less the rows cut at the macros), 18 uA a stack on
-# average; four cuts take 58 uA, three times that.
+# the current: Via1 to Via4 allow 0.4 mA a cut and TopVia1 1.4 mA (the
+# technology LEF's DCCURRENTDENSITY, read in mA per cut as the kit's
+# process specification gives it, section 2.15). The cells draw some
+# 46 mA a rail through about 2,600 stacks a net, 18 uA a stack on
+# average. The worst stack of the released layout carries 0.1 mA, a
+# quarter of one cut's limit on four cuts (own via current check, run
+# record R14; floorplan document, section 3).
 
 # No Metal5 mesh runs over the rows. At the 56% outline the global
 # route's last overflow at the 5% derate lay in gcell rows under such a

@@ -1,0 +1,173 @@
+.. ===========================================================================
+.. r14_locked_die_routed.rst : the locked-die layouts of R13 routed in
+..                             detail, closed and signed off
+.. ===========================================================================
+
+==============================================================
+R14: the locked-die layout routed in detail and closed
+==============================================================
+
+Run R14 takes the two best layouts of the fifth attempt (run record R13),
+R13m and R13o, through detailed routing, and closes the one that routes
+best. Both routed to 0 violations. R13o, the fifth attempt's layout
+without the Metal5 mesh over the rows, was closed by the ECO and
+@SIGNOFF_SENTENCE@ Its layout is release 1.1's.
+
+1. Rebuild from committed files
+===============================
+
+Branch ``r14`` is release 1.0's scripts with the attempt's flow
+(``runs/r13/locked_die_flow.patch``) applied; branch ``r14o`` adds
+R13o's one setting (no Metal5 mesh over the rows). Each was built from
+synthesis in a build folder of its own with 8 threads, R13m on cores 0
+to 7 and R13o on cores 8 to 14. Every DEF up to global route equals the
+record's (SHA-256, first 16 digits):
+
+================  ================  ================  =======
+DEF               R13m              R13o              Record
+================  ================  ================  =======
+2_floorplan.def   39eeb33e56d584ca  bd03416058bca8b0  equal
+3_place.def       ba922013a7a0c3f6  4471025e63cb8c81  equal
+4_cts.def         061f11e2e97cf573  e52409c0ef5af448  equal
+5_1_grt.def       1a103150429266f1  96071a0d684cb8e6  equal
+================  ================  ================  =======
+
+2. The route gate
+=================
+
+The route stage is split in two: ``5_1_grt`` (global route, repair on
+the global routes, the route gate and the antenna diodes;
+``flow/lib/global_route.tcl``) and ``5_route`` (detailed route and fill;
+``flow/lib/route.tcl``). The detailed route has its own thread count,
+``ROUTE_THREADS``, so that two routes can share the machine while the
+stages before them keep the thread count that made them.
+
+The gate keeps its setup floor (-0.617 ns, 10% of the period) and the
+hold cells' limits (0.020 pF of wire, 0.75 ns of slew). Its overflow
+condition changed:
+
+- Before: no entry in the router's congestion report, which lists the
+  gcell edges over the 5%-derated capacity. The report lists up to 14%
+  fewer edges than the router counts (design review row PR-13).
+- Now: no gcell edge short of free tracks, by the router's own count
+  (GRT-9010, or the last round's GRT-9038), read from what the router
+  printed. Text without that figure fails the gate.
+- Every edge over the 5% derate is listed with its gcell, its capacity
+  and usage, and for each layer of its direction the tracks that cross
+  the gcell and the listed nets with a guide there
+  (``reports/5_1_overflow_edges.rpt``).
+
+The reason: the 5% derate is the margin by which placements were judged
+(floorplan document, section 6), not a capacity. R8 routed clean from
+22,696 edges over its own adjustments (Metal2 65%, Metal3 50%, 15% above)
+with every edge free. R13m was stopped at one edge one track over the
+derate with every edge free.
+
+R13o's two edges over the derate, and R13m's one:
+
+::
+
+    R13o  Horizontal (1094.40, 302.40)-(1101.60, 309.60)  capacity 30  usage 27  Metal3: 18 tracks / 12 nets, Metal5: 18 / 15
+    R13o  Vertical   (993.60, 244.80)-(1000.80, 252.00)   capacity 21  usage 20  Metal2: 15 / 11, Metal4: 15 / 13, TopMetal1: 2 / 0
+    R13m  Horizontal (1195.20, 252.00)-(1202.40, 259.20)  capacity 24  usage 24  Metal3: 18 / 16, Metal5: 18 / 9
+
+All three lie in the lane B band. The router counted 0 edges short of
+free tracks in both.
+
+3. Global route and the gate
+============================
+
+==========================  ======================  ======================
+Figure                      R13m                    R13o
+==========================  ======================  ======================
+edges over the derate       1 (1 track)             2 (2 tracks)
+edges short of free tracks  0                       0
+setup before / after repair -0.759 / +0.024 ns      -0.690 / +0.170 ns
+hold after repair           +0.027 ns               +0.057 ns
+hold cells                  1,501, 1 over its       1,049, none over;
+                            limits (hold33409,      largest load 0.0145 pF
+                            sg13g2_buf_1, 0.0509
+                            pF of wire)
+route gate                  stopped: one hold cell  passed
+                            over its load limit
+==========================  ======================  ======================
+
+R13m stops at the gate on its hold cell, as the gate asks. To read how it
+routes, R13m was also routed past the gate as a probe outside the flow:
+the stage's antenna step on its global-route database (the same commands
+as ``global_route.tcl`` after the gate), then ``make route
+ROUTE_THREADS=7``. The probe's layout is not closed.
+
+4. Detailed routes
+==================
+
+R13o's detailed route ran in the flow with 7 threads on cores 8 to 14,
+beside R13m's global route on cores 0 to 7, which stopped at the gate.
+R13m's probe then ran with 7 threads on cores 8 to 14, beside R13o's ECO
+with 8 threads on cores 0 to 7. The two detailed routes did not run at
+the same time. The
+route watcher (``flow/lib/route_watch.py``) would have stopped either
+route once three passes in a row left more than 0.9 times the fewest
+violations before them; neither stalled. Violations after each pass (the
+router's count; ``reports/5_2_route_passes.rpt``):
+
+====  ======  ======
+Pass  R13m    R13o
+====  ======  ======
+0     31,785  11,550
+1     15,576  3,270
+2     2,450   2,327
+3     292     1,063
+4     211     640
+5     63      88
+6     48      34
+7     20      50
+8     20      32
+9     9       22
+10    1       3
+11    0 (1)   0
+====  ======  ======
+
+(1) After pass 10 the router's exact solver took R13m's last marker; the
+route ended at 0.
+
+R8 reached 0 in seven passes; R13a stalled at 882 from its sixth. The
+detailed route took 2 minutes for R13o and 13 minutes for R13m.
+
+The markers of the early passes, read by rule, layer and place
+(``flow/lib/drc_markers.py`` on the router's pass reports; R13o's pass
+1, 3,270 markers; R13m's pass 2, 2,450):
+
+=============================================  ============  ============
+Markers                                        R13m pass 2   R13o pass 1
+=============================================  ============  ============
+shorts, on Metal2 / Metal3 / Metal4 / Metal5   531 / 434 /   804 / 243 /
+                                               227 / 509     232 / 631
+shorts on TopMetal1                            33            330
+spacing, all layers                            693           998
+within 4 um of a TopMetal1 strap               422 (17%)     775 (24%)
+within 20 um of a line-buffer macro            678 (28%)     699 (21%)
+=============================================  ============  ============
+
+The markers lie over the line-buffer macros (routes on Metal5 and
+TopMetal1 across them) and along the TopMetal1 straps' via stacks. The
+router cleared both in its later passes; no cluster was left for a fix,
+so no floorplan, grid or placement fix was made (issue 18, section 1, at
+most two rounds: none was needed). The router's figure of 29% of the die
+above what detailed routing can fill (R13o, up to 191% near (302.4,
+360.0) um, GRT-9012) routed clean.
+
+5. Closing R13o
+===============
+
+@CLOSING@
+
+6. Sign-off
+===========
+
+@SIGNOFF@
+
+7. Findings and open items
+==========================
+
+@FINDINGS@
