@@ -518,34 +518,35 @@ The fifth attempt's plan (floorplan document, section 7; run record R13;
 the attempt's flow patch) was read after run R13k against the
 requirements, the plan of record and the locked limits, by a reviewer who
 did not write it. The following table lists the failing cases and what
-followed. The attempt was not adopted, so each fix below lies in the
-attempt's patch or its record, not in the released flow, and the released
-layout (R8) is not touched by any of them.
+followed. Run R14 routed the attempt's layouts and release 1.1 takes
+R13o's, so the fixes below now lie in the released flow; the state
+column gives each row's standing on R14's layout.
 
 ======  ==========================================  ========  ======================================  ==============================  =======
 Tag     Failing case                                Severity  Fix                                     Covered by                      State
 ======  ==========================================  ========  ======================================  ==============================  =======
-PR-1    The via stacks from the rails to the        high      four cuts a stack at full pad width     R13m's floorplan DEF (via       open
-        TopMetal1 straps had one cut (R13e to                 (R13m); the pad width then blocked      arrays of 1 x 4 cuts); no EM
-        R13l): some 18 uA a cut on average                    tracks again; the comment corrected     figure: sign-off judges no
-        against 14.4 uA if the LEF's 0.4 is per               to what pdngen draws                    current density and no own
-        um2 of cut; no EM check, no IR run on                                                         check was written
-        the new grid
+PR-1    The via stacks from the rails to the        high      four cuts a stack at full pad width     own via current check on R14's  fixed
+        TopMetal1 straps had one cut (R13e to                 (R13m); the own via current check       final database and its sign-
+        R13l): some 18 uA a cut on average                    (make check-via-em, with two bad        off power analysis: worst
+        against 14.4 uA if the LEF's 0.4 is per               inputs it fails); the LEF read in mA    0.0226 mA a cut of 0.4; by the
+        um2 of cut; no EM check, no IR run on                 per cut as the kit's process            area reading 20 stacks over
+        the new grid                                          specification gives it                  (floorplan document, 3.1)
 PR-2    Shared ties of LB1 and LB2 stood 300 to     high      ties made inside a fence join it        R13m: 28 of 533 ties with a     fixed
         380 um from their pins: the west-channel              before global placement                 pin over 60 um away, the
         fence pushed them across the line buffer                                                      farthest 135.8 um (R13l: 115,
                                                                                                       481.5 um)
-PR-3    The route gate cannot show that a layout    high      none: no run passed the gate, so no     R13m route log (GRT-9012:       open
-        will route in detail: 27 to 34% of the                detailed route was tried                32%, up to 182%)
-        die asks for more than detailed routing
-        can fill (R13d to R13n), 16% in R13a
-PR-4    Hold cells over their stated limits         medium    loads over 60 um apart get a hold       R13m: 0 over at the clock       open
-        (0.020 pF of wire, 0.75 ns) were only                 cell each; the gate fails on any hold   tree, 1 (0.051 pF) at global
-        reported; hold cells drove both LB1's                 cell over its limits; the ECO moves     route; no ECO was run
-        and LB2's A_DIN across the channel                    and reports its hold cells too
-PR-5    The line buffer's clock advance fell to     medium    none                                    R13m clock tree: LB2 0.191 ns,  open
-        0.057 to 0.082 ns in R13i and R13j; the                                                       the others 0.256 to 0.467 ns;
-        window check runs only when routed                                                            no routed layout
+PR-3    The route gate cannot show that a layout    high      the gate reads the router's own count   run record R14: R13o routed to  fixed
+        will route in detail: 27 to 34% of the                of edges short of free tracks; R13m     0 in 12 passes, R13m (probe
+        die asks for more than detailed routing               and R13o routed in detail               past its hold-cell condition)
+        can fill (R13d to R13n), 16% in R13a                                                          in 12
+PR-4    Hold cells over their stated limits         medium    loads over 60 um apart get a hold       R14: 0 of 1,098 over after the  fixed
+        (0.020 pF of wire, 0.75 ns) were only                 cell each; the gate fails on any hold   ECO (largest 0.0117 pF); R13m
+        reported; hold cells drove both LB1's                 cell over its limits; the ECO moves     stopped at the gate on one
+        and LB2's A_DIN across the channel                    and reports its hold cells too          (0.0509 pF)
+PR-5    The line buffer's clock advance fell to     medium    none; the window check judges the       own clock report on R14's       fixed
+        0.057 to 0.082 ns in R13i and R13j; the               routed layout                           final database: every macro
+        window check runs only when routed                                                            inside its window; LB1 0.081
+                                                                                                      ns (window -0.013 to 1.783)
 PR-6    Six boundaries of the budget were never     medium    segments redrawn at each macro's pin    plan_budget table of R13m;      fixed
         measured, and some were drawn at the                  edge; the floorplan document says       floorplan document, section
         wrong place; "under 80% as measured"                  which boundaries are measured and what  7.5
@@ -553,20 +554,21 @@ PR-6    Six boundaries of the budget were never     medium    segments redrawn a
 PR-7    The region boxes straddle macros, listed    medium    a macro is "in" a box at any overlap;   plan_regions table of R13m;     open
         as beside them under a 25% rule; only the             fences for lanes R and B tried; the     R13q (lane fences: 65 edges
         front end was fenced, not every region                others stated as not built              over, setup -0.798 ns)
-PR-8    The hold share under 2% was not shown at    medium    the own hold-share script run on the    R13m: 1.791% at global route    open
-        the end of any run; R13b had 2.914% at                global-route database                   (1,585 cells); no final
-        global route                                                                                  database
+PR-8    The hold share under 2% was not shown at    medium    the own hold-share script run on the    R14 final database: 1.342%      fixed
+        the end of any run; R13b had 2.914% at                final database                          (1,160 cells)
+        global route
 PR-9    The documents' figures contradicted the     low       figures corrected and named by run;     run record R13, floorplan       fixed
         reports (die area, runs covered, R13g's               the plan tables generated and           document section 7
         short edges, missing tables)                          committed
 PR-10   The macros' backs, which carry no cells,    low       stated: the backs were kept, and the    floorplan document, sections    open
         were not narrowed, though that area would             sliced register file on narrowed backs  7.2 and 7.6
         bear on the choice of the register file               was not tried
-PR-11   Two comments gave a macro input as          low       comments give the Liberty's 0.003 to    the attempt's setup.tcl and     fixed
+PR-11   Two comments gave a macro input as          low       comments give the Liberty's 0.003 to    setup.tcl and                   fixed
         0.05 pF                                               0.012 pF                                hold_sinks.tcl
 PR-12   The west channel's rows left part free      low       none                                    R13m placement: the channel's   open
         once the fence ends (about 100,000 um2)                                                       foreign cells were not counted
-PR-13   The gate counts congestion-report           low       stated in the run record: the count     run record R13, section 2;      fixed
-        entries, not the router's overflow                    runs up to 14% under the router's own   the gate failed on every run
-                                                              figure, and the gate fails on either    from R13b
+PR-13   The gate counts congestion-report           low       the gate reads the router's own count   run record R14, section 2;      fixed
+        entries, not the router's overflow                    (GRT-9010, GRT-9038), and lists every   R13o's 2 edges over the derate
+                                                              edge over the derate with its place     listed, 0 short of free tracks
+                                                              and layers
 ======  ==========================================  ========  ======================================  ==============================  =======

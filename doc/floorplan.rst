@@ -8,58 +8,94 @@ Rochefort-XTC floorplan and clocking
 
 The block is one flat layout with twelve SRAM macros. This document
 derives its outline, places the macros by the data flow, and states the
-power grid and the clock structure. Figures name the run that gave them
+power grid and the clock structure of release 1.1 (run R14). Figures name the run that gave them
 (see the run records).
 
 1. Outline
 ==========
 
-Utilization is the standard-cell area over the core area less the macros
-and their 20 um halos. The core is sized from the synthesized cell area
-with scan flops at 56%, plus the macros with their halos, on a 3:2 die.
-The following table gives the derivation for the netlist of run R7.
+Release 1.1's layout is that of run R14: the fallback arrangement of
+section 2 on the locked die, at 56% (run record R14; the plan is section
+7). Utilization is the standard-cell area over the core area less the
+macros and their halos, each halo counted as drawn. The core is sized
+from the synthesized cell area with scan flops at 56%, plus the macros
+with their halos as drawn, on a 3:2 die; the width is rounded down to
+whole sites and the height to the nearest row. The following table gives
+the derivation for the netlist of run R8, which R14 keeps (frozen RTL of
+commit 3fec38d), from the floorplan report of run R14.
 
-======================================  ===============
+======================================  ===============================
 Figure                                  Value
-======================================  ===============
-standard-cell area of the netlist       927,817 um2
+======================================  ===============================
+standard-cell area of the netlist       927,817 um2 (74,969 cells)
 the same with scan flops                1,003,804 um2
 free area at 56%                        1,792,507 um2
-macros and halos in the core            1,396,008 um2
-core width at 56%                       2,196 um
-least core width of the arrangement     2,245 um
-core                                    2,245.44 x 1,481.76 um
-die                                     2,285.76 x 1,527.12 um
-utilization at the floorplan            52.0%
-======================================  ===============
+macro area                              1,073,505 um2
+macros and halos in the core            1,389,001 um2
+core                                    2,198.40 x 1,447.74 um
+die                                     2,238.72 x 1,493.10 um,
+                                        3,342,633 um2, aspect 1.4994
+utilization at the floorplan            56.00% (free area 1,792,580 um2)
+utilization after placement             57.86%
+======================================  ===============================
 
-Three 784 um coefficient macros in one row need a core 2,473 um wide. That
-holds only above about 1.44 mm2 of cells, so the fallback arrangement of
-section 2 applies. The fallback needs 2,245 um for two coefficient macros,
-a residue macro and two 40 um channels in one row. 56% gives 2,196 um, so
-the core takes the least width and utilization is 52.0%, under its target.
-The die is then 3.491 mm2, over the locked die-area limit of
-3,350,000 um2. Section 5 gives the arrangements tried for the 56% outline
-and why none was taken.
+The die meets the locked die-area limit of at most 3,350,000 um2 with
+7,367 um2 to spare, and the starting utilization meets the requirements'
+56%. Release 1.0 (run R8) had the same arrangement on a 2,245.44 um core
+with 40 um channels between the edge rows' macros: 3,490,631 um2 at
+51.98%.
+
+The following table gives each keep-out and the reason for its width.
+
+================================  ==========  ==================================================
+Edge                              Keep-out    Reason
+================================  ==========  ==================================================
+macro pin edge (every macro)      20 um       pin access to 200 to 350 pins on 784 um; the
+                                              capture flops and shared ties stand just outside
+edge-row sides facing each other  8.24 um     the channel carries no cells: nine scan pins
+(c0/c1, c1/rs0, c3/c4, c4/rs1)    each, one   each on the south edge, on Metal4, and the core
+                                  16.48 um    ring; it is narrower than the 14 um least row
+                                  channel     piece, so it has no rows
+line-buffer backs (lb0/lb1,       21.88 um    no pins and no cells; kept at R8's 43.76 um gap
+lb2/lb3)                          each        (not narrowed; section 7.2)
+c2/c5 backs                       20 um       no pins; open at both ends for the routes between
+                                              the window and the east strip
+the other sides                   20 um       routes along the macros, lane G's logic
+================================  ==========  ==================================================
+
+The two edge rows fill the core's width: two coefficient macros (784.48
+um each) and a residue macro (596.48 um) leave 32.96 um for two channels.
+The line buffer's stack stands 1.76 um in from the core's west edge, so
+that its east edge lies on the global router's 7.2 um gcell grid. The
+west channel between the line-buffer pairs is 207.88 um tall, sized by
+the front end at 56%; a fence keeps it to the front end's own logic
+during global placement only. The targets check holds each narrowed edge
+to its rule: the two halos meet across the gap, and the gap is at least
+10 um.
 
 2. Macros
 =========
 
-Every macro keeps its gate orientation (R0 or MX here), faces its pins to
-the logic that uses it, and has a 20 um halo. Channels between macros are
-40 um or more. The following table gives the arrangement.
+Every macro keeps its gate orientation (R0 or MX here) and faces its pins
+to the logic that uses it. The following table gives the arrangement and
+the macros' lower-left corners in run R14.
 
-==========  ==================  ======  ==============================
-Macro       Place               Orient  Pins face
-==========  ==================  ======  ==============================
-c0, c1      north edge          R0      south, lane R band
-rs0         north edge, east    R0      south, clamp-and-diffuse strip
-c3, c4      south edge          MX      north, lane B band
-rs1         south edge, east    MX      north, clamp-and-diffuse strip
-c2 over c5  centre band, east   MX, R0  north and south, lane G
-lb0 / lb1   west, upper pair    MX, R0  north band and west channel
-lb2 / lb3   west, lower pair    MX, R0  west channel and south band
-==========  ==================  ======  ==============================
+==========  ==================  ======  ==============================  ====================
+Macro       Place               Orient  Pins face                       Corner (um)
+==========  ==================  ======  ==============================  ====================
+c0, c1      north edge          R0      south, lane R band              (20.16, 1351.64),
+                                                                        (821.12, 1351.64)
+rs0         north edge, east    R0      south, clamp-and-diffuse strip  (1622.08, 1351.64)
+c3, c4      south edge          MX      north, lane B band              (20.16, 22.68),
+                                                                        (821.12, 22.68)
+rs1         south edge, east    MX      north, clamp-and-diffuse strip  (1622.08, 22.68)
+c2 over c5  centre band, east   MX, R0  north and south, lane G         (1294.08, 771.12),
+                                                                        (1294.08, 608.58)
+lb0 / lb1   west, upper pair    MX, R0  north band and west channel     (21.92, 1039.50),
+                                                                        (21.92, 876.96)
+lb2 / lb3   west, lower pair    MX, R0  west channel and south band     (21.92, 510.30),
+                                                                        (21.92, 347.76)
+==========  ==================  ======  ==============================  ====================
 
 The west channel between the two line-buffer pairs holds the input
 register, the packet decoder, the phase generator and the line-buffer
@@ -74,26 +110,74 @@ Every macro output goes into a capture flop placed within 30 um of its pin
 3. Power grid
 =============
 
-The grid carries VDD and VSS. The following table gives its layers.
+The grid carries VDD and VSS. The following table gives its layers in
+release 1.1.
 
 ==============  ==========  ======  =========  ================================
 Layer           Direction   Width   Pitch      Use
 ==============  ==========  ======  =========  ================================
 Metal1          horizontal  0.44    row        cell rails
-Metal5          horizontal  2 um    98.28 um   mesh, a pair per pitch
-TopMetal1       vertical    4 um    100.8 um   mesh and block supply pins
+TopMetal1       vertical    4 um    100.8 um   straps and block supply pins
 Metal5 (macro)  horizontal  2 um    29.4 um    over each macro's Metal4 pins
 ==============  ==========  ======  =========  ================================
+
+No Metal5 mesh runs over the standard-cell rows. Release 1.0 had one (2
+um straps, a pair each 98.28 um). At the 56% outline the global route's
+last overflow at the 5% derate lay under its straps, and the layout
+without it routed clean (runs R13o and R14). Each Metal1 rail reaches
+each TopMetal1 strap by a via stack of four cuts a level.
 
 A Metal5 and TopMetal1 ring surrounds the core. Nothing is drawn on
 TopMetal2, which belongs to the chip's grid. The chip's TopMetal2 straps
 run horizontally over the block, one VDD and one VSS strap in every 200 um
 (VDD at y = 50 um + 200 um k, VSS at 150 um + 200 um k). They feed the
 block where they cross its TopMetal1 straps, every 100.8 um in x. IR drop
-is judged with one feed point at each crossing (176 for VDD and 161 for
-VSS), which ``make power-sources`` writes into the sign-off configuration.
-The static IR-drop limit of 3% per rail is the block's share. The chip's
-own grid drop adds to it.
+is judged with one feed point at each crossing (176 for VDD and 154 for
+VSS in release 1.1), which ``make power-sources`` writes into the sign-off
+configuration. The static IR-drop limit of 3% per rail is the block's
+share. The chip's own grid drop adds to it.
+
+3.1 Via current
+---------------
+
+Sign-off does not judge current density. The own via current check
+(``make check-via-em``, after ``make signoff``) takes each supply's
+currents from sign-off's power analysis of the workload (its ir folder),
+matches each via element of the analysis to the via of the final
+database that holds it, and sets each via's current over its cuts against
+the technology LEF's DCCURRENTDENSITY AVERAGE of that cut layer. It fails
+on a via over its limit, on an element that matches no via, and on a line
+it cannot parse; ``make check-via-em-bad`` shows it failing on currents
+100 times the workload's and on a short line.
+
+Reading of the LEF's unit: the check reads a cut layer's value in mA per
+cut: 0.4 mA for Via1 to Via4 and 1.4 mA for TopVia1. The kit's process
+specification (SG13G2 Process Specification, section 2.15, maximum current
+densities, 11 years at 105 C) gives the same figures in mA per via. The
+LEF reference reads a cut layer's value in mA per um2 of cut area, which
+would give 14.4 uA for a 0.19 um cut and 0.247 mA for a 0.42 um TopVia1
+cut; the check reports that reading too, for information.
+
+The following table gives the worst via of each cut layer in run R14
+(own check on R14's final database and its sign-off power analysis,
+77.9 mW).
+
+====  =======  =====  ========  ====  ========  =====  ==========  ==========
+Net   Cut      Vias   mA        Cuts  mA a cut  Limit  Ratio       Area ratio
+====  =======  =====  ========  ====  ========  =====  ==========  ==========
+VDD   Via1     2,610  0.0653    4     0.0163    0.4    0.041       1.131
+VDD   Via4     5,378  0.0653    4     0.0163    0.4    0.041       1.131
+VDD   TopVia1  2,978  0.1193    4     0.0298    1.4    0.021       0.121
+VSS   Via1     2,620  0.0903    4     0.0226    0.4    0.056       1.563
+VSS   Via4     5,756  0.0903    4     0.0226    0.4    0.056       1.563
+VSS   TopVia1  2,988  0.0975    4     0.0244    1.4    0.017       0.099
+====  =======  =====  ========  ====  ========  =====  ==========  ==========
+
+Via2 and Via3 equal Via1 in every stack. No via is over its limit by the
+per-cut reading; the worst uses 5.6% of it. By the area reading 20 stacks
+(8 on VDD, 12 on VSS, Via1 to Via4) are over, by up to 1.56 times; they
+were not widened, since the kit's process specification states the limit
+per via.
 
 4. Clocking
 ===========
@@ -243,9 +327,11 @@ arrangement of section 2 on the locked die at 56%. Sections 5 and 6
 moved macros or cut the register file apart to find room. This plan keeps
 R8's arrangement and data flow, which routed and closed at 52.0%, and
 takes the room from the keep-outs that hold no cells: the channels
-between the edge rows' macros. It was not adopted: its best run, R13m,
-stopped one gcell edge short of the route gate. Its flow stands in
-``runs/r13/locked_die_flow.patch``. The tables of this section are
+between the edge rows' macros. Its best run at global route, R13m,
+stopped one gcell edge short of the route gate of the time. Run R14
+routed R13m and R13o in detail under a gate that reads the router's own
+count, and release 1.1 takes R13o's layout (sections 1 to 3). The
+attempt's flow as it stood stays in ``runs/r13/locked_die_flow.patch``. The tables of this section are
 generated (``make plan-tables``, from the synthesized netlist and the DEFs
 of runs R8, R9f and R13m) by the scripts that each names.
 

@@ -77,20 +77,20 @@ free tracks in both.
 3. Global route and the gate
 ============================
 
-==========================  ======================  ======================
-Figure                      R13m                    R13o
-==========================  ======================  ======================
-edges over the derate       1 (1 track)             2 (2 tracks)
-edges short of free tracks  0                       0
-setup before / after repair -0.759 / +0.024 ns      -0.690 / +0.170 ns
-hold after repair           +0.027 ns               +0.057 ns
-hold cells                  1,501, 1 over its       1,049, none over;
-                            limits (hold33409,      largest load 0.0145 pF
-                            sg13g2_buf_1, 0.0509
-                            pF of wire)
-route gate                  stopped: one hold cell  passed
-                            over its load limit
-==========================  ======================  ======================
+============================  ======================  ======================
+Figure                        R13m                    R13o
+============================  ======================  ======================
+edges over the derate         1 (1 track)             2 (2 tracks)
+edges short of free tracks    0                       0
+setup before, after repair    -0.759, +0.024 ns       -0.690, +0.170 ns
+hold after repair             +0.027 ns               +0.057 ns
+hold cells                    1,501, 1 over its       1,049, none over;
+                              limits (hold33409,      largest load 0.0145 pF
+                              sg13g2_buf_1, 0.0509
+                              pF of wire)
+route gate                    stopped: one hold cell  passed
+                              over its load limit
+============================  ======================  ======================
 
 R13m stops at the gate on its hold cell, as the gate asks. To read how it
 routes, R13m was also routed past the gate as a probe outside the flow:
@@ -160,7 +160,58 @@ above what detailed routing can fill (R13o, up to 191% near (302.4,
 5. Closing R13o
 ===============
 
-@CLOSING@
+R13o was closed as R7 and R8 were, with the released flow's stages after
+the detailed route (``make final``, 8 threads on cores 0 to 7):
+
+- Routed timing, extracted as sign-off extracts: setup +0.105 ns, hold
+  +0.010 ns (``reports/5_route_timing.rpt``).
+- ECO (``flow/xtc/eco.tcl``, repair at the slow and fast corners on the
+  routed database, port buffers kept, hold cells split and moved to their
+  sinks): round 1 setup +0.083 ns, hold -0.004 ns; round 2 setup +0.082
+  ns, hold +0.071 ns, met. The ECO's detailed route left 0 violations.
+- GDS merged: 277 cells below xtc, 89 ports labelled.
+
+RC correlation on the new layout (``make rc-fit`` on R13o's final DEF and
+its sign-off slow-corner SPEF, 84,026 signal nets, 7.30 m of wire): the
+unit values in use, fitted on run R4 (run record R5), read the total
+capacitance 1.5% under sign-off; a fit on R13o would read it 2.8% over.
+The largest change the fit would make is Metal5, 1.744e-4 to 2.194e-4
+pF/um (+26%), and Metal4, -9%; resistance within 1%. Median error per
+net: +18% on nets under 100 um, +4.1% at 100 to 300 um, -11.9% at 300 to
+1,000 um. The values in use were kept: their total error is the smaller,
+and the routed stages and the ECO extract with the kit's rules as
+sign-off does, so the unit values bear only on placement, the clock tree
+and global route. Adopting the fit would change the placement and undo
+the closed route.
+
+Figures on the final database (own checks of ``make signoff`` on R14's
+build):
+
+====================================  ======================================  ======
+Figure                                Value                                   Limit
+====================================  ======================================  ======
+hold-buffer share                     1.342% (1,160 hold cells, 715 of them   < 2%
+                                      delay cells, 14,615 um2)
+hold cells over their limits          0 of 1,098 (largest load 0.0117 pF;     0
+                                      ECO round 2's report)
+macro clock advance                   every macro inside its window at the    inside
+                                      slow and fast corners; LB1 0.081 ns
+                                      slow, 0.075 ns fast, window -0.013 to
+                                      1.783 ns; the others 0.181 to 0.351 ns
+                                      slow
+window columns against the rest       +0.017 ns slow, -0.006 ns fast          0.100
+via current, worst per cut            0.0226 mA of 0.4 (VSS Via1 to Via4),    1.0
+                                      0.0298 mA of 1.4 (VDD TopVia1)
+TopMetal2                             no shape                                none
+equivalence, final netlist with RTL   EQUIVALENT (scan_en held 0)             --
+scan flush                            8 of 8 chains                           --
+four-state reset                      RTL and synthesized netlist pass        --
+targets                               pass: starting utilization 56.00%,      --
+                                      halos, channels, pins, chains, layers
+====================================  ======================================  ======
+
+The via current table of each cut layer is in the floorplan document,
+section 3.1.
 
 6. Sign-off
 ===========

@@ -8,56 +8,40 @@ lens phase, rounds, adds the diffused residue of its neighbours and clamps.
 This repository takes the block from Verilog to a flat layout in IHP SG13G2
 at 162 MHz, with twelve SRAM macros.
 
-![Layout of the routed block, run R8](doc/images/layout.png)
+![Layout of the routed block, run R14](doc/images/layout.png)
 
-The block is **not signed off**, and release 1.0 is **not signed off**.
-No release 1.1 is stated. Release 1.0's layout is that of run R8 (scripts
-of commit 2dc5573, RTL of commit 3fec38d). Run R12 rebuilt it from a fresh
-clone of commit 8b60aa0 with a plain empty `build/`: every stage ran from
-the committed files, the final DEF came out byte for byte the same, and
-sign-off passed every check (29, the lock check among them) but one goal.
-Setup, hold, recovery and removal are met in all three modes at all three
-corners, every port has its buffer, and DRC and LVS are clean. The open
-item is the locked die-area goal: the die is 3,490,631 um2 against at most
-3,350,000 um2, and starting utilization is 51.98% against the
-requirements' 56%. The 56% outline was tried five times. The fifth attempt
-(run R13) kept R8's arrangement on the locked die at 56.00%; its best run
-met setup and hold at global route but stopped one gcell edge, one track,
-short of the route gate at the 5% derate, so it was not routed in detail.
-Both items stand in `signoff/pending` with figures, cause and attempts,
-and in section 2. The run records are in `runs/`.
+@STATE@
 
 ## 1. Targets and results
 
 The following table sets the requirements' targets against the measured
-results. Figures come from run R12 (`runs/r12_rebuild.rst`), `make signoff
-THREADS=10` from a fresh clone of commit 8b60aa0 with a plain empty
-`build/`, with its own checks on the same build, unless the row says
-otherwise. R12 rebuilt R8's layout; its figures equal those of runs R10
-and R11 (`runs/signoff.csv` holds R10's, written by the sign-off command).
+results. Figures come from @FIG_RUN@, with its own checks on the
+same build, unless the row says otherwise.
 
 | Target (requirements) | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Function: output matches the reference model bit for bit | every word | 12 of 12 bench runs pass on the RTL, one of them in capture mode; gate simulation passes on the synthesized and final netlists (24 of 24) | R12 sign-off bench, gatesim | met |
-| Throughput | 1 pixel per clock | 1.0 | R12 bench `workload` and `tapmap` | met |
-| Latency, pixel in to pixel out | at most 1,216 clocks | 1,211 clocks, every pixel | R12 bench | met |
-| Clock at the slow corner (1.08 V, 125 C) with 5% OCV | 6.172 ns, setup slack at least 0 | +0.134 ns worst setup slack (func mode; capture and shift +5.83 ns) | R12 sign-off slack | met |
-| Hold at the fast corner | slack at least 0 | +0.029 ns worst hold slack; removal and recovery met in every mode | R12 sign-off slack | met |
-| Scan shift at 50 MHz | slack at least 0 | met in shift and capture modes | R12 sign-off slack | met |
-| Clock uncertainty 185 ps setup, 50 ps hold | in the SDC | as limited | R12 sign-off sdc | met |
-| Port budgets: input 4.0 ns, ready 4.0 ns, output 2.5 ns, scan 45% | in the SDC, from the mean clock arrival | as limited; port skew within the limits | R12 sign-off sdc, clocks | met |
-| Full scan and clock gating | every flop scanned | 5,235 scan flops in 8 chains of 654 and 655; 56 clock gates; flush passes | own scan flush, R12 | met |
-| Outline | 3:2 rectangle | 2,285.76 x 1,527.12 um (1.497) | floorplan report of R8's layout | met |
-| Die area (locked goal) | at most 3,350,000 um2 | 3,490,631 um2 | R12 sign-off goals (open, listed) | missed, listed |
-| Starting utilization | 56% | 51.98% (53.85% placed) | own targets check, R12 | missed, listed |
-| Pins | input west, output east, scan south | as planned | own targets check, R12 | met |
-| Routing layers | Metal1 to TopMetal1, nothing on TopMetal2 | Metal2 to TopMetal1 signals; no TopMetal2 shape | R12 sign-off routing, own TopMetal2 check | met |
-| Static IR drop | at most 3% per rail | 0.098% on the worse rail, 1.18 mV (80.3 mW, typical corner) | R12 sign-off ir, feed points at the chip grid's crossings | met |
-| Hold buffers | under 2% of cell area | 1.924% | own hold-share check, R12 | met |
-| Macro clock advance | each macro inside the window its paths leave | every macro inside at slow and fast | own clock report, R12 | met |
-| DRC, LVS | no marker, no mismatch | 0 markers (kit's main rules), LVS clean | R12 sign-off drc, lvs | met, extra rules not run |
-| Size | about 100,000 cells | 74,969 synthesized cells (65,047 logic), TAPS = 11, the top of its range | synthesis report of R8's netlist | below the estimate |
-| Electrical | Liberty and SDC limits, a buffer at every port | met | R12 sign-off electrical | met |
+| Function: output matches the reference model bit for bit | every word | 12 of 12 bench runs pass on the RTL, one of them in capture mode; gate simulation passes on the synthesized and final netlists (24 of 24) | sign-off bench, gatesim | met |
+| Throughput | 1 pixel per clock | 1.0 | sign-off bench `workload` and `tapmap` | met |
+| Latency, pixel in to pixel out | at most 1,216 clocks | 1,211 clocks, every pixel | sign-off bench | met |
+| Clock at the slow corner (1.08 V, 125 C) with 5% OCV | 6.172 ns, setup slack at least 0 | @SETUP@ ns worst setup slack (func mode) | sign-off slack | met |
+| Hold at the fast corner | slack at least 0 | @HOLD@ ns worst hold slack; removal and recovery met in every mode | sign-off slack | met |
+| Scan shift at 50 MHz | slack at least 0 | met in shift and capture modes | sign-off slack | met |
+| Clock uncertainty 185 ps setup, 50 ps hold | in the SDC | as limited | sign-off sdc | met |
+| Port budgets: input 4.0 ns, ready 4.0 ns, output 2.5 ns, scan 45% | in the SDC, from the mean clock arrival | as limited; port skew within the limits | sign-off sdc, clocks | met |
+| Full scan and clock gating | every flop scanned | 5,235 scan flops in 8 chains of 654 and 655; 56 clock gates; flush passes | own scan flush | met |
+| Outline | 3:2 rectangle | 2,238.72 x 1,493.10 um (1.4994) | floorplan report | met |
+| Die area (locked goal) | at most 3,350,000 um2 | 3,342,633 um2 | sign-off goals | met |
+| Starting utilization | 56% | 56.00% (57.86% placed) | own targets check | met |
+| Pins | input west, output east, scan south | as planned | own targets check | met |
+| Routing layers | Metal1 to TopMetal1, nothing on TopMetal2 | Metal2 to TopMetal1 signals; no TopMetal2 shape | sign-off routing, own TopMetal2 check | met |
+| Static IR drop | at most 3% per rail | @IR@ | sign-off ir, feed points at the chip grid's crossings | met |
+| Via current of the power grid | the technology LEF's limit a cut | worst 0.0226 mA a cut of 0.4 mA (5.6%) | own via current check | met by the per-cut reading; 20 stacks over by the LEF reference's area reading (floorplan document, section 3.1) |
+| Hold buffers | under 2% of cell area | 1.342% | own hold-share check | met |
+| Macro clock advance | each macro inside the window its paths leave | every macro inside at slow and fast | own clock report | met |
+| DRC, LVS | no marker, no mismatch | 0 markers (kit's main rules), LVS clean | sign-off drc, lvs | met, extra rules not run |
+| Size | about 100,000 cells | 74,969 synthesized cells (65,047 logic), TAPS = 11, the top of its range | synthesis report | below the estimate |
+| Electrical | Liberty and SDC limits, a buffer at every port | met | sign-off electrical | met |
+| Power | (figure of merit) | @POWER@ mW on the bench workload, typical corner | sign-off power | -- |
 
 ## 2. Closed and open
 
@@ -67,26 +51,32 @@ The following table lists what is closed and what is open.
 |---|---|---|
 | Specification, interface, floorplan and clocking, integration notes, review tables | closed | `doc/` |
 | Reference model and 10 scenarios | closed | `model/`, `tests/cases/` |
-| Bench: 12 runs, resets at the 4-clock minimum from a random start, a run in capture mode (test_mode at 1, 20 ns clock), resets 0 to 3 clocks after a COEF write with each row read back (interface row C16); mutants 30 of 30 and 20 of 20, coverage 99.8% of lines, 99.6% of branches | closed | R12 sign-off bench, mutants, coverage, gatesim (every run also on the synthesized and final netlists) |
+| Bench: 12 runs, resets at the 4-clock minimum from a random start, a run in capture mode (test_mode at 1, 20 ns clock), resets 0 to 3 clocks after a COEF write with each row read back (interface row C16); mutants 30 of 30 and 20 of 20, coverage 99.8% of lines, 99.6% of branches | closed | sign-off bench, mutants, coverage, gatesim (every run also on the synthesized and final netlists) |
 | Assertions of interface rows C1 and C4 | closed | the project's own runs of every bench entry with the assertions bound in (`make bench-checks`); each seen to fail on a broken RTL copy (`make bench-broken`); sign-off's bench refuses binds, so its runs do not carry them (`tb/README.rst`, sections 3 and 4) |
-| Equivalence of the synthesized and final netlists with the RTL | closed | own check (EQUIVALENT, scan held off) and sign-off equiv and rtl, R12 |
-| Timing: setup, hold, recovery, removal in func, capture and shift | closed | R12 sign-off slack, 63 of 63 items |
-| Port buffers and electrical limits | closed | R12 sign-off electrical, 28 of 28 items |
-| Placement, grid, antenna, macros, routing, DRC, LVS, IR drop, power | closed | R12 |
-| Crossings, structure, constraints, exceptions, clocks | closed | R12 |
-| Hand-off views: GDS, netlists, LEF, Liberty and SPEF at three corners, SDC | closed | `make views` in R11 (not run in R12, which rebuilt the same layout); own view check passes (all ports within 1% of the flow's timing); it fails on four corrupted copies |
-| Integration notes' port and keep-out tables from the views | closed | `make integration-tables INTEGRATION_RUN=R8` (views of R8's layout); 45 of 54 port figures differ from sign-off's by more than 1%, since the views carry the flow's clock arrival (0.07 to 0.14 ns later than sign-off's); the notes keep sign-off's windows for the three inputs where the views are looser (integration notes, sections 3 and 9) |
+| Equivalence of the synthesized and final netlists with the RTL | closed | own check (EQUIVALENT, scan held off) and sign-off equiv and rtl |
+| Timing: setup, hold, recovery, removal in func, capture and shift | closed | sign-off slack, 63 of 63 items |
+| Port buffers and electrical limits | closed | sign-off electrical, 28 of 28 items |
+| Placement, grid, antenna, macros, routing, DRC, LVS, IR drop, power | closed | sign-off |
+| Crossings, structure, constraints, exceptions, clocks | closed | sign-off |
+| Die area and starting utilization at 56% | closed | run R14 (`runs/r14_locked_die_routed.rst`): the fifth attempt's layout R13o, R8's arrangement with 16.48 um channels between the edge rows' macros, routed in detail to 0 violations, closed by the ECO; 3,342,633 um2 at 56.00% |
+| Via current of the power grid | closed by the per-cut reading | own check `make check-via-em` (fails on two bad inputs, `make check-via-em-bad`); the LEF's cut values read in mA per cut, as the kit's process specification gives them; by the LEF reference's area reading 20 of about 5,200 stacks would be over (floorplan document, section 3.1) |
+| Hand-off views: GDS, netlists, LEF, Liberty and SPEF at three corners, SDC | closed | @VIEWS@ |
+| Integration notes' port and keep-out tables from the views | closed | `make integration-tables INTEGRATION_RUN=R14` (views of R14's layout; integration notes, sections 3 and 9) |
 | Hold register's full-flag reset | closed | `make hold-full`: sby proves that `xtc_pktdec` gives the same outputs out of reset with and without it; `make hold-full-bad` finds two bad copies (review row HF-1) |
-| Die area and starting utilization at 56% | open | the fallback arrangement at R8's 40 um channels needs a 2,245 um core. Five attempts at the 56% outline did not route or did not time (`runs/r06_floorplan_56.rst`, `runs/r09_floorplan_56_slices.rst`, `runs/r13_locked_die.rst`, floorplan document sections 5 to 7; `signoff/pending` gives each with its best figures). The fifth kept R8's arrangement with 16.48 um channels between the edge rows' macros on a 3,342,633 um2 die at 56.00%: its best run, R13m, met setup (+0.024 ns) and hold (+0.027 ns) at global route and stopped one gcell edge, one track, short of the route gate at the 5% derate, so it was not routed in detail; its flow is `runs/r13/locked_die_flow.patch` |
 | Kit's extra DRC rules and density | not run | left out as at a release over 10,000 cells; a trial had not finished them in 40 minutes |
-| Release 1.0 | not signed off | run R11 ended SIGNOFF OPEN on the die-area goal, so `signoff run --release` was not run. R11 ran in a fresh clone whose `build/` was a link to the build cache, so no stage was rebuilt and the lock check found no locked copy beside it (not applicable). R12 rebuilt every stage from a fresh clone with a plain empty `build/`: the same final DEF, R10's figures, 29 checks passed with the lock and the goal open (`runs/r12_rebuild.rst`) |
-| Release 1.1 | not stated | the fifth 56% attempt (run R13) did not reach its route gate (issue 15, section 5) |
+| Release 1.1 | @REL11@ | @REL11_EVIDENCE@ |
+| Release 1.0 | not signed off | R8's layout; run R11 ended SIGNOFF OPEN on the die-area goal. It stays buildable: commit 8b60aa0, `make signoff THREADS=10` from a fresh clone with an empty `build/` (run R12, `runs/r12_rebuild.rst`) |
 
 The RTL freeze is commit 3fec38d (`rtl/` has not changed since). After
 freeze an RTL change needs a reason from a report, a review or a failing
 test. The fourth 56% attempt built the register file as ten kept bit
 slices for a floorplan reason; it was not adopted, and its RTL stands as a
 patch in `runs/r09/` (run record R9).
+
+Design review rows still open (design review document, section 8): PR-7
+(fences for every region not built), PR-10 (the macros' backs not
+narrowed), PR-12 (the west channel's rows partly free after the fence
+ends). None bears on a check.
 
 ## 3. Build and test
 
@@ -97,8 +87,10 @@ the machine's synthesis, layout, simulation and equivalence tools
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test (`.ci/run` calls it): locked files, the bench on the RTL with mutants and coverage, the bench's assertions in runs of every bench entry and on broken RTL copies, synthesis, floorplan and placement, the budget script on two bad boundary tables, the early sign-off check on the placed DEF, the floorplan and scan targets, clock tree, routing, ECO and GDS, the flow's status, the clock, hold-buffer and TopMetal2 checks, equivalence of the synthesized and final netlists with the RTL, the formal proof of the hold register's full-flag reset and its two bad copies, the scan-chain flush and the four-state reset run |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | one stage and what it needs; a stage is redone only when the content of its inputs changes |
+| `make test` | the CI test (`.ci/run` calls it): locked files, the bench on the RTL with mutants and coverage, the bench's assertions in runs of every bench entry and on broken RTL copies, synthesis, floorplan and placement, the budget script on two bad boundary tables, the early sign-off check on the placed DEF, the floorplan and scan targets, the route watcher's check, clock tree, global and detailed routing, ECO and GDS, the flow's status, the clock, hold-buffer and TopMetal2 checks, equivalence of the synthesized and final netlists with the RTL, the formal proof of the hold register's full-flag reset and its two bad copies, the scan-chain flush and the four-state reset run |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | one stage and what it needs; a stage is redone only when the content of its inputs changes |
+| `make check-via-em`, `make check-via-em-bad` | after `make signoff`: each power-grid via's current from sign-off's power analysis against the technology LEF's limit for its cuts; the same check on two bad inputs, which it must fail |
+| `make check-route-watch` | the route watcher, which stops a detailed route whose violations stop falling, on two logs of recorded pass counts: R13a's stall must be stopped, R8's passes must run out |
 | `make signoff` | every stage, then the whole sign-off run and the own checks |
 | `make views`, `make check-views`, `make check-views-bad` | the hand-off views in `build/views`; the own check of the views against the final netlist and the block's timing; the same check on corrupted copies, which it must fail |
 | `make integration-tables INTEGRATION_RUN=Rn` | the port tables and the keep-out table of the integration notes (`doc/integration_ports.rst`, `doc/integration_keepout.rst`, generated), from `build/views`, the own view check's figures and `build/xtc/6_final.def`; `make views` and `make check-views` first, and the run's row in `runs/runs.rst` |
@@ -108,15 +100,21 @@ the machine's synthesis, layout, simulation and equivalence tools
 | `make hold-full`, `make hold-full-bad` | the formal proof that `xtc_pktdec` gives the same outputs out of reset with and without the reset of `hold_full_q`; the same check on two copies that do change an output, which it must find |
 | `make check-budget-bad` | the budget script on two bad boundary tables (a misspelled region, a 1 um mouth), each of which it must fail |
 | `make bench-taps` | every scenario at TAPS 6 and 5 |
-| `make plan-tables BUILD=... PLAN_R8=... PLAN_R9F=... PLAN_RUN=Rn` | the generated tables of the floorplan document, section 7 (`doc/plan_*.rst`), from a build of the fifth attempt (this commit with `runs/r13/locked_die_flow.patch` applied, `make route THREADS=8`) and the build folders of runs R8 and R9f |
+| `make plan-tables BUILD=... PLAN_R8=... PLAN_R9F=... PLAN_RUN=Rn` | the generated tables of the floorplan document, section 7 (`doc/plan_*.rst`), from a build of the fifth attempt's R13m (commit 5c2d48f with `runs/r13/locked_die_flow.patch` applied, `make route THREADS=8`) and the build folders of runs R8 and R9f |
 | `make budget` | region areas and nets between the data flow's regions of the synthesized netlist; with `BUDGET_BOUNDARIES`, the routing budget of a floorplan's boundaries (floorplan document, section 6) |
 | `make rc-fit` | the flow's unit RC fitted to sign-off's extraction (`flow/xtc/layer_rc.tcl`, generated) |
-| `make final-picture`, `make final-picture-small` | the layout picture `build/xtc/reports/final.png`, and `doc/images/layout.png` at 720 pixels (run R8) |
+| `make final-picture`, `make final-picture-small` | the layout picture `build/xtc/reports/final.png`, and `doc/images/layout.png` at 720 pixels (run R14) |
 | `python3 model/gen_cases.py` | the bench scenarios from the reference model (`--check` compares them with the committed files) |
 
 `build/` holds every result. On the development machine it is a link to
 the build cache, so that CI reuses stages whose inputs are unchanged.
 Everything rebuilds from the committed files with `make final`.
+
+Layout results depend on the thread count, which is in every layout key.
+The Makefile's defaults are those of release 1.1's layout: `THREADS=8`
+for every stage, `ROUTE_THREADS=7` for the detailed route. Another count
+gives another layout, which has not been closed. CI gives the same
+counts.
 
 ## 4. Repository
 
