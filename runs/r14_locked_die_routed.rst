@@ -11,7 +11,7 @@ Run R14 takes the two best layouts of the fifth attempt (run record R13),
 R13m and R13o, through detailed routing, and closes the one that routes
 best. Both routed to 0 violations. R13o, the fifth attempt's layout
 without the Metal5 mesh over the rows, was closed by the ECO and
-@SIGNOFF_SENTENCE@ Its layout is release 1.1's.
+passed the whole sign-off run (SIGNOFF PASS, 29 checks). Its layout is release 1.1's.
 
 1. Rebuild from committed files
 ===============================
@@ -216,9 +216,114 @@ section 3.1.
 6. Sign-off
 ===========
 
-@SIGNOFF@
+The whole sign-off run ran on the released flow's rebuild of R13o: the
+branch's flow with the unused switches taken out (commit 56cbaf6 and
+after), built from synthesis in a folder of its own with 8 threads and 7
+for the detailed route, whose placement, clock-tree, global-route,
+routed and final DEFs equal R13o's byte for byte. ``signoff run
+signoff/xtc.toml --record -j 8`` at commit 4775588, with the pending
+list emptied, took 34 minutes (13:03 to 13:37) and wrote
+``runs/signoff.csv``. Its verdict:
+
+::
+
+    SIGNOFF PASS xtc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The check summary (seconds left out):
+
+::
+
+    N/A frozen the configuration freezes nothing
+    N/A rebuilt no [[rebuilt]] view is listed
+    PASS lock 3 of 3 items passed
+    PASS design 14 of 14 items passed
+    PASS bench 15 of 15 items passed
+    PASS size 2 of 2 items passed
+    PASS coverage 3 of 3 items passed
+    PASS placement 3 of 3 items passed
+    PASS grid 7 of 7 items passed
+    PASS structure 6 of 6 items passed
+    PASS antenna 1 of 1 items passed
+    PASS crossings 6 of 6 items passed
+    PASS equiv 6 of 6 items passed
+    PASS macros 11 of 11 items passed
+    PASS electrical 28 of 28 items passed
+    PASS parasitics 3 of 3 items passed
+    PASS slack 63 of 63 items passed
+    PASS corners 15 of 15 items passed
+    PASS exceptions 3 of 3 items passed
+    PASS constrained 26 of 26 items passed
+    PASS clocks 15 of 15 items passed
+    PASS sdc 29 of 29 items passed
+    PASS rtl 6 of 6 items passed
+    PASS gatesim 24 of 24 items passed
+    PASS power 3 of 3 items passed
+    PASS routing 6 of 6 items passed
+    PASS mutants 2 of 2 items passed
+    PASS lvs 11 of 11 items passed
+    PASS drc 3 of 3 items passed
+    PASS ir 2 of 2 items passed
+    N/A levels no macro is a hardened block with a gds and no netlist
+    PASS goals 3 of 3 items passed
+    N/A faults no [[fault]] is listed for this run
+    N/A record 16 figures were written to runs/signoff.csv, not compared
+
+Its figures: setup +0.199 ns, hold +0.077 ns, power 77.934 mW, die
+3,342,633 um2, cell area 1,088,709 um2, wire 7.304 m, IR drop 0.133%
+(VDD, 1.59 mV) and 0.209% (VSS, 2.5 mV). An earlier whole run on R13o's
+own build (branch ``r14o``, before the pending list was emptied) gave the
+same figures and failed only on the pending row of the die-area goal,
+which nothing failed under, and on the record of release 1.0's figures.
+
+Worst paths in func mode (sign-off's timing reports, path group clk):
+
+::
+
+    setup, slow corner: u_linebuf.u_lb1.u_mem -> u_linebuf.word1_q[5]$_DFF_P_             +0.1992 ns
+                        u_linebuf.u_lb1.u_mem -> u_linebuf.word1_q[23]$_DFF_P_            +0.2027 ns
+                        u_linebuf.u_lb1.u_mem -> u_linebuf.word1_q[27]$_DFF_P_            +0.2029 ns
+    hold, fast corner:  u_linebuf.address_q[2][2]$_DFF_P_ -> u_linebuf.u_lb2.u_mem        +0.0768 ns
+                        u_pktdec.staging[6].value_q[1]$_DFF_P_ -> u_mac.g_high_store.u_coef4.u_mem  +0.0945 ns
+                        u_linebuf.address_q[2][6]$_DFF_P_ -> u_linebuf.u_lb2.u_mem        +0.0958 ns
+
+The worst setup path is LB1's read into its capture flops: LB1 has the
+smallest clock advance (0.081 ns), which leaves its read paths the least
+slack. Every own check of ``make signoff`` passed on the same build
+(section 5).
 
 7. Findings and open items
 ==========================
 
-@FINDINGS@
+- The bench and its scenario files are unchanged from release 1.0 (issue
+  18, section 0); no bench change was needed.
+- R13m was routed only as a probe past its gate's hold-cell condition.
+  Its routed layout read setup -0.111 ns and hold +0.065 ns (flow's
+  extraction) and was not closed; R13o was closed instead.
+- The two detailed routes did not run at the same time: R13m's global
+  route stopped at the gate while R13o's detailed route ran, and R13m's
+  probe ran while R13o's ECO did.
+- The route watcher never stopped a route in R14. It is seen to stop
+  R13a's recorded counts and to let R8's run out (``make
+  check-route-watch``).
+- The router's pass reports (``-drc_report_iter_step 1``) are rewritten by
+  its later starts, so their numbers do not match the passes one to one;
+  the pass table above comes from the router's log. The marker summaries
+  read the two reports whose counts match a pass of the log.
+- Via current: by the per-cut reading every via is under 6% of its limit.
+  By the LEF reference's area reading, 20 of about 5,200 stacks (8 on
+  VDD, 12 on VSS, near the feed points) would be over, by up to 1.56
+  times; they were not widened.
+- Static IR drop rose from 0.098% (R8, with the Metal5 mesh) to 0.209%
+  on VSS and 0.133% on VDD without it; the limit is 3%.
+- LB1's clock advance is 0.081 ns at the slow corner, against the tree's
+  aim of 0.300 ns. It lies inside its window (from -0.013 ns), with
+  0.094 ns to its lower bound.
+- The RC fit on R13o was not adopted (section 5); the placement-stage
+  estimates keep R4's fit, which reads R13o's total capacitance 1.5% low.
+- The layout depends on the thread count: release 1.1's is made with 8
+  threads and 7 for the detailed route. Another count gives another
+  layout, which has not been routed or closed.
+- The kit's extra DRC rules and density were not run, as at release 1.0.
+- Design review rows PR-7, PR-10 and PR-12 stay open: no fence for every
+  region, the macros' backs not narrowed, and the west channel's rows
+  partly free once its fence ends.

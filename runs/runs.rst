@@ -66,3 +66,11 @@ patch; its figures are R13m's at global route after repair, and its
 overflow is the router's count of gcell edges over the 5%-derated
 capacity. Its area is the standard-cell area of R13m's global-route
 database.
+R14 is the detailed route and closing of the fifth attempt's layouts on
+the locked die (run record R14): R13m and R13o rebuilt from committed
+files with 8 threads, R13o routed with 7 threads to 0 violations and
+closed by the ECO, then the whole sign-off run with ``--record`` on the
+released flow's rebuild of R13o (same final DEF) at commit 4775588. Its
+overflow is the router's count of gcell edges over the 5% derate, none
+short of free tracks. Its area is the standard-cell area of the final
+layout.

@@ -2,16 +2,16 @@ name,figure,value
 xtc,bench_cycles,26453
 xtc,bench_latency_cycles,1211
 xtc,bench_pixels_per_clock,1
-xtc,cell_area_um2,1.12531e+06
-xtc,core_area_um2,2.69911e+06
-xtc,die_area_um2,3.49063e+06
+xtc,cell_area_um2,1.08871e+06
+xtc,core_area_um2,2.56778e+06
+xtc,die_area_um2,3.34263e+06
 xtc,excepted_endpoints,6
 xtc,exceptions,4
-xtc,hold_slack_ns,0.029472
+xtc,hold_slack_ns,0.076817
 xtc,max_delays_ns,6.172
 xtc,period_ns,6.172
-xtc,power_mw,80.281
-xtc,setup_slack_ns,0.133987
+xtc,power_mw,77.9343
+xtc,setup_slack_ns,0.199175
 xtc,synth_cells,74969
 xtc,timed_endpoints,35074
-xtc,wire_length_um,7.72849e+06
+xtc,wire_length_um,7.304e+06
