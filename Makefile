@@ -46,7 +46,7 @@ define content_key
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
 endef
 
-.PHONY: all synth test early lock budget check-budget-bad plan-tables bench bench-checks bench-taps bench-broken flow-status signoff power-sources final-picture final-picture-small FORCE
+.PHONY: all synth test early lock budget check-budget-bad plan-tables signoff-ports bench bench-checks bench-taps bench-broken flow-status signoff power-sources final-picture final-picture-small FORCE
 FORCE:
 
 all: synth
@@ -84,6 +84,17 @@ EARLY_INPUT ?= $(DESIGN_BUILD)/3_place.def
 
 early: $(EARLY_INPUT)
 	$(PIN) $(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out $(BUILD)/signoff/early -j $(THREADS)
+
+# Sign-off's port figures of a run, for the integration notes' view
+# comparison: make signoff-ports SIGNOFF_PORTS_RUN=Rn after its whole
+# sign-off run writes checks/views/signoff_ports_rn.tsv (generated), which
+# make integration-tables reads through INTEGRATION_SIGNOFF.
+SIGNOFF_PORTS_RUN ?=
+
+signoff-ports:
+	$(if $(SIGNOFF_PORTS_RUN),,$(error name the run: make signoff-ports SIGNOFF_PORTS_RUN=Rn))
+	python3 checks/views/signoff_ports.py --signoff $(BUILD)/signoff/$(DESIGN) --run $(SIGNOFF_PORTS_RUN) \
+	    --out checks/views/signoff_ports_$(shell echo $(SIGNOFF_PORTS_RUN) | tr A-Z a-z).tsv
 
 # Picture of the final layout
 # Kept here, outside the stages' make files, so that adding it changes no

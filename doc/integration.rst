@@ -289,17 +289,13 @@ views are read.
 
 .. include:: integration_ports.rst
 
-The generated comparison above still holds the sign-off figures of run
-R8, because sign-off's port figures of run R14 have not yet been entered
-in ``checks/views/signoff_ports_r8.tsv``. It sets the views of run R14
-against the timing of another layout, and it takes R8's clock arrival off
-them, so its View columns and its count of 47 figures over 1% hold for
-neither run, as its marked text says. The figures in the rest of this
-section take its place until those figures are entered and the tables are
-generated again. They come from the same generator, run outside make on
-the sign-off windows of run R14 in the table above, which the repository
-does not yet hold. In that comparison the views differ from sign-off by
-more than 1% in 35 of 54 figures. Sign-off's figures are the right ones for the block, for these
+The generated comparison above sets the views of run R14 against
+sign-off's port figures of the same run, which ``make signoff-ports
+SIGNOFF_PORTS_RUN=R14`` wrote into ``checks/views/signoff_ports_r14.tsv``
+from sign-off's timing tables (``checks/views/signoff_ports.py``; on run
+R8's sign-off tables it gives the figures of release 1.0's hand-copied
+table exactly). The views differ from sign-off by more than 1% in 35 of
+54 figures. Sign-off's figures are the right ones for the block, for these
 reasons:
 
 - Sign-off's figures are the sign-off command's own timing, on its own
@@ -335,11 +331,11 @@ above:
 
 A chip timed with the views alone would pass an interleaver that is up to
 0.097 ns too late on pix_in_valid, or up to 0.010 ns too early on a pixel
-input, for the block as signed off. The generated comparison reads its
-sign-off figures from ``checks/views/signoff_ports_r8.tsv``. After a new
-layout, its sign-off figures are entered there, the tables are generated
-again, and this list is read again. The generated text marks a comparison
-whose sign-off figures are of another run than the views, as it does now.
+input, for the block as signed off. After a new layout and its whole
+sign-off run, ``make signoff-ports`` writes that run's figures, ``make
+integration-tables`` is run again with ``INTEGRATION_SIGNOFF`` naming
+them, and this list is read again. The generated text marks a comparison
+whose sign-off figures are of another run than the views.
 
 4. Clock
 ========
@@ -659,9 +655,8 @@ input setup margin           +0.377 ns for pix_in_data at the slow         littl
                              corner, the least of the inputs               slow interleaver
 hand-off views               built from R14 and checked (67 pixel ports    time pix_in_data and
                              within 1% of the flow's timing at every       pix_in_valid to sign-off's
-                             corner); section 3.1 is generated from them,  windows of section 3, not to the
-                             but its comparison still holds R8's sign-off  views alone
-                             figures; against R14's sign-off the views
+                             corner); section 3.1 is generated from them   windows of section 3, not to the
+                             against R14's sign-off figures: the views     views alone
                              are looser for pix_in_data and pix_in_valid,
                              by at most 0.097 ns
 kit's extra DRC rules        not run, nor the density rules                the chip's DRC runs them
