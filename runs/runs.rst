@@ -10,7 +10,7 @@ Runs of xtc
 ========
 
 The following table lists every run that decided something. Times are
-UTC, on 2026-12-25 for R1 to R4 and on 2026-12-26 for R5 to R14. Setup and hold are worst slacks in func mode at the slow
+UTC, on 2026-12-25 for R1 to R4 and on 2026-12-26 for R5 to R15. Setup and hold are worst slacks in func mode at the slow
 and fast corners, in ns. Overflow is in global-route tracks. DRC is the
 router's checker count. Area is the standard-cell area in um2.
 
@@ -30,7 +30,8 @@ R10   06:22  5e26d66   whole sign-off       +0.134    0        +0.029   0       
 R11   07:11  7cd0dbc   release sign-off     +0.134    0        +0.029   0         0      1,125,300  r10_signoff
 R12   09:04  8b60aa0   rebuild, sign-off    +0.134    0        +0.029   0         0      1,125,300  r12_rebuild
 R13   10:44  patch     global route (56%)   +0.024    --       +0.027   1         --     1,096,302  r13_locked_die
-R14   13:35  4775588   whole sign-off       +0.199    0        +0.077   2         0      1,088,709  r14_locked_die_routed
+R14   13:37  4775588   whole sign-off       +0.199    0        +0.077   2         0      1,088,709  r14_locked_die_routed
+R15   14:15  f5b09a4   release sign-off     +0.199    0        +0.077   2         0      1,088,709  r15_release
 ====  =====  ========  ===================  ========  =======  =======  ========  =====  =========  ===================
 
 R2's slack has ideal clocks and estimated wires. R3's figures are from a
@@ -74,3 +75,8 @@ released flow's rebuild of R13o (same final DEF) at commit 4775588. Its
 overflow is the router's count of gcell edges over the 5% derate, none
 short of free tracks. Its area is the standard-cell area of the final
 layout.
+R15 is release 1.1's run: ``make signoff`` from a fresh clone of commit
+f5b09a4 with a plain empty ``build/`` (8 threads, 7 for the detailed
+route; 36 minutes, of them 7.5 for every stage to the GDS), the views and
+their check, and ``signoff run signoff/xtc.toml --release``. Every DEF
+equals R14's, and its figures R14's.

@@ -10,12 +10,21 @@ at 162 MHz, with twelve SRAM macros.
 
 ![Layout of the routed block, run R14](doc/images/layout.png)
 
-@STATE@
+The block is **signed off**. Release 1.1 is signed off at commit
+f5b09a4: its layout is that of run R14, R8's arrangement and frozen RTL
+on the locked die (2,238.72 x 1,493.10 um, 3,342,633 um2, starting
+utilization 56.00%). Run R15 rebuilt it from a fresh clone of that commit
+with a plain empty `build/` (`make signoff`, 8 threads and 7 for the
+detailed route, 36 minutes): every layout DEF came out byte for byte
+equal to R14's, sign-off gave SIGNOFF PASS with 30 checks, every own
+check passed, and @RELEASE_RESULT@ Release 1.0
+(R8's layout, commit 8b60aa0) is not signed off: its die was over the
+locked goal. The run records are in `runs/`.
 
 ## 1. Targets and results
 
 The following table sets the requirements' targets against the measured
-results. Figures come from @FIG_RUN@, with its own checks on the
+results. Figures come from run R15 (`runs/r15_release.rst`), `make signoff` from a fresh clone of commit f5b09a4 with a plain empty `build/`; they equal run R14's (`runs/r14_locked_die_routed.rst`, `runs/signoff.csv`, written by the sign-off command), with its own checks on the
 same build, unless the row says otherwise.
 
 | Target (requirements) | Limit | Measured | Source | State |
@@ -23,8 +32,8 @@ same build, unless the row says otherwise.
 | Function: output matches the reference model bit for bit | every word | 12 of 12 bench runs pass on the RTL, one of them in capture mode; gate simulation passes on the synthesized and final netlists (24 of 24) | sign-off bench, gatesim | met |
 | Throughput | 1 pixel per clock | 1.0 | sign-off bench `workload` and `tapmap` | met |
 | Latency, pixel in to pixel out | at most 1,216 clocks | 1,211 clocks, every pixel | sign-off bench | met |
-| Clock at the slow corner (1.08 V, 125 C) with 5% OCV | 6.172 ns, setup slack at least 0 | @SETUP@ ns worst setup slack (func mode) | sign-off slack | met |
-| Hold at the fast corner | slack at least 0 | @HOLD@ ns worst hold slack; removal and recovery met in every mode | sign-off slack | met |
+| Clock at the slow corner (1.08 V, 125 C) with 5% OCV | 6.172 ns, setup slack at least 0 | +0.199 ns worst setup slack (func mode) | sign-off slack | met |
+| Hold at the fast corner | slack at least 0 | +0.077 ns worst hold slack; removal and recovery met in every mode | sign-off slack | met |
 | Scan shift at 50 MHz | slack at least 0 | met in shift and capture modes | sign-off slack | met |
 | Clock uncertainty 185 ps setup, 50 ps hold | in the SDC | as limited | sign-off sdc | met |
 | Port budgets: input 4.0 ns, ready 4.0 ns, output 2.5 ns, scan 45% | in the SDC, from the mean clock arrival | as limited; port skew within the limits | sign-off sdc, clocks | met |
@@ -34,14 +43,14 @@ same build, unless the row says otherwise.
 | Starting utilization | 56% | 56.00% (57.86% placed) | own targets check | met |
 | Pins | input west, output east, scan south | as planned | own targets check | met |
 | Routing layers | Metal1 to TopMetal1, nothing on TopMetal2 | Metal2 to TopMetal1 signals; no TopMetal2 shape | sign-off routing, own TopMetal2 check | met |
-| Static IR drop | at most 3% per rail | @IR@ | sign-off ir, feed points at the chip grid's crossings | met |
+| Static IR drop | at most 3% per rail | 0.209% on VSS (2.5 mV), 0.133% on VDD (1.59 mV), 77.9 mW, typical corner | sign-off ir, feed points at the chip grid's crossings | met |
 | Via current of the power grid | the technology LEF's limit a cut | worst 0.0226 mA a cut of 0.4 mA (5.6%) | own via current check | met by the per-cut reading; 20 stacks over by the LEF reference's area reading (floorplan document, section 3.1) |
 | Hold buffers | under 2% of cell area | 1.342% | own hold-share check | met |
 | Macro clock advance | each macro inside the window its paths leave | every macro inside at slow and fast | own clock report | met |
 | DRC, LVS | no marker, no mismatch | 0 markers (kit's main rules), LVS clean | sign-off drc, lvs | met, extra rules not run |
 | Size | about 100,000 cells | 74,969 synthesized cells (65,047 logic), TAPS = 11, the top of its range | synthesis report | below the estimate |
 | Electrical | Liberty and SDC limits, a buffer at every port | met | sign-off electrical | met |
-| Power | (figure of merit) | @POWER@ mW on the bench workload, typical corner | sign-off power | -- |
+| Power | (figure of merit) | 77.9 mW on the bench workload, typical corner | sign-off power | -- |
 
 ## 2. Closed and open
 
@@ -60,11 +69,11 @@ The following table lists what is closed and what is open.
 | Crossings, structure, constraints, exceptions, clocks | closed | sign-off |
 | Die area and starting utilization at 56% | closed | run R14 (`runs/r14_locked_die_routed.rst`): the fifth attempt's layout R13o, R8's arrangement with 16.48 um channels between the edge rows' macros, routed in detail to 0 violations, closed by the ECO; 3,342,633 um2 at 56.00% |
 | Via current of the power grid | closed by the per-cut reading | own check `make check-via-em` (fails on two bad inputs, `make check-via-em-bad`); the LEF's cut values read in mA per cut, as the kit's process specification gives them; by the LEF reference's area reading 20 of about 5,200 stacks would be over (floorplan document, section 3.1) |
-| Hand-off views: GDS, netlists, LEF, Liberty and SPEF at three corners, SDC | closed | @VIEWS@ |
+| Hand-off views: GDS, netlists, LEF, Liberty and SPEF at three corners, SDC | closed | `make views` in R15; own view check passes (all ports within 1% of the flow's timing at every corner, largest difference 0.0069 ns); it fails on four corrupted copies (`make check-views-bad`) |
 | Integration notes' port and keep-out tables from the views | closed | `make integration-tables INTEGRATION_RUN=R14` (views of R14's layout; integration notes, sections 3 and 9) |
 | Hold register's full-flag reset | closed | `make hold-full`: sby proves that `xtc_pktdec` gives the same outputs out of reset with and without it; `make hold-full-bad` finds two bad copies (review row HF-1) |
 | Kit's extra DRC rules and density | not run | left out as at a release over 10,000 cells; a trial had not finished them in 40 minutes |
-| Release 1.1 | @REL11@ | @REL11_EVIDENCE@ |
+| Release 1.1 | @REL11@ | run R15 (`runs/r15_release.rst`): fresh clone of commit f5b09a4, plain empty `build/`, `make signoff` SIGNOFF PASS (30 checks), own checks pass, views built and checked; @REL11_RELEASE@ |
 | Release 1.0 | not signed off | R8's layout; run R11 ended SIGNOFF OPEN on the die-area goal. It stays buildable: commit 8b60aa0, `make signoff THREADS=10` from a fresh clone with an empty `build/` (run R12, `runs/r12_rebuild.rst`) |
 
 The RTL freeze is commit 3fec38d (`rtl/` has not changed since). After
@@ -93,7 +102,8 @@ the machine's synthesis, layout, simulation and equivalence tools
 | `make check-route-watch` | the route watcher, which stops a detailed route whose violations stop falling, on two logs of recorded pass counts: R13a's stall must be stopped, R8's passes must run out |
 | `make signoff` | every stage, then the whole sign-off run and the own checks |
 | `make views`, `make check-views`, `make check-views-bad` | the hand-off views in `build/views`; the own check of the views against the final netlist and the block's timing; the same check on corrupted copies, which it must fail |
-| `make integration-tables INTEGRATION_RUN=Rn` | the port tables and the keep-out table of the integration notes (`doc/integration_ports.rst`, `doc/integration_keepout.rst`, generated), from `build/views`, the own view check's figures and `build/xtc/6_final.def`; `make views` and `make check-views` first, and the run's row in `runs/runs.rst` |
+| `make signoff-ports SIGNOFF_PORTS_RUN=Rn` | sign-off's port figures of a run (`checks/views/signoff_ports_rn.tsv`, generated) from the timing tables of its whole sign-off run in `build/signoff/xtc` |
+| `make integration-tables INTEGRATION_RUN=Rn INTEGRATION_SIGNOFF=checks/views/signoff_ports_rn.tsv` | the port tables and the keep-out table of the integration notes (`doc/integration_ports.rst`, `doc/integration_keepout.rst`, generated), from `build/views`, the own view check's figures, sign-off's port figures and `build/xtc/6_final.def`; `make views` and `make check-views` first, and the run's row in `runs/runs.rst` |
 | `make bench` | sign-off's lock, design, bench, mutants and coverage checks, then `make bench-checks` and `make bench-broken` |
 | `make bench-checks` | every bench entry of `design.json` again, with the assertions of `tb/xtc_checks.sv` bound into the design |
 | `make bench-broken` | the bench on five broken RTL copies, each of which its check must catch |
