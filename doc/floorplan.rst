@@ -240,10 +240,11 @@ R5g's macros; register file in ten kept bit    global route came within 258 trac
 slices; line buffer in face-to-face pairs      (none short); setup 1.9 to 4.5 ns short at
 with a channel each; front end outside the     global route (R9b's failed), cells of one
 channels (R9a to R9f)                          cone placed on both sides of a macro
-the fallback arrangement with 16.48 um         global route came within one gcell edge
-channels between the edge rows' macros, on     (one track) of the route gate at the 5%
-the locked die at 56.00% (R13a to R13q,        derate, setup and hold met at global
-section 7)                                     route (R13m); not routed in detail
+the fallback arrangement with 16.48 um         global route within one or two gcell
+channels between the edge rows' macros, on     edges of the 5% derate, none short of
+the locked die at 56.00% (R13a to R13q,        free tracks (R13m, R13o); routed in
+section 7)                                     detail and closed in run R14 (R13o):
+                                               release 1.1's layout
 =============================================  ==========================================
 
 The causes are two. The window register file needs 948,727 um2 of rows at

@@ -9,7 +9,8 @@ R15: release 1.1 from a fresh clone
 Run R15 rebuilt release 1.1's layout (run record R14) from a fresh clone
 of commit f5b09a4 whose ``build/`` was a plain empty folder, ran the
 whole sign-off and the own checks on it, built and checked the hand-off
-views, and ran the release sign-off. @OUTCOME@
+views, and ran the release sign-off. Every check passed: release 1.1
+is signed off.
 
 1. Commands
 ===========
@@ -22,9 +23,9 @@ route. ``CPUS`` pinned each run to its cores.
 Command                                                Cores        Wall time     Result
 =====================================================  ===========  ============  ==========================
 ``make signoff CPUS=0-7``                              0 to 7       36 min        SIGNOFF PASS, 30 checks;
-                                                                                 own checks pass
+                                                                                  own checks pass
 ``make views check-views check-views-bad CPUS=8-14``   8 to 14      1 min         pass; four bad copies fail
-``signoff run signoff/xtc.toml --release -j 8``        0 to 7       @T_RELEASE@   @R_RELEASE@
+``signoff run signoff/xtc.toml --release -j 8``        0 to 7       32 min        SIGNOFF PASS, 30 checks
 =====================================================  ===========  ============  ==========================
 
 ``make signoff`` ran every stage from synthesis (13:38:54) to the GDS
@@ -96,7 +97,17 @@ Figures: setup +0.199 ns, hold +0.077 ns, power 77.934 mW, die
 1,088,709 um2, wire 7.304 m, 74,969 synthesized cells, latency 1,211
 clocks, 1 pixel a clock.
 
-@RELEASE@
+The release sign-off (``signoff run signoff/xtc.toml --release -j 8``,
+14:18 to 14:50) ran every check again with the release bars and gave:
+
+::
+
+    SIGNOFF PASS xtc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its report has verdict PASS with release true and no check left out. Its
+figures equal those above. Its one release note: the kit's extra DRC
+rules were not run, since the release has over 10,000 cells
+(``[decks] extra_rules = false``, as at release 1.0).
 
 4. Own checks
 =============

@@ -17,15 +17,19 @@ utilization 56.00%). Run R15 rebuilt it from a fresh clone of that commit
 with a plain empty `build/` (`make signoff`, 8 threads and 7 for the
 detailed route, 36 minutes): every layout DEF came out byte for byte
 equal to R14's, sign-off gave SIGNOFF PASS with 30 checks, every own
-check passed, and @RELEASE_RESULT@ Release 1.0
+check passed, and the release sign-off (`signoff run signoff/xtc.toml
+--release`, 32 minutes) gave SIGNOFF PASS with 30 checks. Release 1.0
 (R8's layout, commit 8b60aa0) is not signed off: its die was over the
 locked goal. The run records are in `runs/`.
 
 ## 1. Targets and results
 
 The following table sets the requirements' targets against the measured
-results. Figures come from run R15 (`runs/r15_release.rst`), `make signoff` from a fresh clone of commit f5b09a4 with a plain empty `build/`; they equal run R14's (`runs/r14_locked_die_routed.rst`, `runs/signoff.csv`, written by the sign-off command), with its own checks on the
-same build, unless the row says otherwise.
+results. Figures come from run R15 (`runs/r15_release.rst`): `make
+signoff` from a fresh clone of commit f5b09a4 with a plain empty
+`build/`, with its own checks on the same build, unless the row says
+otherwise. They equal run R14's (`runs/r14_locked_die_routed.rst`;
+`runs/signoff.csv` holds them, written by the sign-off command).
 
 | Target (requirements) | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -73,7 +77,7 @@ The following table lists what is closed and what is open.
 | Integration notes' port and keep-out tables from the views | closed | `make integration-tables INTEGRATION_RUN=R14` (views of R14's layout; integration notes, sections 3 and 9) |
 | Hold register's full-flag reset | closed | `make hold-full`: sby proves that `xtc_pktdec` gives the same outputs out of reset with and without it; `make hold-full-bad` finds two bad copies (review row HF-1) |
 | Kit's extra DRC rules and density | not run | left out as at a release over 10,000 cells; a trial had not finished them in 40 minutes |
-| Release 1.1 | @REL11@ | run R15 (`runs/r15_release.rst`): fresh clone of commit f5b09a4, plain empty `build/`, `make signoff` SIGNOFF PASS (30 checks), own checks pass, views built and checked; @REL11_RELEASE@ |
+| Release 1.1 | signed off | run R15 (`runs/r15_release.rst`): fresh clone of commit f5b09a4, plain empty `build/`, `make signoff` SIGNOFF PASS (30 checks), own checks pass, views built and checked; `signoff run signoff/xtc.toml --release` SIGNOFF PASS (30 checks, report verdict PASS with release true); the kit's extra DRC rules were not run, as sign-off's release note says for a release over 10,000 cells |
 | Release 1.0 | not signed off | R8's layout; run R11 ended SIGNOFF OPEN on the die-area goal. It stays buildable: commit 8b60aa0, `make signoff THREADS=10` from a fresh clone with an empty `build/` (run R12, `runs/r12_rebuild.rst`) |
 
 The RTL freeze is commit 3fec38d (`rtl/` has not changed since). After
