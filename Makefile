@@ -232,7 +232,7 @@ test:
 	$(MAKE) --no-print-directory check-budget-bad
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check-targets check-targets-bad
-	$(MAKE) --no-print-directory check-route-watch
+	$(MAKE) --no-print-directory check-route-watch check-route-gate
 	$(MAKE) --no-print-directory final flow-status
 	$(MAKE) --no-print-directory check-clock check-hold check-tm2
 	$(MAKE) --no-print-directory equiv

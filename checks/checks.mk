@@ -19,7 +19,7 @@ YOSYS         ?= yosys
 include tools/equiv/equiv.mk
 
 .PHONY: scan-flush reset-x reset-x-rtl reset-x-synth hold-full hold-full-bad \
-        check-via-em check-via-em-bad check-route-watch
+        check-via-em check-via-em-bad check-route-watch check-route-gate
 
 # Layout netlist
 # Written from the database by the router, without fill or tap cells.
@@ -143,3 +143,9 @@ check-route-watch:
 	    --report $(WATCH_BAD)/r8.rpt --poll 0.05 > /dev/null
 	@test ! -f $(WATCH_BAD)/r8.stop || { echo "route watch: R8's passes were stopped, they must run"; exit 1; }
 	@echo "route watch: R8's passes ran to their end as they should"
+
+# The route gate's reading of the router's overflow figures on three
+# recorded texts (checks/route_gate/cases.tcl): R13o's passes, R13g's 75
+# edges short of tracks stop it, and a text with no figure is an error.
+check-route-gate:
+	@tclsh checks/route_gate/cases.tcl

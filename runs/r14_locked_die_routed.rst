@@ -51,7 +51,10 @@ condition changed:
   fewer edges than the router counts (design review row PR-13).
 - Now: no gcell edge short of free tracks, by the router's own count
   (GRT-9010, or the last round's GRT-9038), read from what the router
-  printed. Text without that figure fails the gate.
+  printed. Text without that figure fails the gate. ``make
+  check-route-gate`` reads three recorded texts: R13o's passes, R13g's
+  last round (75 edges short of tracks) stops the gate, and a text
+  without the figure is an error.
 - Every edge over the 5% derate is listed with its gcell, its capacity
   and usage, and for each layer of its direction the tracks that cross
   the gcell and the listed nets with a guide there

@@ -100,10 +100,11 @@ the machine's synthesis, layout, simulation and equivalence tools
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test (`.ci/run` calls it): locked files, the bench on the RTL with mutants and coverage, the bench's assertions in runs of every bench entry and on broken RTL copies, synthesis, floorplan and placement, the budget script on two bad boundary tables, the early sign-off check on the placed DEF, the floorplan and scan targets, the route watcher's check, clock tree, global and detailed routing, ECO and GDS, the flow's status, the clock, hold-buffer and TopMetal2 checks, equivalence of the synthesized and final netlists with the RTL, the formal proof of the hold register's full-flag reset and its two bad copies, the scan-chain flush and the four-state reset run |
+| `make test` | the CI test (`.ci/run` calls it): locked files, the bench on the RTL with mutants and coverage, the bench's assertions in runs of every bench entry and on broken RTL copies, synthesis, floorplan and placement, the budget script on two bad boundary tables, the early sign-off check on the placed DEF, the floorplan and scan targets, the route watcher's and the route gate's checks, clock tree, global and detailed routing, ECO and GDS, the flow's status, the clock, hold-buffer and TopMetal2 checks, equivalence of the synthesized and final netlists with the RTL, the formal proof of the hold register's full-flag reset and its two bad copies, the scan-chain flush and the four-state reset run |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | one stage and what it needs; a stage is redone only when the content of its inputs changes |
 | `make check-via-em`, `make check-via-em-bad` | after `make signoff`: each power-grid via's current from sign-off's power analysis against the technology LEF's limit for its cuts; the same check on two bad inputs, which it must fail |
 | `make check-route-watch` | the route watcher, which stops a detailed route whose violations stop falling, on two logs of recorded pass counts: R13a's stall must be stopped, R8's passes must run out |
+| `make check-route-gate` | the route gate's reading of the router's overflow figures on three recorded texts: R13o's must pass, R13g's 75 edges short of tracks must stop it, a text without the figure must be an error |
 | `make signoff` | every stage, then the whole sign-off run and the own checks |
 | `make views`, `make check-views`, `make check-views-bad` | the hand-off views in `build/views`; the own check of the views against the final netlist and the block's timing; the same check on corrupted copies, which it must fail |
 | `make signoff-ports SIGNOFF_PORTS_RUN=Rn` | sign-off's port figures of a run (`checks/views/signoff_ports_rn.tsv`, generated) from the timing tables of its whole sign-off run in `build/signoff/xtc` |
