@@ -20,7 +20,11 @@ equal to R14's, sign-off gave SIGNOFF PASS with 30 checks, every own
 check passed, and the release sign-off (`signoff run signoff/xtc.toml
 --release`, 32 minutes) gave SIGNOFF PASS with 30 checks. Release 1.0
 (R8's layout, commit 8b60aa0) is not signed off: its die was over the
-locked goal. The run records are in `runs/`.
+locked goal. Commits after f5b09a4 change documents and own checks
+only; the layout stages' inputs are those of f5b09a4, and a CI rehearsal
+of commit 43b88fc (fresh clone, empty HOME, `.ci/run`) reused every
+layout stage and passed: test 13 of 13, 424 s. The run records are in
+`runs/`.
 
 ## 1. Targets and results
 
