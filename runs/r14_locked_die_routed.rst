@@ -77,6 +77,11 @@ R13o's two edges over the derate, and R13m's one:
 All three lie in the lane B band. The router counted 0 edges short of
 free tracks in both.
 
+R13o's congestion map after global route (its two edges over the
+derate in red, in the lane B band):
+
+.. image:: r14/congestion_r13o.png
+
 3. Global route and the gate
 ============================
 
