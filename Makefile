@@ -76,6 +76,7 @@ include flow/backend.mk
 # Netlist checks: equivalence, scan flush, four-state reset
 include checks/checks.mk
 include flow/views.mk
+include flow/eco1.mk
 
 # Early sign-off
 # Constraints in every mode and corner, on the synthesized netlist. The

@@ -1,0 +1,105 @@
+# ===========================================================================
+# xtc_eco1.toml : sign-off configuration of release 1.2, functional ECO 1
+#                 (diffusion enable) on release 1.1's routed database
+# ===========================================================================
+
+# The same limits, modes, views, scan and crossing entries as release 1.1's
+# configuration (xtc.toml); the design is the patched copy that make builds
+# from eco/eco1.patch, and the layout is the ECO's.
+
+include = ["signoff/xtc.limits.toml", "signoff/xtc_power.toml"]
+design  = "eco/design_eco1.json"
+
+# Modes
+# Each mode reads the case file for its test inputs, then its timing. The
+# flow reads constraints/xtc_func.sdc alone, with scan_en and test_mode free.
+[[mode]]
+name = "func"
+sdc  = ["constraints/xtc_case.sdc", "constraints/xtc_func.sdc"]
+vars = { CASE_SCAN_EN = "0", CASE_TEST_MODE = "0" }
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/xtc_case.sdc", "constraints/xtc_test.sdc"]
+vars = { CASE_SCAN_EN = "0", CASE_TEST_MODE = "1" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/xtc_case.sdc", "constraints/xtc_test.sdc"]
+vars = { CASE_SCAN_EN = "1", CASE_TEST_MODE = "1" }
+
+# Built files
+[files]
+synth = "build/xtc_eco1/synth.v"
+def   = "build/xtc_eco1/6_final.def"
+gds   = "build/xtc_eco1/6_final.gds"
+
+# Platform views
+# The layout is made with the kit's own technology and cell LEF, whose
+# TopMetal1 via rule the power grid uses; the flow platform's copy lacks it.
+[platform]
+lef = [
+    "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+    "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef",
+]
+
+# Decks
+# Over 10,000 cells the release itself leaves the kit's extra rules out.
+# A trial run on the first routed layout had not finished them after 40
+# minutes, so every run here leaves them out too.
+[decks]
+extra_rules = false
+
+# Memories
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the layout swaps every flop for its scan twin and stitches eight chains after the first global placement; the RTL ties scan_out to 0"
+
+# Scan ports in func
+# The func SDC gives the chain ports 45% of the period, as in the test
+# modes, so that the flow repairs shift paths; the entry states that budget.
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["func"]
+input_pct  = [0, 45]
+output_pct = [0, 45]
+
+# Reset
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "rst_n is an asynchronous input, asserted at once and released through the two-flop synchronizer u_rst"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["capture", "shift"]
+reason = "in test mode the synchronizer is bypassed: the tester drives rst_n to the registers directly, and it is timed as a port at 45% of the period"
+
+# Frozen layout
+# Release 1.1's final database is the start. Its cells stay where they are,
+# and ports, pin shapes, pin order, die and core are unchanged. The clock
+# tree is not kept, since it gains the new flops as sinks (run record lists
+# them).
+[frozen]
+start  = "build/xtc/6_final.def"
+keep   = ["placement", "ports", "pins", "pin_order", "outline"]
+except = ["FILLER_*"]
+reason = "every gap of release 1.1's rows holds a fill cell, so each ECO cell takes the place of the fill cells where it goes"
+
+# ECO goals
+# The ECO's own estimate is the cells that it copies from its synthesis
+# (ECO run record); at most twice that may be added, repair included.
+[[goal]]
+figure = "cells_moved"
+max = 0
