@@ -77,6 +77,7 @@ include flow/backend.mk
 include checks/checks.mk
 include flow/views.mk
 include flow/eco1.mk
+include eco/eco1_bench.mk
 
 # Early sign-off
 # Constraints in every mode and corner, on the synthesized netlist. The
