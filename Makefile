@@ -78,6 +78,7 @@ include checks/checks.mk
 include flow/views.mk
 include flow/eco1.mk
 include eco/eco1_bench.mk
+include checks/eco1_checks.mk
 
 # Early sign-off
 # Constraints in every mode and corner, on the synthesized netlist. The

@@ -52,3 +52,85 @@ $(ECO1_BUILD)/synth.v: $(ECO1_BUILD)/synth.key $(ECO1_SRC)/applied | check-tools
 	    || { tail -n 30 $(ECO1_BUILD)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(ECO1_BUILD)/synth.log
 	@head -n 12 $(ECO1_BUILD)/reports/synth_area.rpt
+
+# Plan of the change
+# eco_diff.py compares release 1.1's final netlist with the ECO's
+# synthesis and writes the plan that the ECO stage carries out, with its
+# report (registers added, pins moved, cones copied, the estimate of cells
+# added, and the check of the plan by simulation).
+ECO1_START   = $(DESIGN_BUILD)/6_final
+ECO1_REPORTS = $(ECO1_BUILD)/reports
+ECO1_LIBERTY = $(filter %.lib,$(SLOW_VIEWS))
+ECO1_TWINS   = sg13g2_dfrbp_1=sg13g2_sdfrbp_1 sg13g2_dfrbp_2=sg13g2_sdfrbp_2 \
+               sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2=sg13g2_sdfrbpq_2
+
+.PHONY: eco1-plan eco1-place
+
+eco1-plan: $(ECO1_BUILD)/eco1_plan.tcl
+
+$(ECO1_BUILD)/eco1_plan.key: $(ECO1_BUILD)/synth.v $(ECO1_START).v FORCE
+	$(call content_key,$@,$(ECO1_BUILD)/synth.v $(ECO1_START).v $(ECO1_START).def \
+	    $(FLOW_DIR)/lib/eco_diff.py $(FLOW_DIR)/lib/eco_netlist.py $(ECO1_LIBERTY),$(ECO1_TWINS))
+
+$(ECO1_BUILD)/eco1_plan.tcl: $(ECO1_BUILD)/eco1_plan.key
+	@mkdir -p $(ECO1_REPORTS)
+	@echo "eco1 plan, report in $(ECO1_REPORTS)/eco1_diff.rpt"
+	@python3 $(FLOW_DIR)/lib/eco_diff.py --start $(ECO1_START).v --start-def $(ECO1_START).def \
+	    --target $(ECO1_BUILD)/synth.v --liberty $(ECO1_LIBERTY) --scan-twin $(ECO1_TWINS) \
+	    --hold scan_en=0 test_mode=0 --plan $@.new --report $(ECO1_REPORTS)/eco1_diff.rpt
+	@mv $@.new $@
+	@head -n 10 $(ECO1_REPORTS)/eco1_diff.rpt
+
+# The ECO's layout stages
+# The same settings, thread count and router as release 1.1's stages,
+# working in ECO1_BUILD.
+ECO1_ENV = $(LAYOUT_ENV) RESULTS=$(ECO1_BUILD) REPORTS=$(ECO1_REPORTS)
+ECO1_INPUTS = $(BACKEND_INPUTS) $(FLOW_DIR)/eco1.mk
+
+# Patch and placement
+eco1-place: $(ECO1_BUILD)/6_1_eco1.odb
+
+$(ECO1_BUILD)/6_1_eco1.key: $(ECO1_BUILD)/eco1_plan.tcl $(ECO1_START).odb FORCE
+	$(call content_key,$@,$(ECO1_BUILD)/eco1_plan.tcl $(ECO1_START).odb $(BLOCK_DIR)/eco1.tcl \
+	    $(FLOW_DIR)/lib/eco_patch.tcl $(ECO1_INPUTS),$(BACKEND_SETTINGS))
+
+$(ECO1_BUILD)/6_1_eco1.odb $(ECO1_BUILD)/6_1_eco1.def &: $(ECO1_BUILD)/6_1_eco1.key | check-tools
+	@echo "6_1_eco1 of $(DESIGN), log in $(ECO1_BUILD)/6_1_eco1.log"
+	@mkdir -p $(ECO1_REPORTS)
+	@$(ECO1_ENV) ECO_START=$(ECO1_START).odb ECO_PLAN=$(ECO1_BUILD)/eco1_plan.tcl \
+	    $(PNR_RUN) $(BLOCK_DIR)/eco1.tcl > $(ECO1_BUILD)/6_1_eco1.log 2>&1 \
+	    || { tail -n 30 $(ECO1_BUILD)/6_1_eco1.log; exit 1; }
+	@head -n 12 $(ECO1_REPORTS)/6_1_eco1.rpt
+
+# Detailed route of the changed nets, antennas, fill, extracted timing
+.PHONY: eco1-route
+eco1-route: $(ECO1_BUILD)/6_2_eco1_route.odb
+
+$(ECO1_BUILD)/6_2_eco1_route.key: private override THREADS := $(ROUTE_THREADS)
+$(ECO1_BUILD)/6_2_eco1_route.key: $(ECO1_BUILD)/6_1_eco1.odb FORCE
+	$(call content_key,$@,$< $(FLOW_DIR)/lib/eco_route.tcl $(ECO1_INPUTS),$(BACKEND_SETTINGS))
+
+$(ECO1_BUILD)/6_2_eco1_route.odb: private override THREADS := $(ROUTE_THREADS)
+$(ECO1_BUILD)/6_2_eco1_route.odb $(ECO1_BUILD)/6_2_eco1_route.def &: $(ECO1_BUILD)/6_2_eco1_route.key | check-tools
+	@echo "6_2_eco1_route of $(DESIGN) at $(THREADS) threads, log in $(ECO1_BUILD)/6_2_eco1_route.log"
+	@$(ECO1_ENV) ECO_INPUT=$(ECO1_BUILD)/6_1_eco1.odb ECO_OUTPUT=$(ECO1_BUILD)/6_2_eco1_route \
+	    $(PNR_RUN) $(FLOW_DIR)/lib/eco_route.tcl > $(ECO1_BUILD)/6_2_eco1_route.log 2>&1 \
+	    || { tail -n 30 $(ECO1_BUILD)/6_2_eco1_route.log; exit 1; }
+	@cat $(ECO1_BUILD)/6_2_eco1_route.status
+
+# Final views of the ECO
+# The last ECO stage's database, filled, as DEF, netlist and merged GDS.
+ECO1_LAST  = $(ECO1_BUILD)/6_2_eco1_route
+ECO1_FINAL = $(ECO1_BUILD)/6_final.odb $(ECO1_BUILD)/6_final.def $(ECO1_BUILD)/6_final.v $(ECO1_BUILD)/6_final.gds
+
+.PHONY: eco1
+eco1: $(ECO1_BUILD)/6_final.gds
+
+$(ECO1_BUILD)/6_final.key: $(ECO1_LAST).odb FORCE
+	$(call content_key,$@,$< $(FLOW_DIR)/lib/eco_final.tcl $(FLOW_DIR)/lib/merge_gds.py $(ECO1_INPUTS),$(BACKEND_SETTINGS))
+
+$(ECO1_FINAL) &: $(ECO1_BUILD)/6_final.key | check-tools
+	@echo "6_final of $(DESIGN) with ECO 1, log in $(ECO1_BUILD)/6_final.log"
+	@$(ECO1_ENV) ECO_INPUT=$(ECO1_LAST).odb $(PNR_RUN) $(FLOW_DIR)/lib/eco_final.tcl > $(ECO1_BUILD)/6_final.log 2>&1 \
+	    || { tail -n 30 $(ECO1_BUILD)/6_final.log; exit 1; }
+	@grep -h "^merge:" $(ECO1_BUILD)/6_final.log

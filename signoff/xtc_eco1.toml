@@ -89,13 +89,16 @@ reason = "in test mode the synchronizer is bypassed: the tester drives rst_n to 
 # Frozen layout
 # Release 1.1's final database is the start. Its cells stay where they are,
 # and ports, pin shapes, pin order, die and core are unchanged. The clock
-# tree is not kept, since it gains the new flops as sinks (run record lists
-# them).
+# tree is not kept, since it gains the new flops as sinks (the ECO's run
+# record lists them). Fill cells make way for the ECO's cells; the frozen
+# check leaves fill out of placement (a trial with except = ["FILLER_*"]
+# failed as an entry that matches no change, with cells_added 35, the
+# ECO's cells alone), so the fill that the ECO removed and put back is
+# counted by the ECO stage's own report instead.
 [frozen]
 start  = "build/xtc/6_final.def"
 keep   = ["placement", "ports", "pins", "pin_order", "outline"]
-except = ["FILLER_*"]
-reason = "every gap of release 1.1's rows holds a fill cell, so each ECO cell takes the place of the fill cells where it goes"
+reason = "ECO 1 adds cells in free sites of release 1.1's routed database and moves none"
 
 # ECO goals
 # The ECO's own estimate is the cells that it copies from its synthesis

@@ -1,0 +1,237 @@
+# ===========================================================================
+# eco_patch.tcl : procedures that carry out an ECO plan on a routed database
+# ===========================================================================
+
+# The plan (written by eco_diff.py) is a Tcl file of four commands:
+#   eco_net NAME                     a new net
+#   eco_cell NAME MASTER X Y KIND    a new cell, its target location in um
+#   eco_connect CELL PIN NET         a pin to a net (moved if connected)
+#   eco_scan FLOP LIKE               a new flop into a scan chain
+# Every object is found by name; a name that is missing stops the ECO.
+# The procedures record what they change in ::eco (a dict).
+
+set ::eco [dict create nets {} cells {} touched {} moved_pins {} scan {}]
+
+proc eco_block {} {
+    return [ord::get_db_block]
+}
+
+proc eco_find_net {name} {
+    set net [[eco_block] findNet $name]
+    if {$net eq "NULL"} {
+        error "eco: no net $name"
+    }
+    return $net
+}
+
+proc eco_find_inst {name} {
+    set inst [[eco_block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco: no cell $name"
+    }
+    return $inst
+}
+
+proc eco_net {name} {
+    if {[[eco_block] findNet $name] ne "NULL"} {
+        error "eco: net $name exists already"
+    }
+    odb::dbNet_create [eco_block] $name
+    dict lappend ::eco nets $name
+}
+
+proc eco_cell {name master x y kind} {
+    set block [eco_block]
+    if {[$block findInst $name] ne "NULL"} {
+        error "eco: cell $name exists already"
+    }
+    set lib_master [[ord::get_db] findMaster $master]
+    if {$lib_master eq "NULL"} {
+        error "eco: no master $master"
+    }
+    set inst [odb::dbInst_create $block $lib_master $name]
+    set dbu [$block getDbUnitsPerMicron]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setOrient R0
+    $inst setPlacementStatus PLACED
+    dict lappend ::eco cells [list $name $master $kind $x $y]
+}
+
+proc eco_touch {net} {
+    if {$net ne "NULL" && ![$net isSpecial]} {
+        dict lappend ::eco touched [$net getName]
+    }
+}
+
+proc eco_connect {cell pin net_name} {
+    set inst  [eco_find_inst $cell]
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "eco: no pin $pin on $cell"
+    }
+    set net [eco_find_net $net_name]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        if {[$old getName] eq $net_name} {
+            return
+        }
+        eco_touch $old
+        $iterm disconnect
+        dict lappend ::eco moved_pins [list $cell $pin [$old getName] $net_name]
+    }
+    $iterm connect $net
+    eco_touch $net
+}
+
+# Scan chains of the block, traced from each scan-in port through the SCD
+# pins: a list of chains, each a list of flops in shift order. The port
+# drives a buffer (scan.tcl), whose output reaches the first flop.
+proc eco_scan_load {net} {
+    # The SCD pin that the net reaches, directly or through the buffers,
+    # delay cells and inverter pairs that repair put on the shift path.
+    # Each entry of the search holds a net and its inversion count.
+    set found {}
+    set queue [list [list $net 0]]
+    set seen {}
+    while {[llength $queue] > 0} {
+        lassign [lindex $queue 0] current parity
+        set queue [lrange $queue 1 end]
+        if {[lsearch -exact $seen $current] >= 0 || [llength $seen] > 200} {
+            continue
+        }
+        lappend seen $current
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                if {$parity % 2 == 0} {
+                    lappend found $inst
+                }
+            } elseif {[eco_is_buffer $inst]} {
+                lappend queue [list [eco_output_net $inst] $parity]
+            } elseif {[regexp {^sg13g2_inv_} $master] && $parity < 4} {
+                lappend queue [list [eco_output_net $inst] [expr {$parity + 1}]]
+            }
+        }
+    }
+    if {[llength $found] > 1} {
+        error "eco: net [$net getName] reaches [llength $found] scan inputs"
+    }
+    return [lindex $found 0]
+}
+
+proc eco_is_buffer {inst} {
+    return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
+}
+
+proc eco_output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc eco_trace_chains {} {
+    set block  [eco_block]
+    set chains {}
+    for {set chain 0} {$chain < $::scan_chain_count} {incr chain} {
+        set net [[$block findBTerm "$::scan_in_port\[$chain\]"] getNet]
+        set flops {}
+        while {[set next [eco_scan_load $net]] ne {}} {
+            lappend flops $next
+            set net [[$next findITerm Q] getNet]
+            if {[llength $flops] > 100000} {
+                error "eco: scan chain $chain does not end"
+            }
+        }
+        if {[llength $flops] == 0} {
+            error "eco: scan chain $chain has no flop"
+        }
+        lappend chains $flops
+    }
+    return $chains
+}
+
+# A new flop goes into the chain of the nearest flop among the shortest
+# chains that have no new flop yet, right after that flop (never after a
+# chain's last flop, so that the scan-out side stays as stitched).
+proc eco_scan {flop like} {
+    set inst [eco_find_inst $flop]
+    if {![info exists ::eco_chains]} {
+        set ::eco_chains [eco_trace_chains]
+        set ::eco_chains_used {}
+    }
+    set lengths {}
+    foreach chain $::eco_chains {
+        lappend lengths [llength $chain]
+    }
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    lassign [eco_centre $inst] x y
+    set best {}
+    for {set index 0} {$index < [llength $::eco_chains]} {incr index} {
+        set chain [lindex $::eco_chains $index]
+        if {[llength $chain] != $shortest || [lsearch $::eco_chains_used $index] >= 0} {
+            continue
+        }
+        foreach member [lrange $chain 0 end-1] {
+            lassign [eco_centre $member] mx my
+            set distance [expr {abs($mx - $x) + abs($my - $y)}]
+            if {$best eq {} || $distance < [lindex $best 0]} {
+                set best [list $distance $index $member]
+            }
+        }
+    }
+    if {$best eq {}} {
+        error "eco: no scan chain left for $flop (chain lengths $lengths, used $::eco_chains_used)"
+    }
+    lassign $best distance index member
+    set chain    [lindex $::eco_chains $index]
+    set position [lsearch -exact $chain $member]
+    set follower [lindex $chain [expr {$position + 1}]]
+    # The new flop takes the follower's scan input net, with any hold cells
+    # on it, and the follower reads the new flop's Q.
+    set follower_scd [[$follower findITerm SCD] getNet]
+    set new_q        [[$inst findITerm Q] getNet]
+    eco_connect [$follower getName] SCD [$new_q getName]
+    eco_connect $flop SCD [$follower_scd getName]
+    lset ::eco_chains $index [linsert $chain [expr {$position + 1}] $inst]
+    lappend ::eco_chains_used $index
+    dict lappend ::eco scan [list $flop $index [$member getName] [$follower getName] \
+        [llength [lindex $::eco_chains $index]] [expr {$distance / 1000.0}]]
+}
+
+proc eco_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Chain report in the layout's format (3_place_scan.rpt): count, first and
+# last flop of each chain after the ECO.
+proc eco_write_chain_report {path} {
+    set chains [eco_trace_chains]
+    set handle [open $path w]
+    puts $handle "Scan chains of [[eco_block] getName] after the ECO, traced from the scan-in ports"
+    puts $handle ""
+    puts $handle [format "%-6s %7s %12s  %-40s %s" chain flops "length_um" first last]
+    set index 0
+    foreach chain $chains {
+        set length 0.0
+        set last_xy {}
+        foreach inst $chain {
+            set xy [eco_centre $inst]
+            if {$last_xy ne {}} {
+                set length [expr {$length + (abs([lindex $xy 0] - [lindex $last_xy 0]) + abs([lindex $xy 1] - [lindex $last_xy 1])) / 1000.0}]
+            }
+            set last_xy $xy
+        }
+        puts $handle [format "%-6d %7d %12.0f  %-40s %s" $index [llength $chain] $length \
+            [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+        incr index
+    }
+    close $handle
+}
