@@ -118,9 +118,30 @@ $(ECO1_BUILD)/6_2_eco1_route.odb $(ECO1_BUILD)/6_2_eco1_route.def &: $(ECO1_BUIL
 	    || { tail -n 30 $(ECO1_BUILD)/6_2_eco1_route.log; exit 1; }
 	@cat $(ECO1_BUILD)/6_2_eco1_route.status
 
+# Repair that moves no start cell
+# At the slow and fast corners, on the routed ECO with its extraction: the
+# ECO's cells are sized and its nets buffered, start cells and nets are
+# dont_touch (flow/lib/eco_repair.tcl). The stage's report lists what it
+# added or changed.
+.PHONY: eco1-repair
+eco1-repair: $(ECO1_BUILD)/6_3_eco1_repair.odb
+
+$(ECO1_BUILD)/6_3_eco1_repair.key: private override THREADS := $(ROUTE_THREADS)
+$(ECO1_BUILD)/6_3_eco1_repair.key: $(ECO1_BUILD)/6_2_eco1_route.odb FORCE
+	$(call content_key,$@,$< $(FLOW_DIR)/lib/eco_repair.tcl $(FLOW_DIR)/lib/hold_sinks.tcl $(ECO1_INPUTS),$(BACKEND_SETTINGS))
+
+$(ECO1_BUILD)/6_3_eco1_repair.odb: private override THREADS := $(ROUTE_THREADS)
+$(ECO1_BUILD)/6_3_eco1_repair.odb $(ECO1_BUILD)/6_3_eco1_repair.def &: $(ECO1_BUILD)/6_3_eco1_repair.key | check-tools
+	@echo "6_3_eco1_repair of $(DESIGN) at $(THREADS) threads, log in $(ECO1_BUILD)/6_3_eco1_repair.log"
+	@$(ECO1_ENV) ECO_INPUT=$(ECO1_BUILD)/6_2_eco1_route ECO_OUTPUT=$(ECO1_BUILD)/6_3_eco1_repair \
+	    ECO_PLAN=$(ECO1_BUILD)/eco1_plan.tcl $(PNR_RUN) $(FLOW_DIR)/lib/eco_repair.tcl \
+	    > $(ECO1_BUILD)/6_3_eco1_repair.log 2>&1 \
+	    || { tail -n 30 $(ECO1_BUILD)/6_3_eco1_repair.log; exit 1; }
+	@cat $(ECO1_BUILD)/6_3_eco1_repair.status
+
 # Final views of the ECO
 # The last ECO stage's database, filled, as DEF, netlist and merged GDS.
-ECO1_LAST  = $(ECO1_BUILD)/6_2_eco1_route
+ECO1_LAST  = $(ECO1_BUILD)/6_3_eco1_repair
 ECO1_FINAL = $(ECO1_BUILD)/6_final.odb $(ECO1_BUILD)/6_final.def $(ECO1_BUILD)/6_final.v $(ECO1_BUILD)/6_final.gds
 
 .PHONY: eco1

@@ -101,8 +101,14 @@ keep   = ["placement", "ports", "pins", "pin_order", "outline"]
 reason = "ECO 1 adds cells in free sites of release 1.1's routed database and moves none"
 
 # ECO goals
-# The ECO's own estimate is the cells that it copies from its synthesis
-# (ECO run record); at most twice that may be added, repair included.
+# The ECO's own estimate is the 35 cells of its plan: 3 registers, 31
+# gates copied from its synthesis and 1 buffer copied beside the moved
+# loads (eco_diff.py's report, eco1_diff.rpt). At most twice that may be
+# added, repair included. No cell of release 1.1 moves.
+[[goal]]
+figure = "cells_added"
+max = 70
+
 [[goal]]
 figure = "cells_moved"
 max = 0

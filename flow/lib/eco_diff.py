@@ -35,6 +35,10 @@ import sys
 
 import eco_netlist as en
 
+# The kit's Liberty allows a fan-out of 8; a start net that has 8 loads
+# takes a new one only if no other copy of it has room.
+MAX_FANOUT = 8
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
@@ -108,6 +112,7 @@ class Derivation:
         self.anchor = {}
         self.counter = 0
         self.check_passed = False
+        self.added_loads = {}
         self.check_lines = []
         self.dead = []
 
@@ -341,9 +346,9 @@ class Derivation:
             if nearest is None:
                 self.errors.append("no flop of the start on the clock of %s" % name)
                 continue
-            pins["CLK"] = start_regs[nearest].pins["CLK"]
-            if "SCE" in start_regs[nearest].pins:
-                pins["SCE"] = start_regs[nearest].pins["SCE"]
+            # CLK and SCE are left to eco_clock in the layout, which picks
+            # the nearest leaves of this clock's tree and of the scan-enable
+            # tree that have room for a load.
             self.new_cells[name] = (master, pins, "register")
             self.clock_like = getattr(self, "clock_like", {})
             self.clock_like[name] = nearest
@@ -443,16 +448,20 @@ class Derivation:
         the fewest buffers and inverters between it and its source is taken,
         the nearest of those where several are equal.
         """
-        if len(nets) == 1:
-            return nets[0]
         def rank(net):
             driver = self.start.driver.get(net)
             place = self.places.get(driver[0]) if driver else None
             distance = math.inf
             if place is not None and anchor is not None:
                 distance = abs(place[0] - anchor[0]) + abs(place[1] - anchor[1])
-            return (self._buffer_depth(net), distance, net)
-        return min(nets, key=rank)
+            return (self._fanout(net) >= MAX_FANOUT, self._buffer_depth(net), distance, net)
+        chosen = min(nets, key=rank)
+        self.added_loads[chosen] = self.added_loads.get(chosen, 0) + 1
+        return chosen
+
+    def _fanout(self, net):
+        """Loads of a start net, with those that the plan has added."""
+        return len(self.start.loads.get(net, [])) + self.added_loads.get(net, 0)
 
     def _buffer_depth(self, net):
         depth = 0
@@ -595,6 +604,8 @@ class Derivation:
                     handle.write("eco_connect %s %s %s\n" % (tcl(name), pin, tcl(net)))
             for instance, pin, old, new in self.moves:
                 handle.write("eco_connect %s %s %s\n" % (tcl(instance), pin, tcl(new)))
+            for name in self.new_registers:
+                handle.write("eco_clock %s %s\n" % (tcl(name), tcl(self.clock_like.get(name, ""))))
             for name in self.new_registers:
                 handle.write("eco_scan %s %s\n" % (tcl(name), tcl(self.clock_like.get(name, ""))))
 

@@ -2,15 +2,16 @@
 # eco_patch.tcl : procedures that carry out an ECO plan on a routed database
 # ===========================================================================
 
-# The plan (written by eco_diff.py) is a Tcl file of four commands:
+# The plan (written by eco_diff.py) is a Tcl file of five commands:
 #   eco_net NAME                     a new net
 #   eco_cell NAME MASTER X Y KIND    a new cell, its target location in um
 #   eco_connect CELL PIN NET         a pin to a net (moved if connected)
+#   eco_clock FLOP LIKE              a new flop's clock and scan enable
 #   eco_scan FLOP LIKE               a new flop into a scan chain
 # Every object is found by name; a name that is missing stops the ECO.
 # The procedures record what they change in ::eco (a dict).
 
-set ::eco [dict create nets {} cells {} touched {} moved_pins {} scan {}]
+set ::eco [dict create nets {} cells {} touched {} moved_pins {} scan {} sinks {}]
 
 proc eco_block {} {
     return [ord::get_db_block]
@@ -234,4 +235,122 @@ proc eco_write_chain_report {path} {
         incr index
     }
     close $handle
+}
+
+# Clock and scan enable of a new flop
+# The flop's clock is the clock of LIKE, a flop of release 1.1 on the same
+# clock in the ECO's synthesis. Its leaf is the nearest net of that clock's
+# tree that drives only flop clock pins and has fewer than eco_fanout of
+# them; its scan enable is the nearest net of the scan-enable tree (nets
+# that drive SCE pins) with room, so that neither tree breaks the kit's
+# fan-out limit.
+set eco_fanout 8
+
+proc eco_tree_root {net} {
+    # up through buffers to the net that a port or a non-buffer drives
+    for {set step 0} {$step < 64} {incr step} {
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq {} || ![eco_is_buffer $driver]} {
+            return $net
+        }
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+    }
+    error "eco: no root above net [$net getName]"
+}
+
+proc eco_leaf_nets {pin root} {
+    # nets whose every load is PIN of a flop, and, for a clock, under root
+    set leaves {}
+    foreach net [[eco_block] getNets] {
+        set loads  0
+        set driver {}
+        set only   1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[[$iterm getMTerm] getName] eq $pin} {
+                incr loads
+            } else {
+                set only 0
+            }
+        }
+        if {!$only || $loads == 0 || $driver eq {} || ![eco_is_buffer $driver]} {
+            continue
+        }
+        if {$root ne {} && [eco_tree_root $net] ne $root} {
+            continue
+        }
+        lappend leaves [list $net $driver $loads]
+    }
+    return $leaves
+}
+
+proc eco_nearest_leaf {leaves inst} {
+    lassign [eco_centre $inst] x y
+    set best {}
+    foreach entry $leaves {
+        lassign $entry net driver loads
+        if {$loads >= $::eco_fanout - [eco_added_loads $net]} {
+            continue
+        }
+        lassign [eco_centre $driver] dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$best eq {} || $distance < [lindex $best 0]} {
+            set best [list $distance $net]
+        }
+    }
+    if {$best eq {}} {
+        error "eco: no leaf with room near [$inst getName]"
+    }
+    return [lindex $best 1]
+}
+
+set ::eco_leaf_loads [dict create]
+
+proc eco_added_loads {net} {
+    if {[dict exists $::eco_leaf_loads [$net getName]]} {
+        return [dict get $::eco_leaf_loads [$net getName]]
+    }
+    return 0
+}
+
+proc eco_clock {flop like} {
+    set inst [eco_find_inst $flop]
+    set root [eco_tree_root [[[eco_find_inst $like] findITerm CLK] getNet]]
+    if {![info exists ::eco_clock_leaves]} {
+        set ::eco_clock_leaves [dict create]
+    }
+    if {![dict exists $::eco_clock_leaves [$root getName]]} {
+        dict set ::eco_clock_leaves [$root getName] [eco_leaf_nets CLK $root]
+    }
+    if {![info exists ::eco_enable_leaves]} {
+        set ::eco_enable_leaves [eco_leaf_nets SCE {}]
+    }
+    foreach {pin leaves} [list CLK [dict get $::eco_clock_leaves [$root getName]] SCE $::eco_enable_leaves] {
+        set net [eco_nearest_leaf $leaves $inst]
+        eco_connect $flop $pin [$net getName]
+        dict incr ::eco_leaf_loads [$net getName]
+        lassign [eco_centre [eco_output_driver $net]] dx dy
+        lassign [eco_centre $inst] x y
+        dict lappend ::eco sinks [list $flop $pin [$net getName] [[eco_output_driver $net] getName] \
+            [expr {(abs($dx - $x) + abs($dy - $y)) / 1000.0}]]
+    }
+}
+
+proc eco_output_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return {}
 }

@@ -136,6 +136,11 @@ foreach entry [dict get $::eco moved_pins] {
     puts $handle "  [join $entry {  }]"
 }
 puts $handle ""
+puts $handle "New sinks of the clock and scan-enable trees: flop, pin, net, driver, distance (um)"
+foreach entry [dict get $::eco sinks] {
+    puts $handle "  [join $entry {  }]"
+}
+puts $handle ""
 puts $handle "Scan: flop, chain, after, before, chain length, distance (um)"
 foreach entry [dict get $::eco scan] {
     puts $handle "  [join $entry {  }]"
