@@ -46,7 +46,7 @@ define content_key
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
 endef
 
-.PHONY: all synth test early lock budget check-budget-bad plan-tables signoff-ports bench bench-checks bench-taps bench-broken flow-status signoff power-sources final-picture final-picture-small FORCE
+.PHONY: all synth test eco1-bench early lock budget check-budget-bad plan-tables signoff-ports bench bench-checks bench-taps bench-broken flow-status signoff power-sources final-picture final-picture-small FORCE
 FORCE:
 
 all: synth
@@ -114,13 +114,19 @@ final-picture-small: $(DESIGN_BUILD)/6_final.def $(FLOW_DIR)/picture.tcl
 	    PICTURE_WIDTH=720 $(OPENROAD_RUN) $(FLOW_DIR)/picture.tcl > $(DESIGN_BUILD)/final_picture_small.log 2>&1
 
 # Whole sign-off
-# Every stage to GDS, the ECO included, then the sign-off command on the
-# result and the project's own checks. A failure here is the next work.
-signoff: final
+# Release 1.1 (every stage to GDS, its repair on the routed block
+# included) and release 1.2 (ECO 1 on release 1.1's final database), then
+# the sign-off command on each with its own configuration, and the
+# project's own checks on each. A failure here is the next work.
+ECO1_SIGNOFF_CONFIG = signoff/$(DESIGN)_eco1.toml
+
+signoff: final eco1
 	$(PIN) $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN)
 	$(MAKE) --no-print-directory check-targets check-clock check-hold check-tm2
 	$(MAKE) --no-print-directory check-via-em check-via-em-bad
 	$(MAKE) --no-print-directory equiv scan-flush reset-x
+	$(PIN) $(SIGNOFF) run $(ECO1_SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN)_eco1
+	$(MAKE) --no-print-directory eco1-checks eco1-check-via-em eco1-record eco1-record-bad
 
 # Routing budget
 # Region areas and the nets between regions of the synthesized netlist
@@ -207,6 +213,11 @@ power-sources: $(DESIGN_BUILD)/2_floorplan.def
 lock:
 	$(SIGNOFF) lock
 
+# The ECO's bench: sign-off's bench on the patched copy (its own
+# configuration), as CI runs it.
+eco1-bench: $(ECO1_SRC)/applied
+	$(PIN) $(SIGNOFF) run $(ECO1_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco1_bench -j $(THREADS)
+
 # Sign-off takes the bench as a black box. The bench's assertions on the
 # shared macros bind into the design, so they run in the project's own
 # runs after it, with the broken copies that each must catch.
@@ -241,7 +252,10 @@ test:
 	$(MAKE) --no-print-directory equiv
 	$(MAKE) --no-print-directory hold-full hold-full-bad
 	$(MAKE) --no-print-directory scan-flush reset-x
-	@echo "test: 13 passed, 0 failed"
+	$(MAKE) --no-print-directory eco1 eco1-record eco1-record-bad
+	$(MAKE) --no-print-directory eco1-bench
+	$(MAKE) --no-print-directory eco1-equiv
+	@echo "test: 16 passed, 0 failed"
 
 # Bench at TAPS 6 and 5
 # Every scenario on a copy of the bench with TAPS set on the design,

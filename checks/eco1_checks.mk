@@ -97,3 +97,57 @@ ECO1_IR = $(BUILD)/signoff/$(DESIGN)_eco1/ir
 eco1-check-via-em: $(ECO1_BUILD)/6_final.odb | check-tools
 	@$(MAKE) --no-print-directory check-via-em check-via-em-bad VIA_EM_IR=$(ECO1_IR) \
 	    VIA_EM_DB=$(ECO1_BUILD)/6_final.odb REPORTS=$(ECO1_REPORTS) VIA_EM_BAD=$(ECO1_CHECKS)/via_em
+
+# Record of the change
+# Cells kept, moved, resized, removed and added, fill removed and added,
+# nets added and routed anew, from release 1.1's final DEF and the ECO's
+# (flow/lib/eco_record.py). It fails when a start cell moved, changed or
+# went away; eco1-record-bad runs it on a copy of the ECO's DEF with one
+# start cell moved by one site, which it must fail.
+eco1-record: $(ECO1_BUILD)/6_final.def $(DESIGN_BUILD)/6_final.def
+	@python3 $(FLOW_DIR)/lib/eco_record.py --start $(DESIGN_BUILD)/6_final.def \
+	    --final $(ECO1_BUILD)/6_final.def --report $(ECO1_REPORTS)/eco1_record.rpt
+
+eco1-record-bad: $(ECO1_BUILD)/6_final.def $(DESIGN_BUILD)/6_final.def
+	@mkdir -p $(ECO1_CHECKS)/record
+	@python3 checks/def_move_cell.py --def $(ECO1_BUILD)/6_final.def --name 'u_cdiff.s5_sol$$_DFF_PP0_' \
+	    --dx 480 --out $(ECO1_CHECKS)/record/moved.def
+	@if python3 $(FLOW_DIR)/lib/eco_record.py --start $(DESIGN_BUILD)/6_final.def \
+	        --final $(ECO1_CHECKS)/record/moved.def --report $(ECO1_CHECKS)/record/moved.rpt \
+	        > $(ECO1_CHECKS)/record/moved.log 2>&1; then \
+	    echo "record bad input: a moved start cell passed, it must fail"; exit 1; \
+	fi
+	@echo "record bad input: a moved start cell fails as it should: $$(cat $(ECO1_CHECKS)/record/moved.log)"
+
+.PHONY: eco1-record eco1-record-bad eco1-views eco1-check-views eco1-check-views-bad
+
+# Hand-off views of release 1.2, and the view check on them
+ECO1_VIEWS = $(BUILD)/views_eco1
+
+eco1-views: $(ECO1_BUILD)/6_final.odb
+	@$(MAKE) --no-print-directory views VIEWS_FROM=$(ECO1_BUILD)/6_final VIEWS_BUILD=$(ECO1_VIEWS)
+
+eco1-check-views: $(ECO1_BUILD)/6_final.odb
+	@$(MAKE) --no-print-directory check-views VIEWS_FROM=$(ECO1_BUILD)/6_final VIEWS_BUILD=$(ECO1_VIEWS)
+
+eco1-check-views-bad: $(ECO1_BUILD)/6_final.odb
+	@$(MAKE) --no-print-directory check-views-bad VIEWS_FROM=$(ECO1_BUILD)/6_final VIEWS_BUILD=$(ECO1_VIEWS) \
+	    VIEWS_TRIALS=$(BUILD)/views_eco1_test/bad
+
+# Residue loop's clear select before and after the ECO (design review E-2):
+# the worst slow-corner setup path from s5_sol into left_half_q on release
+# 1.1's final database, and from s5_clear_left on the ECO's,
+# each with the flow's extraction of its last stage. In the ECO s5_sol no
+# longer reaches the loop.
+.PHONY: eco1-loop
+eco1-loop: $(ECO1_BUILD)/6_final.odb
+	@$(LAYOUT_ENV) CHECK_DB=$(DESIGN_BUILD)/6_final.odb CHECK_SPEF=$(DESIGN_BUILD)/5_2_eco \
+	    CHECK_FROM='u_cdiff.s5_sol$$_DFF_PP0_' CHECK_REPORT=$(ECO1_REPORTS)/loop_before.rpt \
+	    $(PNR_RUN) checks/loop_slack.tcl > $(ECO1_REPORTS)/loop_before.log 2>&1 \
+	    || { tail -n 20 $(ECO1_REPORTS)/loop_before.log; exit 1; }
+	@$(LAYOUT_ENV) CHECK_DB=$(ECO1_BUILD)/6_final.odb CHECK_SPEF=$(ECO1_LAST) \
+	    CHECK_FROM='u_cdiff.s5_clear_left$$_DFF_PP0_' CHECK_REPORT=$(ECO1_REPORTS)/loop_after.rpt \
+	    $(PNR_RUN) checks/loop_slack.tcl > $(ECO1_REPORTS)/loop_after.log 2>&1 \
+	    || { tail -n 20 $(ECO1_REPORTS)/loop_after.log; exit 1; }
+	@head -n 3 $(ECO1_REPORTS)/loop_before.rpt | tail -n 1
+	@head -n 3 $(ECO1_REPORTS)/loop_after.rpt | tail -n 1

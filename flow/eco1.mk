@@ -37,12 +37,14 @@ $(ECO1_RTL): $(ECO1_SRC)/applied
 # The same script and settings as release 1.1's synthesis. Its netlist is
 # the ECO's files.synth: the reference of the ECO's equivalence and the
 # source of the cells that the ECO copies into the routed database.
-ECO1_SYNTH_INPUTS = $(ECO1_PATCH) $(SYNTH_SDC) constraints/$(DESIGN)_common.sdc /opt/signoff/sdc.tcl \
-                    $(SYNTH_SCRIPT) tools/tools.mk $(SLOW_VIEWS) $(ECO1_SOURCES)
+# Its key is the patched RTL's content, so that a change of the patch's
+# bench or model alone does not synthesize again.
+ECO1_SYNTH_INPUTS = $(ECO1_RTL) $(SYNTH_SDC) constraints/$(DESIGN)_common.sdc /opt/signoff/sdc.tcl \
+                    $(SYNTH_SCRIPT) tools/tools.mk $(SLOW_VIEWS)
 
 eco1-synth: $(ECO1_BUILD)/synth.v
 
-$(ECO1_BUILD)/synth.key: FORCE
+$(ECO1_BUILD)/synth.key: $(ECO1_SRC)/applied FORCE
 	$(call content_key,$@,$(ECO1_SYNTH_INPUTS),$(SYNTH_SETTINGS))
 
 $(ECO1_BUILD)/synth.v: $(ECO1_BUILD)/synth.key $(ECO1_SRC)/applied | check-tools
