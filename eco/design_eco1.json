@@ -40,17 +40,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+case=workload",
-      "+case=gaps",
-      "+case=reset +verilator+rand+reset+2 +verilator+seed+3",
-      "+case=frame_h +then=lines",
+      "+case=gaps +then=ctrl",
+      "+case=reset +then=ctrl_reset +verilator+rand+reset+2 +verilator+seed+3",
+      "+case=frame_h +then=lines,ctrl_flush",
       "+case=coef_race +then=blanking +verilator+rand+reset+2 +verilator+seed+5",
-      "+case=coef_race +then=reset_min +mode=capture +verilator+rand+reset+2 +verilator+seed+13",
+      "+case=coef_race +then=reset_min,ctrl_capture +mode=capture +verilator+rand+reset+2 +verilator+seed+13",
       "+case=reset_min +then=packets +verilator+rand+reset+2 +verilator+seed+7",
       "+case=tapmap",
       "+case=workload +jitter=1",
-      "+case=lines +jitter=2",
+      "+case=lines +then=ctrl +jitter=2",
       "+case=reset_min +then=reset +jitter=3 +verilator+rand+reset+2 +verilator+seed+11",
-      "+case=blanking +jitter=4"
+      "+case=blanking +then=ctrl_flush +jitter=4"
     ]
   },
   "spec": "doc/spec.rst",
