@@ -32,3 +32,10 @@ eco1-bench: $(ECO1_SRC)/applied
 	    --out $(BUILD)/signoff/eco1_function -j $(THREADS)
 	$(MAKE) --no-print-directory eco1-bench-checks
 	$(MAKE) --no-print-directory eco1-bench-broken
+
+# Every scenario of the patched copy at TAPS 6 and 5, against case files
+# that the patched model writes at that value.
+.PHONY: eco1-bench-taps
+eco1-bench-taps: $(ECO1_SRC)/applied | check-tools
+	@CHECK_SIM="$(SIM_RUN)" CHECK_RTL="$(ECO1_RTL)" CHECK_WORK=$(ECO1_CHECKS)/taps \
+	    tclsh $(ECO1_SRC)/tb/taps_runs.tcl
