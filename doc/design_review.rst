@@ -572,3 +572,52 @@ PR-13   The gate counts congestion-report           low       the gate reads the
                                                               edge over the derate with its place     listed, 0 short of free tracks
                                                               and layers
 ======  ==========================================  ========  ======================================  ==============================  =======
+
+
+9. Review of ECO 1 (diffusion enable)
+=====================================
+
+The plan of the diffusion enable (ECO 1, release 1.2) was read against the
+requirements, the plan of record, the specification and the RTL by one
+reviewer who did not write it. The following table lists the failing cases
+and what followed. The rows covered by bench runs are passing in sign-off's
+function checks of the patched copy (lock, design, bench, mutants and
+coverage, run with ``--out build/signoff/eco1_function``) and in the
+project's own runs on that copy (``make eco1-bench-checks``,
+``make eco1-bench-broken``). E-2 and E-3 rest on the layout ECO, whose run
+record gives their figures, and so do E-4's chain lengths, whose bench
+cases pass. These three stay open until that record gives them.
+
+======  ==========================================  ========  ======================================  ==============================  =======
+Tag     Failing case                                Severity  Fix                                     Covered by                      State
+======  ==========================================  ========  ======================================  ==============================  =======
+E-1     With diffuse at 0 and a gate at the         high      no residue is gated; the uses of the    ``ctrl``: frame 1 (H = 3) at    passing
+        left-residue register's input only, pixel             residues are cleared (E-2), so the      diffuse 0, clamping on every
+        (100, 0) with v = 1100 stores a residue of            store's contents never reach an output  line, bit for bit from line 0;
+        77, and pixel (100, 1) with v = 500 reads                                                     ``make eco1-bench-broken``:
+        77 >>> 2 = 19 from above and gives 519,                                                       ``e1_above_terms_kept`` fails
+        not 500                                                                                       at the first pixel of line 1
+E-2     Both gate positions that the plan allowed   high      the loop's existing clear selects       the ECO's run record: the       open
+        lay inside the single-cycle residue loop,             (line start for the left term, top      loop's slack on the placed ECO
+        which missed by 0.68 to 0.85 ns at                    line for the above terms) are driven    before routing and on the
+        synthesis and whose cells may not move                from registers ahead of the loop, ORed  routed ECO; ``make
+                                                              with not diffuse; the left term's       eco1-bench-broken``:
+                                                              select has a register of its own, so    ``e1_left_term_kept`` and
+                                                              the output flags stay release 1.1's     ``e1_above_terms_kept`` fail
+E-3     A new flop adds a sink, so a frozen check   medium    the diffuse flop is on the              the ECO's run record: the       open
+        that keeps the clock tree fails; a gated              free-running clock with a load enable;  ECO's frozen check and the
+        configuration flop would add a clock gate;            keep placement, ports, pins, pin order  goal of 0 cells moved
+        every gap of the routed rows holds fill               and outline; fill removal listed as an
+                                                              exception with its reason; the run
+                                                              record lists the tree's new sinks
+E-4     A copy of diffuse for each column was not   medium    no copy per column; new flops one to a  ``ctrl_flush`` (CTRL held       open
+        needed and would have put six flops in one            chain. After the last flush column f    across a flush, and CTRL in
+        scan chain (662 against 654, over the                 the frame's last output leaves at f+3   the first clock that ready
+        targets check's spread of 7)                          and diffuse changes at f+4 at the       allows after one, each way),
+                                                              earliest (block specification, 5.2).    bit for bit; checker
+                                                              The plan counted f+5: it took the rise  ``c17_after_frame`` in ``make
+                                                              of pix_in_ready after a flush one edge  eco1-bench-checks``: earliest
+                                                              later than the RTL gives it, and the    change f+4, last output f+3;
+                                                              specification's rule was worded so      the chain lengths in the ECO's
+                                                              that it could be read that way          run record
+======  ==========================================  ========  ======================================  ==============================  =======

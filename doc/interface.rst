@@ -10,7 +10,9 @@ This document states what an integrator and a verification engineer can
 see of the block at its ports and through its configuration registers. It
 gives the outcome wherever two requests can meet on one address or
 resource. The stream protocol itself is in the block specification,
-section 3.
+section 3. It describes release 1.2, which adds the diffusion enable
+(ECO 1): the CTRL packet and the ``diffuse`` register, rows C17 and C18.
+Release 1.1 treats packet type 5 as an unknown type and discards it.
 
 1. Ports
 ========
@@ -59,10 +61,12 @@ lens offset        24     0               LENS payload word 2
 tap map            33x7   4.2 of the      TAPS payload words 0 to 10
                           specification
 coefficient row    330    not reset       COEF, one row of 256 per packet
+diffuse            1      1               CTRL payload word, bit 0
 =================  =====  ==============  =====================================
 
-LENS and TAPS take effect two clocks after their last payload word is
-accepted. A COEF row is written to the coefficient macros two clocks after
+LENS, TAPS and CTRL take effect two clocks after their last payload word is
+accepted. With ``diffuse`` at 0 no residue is diffused, and each output is
+the rounded lane sum clamped to 0 to 1023 (block specification, 4.3). A COEF row is written to the coefficient macros two clocks after
 its last payload word is accepted.
 
 3. Shared resources and their outcome
@@ -134,13 +138,22 @@ C5    configuration        two packets for one       The packet completed last s
                                                      the tap map and the rows at column 13                             ``workload`` (LENS in
                                                      of input line 1. A cut packet changes                             blanking)
                                                      nothing.
-C6    packet in progress   an unfinished packet; a   The packet is cut and discarded. A      specification 3.3         ``packets``
-                           header, pixel or line     payload word with no unfinished packet
-                           start word                is discarded.
-C7    active frame         a LENS, TAPS, COEF or     The packet is discarded with its        specification 3.3         ``packets`` (before line
-                           unknown packet; a frame   payload, except as C11 and C12 state.                             0, inside a line, between
-                           from its FRAME to the                                                                       lines), ``blanking``
-                           end of its flush                                                                            (frame A)
+C6    packet in progress   an unfinished packet; a   The packet is cut and discarded. A      specification 3.3         ``packets``, ``ctrl``
+                           header, pixel or line     payload word with no unfinished packet                            (CTRL cut by an unknown
+                           start word                is discarded.                                                     header, a discarded FRAME,
+                                                                                                                       a LENS header, a pixel and
+                                                                                                                       a line start, each
+                                                                                                                       followed by a payload word
+                                                                                                                       that would flip diffuse;
+                                                                                                                       stray payload after a
+                                                                                                                       complete CTRL)
+C7    active frame         a LENS, TAPS, COEF, CTRL  The packet is discarded with its        specification 3.3         ``packets`` (before line
+                           or unknown packet; a      payload, except as C11 and C12 state.                             0, inside a line, between
+                           frame from its FRAME to                                                                     lines), ``blanking``
+                           the end of its flush                                                                        (frame A), ``ctrl`` (CTRL
+                                                                                                                       before line 0, inside line
+                                                                                                                       0 and between lines, each
+                                                                                                                       way)
 C8    line in progress     a line start before the   The line start cuts the line. The line  specification 3.2, 5.1    ``lines`` (cut lines of
                            976th word; a pixel       is padded with zero columns to column                             500, 1 and 975 words, a
                            word after it             975, and the line start waits in the                              line of 1,000 words)
@@ -157,9 +170,12 @@ C10   column strobe        an accepted pixel word;   Cannot meet. pix_in_ready i
                                                                                                                        every stretch of
                                                                                                                        pix_in_ready at 0
 C11   unfinished last      line H-1 before its       The header ends the line. It waits in   specification 3.5         ``lines`` (a LENS header
-      line                 976th word; any header    the hold register, the line is padded                             ends a 700-word last
-                                                     to column 975 and flushed at once, and                            line, R2-3)
-                                                     the header is handled after the flush.
+      line                 976th word; any header    the hold register, the line is padded                             ends a 700-word last line,
+                                                     to column 975 and flushed at once, and                            R2-3), ``ctrl_flush`` (a
+                                                     the header is handled after the flush.                            CTRL header ends a
+                                                                                                                       700-word last line and
+                                                                                                                       sets diffuse for the next
+                                                                                                                       frame)
 C12   last line before     line H-1 complete; a      A line start or a valid FRAME starts    specification 3.5, 3.6,   ``blanking`` (R2-1:
       its flush            word before the flush     the flush at a+1. After the flush the   5.1                       LENS, TAPS and COEF right
                            starts                    line start is dropped and the FRAME                               after the last word,
@@ -212,6 +228,27 @@ C16   coefficient row      a COEF write; rst_n       With the last payload word 
                                                                                                                        inside a COEF packet, 4
                                                                                                                        and 20 clocks after a
                                                                                                                        write of new data).
+C17   diffuse register     a CTRL after a frame;     Cannot meet. A CTRL takes effect only   specification 3.3, 4.3,   ``ctrl_flush`` (CTRL held
+                           the frame's last output   outside a frame. With the last flush    5.1, 5.2; RTL packet      across the flush, and CTRL
+                           pixels                    column strobed at f, the last output    decoder, MAC lanes and    offered inside the flush,
+                                                     pixel loads its above-term flag at f+1  clamp-and-diffuse stage   so that it is accepted in
+                                                     and its left-term clear at f+2, and                               the first clock that
+                                                     leaves at f+3. The earliest CTRL                                  pix_in_ready allows, each
+                                                     payload word is accepted at f+2, with                             way; each frame's last
+                                                     or without a held header, and diffuse                             pixel takes a residue).
+                                                     changes at f+4. Every pixel of a frame                            The bench assertion
+                                                     uses one value.                                                   ``c17_after_frame`` fails
+                                                                                                                       on a change before f+4 or
+                                                                                                                       before the last output, in
+                                                                                                                       the project's own run of
+                                                                                                                       every bench entry
+                                                                                                                       (testbench, section 4).
+C18   diffuse register     a CTRL; rst_n falling     Reset wins. diffuse is reset to 1       specification 5.1, 8      ``ctrl_reset`` (rst_n
+                                                     asynchronously, so after the reset it                             falls 0, 1, 2 and 3 clocks
+                                                     is 1 whether rst_n fell before or                                 after a CTRL payload word
+                                                     after the change that lands two edges                             that sets 0; each next
+                                                     after the payload word.                                           frame diffuses), from a
+                                                                                                                       random start
 ====  ===================  ========================  ======================================  ========================  ==========================
 
 4. Reset
@@ -220,10 +257,10 @@ C16   coefficient row      a COEF write; rst_n       With the last payload word 
 ``rst_n`` is the only reset and clears the whole block. It ends any frame,
 discards an unfinished packet, the word in the hold register and any pad
 or flush columns not yet run, and sets the configuration registers to
-their reset values. Output pixels still in the pipeline are lost. The
+their reset values (``diffuse`` to 1). Output pixels still in the pipeline are lost. The
 minimum pulse is 4 clocks. The coefficient store, the line buffer and the
 residue store keep their contents. The reset of the flag that marks the hold
 register full changes no output out of reset: a formal proof shows the
 outputs equal with and without it (Design review results, section 6,
-HF-1). What a reset does to a transfer and to
-a coefficient write is in section 3 (C15 and C16).
+HF-1). What a reset does to a transfer, to
+a coefficient write and to a CTRL is in section 3 (C15, C16 and C18).

@@ -16,7 +16,14 @@ flush starts do not change it.
 
 The model implements sections 3, 4 and 8 of this specification. It holds
 the packet parser, the configuration registers, the frame and line state,
-padding, the last-line flush and the coefficient store. It computes every
+padding, the last-line flush and the coefficient store. The model of
+release 1.2 (ECO 1) also has the CTRL packet: type 5, one payload word,
+``diffuse`` in bit 0, reset to 1, applied and discarded by the same packet
+rules as LENS. With ``diffuse`` at 0 it adds no diffused residue. It
+lives in the ECO's patch, as does its generator, and it gives release
+1.1's ten case files exactly (``gen_cases.py --check`` in the patched copy
+passed for all fourteen scenarios), since their one type-5 packet carries
+payload bit 0 at 1. It computes every
 output pixel from the window of 4.2 and the arithmetic of 4.3, bit for bit.
 The parameter ``TAPS`` is an argument of the model (default 11).
 
@@ -103,70 +110,97 @@ The following table gives the scenarios. The counts come from the run
 ``python3 model/gen_cases.py``. The clock count is an estimate from the
 gaps, the resets, the pad and flush columns and the drain wait.
 
-==========  =======  ======  =======  ========  ===================================
-Scenario    Words    Resets  Pixels   Clocks    Covers
-==========  =======  ======  =======  ========  ===================================
-workload    18,710   0       15,360   28,392    full coefficient load, two frames
-                                                of H = 8 busy lines, gapless on the
-                                                1,200-clock cadence; throughput,
-                                                latency and power activity
-gaps        11,874   0       8,640    37,530    gaps of 1 to 3 clocks at every
-                                                phase of the two-column and word
-                                                schedules (DR-8), random gaps,
-                                                back-to-back lines
-reset       21,345   9       14,887   39,966    reset mid-frame and recovery at
-                                                FRAME (DR-5), reset in a COEF
-                                                packet, 20 clocks after a COEF
-                                                write of new data and right after
-                                                one of unchanged data, readback of
-                                                all 8,448 coefficients, 4-clock
-                                                resets, reset in padding, in the
-                                                flush and with a held header
-reset_min   31,224   23      22,567   64,837    resets of 4 clocks: of the idle
-                                                block, in a line, after column
-                                                975, in pad columns, in LENS,
-                                                TAPS and COEF packets, 0 to 4
-                                                clocks after a COEF write, around
-                                                and in the last-line flush, with a
-                                                held header, again 1 to 3 clocks
-                                                after a reset; the next word in
-                                                the first clock after each; a
-                                                readback of all 8,448
-                                                coefficients
-frame_h     22,041   0       16,320   43,073    H = 0, 2161 and 4095 discarded,
-                                                H = 1 and 2160, FRAME inside a
-                                                line, between lines, after the last
-                                                line and before line 0; FRAME
-                                                inside a line that is not the last
-                                                and between lines, with the next
-                                                line start offered at once
-lines       14,060   0       12,480   31,943    cut, long and one-word lines, short
-                                                last lines (DR-6, DR-7), a slow last
-                                                line whose flush waits for column 975
-blanking    13,975   0       9,600    23,992    packets held after the last line and
-                                                applied after the flush, packets
-                                                inside a frame discarded
-packets     10,351   0       3,840    17,141    malformed packets of every type,
-                                                unknown types, stray payload, unused
-                                                bits, packets at the wrong time;
-                                                packets one word short, cut by a
-                                                pixel or a line start, then one
-                                                stray payload word
-tapmap      127,866  0       116,160  252,708   reset tap map, every entry 0 to 127,
-                                                masks in back-to-back frames,
-                                                clamping and residue saturation; a
-                                                sweep of 32 tap maps in which every
-                                                read port reads every subpixel, row
-                                                and column at a nonzero weight,
-                                                with no clamping
-coef_race   9,022    4       5,760    16,517    resets 0 to 3 clocks after the last
-                                                word of a COEF packet with new data,
-                                                from the start state (C16); a COEF
-                                                packet inside line 1 whose write
-                                                would meet the next pixel's read
-                                                (C4); a readback of all 8,448
-                                                coefficients
-==========  =======  ======  =======  ========  ===================================
+============  =======  ======  =======  ========  ===================================
+Scenario      Words    Resets  Pixels   Clocks    Covers
+============  =======  ======  =======  ========  ===================================
+workload      18,710   0       15,360   28,392    full coefficient load, two frames
+                                                  of H = 8 busy lines, gapless on the
+                                                  1,200-clock cadence; throughput,
+                                                  latency and power activity
+gaps          11,874   0       8,640    37,530    gaps of 1 to 3 clocks at every
+                                                  phase of the two-column and word
+                                                  schedules (DR-8), random gaps,
+                                                  back-to-back lines
+reset         21,345   9       14,887   39,966    reset mid-frame and recovery at
+                                                  FRAME (DR-5), reset in a COEF
+                                                  packet, 20 clocks after a COEF
+                                                  write of new data and right after
+                                                  one of unchanged data, readback of
+                                                  all 8,448 coefficients, 4-clock
+                                                  resets, reset in padding, in the
+                                                  flush and with a held header
+reset_min     31,224   23      22,567   64,837    resets of 4 clocks: of the idle
+                                                  block, in a line, after column
+                                                  975, in pad columns, in LENS,
+                                                  TAPS and COEF packets, 0 to 4
+                                                  clocks after a COEF write, around
+                                                  and in the last-line flush, with a
+                                                  held header, again 1 to 3 clocks
+                                                  after a reset; the next word in
+                                                  the first clock after each; a
+                                                  readback of all 8,448
+                                                  coefficients
+frame_h       22,041   0       16,320   43,073    H = 0, 2161 and 4095 discarded,
+                                                  H = 1 and 2160, FRAME inside a
+                                                  line, between lines, after the last
+                                                  line and before line 0; FRAME
+                                                  inside a line that is not the last
+                                                  and between lines, with the next
+                                                  line start offered at once
+lines         14,060   0       12,480   31,943    cut, long and one-word lines, short
+                                                  last lines (DR-6, DR-7), a slow last
+                                                  line whose flush waits for column 975
+blanking      13,975   0       9,600    23,992    packets held after the last line and
+                                                  applied after the flush, packets
+                                                  inside a frame discarded
+packets       10,351   0       3,840    17,141    malformed packets of every type,
+                                                  unknown types, stray payload, unused
+                                                  bits, packets at the wrong time;
+                                                  packets one word short, cut by a
+                                                  pixel or a line start, then one
+                                                  stray payload word
+tapmap        127,866  0       116,160  252,708   reset tap map, every entry 0 to 127,
+                                                  masks in back-to-back frames,
+                                                  clamping and residue saturation; a
+                                                  sweep of 32 tap maps in which every
+                                                  read port reads every subpixel, row
+                                                  and column at a nonzero weight,
+                                                  with no clamping
+coef_race     9,022    4       5,760    16,517    resets 0 to 3 clocks after the last
+                                                  word of a COEF packet with new data,
+                                                  from the start state (C16); a COEF
+                                                  packet inside line 1 whose write
+                                                  would meet the next pixel's read
+                                                  (C4); a readback of all 8,448
+                                                  coefficients
+ctrl          10,806   0       10,560   33,747    frame with diffuse 0 and clamping
+                                                  on every line (E-1), diffusion off,
+                                                  on and off, CTRL discarded in
+                                                  frames and cut short by a header, a
+                                                  pixel and a line start, stray
+                                                  payload, unused bits
+ctrl_flush    11,464   0       11,520   31,840    CTRL held across the flush and in
+                                                  the first clock that ready allows
+                                                  after it, each way (E-4); a CTRL
+                                                  header that ends a short last line
+ctrl_reset    4,907    4       4,800    20,552    resets 0 to 3 clocks after a CTRL
+                                                  payload word, each next frame at
+                                                  diffuse 1
+ctrl_capture  2,946    0       2,880    12,716    one frame at diffuse 0 and one at
+                                                  1, run in capture mode
+============  =======  ======  =======  ========  ===================================
+
+The four CTRL scenarios belong to release 1.2. Their counts come from the
+run ``python3 model/gen_cases.py ctrl ctrl_flush ctrl_reset ctrl_capture``
+in the patched copy. Each uses coefficient row 0 alone, with a centre tap
+of +2.0 less 1/256 and taps of -0.25 and -0.0625 on each side, and random
+pixels, so that outputs clamp at both ends on every line. Before it writes
+the files, the generator runs each of them through three faulty copies of
+the model (diffuse flipped, the left term kept while diffuse is 0, the
+above terms kept while diffuse is 0), and stops unless every output line
+shows each fault that applies to it. In ``ctrl_flush`` the last pixel of
+each frame with a whole last line must show a flipped diffuse too. The
+check holds at ``TAPS`` = 11, for which the row is centred.
 
 The workload and tapmap scenarios are unbroken streams. They send whole
 lines with no gap on the 1,200-clock cadence, and packets only after each

@@ -13,6 +13,13 @@ kernel chosen by the lens phase of the pixel, adds the diffused residue of
 its neighbours, clamps the result and passes the residue on. The chip holds
 four instances. This document is the specification of one instance.
 
+This is the specification of release 1.2. Release 1.2 adds the diffusion
+enable (ECO 1) to release 1.1: a CTRL packet turns the diffused residue
+off between frames, for panel calibration on static patterns, where the
+residue of clamped subpixels would spread into the measured pixels.
+Release 1.1 treats packet type 5 as an unknown type and discards it with
+its payload. A stream without CTRL gives the same output in both releases.
+
 1. Overview
 ===========
 
@@ -144,6 +151,7 @@ Type   Name    Payload  Header argument
 2      LENS    3        none
 3      TAPS    11       none
 4      COEF    11       phase address in ``[7:0]``
+5      CTRL    1        none (release 1.2; unknown in release 1.1)
 other  --      --       the packet is discarded with its payload
 =====  ======  =======  ======================================================
 
@@ -161,6 +169,10 @@ Payload word ``t`` of COEF carries the coefficients of tap ``t`` for the
 three lanes at the phase address of the header: lane R in ``[29:20]``,
 lane G in ``[19:10]`` and lane B in ``[9:0]``. A coefficient is a signed
 10-bit value with 8 fraction bits.
+
+The payload word of CTRL carries ``diffuse`` in ``[0]``. With 1 the block
+diffuses the residue (4.3). With 0 it adds none. ``diffuse`` is 1 after
+reset.
 
 A packet takes effect when its last payload word is accepted. FRAME takes
 effect when its header is accepted. The following rules apply to every
@@ -299,6 +311,12 @@ the same subpixel. ``w = v + d``. The output is
 Residues outside the strip (``x = -1`` or ``x = 960``) and above output
 line 0 read as 0.
 
+With ``diffuse`` at 0, ``d`` is 0 for every pixel, so
+``out = clamp(v, 0, 1023)``. The residues are still formed and stored, and
+no pixel uses them. With ``diffuse`` at 1 the arithmetic is that of release
+1.1. ``diffuse`` never changes while a frame is active (5.2), so every pixel
+of a frame uses the value set by the last CTRL before its FRAME header.
+
 5. Pipeline and latency
 =======================
 
@@ -345,12 +363,44 @@ edge that loads ``col_we``. It enters the window one edge later.
 - After the pads of a cut last line, flush column 0 follows the last pad.
 - A FRAME between lines, or a line start or valid FRAME after line ``H-1``
   ended, starts the flush at ``a+1``.
-- After the last flush column ``f`` a held word is handled at ``f+1`` and
-  ``pix_in_ready`` rises at ``f+2``. With no held word it rises at ``f+1``.
-- LENS and tap-map registers change two edges after the last payload word
-  is accepted. A COEF row is written to the macros at that edge.
+- After the last flush column ``f`` a held word is handled at ``f+1``.
+  ``pix_in_ready`` then rises at ``f+1``, and the next word can be accepted
+  at ``f+2``. With no held word ``pix_in_ready`` rises at ``f``, and the
+  next word can be accepted at ``f+1``. As for reset, ``pix_in_ready``
+  rises at the edge that loads it with 1.
+- LENS, tap-map and ``diffuse`` registers change two edges after the last
+  payload word is accepted. A COEF row is written to the macros at that
+  edge.
 - ``pix_in_ready`` rises 3 edges after ``rst_n`` rises, or 1 edge in test
   mode.
+
+5.2 Diffusion enable after a frame
+----------------------------------
+
+A CTRL packet takes effect only while no frame is active (3.3). The
+earliest CTRL after a frame comes right after its flush, and its change
+lands after the frame's last output pixel:
+
+- The last flush column is strobed at ``f``. Output pixel ``(959, H-1)``
+  is computed from column 972, strobed at ``f-3``, and leaves S6 at
+  ``f+3``.
+- ``diffuse`` acts through two registers ahead of the residue loop: the
+  top-line flag loaded at S4 (the above terms) and the clear select of the
+  left term loaded at S5. Pixel ``(959, H-1)`` loads them at ``f+1`` and
+  ``f+2``.
+- With no held word the CTRL header can be accepted at ``f+1`` and its
+  payload word at ``f+2`` (5.1). A CTRL header that waited in the hold
+  register across the flush is handled at ``f+1``, and its payload word can
+  be accepted at ``f+2`` too.
+- ``diffuse`` therefore changes at ``f+4`` at the earliest, one edge after
+  the frame's last output.
+
+No copy of ``diffuse`` per column or per frame is needed. The bench
+checker C17 (Rochefort-XTC interface, section 3, row C17) fails on any
+change before ``f+4`` or before the last output. In the runs of
+``make eco1-bench-checks`` at commit 2d29b8e, the earliest change was at
+``f+4`` in both cases of the ``ctrl_flush`` scenario, with the last output
+at ``f+3``.
 
 6. Internal interfaces
 ======================
@@ -387,6 +437,8 @@ Signal             Width  Meaning
 ``coef_wr_en``     1      write one coefficient row at the next edge
 ``coef_wr_addr``   8      phase address of the row
 ``coef_wr_data``   330    lane ``c``, tap ``t`` in ``[10(11c+t)+9 : 10(11c+t)]``
+``diffuse``        1      CTRL payload bit 0, to ``xtc_mac`` (top-line flag
+                          at S4) and ``xtc_cdiff`` (left-term clear at S5)
 =================  =====  ====================================================
 
 6.3 Datapath stage interfaces
@@ -431,8 +483,11 @@ are masked to 0.
 ``rst_n`` is asserted asynchronously and released through a two-flop
 synchronizer. In ``test_mode`` the synchronizer is bypassed. The minimum
 reset pulse is 4 clocks. Reset clears every control register and the
-configuration registers to the values in 4.2, ends any frame, and holds
-``pix_in_ready`` at 0. Flops that drive a macro's control pins are reset
+configuration registers to the values in 4.2 and ``diffuse`` to 1, ends
+any frame, and holds ``pix_in_ready`` at 0. ``diffuse`` is reset
+asynchronously with the other configuration registers, so a CTRL whose
+payload word was accepted 0 to 3 clocks before ``rst_n`` falls leaves
+``diffuse`` at 1 after the reset, whether its change had landed or not. Flops that drive a macro's control pins are reset
 synchronously, so a reset cannot cut a macro write short.
 
 The modes are listed in the following table.
