@@ -19,8 +19,9 @@ eco1-bench-checks: $(ECO1_SRC)/applied | check-tools
 	    CHECK_WORK=$(ECO1_CHECKS)/runs tclsh $(ECO1_SRC)/tb/check_runs.tcl
 
 # Bench checks on broken copies of the patched RTL
-# Release 1.1's five cases, and seven that break the diffusion enable:
-# each copy must fail its scenario with the check's message.
+# Release 1.1's five cases, eight that break the diffusion enable and one
+# that keeps pix_in_ready high as the flush starts: each copy must fail its
+# scenario with the check's message.
 eco1-bench-broken: $(ECO1_SRC)/applied | check-tools
 	@CHECK_SIM="$(SIM_RUN)" CHECK_RTL="$(ECO1_RTL)" \
 	    CHECK_WORK=$(ECO1_CHECKS)/broken tclsh $(ECO1_SRC)/tb/broken_runs.tcl
