@@ -580,10 +580,10 @@ PR-13   The gate counts congestion-report           low       the gate reads the
 The plan of the diffusion enable (ECO 1, release 1.2) was read against the
 requirements, the plan of record, the specification and the RTL by one
 reviewer who did not write it. The following table lists the failing cases
-and what followed. The rows covered by bench runs are passing in sign-off's
-function checks of the patched copy (lock, design, bench, mutants and
-coverage, run with ``--out build/signoff/eco1_function``) and in the
-project's own runs on that copy (``make eco1-bench-checks``,
+and what followed. The rows covered by bench runs pass in sign-off's
+function checks of the patched copy at commit 03465c0 (``signoff run
+signoff/xtc_eco1.toml --only lock,design,bench,mutants,coverage``) and in
+the project's own runs on that copy (``make eco1-bench-checks``,
 ``make eco1-bench-broken``). E-2 and E-3 rest on the layout ECO, whose run
 record gives their figures, and so do E-4's chain lengths, whose bench
 cases pass. These three stay open until that record gives them.
@@ -611,13 +611,14 @@ E-3     A new flop adds a sink, so a frozen check   medium    the diffuse flop i
                                                               exception with its reason; the run
                                                               record lists the tree's new sinks
 E-4     A copy of diffuse for each column was not   medium    no copy per column; new flops one to a  ``ctrl_flush`` (CTRL held       open
-        needed and would have put six flops in one            chain. After the last flush column f    across a flush, and CTRL in
-        scan chain (662 against 654, over the                 the frame's last output leaves at f+3   the first clock that ready
-        targets check's spread of 7)                          and diffuse changes at f+4 at the       allows after one, each way),
-                                                              earliest (block specification, 5.2).    bit for bit; checker
-                                                              The plan counted f+5: it took the rise  ``c17_after_frame`` in ``make
-                                                              of pix_in_ready after a flush one edge  eco1-bench-checks``: earliest
-                                                              later than the RTL gives it, and the    change f+4, last output f+3;
-                                                              specification's rule was worded so      the chain lengths in the ECO's
-                                                              that it could be read that way          run record
+        needed and would have put six flops in one            chain. After the last flush column f    across a flush, in the first
+        scan chain (662 against 654, over the                 the frame's last output leaves at f+3   clock that ready allows after
+        targets check's spread of 7)                          and diffuse changes at f+4 at the       one, each way, and offered as
+                                                              earliest (block specification, 5.2).    the flush starts), bit for
+                                                              The plan counted f+5: it took the rise  bit; checker
+                                                              of pix_in_ready after a flush one edge  ``c17_after_frame`` in ``make
+                                                              later than the RTL gives it, and the    eco1-bench-checks``: earliest
+                                                              specification's rule was worded so      change f+4, last output f+3;
+                                                              that it could be read that way          the chain lengths in the ECO's
+                                                                                                      run record
 ======  ==========================================  ========  ======================================  ==============================  =======

@@ -229,12 +229,12 @@ C16   coefficient row      a COEF write; rst_n       With the last payload word 
                                                                                                                        and 20 clocks after a
                                                                                                                        write of new data).
 C17   diffuse register     a CTRL after a frame;     Cannot meet. A CTRL takes effect only   specification 3.3, 4.3,   ``ctrl_flush`` (CTRL held
-                           the frame's last output   outside a frame. With the last flush    5.1, 5.2; RTL packet      across the flush, and CTRL
-                           pixels                    column strobed at f, the last output    decoder, MAC lanes and    offered inside the flush,
-                                                     pixel loads its above-term flag at f+1  clamp-and-diffuse stage   so that it is accepted in
-                                                     and its left-term clear at f+2, and                               the first clock that
-                                                     leaves at f+3. The earliest CTRL                                  pix_in_ready allows, each
-                                                     payload word is accepted at f+2, with                             way; each frame's last
+                           the frame's last output   outside a frame. With the last flush    5.1, 5.2; RTL packet      across the flush, offered
+                           pixels                    column strobed at f, the last output    decoder, MAC lanes and    inside it, so that it is
+                                                     pixel loads its above-term flag at f+1  clamp-and-diffuse stage   accepted in the first
+                                                     and its left-term clear at f+2, and                               clock that pix_in_ready
+                                                     leaves at f+3. The earliest CTRL                                  allows, and offered as it
+                                                     payload word is accepted at f+2, with                             starts; each frame's last
                                                      or without a held header, and diffuse                             pixel takes a residue).
                                                      changes at f+4. Every pixel of a frame                            The bench assertion
                                                      uses one value.                                                   ``c17_after_frame`` fails

@@ -179,10 +179,11 @@ ctrl          10,806   0       10,560   33,747    frame with diffuse 0 and clamp
                                                   frames and cut short by a header, a
                                                   pixel and a line start, stray
                                                   payload, unused bits
-ctrl_flush    11,464   0       11,520   31,840    CTRL held across the flush and in
-                                                  the first clock that ready allows
-                                                  after it, each way (E-4); a CTRL
-                                                  header that ends a short last line
+ctrl_flush    12,443   0       12,480   35,558    CTRL held across the flush, in the
+                                                  first clock that ready allows after
+                                                  it, each way (E-4), and offered as
+                                                  the flush starts; a CTRL header
+                                                  that ends a short last line
 ctrl_reset    4,907    4       4,800    20,552    resets 0 to 3 clocks after a CTRL
                                                   payload word, each next frame at
                                                   diffuse 1
@@ -199,7 +200,7 @@ the files, the generator runs each of them through three faulty copies of
 the model (diffuse flipped, the left term kept while diffuse is 0, the
 above terms kept while diffuse is 0), and stops unless every output line
 shows each fault that applies to it. In ``ctrl_flush`` the last pixel of
-each frame with a whole last line must show a flipped diffuse too. The
+frames 1 to 4 and 6 must show a flipped diffuse too. The
 check holds at ``TAPS`` = 11, for which the row is centred.
 
 The workload and tapmap scenarios are unbroken streams. They send whole

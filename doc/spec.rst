@@ -398,9 +398,10 @@ lands after the frame's last output pixel:
 No copy of ``diffuse`` per column or per frame is needed. The bench
 checker C17 (Rochefort-XTC interface, section 3, row C17) fails on any
 change before ``f+4`` or before the last output. In the runs of
-``make eco1-bench-checks`` at commit 2d29b8e, the earliest change was at
-``f+4`` in both cases of the ``ctrl_flush`` scenario, with the last output
-at ``f+3``.
+``make eco1-bench-checks`` at commit 03465c0, every change after a flush
+in the ``ctrl_flush`` scenario without gaps (run 4) came at ``f+4``: a
+CTRL header held across the flush, one offered inside it, and one offered
+as it starts, with the last output at ``f+3``.
 
 6. Internal interfaces
 ======================
