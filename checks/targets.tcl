@@ -259,8 +259,9 @@ dict for {pair count} $side_of {
 
 # Scan chains
 # Each chain is traced from its scan input through buffers and inverters,
-# which repair puts on long nets, to a scan pin (SCD), then from that
-# flop's Q to the next, until its scan output.
+# which repair puts on long nets, and through the delay cells that hold
+# repair puts on shift paths of a routed database, to a scan pin (SCD),
+# then from that flop's Q to the next, until its scan output.
 set scan_masters [dict values $scan_twins]
 set scan_flops 0
 foreach inst [$block getInsts] {
@@ -293,7 +294,7 @@ proc scan_successors {net} {
             set pin  [[$iterm getMTerm] getName]
             if {$pin eq "SCD"} {
                 lappend found [list flop $inst]
-            } elseif {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+            } elseif {[regexp {^sg13g2_(buf_|dlygate)} [[$inst getMaster] getName]]} {
                 lappend queue [[$inst findITerm X] getNet]
             } elseif {[regexp {^sg13g2_inv_} [[$inst getMaster] getName]]} {
                 lappend queue [[$inst findITerm Y] getNet]

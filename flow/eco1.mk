@@ -59,12 +59,16 @@ $(ECO1_BUILD)/synth.v: $(ECO1_BUILD)/synth.key $(ECO1_SRC)/applied | check-tools
 # eco_diff.py compares release 1.1's final netlist with the ECO's
 # synthesis and writes the plan that the ECO stage carries out, with its
 # report (registers added, pins moved, cones copied, the estimate of cells
-# added, and the check of the plan by simulation).
+# added, and the check of the plan by simulation). Only scan_en is held
+# (at 0, as the equivalence checks hold it): test_mode stays free, so that
+# a net behind the reset bypass (test_mode ? rst_n : synchronizer) is
+# never taken for the synchronizer's output.
 ECO1_START   = $(DESIGN_BUILD)/6_final
 ECO1_REPORTS = $(ECO1_BUILD)/reports
 ECO1_LIBERTY = $(filter %.lib,$(SLOW_VIEWS))
 ECO1_TWINS   = sg13g2_dfrbp_1=sg13g2_sdfrbp_1 sg13g2_dfrbp_2=sg13g2_sdfrbp_2 \
                sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2=sg13g2_sdfrbpq_2
+ECO1_HOLD    = scan_en=0
 
 .PHONY: eco1-plan eco1-place
 
@@ -72,14 +76,14 @@ eco1-plan: $(ECO1_BUILD)/eco1_plan.tcl
 
 $(ECO1_BUILD)/eco1_plan.key: $(ECO1_BUILD)/synth.v $(ECO1_START).v FORCE
 	$(call content_key,$@,$(ECO1_BUILD)/synth.v $(ECO1_START).v $(ECO1_START).def \
-	    $(FLOW_DIR)/lib/eco_diff.py $(FLOW_DIR)/lib/eco_netlist.py $(ECO1_LIBERTY),$(ECO1_TWINS))
+	    $(FLOW_DIR)/lib/eco_diff.py $(FLOW_DIR)/lib/eco_netlist.py $(ECO1_LIBERTY) $(FLOW_DIR)/eco1.mk,$(ECO1_TWINS) $(ECO1_HOLD))
 
 $(ECO1_BUILD)/eco1_plan.tcl: $(ECO1_BUILD)/eco1_plan.key
 	@mkdir -p $(ECO1_REPORTS)
 	@echo "eco1 plan, report in $(ECO1_REPORTS)/eco1_diff.rpt"
 	@python3 $(FLOW_DIR)/lib/eco_diff.py --start $(ECO1_START).v --start-def $(ECO1_START).def \
 	    --target $(ECO1_BUILD)/synth.v --liberty $(ECO1_LIBERTY) --scan-twin $(ECO1_TWINS) \
-	    --hold scan_en=0 test_mode=0 --plan $@.new --report $(ECO1_REPORTS)/eco1_diff.rpt
+	    --hold $(ECO1_HOLD) --plan $@.new --report $(ECO1_REPORTS)/eco1_diff.rpt
 	@mv $@.new $@
 	@head -n 10 $(ECO1_REPORTS)/eco1_diff.rpt
 
