@@ -46,7 +46,7 @@ define content_key
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
 endef
 
-.PHONY: all synth test eco1-bench early lock budget check-budget-bad plan-tables signoff-ports bench bench-checks bench-taps bench-broken flow-status signoff power-sources final-picture final-picture-small FORCE
+.PHONY: all synth test early lock budget check-budget-bad plan-tables signoff-ports bench bench-checks bench-taps bench-broken flow-status signoff power-sources final-picture final-picture-small FORCE
 FORCE:
 
 all: synth
@@ -212,11 +212,6 @@ power-sources: $(DESIGN_BUILD)/2_floorplan.def
 # Locked files and the testbench on the RTL
 lock:
 	$(SIGNOFF) lock
-
-# The ECO's bench: sign-off's bench on the patched copy (its own
-# configuration), as CI runs it.
-eco1-bench: $(ECO1_SRC)/applied
-	$(PIN) $(SIGNOFF) run $(ECO1_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco1_bench -j $(THREADS)
 
 # Sign-off takes the bench as a black box. The bench's assertions on the
 # shared macros bind into the design, so they run in the project's own
