@@ -151,3 +151,22 @@ eco1-loop: $(ECO1_BUILD)/6_final.odb
 	    || { tail -n 20 $(ECO1_REPORTS)/loop_after.log; exit 1; }
 	@head -n 3 $(ECO1_REPORTS)/loop_before.rpt | tail -n 1
 	@head -n 3 $(ECO1_REPORTS)/loop_after.rpt | tail -n 1
+
+# Integration tables of release 1.2
+# Sign-off's port figures of the ECO's whole run (ECO1_PORTS_RUN names it),
+# then the port and keep-out tables from the ECO's views, as make
+# signoff-ports and make integration-tables do for release 1.1. Both
+# tables are generated files (doc/integration_ports_eco1.rst,
+# doc/integration_keepout_eco1.rst).
+ECO1_PORTS_RUN ?=
+ECO1_PORTS_TSV  = checks/views/signoff_ports_$(shell echo $(ECO1_PORTS_RUN) | tr A-Z a-z).tsv
+
+.PHONY: eco1-integration-tables
+eco1-integration-tables:
+	$(if $(ECO1_PORTS_RUN),,$(error name the ECO's run: make eco1-integration-tables ECO1_PORTS_RUN=Rn))
+	python3 checks/views/signoff_ports.py --signoff $(BUILD)/signoff/$(DESIGN)_eco1 --run $(ECO1_PORTS_RUN) \
+	    --out $(ECO1_PORTS_TSV)
+	@$(MAKE) --no-print-directory integration-tables VIEWS_BUILD=$(ECO1_VIEWS) \
+	    INTEGRATION_DEF=$(ECO1_BUILD)/6_final.def INTEGRATION_RUN=$(ECO1_PORTS_RUN) \
+	    INTEGRATION_SIGNOFF=$(ECO1_PORTS_TSV) INTEGRATION_PORTS=doc/integration_ports_eco1.rst \
+	    INTEGRATION_KEEPOUT=doc/integration_keepout_eco1.rst

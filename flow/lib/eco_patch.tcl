@@ -268,7 +268,11 @@ proc eco_tree_root {net} {
 }
 
 proc eco_leaf_nets {pin root} {
-    # nets whose every load is PIN of a flop, and, for a clock, under root
+    # Nets whose every load is PIN of a scan flop, and, for a clock, under
+    # root. Leaves that drive clock gates or macros are left out: the tree
+    # clocks those earlier than the flops, and a flop there would be
+    # skewed against its neighbours.
+    set scan_masters [dict values $::scan_twins]
     set leaves {}
     foreach net [[eco_block] getNets] {
         set loads  0
@@ -277,7 +281,8 @@ proc eco_leaf_nets {pin root} {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set driver [$iterm getInst]
-            } elseif {[[$iterm getMTerm] getName] eq $pin} {
+            } elseif {[[$iterm getMTerm] getName] eq $pin
+                      && [lsearch -exact $scan_masters [[[$iterm getInst] getMaster] getName]] >= 0} {
                 incr loads
             } else {
                 set only 0
