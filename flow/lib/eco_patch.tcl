@@ -340,15 +340,86 @@ proc eco_clock {flop like} {
     if {![info exists ::eco_enable_leaves]} {
         set ::eco_enable_leaves [eco_leaf_nets SCE {}]
     }
-    foreach {pin leaves} [list CLK [dict get $::eco_clock_leaves [$root getName]] SCE $::eco_enable_leaves] {
-        set net [eco_nearest_leaf $leaves $inst]
-        eco_connect $flop $pin [$net getName]
-        dict incr ::eco_leaf_loads [$net getName]
-        lassign [eco_centre [eco_output_driver $net]] dx dy
-        lassign [eco_centre $inst] x y
-        dict lappend ::eco sinks [list $flop $pin [$net getName] [[eco_output_driver $net] getName] \
-            [expr {(abs($dx - $x) + abs($dy - $y)) / 1000.0}]]
+    eco_clock_leaf $inst [dict get $::eco_clock_leaves [$root getName]]
+    set net [eco_nearest_leaf $::eco_enable_leaves $inst]
+    eco_connect $flop SCE [$net getName]
+    dict incr ::eco_leaf_loads [$net getName]
+    eco_record_sink $inst SCE $net
+}
+
+# The clock of a new flop
+# A leaf of the tree within eco_leaf_reach of the flop with room for a sink
+# takes it. Where every such leaf is full, the flop gets a leaf buffer of
+# its own beside it, of the nearest leaf's size, driven by the net above
+# the nearest leaves that has room: its clock then arrives as its
+# neighbours' do, over a short wire.
+set eco_leaf_reach 100.0
+
+proc eco_clock_leaf {inst leaves} {
+    set flop [$inst getName]
+    lassign [eco_centre $inst] x y
+    set reach [expr {$::eco_leaf_reach * 1000}]
+    set best {}
+    foreach entry $leaves {
+        lassign $entry net driver loads
+        lassign [eco_centre $driver] dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$loads < $::eco_fanout - [eco_added_loads $net] && $distance <= $reach
+            && ($best eq {} || $distance < [lindex $best 0])} {
+            set best [list $distance $net]
+        }
     }
+    if {$best ne {}} {
+        set net [lindex $best 1]
+        eco_connect $flop CLK [$net getName]
+        dict incr ::eco_leaf_loads [$net getName]
+        eco_record_sink $inst CLK $net
+        return
+    }
+    # the leaves nearest the flop first, and the first whose parent has room
+    set ranked {}
+    foreach entry $leaves {
+        lassign $entry net driver loads
+        lassign [eco_centre $driver] dx dy
+        lappend ranked [list [expr {abs($dx - $x) + abs($dy - $y)}] $driver]
+    }
+    foreach entry [lsort -real -index 0 $ranked] {
+        set driver [lindex $entry 1]
+        set parent [[lindex [eco_input_iterms $driver] 0] getNet]
+        set parent_loads [expr {[llength [$parent getITerms]] - 1 + [eco_added_loads $parent]}]
+        if {$parent_loads >= $::eco_fanout} {
+            continue
+        }
+        set master [[$driver getMaster] getName]
+        set name   "eco1_clock_leaf_[llength [dict get $::eco sinks]]"
+        eco_net ${name}_net
+        eco_cell $name $master [expr {$x / 1000.0}] [expr {$y / 1000.0}] clock
+        eco_connect $name A [$parent getName]
+        eco_connect $name X ${name}_net
+        eco_connect $flop CLK ${name}_net
+        dict incr ::eco_leaf_loads [$parent getName]
+        eco_record_sink $inst CLK [eco_find_net ${name}_net]
+        return
+    }
+    error "eco: no clock leaf or parent with room near $flop"
+}
+
+proc eco_input_iterms {inst} {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend inputs $iterm
+        }
+    }
+    return $inputs
+}
+
+proc eco_record_sink {inst pin net} {
+    set driver [eco_output_driver $net]
+    lassign [eco_centre $driver] dx dy
+    lassign [eco_centre $inst] x y
+    dict lappend ::eco sinks [list [$inst getName] $pin [$net getName] [$driver getName] \
+        [expr {(abs($dx - $x) + abs($dy - $y)) / 1000.0}]]
 }
 
 proc eco_output_driver {net} {

@@ -64,6 +64,9 @@ foreach inst [$block getInsts] {
     if {[dict exists $eco_cells $name] || [lsearch -exact $fill_cells [[$inst getMaster] getName]] >= 0} {
         continue
     }
+    if {[string match FILLER_* $name]} {
+        continue            ;# fill that an earlier stage of the ECO put in
+    }
     lappend held_cells $name
     dict set start_cells $name [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
 }
@@ -109,7 +112,11 @@ if {[worst_slack min] < 0.020} {
 
 # Placement of what the repair added: start cells FIRM
 foreach name $held_cells {
-    [$block findInst $name] setPlacementStatus FIRM
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "$stage: start cell $name is gone after the repair"
+    }
+    $inst setPlacementStatus FIRM
 }
 detailed_placement
 foreach name $held_cells {

@@ -62,7 +62,18 @@ if {$violations > 0} {
 }
 
 # Fill
-# The ECO stage refilled the rows; diodes may have left gaps.
+# The ECO stage refilled the rows. Where the router put in a diode, it
+# filled the gap beside it itself, with decap cells among the fill
+# (FILLER_ANT_*); the kit's decap cells break its rule M1.b, so they go and
+# plain fill cells take their place.
+set decaps 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+        incr decaps
+    }
+}
+puts "$stage: $decaps decap cells of the router's diode fill replaced by fill cells"
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
