@@ -577,10 +577,9 @@ PR-13   The gate counts congestion-report           low       the gate reads the
 9. Review of ECO 1 (diffusion enable)
 =====================================
 
-The plan of the diffusion enable (ECO 1, release 1.2) was read against the
-requirements, the plan of record, the specification and the RTL by one
-reviewer who did not write it. The following table lists the failing cases
-and what followed. The rows covered by bench runs pass in sign-off's
+The design review of the plan of record's section 13 (the diffusion
+enable, ECO 1, release 1.2) gives four failing cases, E-1 to E-4. The
+following table lists them and what followed. The rows covered by bench runs pass in sign-off's
 function checks of the patched copy at commit 03465c0 (``signoff run
 signoff/xtc_eco1.toml --only lock,design,bench,mutants,coverage``) and in
 the project's own runs on that copy (``make eco1-bench-checks``,

@@ -15,3 +15,19 @@ xtc,setup_slack_ns,0.199175
 xtc,synth_cells,74969
 xtc,timed_endpoints,35074
 xtc,wire_length_um,7.304e+06
+xtc_eco1,bench_cycles,26453
+xtc_eco1,bench_latency_cycles,1211
+xtc_eco1,bench_pixels_per_clock,1
+xtc_eco1,cell_area_um2,1.08928e+06
+xtc_eco1,core_area_um2,2.56778e+06
+xtc_eco1,die_area_um2,3.34263e+06
+xtc_eco1,excepted_endpoints,6
+xtc_eco1,exceptions,4
+xtc_eco1,hold_slack_ns,0.077545
+xtc_eco1,max_delays_ns,6.172
+xtc_eco1,period_ns,6.172
+xtc_eco1,power_mw,78.0566
+xtc_eco1,setup_slack_ns,0.196126
+xtc_eco1,synth_cells,74936
+xtc_eco1,timed_endpoints,35101
+xtc_eco1,wire_length_um,7.31614e+06
