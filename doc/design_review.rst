@@ -583,9 +583,8 @@ following table lists them and what followed. The rows covered by bench runs pas
 function checks of the patched copy at commit 03465c0 (``signoff run
 signoff/xtc_eco1.toml --only lock,design,bench,mutants,coverage``) and in
 the project's own runs on that copy (``make eco1-bench-checks``,
-``make eco1-bench-broken``). E-2 and E-3 rest on the layout ECO, whose run
-record gives their figures, and so do E-4's chain lengths, whose bench
-cases pass. These three stay open until that record gives them.
+``make eco1-bench-broken``). E-2 and E-3 rest on the layout ECO, and E-4's chain lengths too; the ECO's
+run record (R16, R17) gives their figures.
 
 ======  ==========================================  ========  ======================================  ==============================  =======
 Tag     Failing case                                Severity  Fix                                     Covered by                      State
@@ -596,28 +595,33 @@ E-1     With diffuse at 0 and a gate at the         high      no residue is gate
         77, and pixel (100, 1) with v = 500 reads                                                     ``make eco1-bench-broken``:
         77 >>> 2 = 19 from above and gives 519,                                                       ``e1_above_terms_kept`` fails
         not 500                                                                                       at the first pixel of line 1
-E-2     Both gate positions that the plan allowed   high      the loop's existing clear selects       the ECO's run record: the       open
-        lay inside the single-cycle residue loop,             (line start for the left term, top      loop's slack on the placed ECO
-        which missed by 0.68 to 0.85 ns at                    line for the above terms) are driven    before routing and on the
-        synthesis and whose cells may not move                from registers ahead of the loop, ORed  routed ECO; ``make
-                                                              with not diffuse; the left term's       eco1-bench-broken``:
-                                                              select has a register of its own, so    ``e1_left_term_kept`` and
-                                                              the output flags stay release 1.1's     ``e1_above_terms_kept`` fail
-E-3     A new flop adds a sink, so a frozen check   medium    the diffuse flop is on the              the ECO's run record: the       open
-        that keeps the clock tree fails; a gated              free-running clock with a load enable;  ECO's frozen check and the
-        configuration flop would add a clock gate;            keep placement, ports, pins, pin order  goal of 0 cells moved
-        every gap of the routed rows holds fill               and outline; fill removal listed as an
-                                                              exception with its reason; the run
-                                                              record lists the tree's new sinks
-E-4     A copy of diffuse for each column was not   medium    no copy per column; new flops one to a  ``ctrl_flush`` (CTRL held       open
-        needed and would have put six flops in one            chain. After the last flush column f    across a flush, in the first
-        scan chain (662 against 654, over the                 the frame's last output leaves at f+3   clock that ready allows after
-        targets check's spread of 7)                          and diffuse changes at f+4 at the       one, each way, and offered as
-                                                              earliest (block specification, 5.2).    the flush starts), bit for
-                                                              The plan counted f+5: it took the rise  bit; checker
-                                                              of pix_in_ready after a flush one edge  ``c17_after_frame`` in ``make
-                                                              later than the RTL gives it, and the    eco1-bench-checks``: earliest
-                                                              specification's rule was worded so      change f+4, last output f+3;
-                                                              that it could be read that way          the chain lengths in the ECO's
-                                                                                                      run record
+E-2     Both gate positions that the plan allowed   high      the loop's existing clear selects       ECO run record R16/R17,         passing
+        lay inside the single-cycle residue loop,             (line start for the left term, top      section 4: loop slack +0.580
+        which missed by 0.68 to 0.85 ns at                    line for the above terms) are driven    ns before, +0.483 ns after on
+        synthesis and whose cells may not move                from registers ahead of the loop, ORed  the placed ECO (global-route
+                                                              with not diffuse; the left term's       estimates); sign-off +1.338 ns
+                                                              select has a register of its own        (R15) and +1.405 ns (R17);
+                                                              (s5_clear_left), so the output flags    make eco1-bench-broken:
+                                                              stay release 1.1's; no gate enters the  e1_left_term_kept and
+                                                              loop                                    e1_above_terms_kept fail
+E-3     A new flop adds a sink, so a frozen check   medium    the diffuse flop is on the free-        run R17: frozen 5 of 5,         passing
+        that keeps the clock tree fails; a gated              running clock with a load enable; keep  cells_moved 0, cells_added 40
+        configuration flop would add a clock gate;            placement, ports, pins, pin order and   (goal at most 70); make
+        every gap of the routed rows holds fill               outline; the frozen check leaves fill   eco1-record: 137 fill cells
+                                                              out, so fill removal needs no           removed, 113 added, 0 start
+                                                              exception (an entry that matched no     cells moved; three new sinks,
+                                                              change failed) and the ECO's record     each on a leaf buffer of its
+                                                              counts it; the run record lists the     own (run record, section 3)
+                                                              tree's new sinks
+E-4     A copy of diffuse for each column was not   medium    no copy per column; new flops one to a  ctrl_flush (CTRL held across a  passing
+        needed and would have put six flops in one            chain. After the last flush column f    flush, in the first clock that
+        scan chain (662 against 654, over the                 the frame's last output leaves at f+3   ready allows after one, each
+        targets check's spread of 7)                          and diffuse changes at f+4 at the       way, and offered as the flush
+                                                              earliest (block specification, 5.2).    starts), bit for bit; checker
+                                                              The plan counted f+5: it took the rise  c17_after_frame in make
+                                                              of pix_in_ready after a flush one edge  eco1-bench-checks: earliest
+                                                              later than the RTL gives it, and the    change f+4, last output f+3;
+                                                              specification's rule was worded so      chain lengths after the ECO
+                                                              that it could be read that way          654, 654 and six of 655 (run
+                                                                                                      R17, own targets check)
 ======  ==========================================  ========  ======================================  ==============================  =======

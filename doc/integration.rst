@@ -668,3 +668,64 @@ abutment                     not checked by DRC; the keep-out of section   secti
                              8.2 is generated from R14's DEF               and the cells' placed boxes, not
                                                                            on a DRC run in abutment
 ===========================  ============================================  =================================
+
+10. Release 1.2 (ECO 1, diffusion enable)
+=========================================
+
+Release 1.2 is release 1.1 with ECO 1, the diffusion enable, carried out
+on release 1.1's routed database (run record R16/R17). The figures of this
+section come from run R17, the whole sign-off of the ECO's configuration,
+unless a row names another run.
+
+10.1 Function for the chip
+--------------------------
+
+- The upstream may send packet type 5, CTRL, between frames: one payload
+  word whose bit 0 is ``diffuse`` (block specification, sections 3 and
+  5.2; interface document, rows C17 and C18). With 1 the block diffuses
+  as in release 1.1; with 0 each output is the rounded lane sum clamped
+  to 0 to 1023.
+- CTRL follows every packet rule: it takes effect two clocks after its
+  payload word is accepted, it is discarded while a frame is active, it
+  is cut short by a header, a pixel or a line start, and after a last
+  line it can wait in the hold register and is applied after the flush.
+  The earliest change after a flush lands at f+4, after the frame's last
+  output at f+3 (f: the last flush column's strobe).
+- Reset sets ``diffuse`` to 1, with the other configuration registers. A
+  stream without CTRL gives exactly release 1.1's outputs. Release 1.1
+  took type 5 as an unknown type; a type-5 packet whose payload bit 0 is
+  1 leaves release 1.2 as release 1.1 would be.
+- Calibration on static patterns sends CTRL with bit 0 at 0 before its
+  frames, and CTRL with 1 after them.
+
+10.2 What the chip sees unchanged
+---------------------------------
+
+=============================  ============================================================
+Item                           Release 1.2 against release 1.1
+=============================  ============================================================
+outline, core, macros          unchanged (sign-off's frozen check: outline)
+pins: shapes, edges, order     unchanged (frozen check: ports, pins, pin_order)
+LEF abstract                   equal byte for byte: ``build/views_eco1/xtc.lef`` of ``make
+                               eco1-views`` and ``build/views/xtc.lef`` of ``make views``
+                               on release 1.1's layout (``cmp``; SHA-256 252ce9ffe819...)
+supply pins, feed points       unchanged; IR drop 0.209% on VSS, 0.139% on VDD
+keep-out                       unchanged (generated table below, from R17's DEF)
+scan chains                    8 chains of 654, 654 and six of 655 flops (release 1.1: 654
+                               and 655); the tester's pattern length grows by one bit
+power on the workload          78.06 mW at the typical corner (release 1.1: 77.93 mW)
+=============================  ============================================================
+
+10.3 Port timing of release 1.2's views
+---------------------------------------
+
+The tables below are generated, as those of section 3.1, from the views
+of release 1.2 (``make eco1-views``, ``make eco1-check-views``: every port
+within 1% of the flow's timing at each corner) and sign-off's port
+figures of run R17 (``make eco1-integration-tables ECO1_PORTS_RUN=R17``).
+The port figures moved by at most 0.016 ns from release 1.1's (section
+3.1): the ECO's routes changed some neighbours of the output registers.
+
+.. include:: integration_ports_eco1.rst
+
+.. include:: integration_keepout_eco1.rst

@@ -152,11 +152,16 @@ Reading                             Release 1.1 (from s5_sol)   ECO (from s5_cle
 ==================================  ==========================  =========================
 placed ECO, global-route estimates  +0.580 ns                   +0.483 ns
 (6_1_eco1.rpt, one session)
-routed, flow extraction             +1.226 ns                   see section 5
+routed, flow extraction             +1.226 ns                   +1.138 ns
 (``make eco1-loop``)
-sign-off                            +1.338 ns (R15,             see section 5
-                                    left_half_q[15])
+sign-off (each run's sta.tsv, the   +1.338 ns (R15,             +1.405 ns (R17,
+endpoint's worst path)              left_half_q[15])            left_half_q[9])
 ==================================  ==========================  =========================
+
+The loop keeps its slack within 0.1 ns either way. The flow's readings
+move with the new flop's clock arrival: its own leaf buffer sits one level
+below the net that feeds the neighbouring leaves, and ``s5_sol``'s leaf
+came after two delay buffers of the tree.
 
 5. Sign-off runs
 ================
@@ -185,4 +190,91 @@ a leaf buffer of the flop's own, beside it,  clock slew and port skew pass; cloc
 where no leaf within 100 um has room
 ==========================================  ===============================================
 
-R17 is the whole sign-off of commit 13722cd's ECO, with ``--record``.
+R17 is the whole sign-off of the ECO of commit 13722cd (the same layout
+at commit 3dce22f, which adds this record and the sign-off figures),
+``signoff run signoff/xtc_eco1.toml -j 8 --record`` on cores 0 to 7, 18:15
+to 18:46:
+
+::
+
+    SIGNOFF PASS xtc_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The record check wrote the ECO's 16 figures into ``runs/signoff.csv``
+(xtc_eco1 rows) and compared none; later runs compare them. Frozen check:
+placement, ports, pins, pin order and outline unchanged (5 of 5);
+cells_added 40 (the check counts neither fill nor the router's two
+diodes), cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted
+264. Goals 5 of 5: cells_added 40 against at most 70, cells_moved 0, die
+area, throughput and latency as release 1.1's.
+
+Worst slacks by mode and corner, setup / hold, in ns (R17's figures):
+
+=======  ===================  ===================  ===================
+Mode     slow_1p08V_125C      typ_1p20V_25C        fast_1p32V_m40C
+=======  ===================  ===================  ===================
+func     +0.196 / +0.263      +0.969 / +0.159      +1.311 / +0.078
+capture  +5.612 / +0.263      +7.787 / +0.159      +8.943 / +0.078
+shift    +5.612 / +0.263      +7.787 / +0.159      +8.943 / +0.078
+=======  ===================  ===================  ===================
+
+Release 1.1 (R15) beside the ECO (R17):
+
+==========================  ==============  ==============
+Figure                      R15             R17
+==========================  ==============  ==============
+setup slack, func, slow     +0.199 ns       +0.196 ns
+hold slack, func, fast      +0.077 ns       +0.078 ns
+power, workload, typical    77.93 mW        78.06 mW
+IR drop VSS / VDD           0.209 / 0.133%  0.209 / 0.139%
+standard-cell area          1,088,709 um2   1,089,279 um2
+wire length                 7.304 m         7.316 m
+synthesized cells           74,969          74,936
+clock skew, latency         --              0.330 ns, 1.749 ns
+==========================  ==============  ==============
+
+6. Own checks on the ECO
+========================
+
+On R17's build (``make eco1-checks eco1-loop eco1-check-via-em
+eco1-record eco1-record-bad``, ``make eco1-bench``):
+
+============================  ===============================================================
+Check                         Result
+============================  ===============================================================
+targets                       pass: pins, layers, 8 chains traced through repair's buffers,
+                              inverters and delay cells (654, 654, six of 655; spread 1),
+                              starting utilization 56.00% by the ECO's synthesis
+clock report                  pass: every macro's clock advance inside its window, slow and fast
+hold share                    pass: 1.342% (under 2%)
+TopMetal2                     pass: no shape
+equivalence                   EQUIVALENT: the ECO's synthesis and its final netlist (scan_en
+                              at 0) against the patched RTL
+scan flush                    pass: 8 chains, 5,238 scan flops
+four-state reset              pass: patched RTL and the ECO's synthesis
+via current                   pass by the per-cut reading: worst 0.0226 mA a cut of 0.4 mA;
+                              by the LEF reference's area reading 22 stacks near feed points
+                              would be over (88 via levels), as 20 were in release 1.1
+record of the change          pass (section 3); fails on a moved start cell
+bench, own runs               12 of 12 with the bound checkers; 14 of 14 broken copies caught
+============================  ===============================================================
+
+7. Not run, and weaknesses
+==========================
+
+- The kit's extra DRC rules and density were not run, as for release 1.1.
+- Ten cells of release 1.1's replaced packet-parser cones drive nothing;
+  they stay in place. The equivalence checks let them off (cells that
+  only load a net); sign-off's structure check passes with them.
+- Each new flop has a clock leaf buffer of its own, one level below its
+  neighbours' leaves; the tree's skew (0.330 ns) and port skew (0.245 ns)
+  stay within their limits, and no leaf was rebalanced.
+- The derivation's check is a simulation of 4,096 random patterns; the
+  proofs are the equivalence checks of section 6 and sign-off's equiv and
+  rtl checks.
+- The cones of packet_active_q and packet_type_q were copied whole from
+  the synthesis (31 gates) where a hand patch would have needed about a
+  dozen: the new synthesis shares no internal net with release 1.1's
+  parser.
+- The plan of record's section 13 counts the earliest change of
+  ``diffuse`` after a flush at f+5; the bench measures f+4 (block
+  specification, section 5.2), still after the frame's last output at f+3.

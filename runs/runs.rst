@@ -10,7 +10,7 @@ Runs of xtc
 ========
 
 The following table lists every run that decided something. Times are
-UTC, on 2026-12-25 for R1 to R4 and on 2026-12-26 for R5 to R15. Setup and hold are worst slacks in func mode at the slow
+UTC, on 2026-12-25 for R1 to R4 and on 2026-12-26 for R5 to R17. Setup and hold are worst slacks in func mode at the slow
 and fast corners, in ns. Overflow is in global-route tracks. DRC is the
 router's checker count. Area is the standard-cell area in um2.
 
@@ -32,6 +32,8 @@ R12   09:04  8b60aa0   rebuild, sign-off    +0.134    0        +0.029   0       
 R13   10:44  patch     global route (56%)   +0.024    --       +0.027   1         --     1,096,302  r13_locked_die
 R14   13:37  4775588   whole sign-off       +0.199    0        +0.077   2         0      1,088,709  r14_locked_die_routed
 R15   14:15  f5b09a4   release sign-off     +0.199    0        +0.077   2         0      1,088,709  r15_release
+R16   17:23  a6b6662   ECO 1 sign-off       +0.198    0        +0.076   --        0      1,089,200  r16_eco1
+R17   18:15  13722cd   ECO 1 sign-off       +0.196    0        +0.078   --        0      1,089,279  r16_eco1
 ====  =====  ========  ===================  ========  =======  =======  ========  =====  =========  ===================
 
 R2's slack has ideal clocks and estimated wires. R3's figures are from a
@@ -75,6 +77,14 @@ released flow's rebuild of R13o (same final DEF) at commit 4775588. Its
 overflow is the router's count of gcell edges over the 5% derate, none
 short of free tracks. Its area is the standard-cell area of the final
 layout.
+R16 and R17 are ECO 1 (release 1.2) on release 1.1's final database, each
+judged by the whole sign-off of the ECO's configuration (run record
+R16/R17). R16 failed on the clock tree's port skew (0.758 ns) and had no
+record row; R17 passed with 30 checks and wrote the ECO's record rows. An
+ECO has no global-route overflow of its own: it routes its changed nets
+on release 1.1's routes. Area is sign-off's cell area; R16's was read as
+1.0892e+06 um2 from its summary line only.
+
 R15 is release 1.1's run: ``make signoff`` from a fresh clone of commit
 f5b09a4 with a plain empty ``build/`` (8 threads, 7 for the detailed
 route; 36 minutes, of them 7.5 for every stage to the GDS), the views and
