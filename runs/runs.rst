@@ -10,7 +10,7 @@ Runs of xtc
 ========
 
 The following table lists every run that decided something. Times are
-UTC, on 2026-12-25 for R1 to R4 and on 2026-12-26 for R5 to R17. Setup and hold are worst slacks in func mode at the slow
+UTC, on 2026-12-25 for R1 to R4 and on 2026-12-26 for R5 to R18. Setup and hold are worst slacks in func mode at the slow
 and fast corners, in ns. Overflow is in global-route tracks. DRC is the
 router's checker count. Area is the standard-cell area in um2.
 
@@ -34,6 +34,7 @@ R14   13:37  4775588   whole sign-off       +0.199    0        +0.077   2       
 R15   14:15  f5b09a4   release sign-off     +0.199    0        +0.077   2         0      1,088,709  r15_release
 R16   17:23  a6b6662   ECO 1 sign-off       +0.198    0        +0.076   --        0      1,089,200  r16_eco1
 R17   18:15  13722cd   ECO 1 sign-off       +0.196    0        +0.078   --        0      1,089,279  r16_eco1
+R18   18:46  3dce22f   release sign-off     +0.196    0        +0.078   --        0      1,089,279  r18_release12
 ====  =====  ========  ===================  ========  =======  =======  ========  =====  =========  ===================
 
 R2's slack has ideal clocks and estimated wires. R3's figures are from a
@@ -84,6 +85,14 @@ record row; R17 passed with 30 checks and wrote the ECO's record rows. An
 ECO has no global-route overflow of its own: it routes its changed nets
 on release 1.1's routes. Area is sign-off's cell area; R16's was read as
 1.0892e+06 um2 from its summary line only.
+
+R18 is release 1.2's run: ``make signoff`` from a fresh clone of commit
+3dce22f with a plain empty ``build/`` (8 threads, 7 for the detailed
+routes; 87 minutes), which rebuilt release 1.1 and the ECO and signed off
+both configurations, the views of both releases and their checks, and
+``signoff run signoff/xtc_eco1.toml --release``. Its figures are release
+1.2's; release 1.1's in the same run equal R15's. Every DEF equals R15's
+and R17's.
 
 R15 is release 1.1's run: ``make signoff`` from a fresh clone of commit
 f5b09a4 with a plain empty ``build/`` (8 threads, 7 for the detailed

@@ -13,8 +13,8 @@ at 162 MHz, with twelve SRAM macros.
 The block is **signed off** in two releases.
 
 - **Release 1.2 (ECO 1, diffusion enable) is signed off** at commit
-  COMMIT12, run R18: a fresh clone of that commit with a plain empty
-  `build/` ran `make signoff` (RUNTIME), which rebuilt release 1.1 from
+  3dce22f, run R18: a fresh clone of that commit with a plain empty
+  `build/` ran `make signoff` (8 threads, 7 for the detailed routes, 87 minutes), which rebuilt release 1.1 from
   synthesis and the ECO on its routed database, and gave SIGNOFF PASS
   for both configurations (`signoff/xtc.toml`, 30 checks;
   `signoff/xtc_eco1.toml`, 30 checks), with every own check passing on
@@ -39,7 +39,7 @@ show at this scale. The run records are in `runs/`.
 
 The following table sets the requirements' targets against the measured
 results of release 1.2. Figures come from run R18 (`runs/r18_release12.rst`):
-`make signoff` from a fresh clone of commit COMMIT12 with a plain empty
+`make signoff` from a fresh clone of commit 3dce22f with a plain empty
 `build/`, the ECO's sign-off (`signoff/xtc_eco1.toml`) and its own checks
 on the same build, unless the row says otherwise. They equal run R17's
 (run record R16/R17; `runs/signoff.csv` holds them, written by the
@@ -97,7 +97,7 @@ The following table lists what is closed and what is open.
 | Kit's extra DRC rules and density | not run | left out as at a release over 10,000 cells; a trial had not finished them in 40 minutes |
 | ECO 1 function: CTRL packet, `diffuse` register, model, 4 CTRL scenarios in 12 bench runs | closed | `eco/eco1.patch`; sign-off's bench, mutants (30 of 30, 20 of 20), coverage (99.8% of lines, 99.6% of branches) and gatesim on the ECO's configuration; own runs with the bound checkers (12 of 12) and 14 broken copies caught (`make eco1-bench`); design review rows E-1 to E-4 (section 9) |
 | ECO 1 on release 1.1's routed database | closed | run record R16/R17: derived from the ECO's synthesis (`flow/lib/eco_diff.py`), 40 cells added in free sites, none of release 1.1's moved; sign-off frozen 5 of 5, goals 5 of 5; equivalence of the ECO's final netlist with the patched RTL (own eqcheck and sign-off equiv, rtl); scan flush, four-state reset, hold share, clock report, via current, TopMetal2 and targets on the ECO's database; views and their check |
-| Release 1.2 | signed off | run R18 (`runs/r18_release12.rst`): fresh clone of commit COMMIT12, plain empty `build/`, `make signoff` SIGNOFF PASS for `signoff/xtc.toml` and `signoff/xtc_eco1.toml`, own checks pass on both; views built and checked; `signoff run signoff/xtc_eco1.toml --release` SIGNOFF PASS; the kit's extra DRC rules were not run |
+| Release 1.2 | signed off | run R18 (`runs/r18_release12.rst`): fresh clone of commit 3dce22f, plain empty `build/`, `make signoff` SIGNOFF PASS for `signoff/xtc.toml` and `signoff/xtc_eco1.toml`, own checks pass on both; views built and checked; `signoff run signoff/xtc_eco1.toml --release` SIGNOFF PASS; the kit's extra DRC rules were not run |
 | Release 1.1 | signed off | run R15 (`runs/r15_release.rst`): fresh clone of commit f5b09a4, plain empty `build/`, `make signoff` SIGNOFF PASS (30 checks), own checks pass, views built and checked; `signoff run signoff/xtc.toml --release` SIGNOFF PASS (30 checks, report verdict PASS with release true); the kit's extra DRC rules were not run, as sign-off's release note says for a release over 10,000 cells |
 | Release 1.0 | not signed off | R8's layout; run R11 ended SIGNOFF OPEN on the die-area goal. It stays buildable: commit 8b60aa0, `make signoff THREADS=10` from a fresh clone with an empty `build/` (run R12, `runs/r12_rebuild.rst`) |
 
