@@ -186,8 +186,8 @@ leaves that drive scan flops only           port skew 0.758 ns -> pass; but the 
                                             such leaves with room lay 438 and 486 um away,
                                             and diffuse_q's clock slew was 157.1 ps at the
                                             typical corner against 150 ps
-a leaf buffer of the flop's own, beside it,  clock slew and port skew pass; clocks 15 of 15
-where no leaf within 100 um has room
+own leaf buffer beside the flop, where no   clock slew and port skew pass; clocks 15 of 15
+leaf within 100 um has room
 ==========================================  ===============================================
 
 R17 is the whole sign-off of the ECO of commit 13722cd (the same layout

@@ -26,8 +26,8 @@ Command                                                         Cores        Wal
                                                                                            checks) and xtc_eco1 (31
                                                                                            checks); own checks pass
 ``make views check-views check-views-bad CPUS=8-14``            8 to 14      1.5 min       pass; four bad copies fail
-``make eco1-views eco1-check-views eco1-check-views-bad         8 to 14      2 min         pass; four bad copies fail
-CPUS=8-14``
+``make eco1-views eco1-check-views CPUS=8-14``,                 8 to 14      2 min         pass; four bad copies fail
+``make eco1-check-views-bad CPUS=8-14``
 ``signoff run signoff/xtc_eco1.toml --release -j 8``            0 to 7       RELEASE_TIME  RELEASE_RESULT
 ==============================================================  ===========  ============  ===========================
 

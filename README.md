@@ -17,7 +17,7 @@ The block is **signed off** in two releases.
   `build/` ran `make signoff` (8 threads, 7 for the detailed routes, 87 minutes), which rebuilt release 1.1 from
   synthesis and the ECO on its routed database, and gave SIGNOFF PASS
   for both configurations (`signoff/xtc.toml`, 30 checks;
-  `signoff/xtc_eco1.toml`, 30 checks), with every own check passing on
+  `signoff/xtc_eco1.toml`, 31 checks), with every own check passing on
   each; the release sign-off of the ECO (`signoff run
   signoff/xtc_eco1.toml --release`) gave SIGNOFF PASS. Release 1.2 adds
   the CTRL packet (type 5), whose payload bit 0 turns diffusion off
@@ -33,7 +33,11 @@ The block is **signed off** in two releases.
   was over the locked goal.
 
 The layout picture is release 1.1's (run R14); the ECO's 40 cells do not
-show at this scale. The run records are in `runs/`.
+show at this scale. Commits after 3dce22f change documents and add the
+excerpt script `checks/signoff_excerpt.py` only; the layout stages' inputs
+are those of 3dce22f. A CI rehearsal of commit 3dce22f (fresh clone, empty
+HOME, `.ci/run`, cores 8 to 14) passed: test 16 of 16, 852 s, every layout
+stage reused from the build cache. The run records are in `runs/`.
 
 ## 1. Targets and results
 
@@ -43,9 +47,9 @@ results of release 1.2. Figures come from run R18 (`runs/r18_release12.rst`):
 `build/`, the ECO's sign-off (`signoff/xtc_eco1.toml`) and its own checks
 on the same build, unless the row says otherwise. They equal run R17's
 (run record R16/R17; `runs/signoff.csv` holds them, written by the
-sign-off command). Release 1.1's figures (R15, `runs/r15_release.rst`)
-differ by the amounts that the run record gives: setup 0.003 ns less,
-hold 0.001 ns more, 0.13 mW more.
+sign-off command). Against release 1.1's figures (R15,
+`runs/r15_release.rst`, equal in R18) release 1.2 has 0.003 ns less setup
+slack, 0.001 ns more hold slack and 0.13 mW more power.
 
 | Target (requirements) | Limit | Measured | Source | State |
 |---|---|---|---|---|
