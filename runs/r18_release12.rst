@@ -10,7 +10,8 @@ Run R18 rebuilt release 1.1's layout and ECO 1 on it from a fresh clone
 of commit 3dce22f whose ``build/`` was a plain empty folder, ran the whole
 sign-off of both configurations and the own checks on each, built and
 checked the hand-off views of both releases, and ran the release
-sign-off of the ECO. RESULT_SENTENCE
+sign-off of the ECO. Every check passed: release 1.2 is signed off, and
+release 1.1 stays signed off.
 
 1. Commands
 ===========
@@ -28,7 +29,7 @@ Command                                                         Cores        Wal
 ``make views check-views check-views-bad CPUS=8-14``            8 to 14      1.5 min       pass; four bad copies fail
 ``make eco1-views eco1-check-views CPUS=8-14``,                 8 to 14      2 min         pass; four bad copies fail
 ``make eco1-check-views-bad CPUS=8-14``
-``signoff run signoff/xtc_eco1.toml --release -j 8``            0 to 7       RELEASE_TIME  RELEASE_RESULT
+``signoff run signoff/xtc_eco1.toml --release -j 8``            0 to 7       33 min        SIGNOFF PASS, 31 checks
 ==============================================================  ===========  ============  ===========================
 
 ``make signoff`` ran release 1.1's stages from synthesis (18:46:38) to its
@@ -103,6 +104,17 @@ four-state reset                    RTL and synthesis                  patched R
 record of the change, bad input     --                                 42 added, 0 start cells moved;
                                                                        the moved copy fails
 ==================================  =================================  =================================
+
+The release sign-off of the ECO (``signoff run signoff/xtc_eco1.toml
+--release -j 8``, 20:13 to 20:46, after ``make signoff``) gave:
+
+::
+
+    SIGNOFF PASS xtc_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+Its report.json has verdict PASS and release true; its figures equal
+``make signoff``'s (setup +0.196 ns, hold +0.078 ns, 78.06 mW). Summary:
+``runs/r18/xtc_eco1_release_summary.txt``.
 
 5. Views
 ========
