@@ -80,6 +80,7 @@ include flow/eco1.mk
 include eco/eco1_bench.mk
 include checks/eco1_checks.mk
 include flow/eco2.mk
+include eco/eco2_bench.mk
 
 # Early sign-off
 # Constraints in every mode and corner, on the synthesized netlist. The
