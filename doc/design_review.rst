@@ -625,3 +625,62 @@ E-4     A copy of diffuse for each column was not   medium    no copy per column
                                                               that it could be read that way          654, 654 and six of 655 (run
                                                                                                       R17, own targets check)
 ======  ==========================================  ========  ======================================  ==============================  =======
+
+10. Review of ECO 2 (spare base, CTRL held through an active frame)
+===================================================================
+
+The design review of the plan of record's section 14 (the spare base and
+ECO 2, release 1.3) gives four failing cases, M-1 to M-4. The following
+table lists them and what followed. M-1 and M-4 are covered by bench runs
+on the twice-patched copy: sign-off's function checks and the project's
+own runs of ``make eco2-bench`` (run record ECO 2 function: a CTRL held
+through an active frame, sections 3 to 6). M-2 and M-3
+rest on the layout steps; their runs are the spare base's and ECO 2's.
+
+======  ==========================================  ========  ======================================  ==============================  =======
+Tag     Failing case                                Severity  Fix                                     Covered by                      State
+======  ==========================================  ========  ======================================  ==============================  =======
+M-1     Frame of H = 8 at diffuse 1, lines          high      the pending value lands at f+4, the     ``pending``: frame 1 (H = 8)    passing
+        clamping, CTRL with diffuse 0 between                 edge of the earliest CTRL after the     holds a CTRL to 0 between
+        lines 3 and 4: a pending value written at             flush; a CTRL from the stream on that   lines 3 and 4, frames 2 and 3
+        the flush's end (f+1) gives pixel                     edge or later wins; a pending value     hold a CTRL to 1 against a
+        (959, 7) the old top-line flag at f+1 and             set in the next frame is kept           CTRL to 0 held across the
+        the new left-term clear at f+2, so it                                                         flush and one in the first
+        leaves up to 50 below the model and C17                                                       clock that ready allows, frame
+        fails; a write later than f+4 loses the                                                       4 holds one with none after,
+        stream's order                                                                                each frame's last pixel
+                                                                                                      checked, bit for bit;
+                                                                                                      checker c17_after_frame in
+                                                                                                      ``make eco2-bench-checks``;
+                                                                                                      ``make eco2-bench-broken``:
+                                                                                                      ``m1_flush_end`` and
+                                                                                                      ``m1_one_edge_early`` fail
+                                                                                                      C17, ``stream_loses`` and
+                                                                                                      ``next_frame_lost`` fail on
+                                                                                                      output words
+M-2     About 100 spare scan flops outside the      high      spares carry one name prefix; a flop    spare base run                  open
+        chains fail the scan flush check (5,338               with that prefix and a tied clock
+        scan-input pins against 5,238 in chains)              counts as a spare, any other flop
+        and the targets check                                 outside a chain still fails; each
+                                                              check seen to fail on a copy with one
+                                                              untied flop outside the chains
+M-3     ECO 1's route added 2 antenna diodes and    high      a diode in every spare group; the       ECO 2 run                       open
+        2 repair buffers for 40 nets; with                    metal-only route inserts no diode,
+        base_layers kept and cells_added 0, any               swaps no decap and adds no fill;
+        new diode or buffer fails the frozen                  antenna violations mended by a layer
+        check and the goal                                    change or a spare diode, timing and
+                                                              hold by spare buffers and delay cells,
+                                                              joined by metal
+M-4     FRAME (H = 8), CTRL with diffuse 0 while    medium    a frame without a flush applies its     ``pending_armed``: FRAME,       passing
+        armed, FRAME before any line start: the               pending value when the FRAME header     CTRL, FRAME, eight clamping
+        first frame ends with no flush, and                   that ends it is accepted, so the next   lines at 0, then the same
+        "applied when the flush ends" leaves the              frame uses it                           back to 1, a frame ended by
+        value pending through the second frame,                                                       FRAME at f+2 after a flush,
+        which runs at 1                                                                               and a FRAME with H = 0 that
+                                                                                                      ends nothing; ``make
+                                                                                                      eco2-bench-broken``:
+                                                                                                      ``m4_not_applied`` and
+                                                                                                      ``m4_discarded_frame`` fail
+                                                                                                      on output words,
+                                                                                                      ``m4_inside_count`` fails C17
+======  ==========================================  ========  ======================================  ==============================  =======

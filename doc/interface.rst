@@ -10,9 +10,12 @@ This document states what an integrator and a verification engineer can
 see of the block at its ports and through its configuration registers. It
 gives the outcome wherever two requests can meet on one address or
 resource. The stream protocol itself is in the block specification,
-section 3. It describes release 1.2, which adds the diffusion enable
-(ECO 1): the CTRL packet and the ``diffuse`` register, rows C17 and C18.
-Release 1.1 treats packet type 5 as an unknown type and discards it.
+section 3. It describes release 1.3. Release 1.2 added the diffusion
+enable (ECO 1): the CTRL packet and the ``diffuse`` register, rows C17 and
+C18. Release 1.3 (ECO 2) holds a CTRL that arrives inside an active frame
+in a pending register and applies it at the frame's end: rows C7, C17 and
+C19 to C23. Release 1.1 treats packet type 5 as an unknown type and
+discards it.
 
 1. Ports
 ========
@@ -61,11 +64,20 @@ lens offset        24     0               LENS payload word 2
 tap map            33x7   4.2 of the      TAPS payload words 0 to 10
                           specification
 coefficient row    330    not reset       COEF, one row of 256 per packet
-diffuse            1      1               CTRL payload word, bit 0
+diffuse            1      1               CTRL payload word, bit 0; a pending
+                                          value at the end of a frame
+pending value      1      1               CTRL payload word, bit 0, of a CTRL
+                                          inside an active frame (release 1.3)
+pending flag       1      0 (none)        set with the pending value; cleared
+                                          when the value is applied
 =================  =====  ==============  =====================================
 
 LENS, TAPS and CTRL take effect two clocks after their last payload word is
-accepted. With ``diffuse`` at 0 no residue is diffused, and each output is
+accepted. A CTRL inside an active frame goes to the pending register
+instead, and its value reaches ``diffuse`` when the frame ends: four edges
+after the last flush column, or one edge after the FRAME header that ends
+a frame before any of its lines (block specification, 3.3 and 5.2). The
+pending value and flag cannot be read. With ``diffuse`` at 0 no residue is diffused, and each output is
 the rounded lane sum clamped to 0 to 1023 (block specification, 4.3). A COEF row is written to the coefficient macros two clocks after
 its last payload word is accepted.
 
@@ -149,11 +161,14 @@ C6    packet in progress   an unfinished packet; a   The packet is cut and disca
                                                                                                                        complete CTRL)
 C7    active frame         a LENS, TAPS, COEF, CTRL  The packet is discarded with its        specification 3.3         ``packets`` (before line
                            or unknown packet; a      payload, except as C11 and C12 state.                             0, inside a line, between
-                           frame from its FRAME to                                                                     lines), ``blanking``
-                           the end of its flush                                                                        (frame A), ``ctrl`` (CTRL
-                                                                                                                       before line 0, inside line
-                                                                                                                       0 and between lines, each
-                                                                                                                       way)
+                           frame from its FRAME to   A CTRL is held in the pending register                            lines), ``blanking``
+                           the end of its flush      instead (release 1.3, C19 to C23).                                (frame A), ``pending_cut``
+                                                                                                                       (a LENS inside frame 4 is
+                                                                                                                       discarded); ``ctrl`` and
+                                                                                                                       every ``pending`` scenario
+                                                                                                                       (CTRL before line 0,
+                                                                                                                       inside a line and between
+                                                                                                                       lines)
 C8    line in progress     a line start before the   The line start cuts the line. The line  specification 3.2, 5.1    ``lines`` (cut lines of
                            976th word; a pixel       is padded with zero columns to column                             500, 1 and 975 words, a
                            word after it             975, and the line start waits in the                              line of 1,000 words)
@@ -228,16 +243,23 @@ C16   coefficient row      a COEF write; rst_n       With the last payload word 
                                                                                                                        inside a COEF packet, 4
                                                                                                                        and 20 clocks after a
                                                                                                                        write of new data).
-C17   diffuse register     a CTRL after a frame;     Cannot meet. A CTRL takes effect only   specification 3.3, 4.3,   ``ctrl_flush`` (CTRL held
-                           the frame's last output   outside a frame. With the last flush    5.1, 5.2; RTL packet      across the flush, offered
-                           pixels                    column strobed at f, the last output    decoder, MAC lanes and    inside it, so that it is
-                                                     pixel loads its above-term flag at f+1  clamp-and-diffuse stage   accepted in the first
-                                                     and its left-term clear at f+2, and                               clock that pix_in_ready
-                                                     leaves at f+3. The earliest CTRL                                  allows, and offered as it
-                                                     payload word is accepted at f+2, with                             starts; each frame's last
-                                                     or without a held header, and diffuse                             pixel takes a residue).
-                                                     changes at f+4. Every pixel of a frame                            The bench assertion
-                                                     uses one value.                                                   ``c17_after_frame`` fails
+C17   diffuse register     a CTRL after a frame, or  Cannot meet. A CTRL from the stream     specification 3.3, 4.3,   ``ctrl_flush`` (CTRL held
+                           a value held through it;  takes effect only outside a frame.      5.1, 5.2; RTL packet      across the flush, offered
+                           the frame's last output   With the last flush column strobed at   decoder, MAC lanes and    inside it, so that it is
+                           pixels                    f, the last output pixel loads its      clamp-and-diffuse stage   accepted in the first
+                                                     above-term flag at f+1 and its                                    clock that pix_in_ready
+                                                     left-term clear at f+2, and leaves at                             allows, and offered as it
+                                                     f+3. The earliest CTRL payload word is                            starts), ``pending``
+                                                     accepted at f+2, with or without a                                (frame 1, H = 8, holds a
+                                                     held header, and diffuse changes at                               CTRL to 0 between lines 3
+                                                     f+4. A value held through the frame                               and 4, review row M-1),
+                                                     lands at f+4 too (release 1.3). Every                             ``pending_armed`` (a
+                                                     pixel of a frame uses one value.                                  frame ended by FRAME at
+                                                                                                                       f+2 after a flush); each
+                                                                                                                       frame's last pixel takes a
+                                                                                                                       residue. The bench
+                                                                                                                       assertion
+                                                                                                                       ``c17_after_frame`` fails
                                                                                                                        on a change before f+4 or
                                                                                                                        before the last output, in
                                                                                                                        the project's own run of
@@ -249,6 +271,48 @@ C18   diffuse register     a CTRL; rst_n falling     Reset wins. diffuse is rese
                                                      after the change that lands two edges                             that sets 0; each next
                                                      after the payload word.                                           frame diffuses), from a
                                                                                                                        random start
+C19   pending register     two CTRLs inside one      The last complete CTRL wins. A CTRL     specification 3.3         ``pending_cut`` (1 then 0,
+                           frame; a CTRL cut short   cut short by a header, a pixel or a                               0 then 1; a CTRL to 0,
+                           inside a frame            line start is discarded and leaves the                            then CTRL headers cut by a
+                                                     pending value and flag as they were.                              pixel and by an unknown
+                                                                                                                       header, each followed by a
+                                                                                                                       payload word of 1; cut
+                                                                                                                       CTRLs alone in a frame)
+C20   diffuse register     a pending value and a     The stream's CTRL wins. Both land at    specification 3.3, 5.2;   ``pending`` (frame 2: a
+                           CTRL from the stream      f+4: the pending value by its count of  RTL packet decoder        CTRL header held across
+                           after the frame, on one   edges after the flush, the CTRL when                              the flush; frame 3: a CTRL
+                           edge                      its payload word is accepted at f+2.                              accepted in the first
+                                                     The stream's load comes first, so                                 clock that pix_in_ready
+                                                     diffuse takes the stream's value. A                               allows), ``pending_last``
+                                                     CTRL that lands later overwrites the                              (a CTRL header that ends a
+                                                     pending value's change. The pending                               short last line; one held
+                                                     flag is cleared either way.                                       after the 976th word);
+                                                                                                                       each frame after shows
+                                                                                                                       the stream's value
+C21   pending register     the pending value of one  The old value lands and the new one is  specification 3.3, 5.2;   ``pending`` (frame 4 holds
+                           frame landing at f+4; a   kept. At f+4 diffuse takes the old      RTL packet decoder        1; a FRAME right after its
+                           CTRL inside the next      value, the register takes the new one                             last line waits across the
+                           frame whose payload word  and the flag stays set, so the next                               flush and a CTRL to 0
+                           was accepted at f+3       frame's end applies it.                                           follows at once: frame 5
+                                                                                                                       runs at 1, frame 6 at 0)
+C22   pending register     a frame ended by FRAME    The held value lands at a+1 after the   specification 3.3, 3.4,   ``pending_armed`` (FRAME,
+                           before any line; the      valid FRAME header accepted at a, so    5.2                       CTRL, FRAME, eight
+                           pending value             the new frame uses it (review row                                 clamping lines, each way;
+                                                     M-4). A FRAME with H outside 1 to 2160                            FRAME, CTRL, FRAME with
+                                                     ends nothing and leaves it pending. A                             H = 0; a frame ended at
+                                                     frame ended at f+2 or f+3 after a                                 f+2 after a flush)
+                                                     flush holds no value of its own; the
+                                                     value of the frame before lands at
+                                                     f+4.
+C23   pending register     a held CTRL; rst_n        Reset wins. The pending flag and the    specification 8           ``pending_reset`` (rst_n
+                           falling                   count of edges after the flush are                                falls 0 to 3 clocks after
+                                                     reset asynchronously, so the held                                 a pending payload word,
+                                                     value is lost and diffuse is 1 after                              and 1,198 to 1,205 clocks
+                                                     the reset.                                                        after column 975 of a
+                                                                                                                       frame that holds a CTRL,
+                                                                                                                       around the flush's end;
+                                                                                                                       after a reset, two frames
+                                                                                                                       keep a stream CTRL's 0)
 ====  ===================  ========================  ======================================  ========================  ==========================
 
 4. Reset
@@ -257,10 +321,11 @@ C18   diffuse register     a CTRL; rst_n falling     Reset wins. diffuse is rese
 ``rst_n`` is the only reset and clears the whole block. It ends any frame,
 discards an unfinished packet, the word in the hold register and any pad
 or flush columns not yet run, and sets the configuration registers to
-their reset values (``diffuse`` to 1). Output pixels still in the pipeline are lost. The
+their reset values (``diffuse`` to 1, the pending flag to 0). Output pixels still in the pipeline are lost. The
 minimum pulse is 4 clocks. The coefficient store, the line buffer and the
 residue store keep their contents. The reset of the flag that marks the hold
 register full changes no output out of reset: a formal proof shows the
 outputs equal with and without it (Design review results, section 6,
 HF-1). What a reset does to a transfer, to
-a coefficient write and to a CTRL is in section 3 (C15, C16 and C18).
+a coefficient write, to a CTRL and to a held CTRL is in section 3 (C15,
+C16, C18 and C23).

@@ -13,12 +13,16 @@ kernel chosen by the lens phase of the pixel, adds the diffused residue of
 its neighbours, clamps the result and passes the residue on. The chip holds
 four instances. This document is the specification of one instance.
 
-This is the specification of release 1.2. Release 1.2 adds the diffusion
+This is the specification of release 1.3. Release 1.2 added the diffusion
 enable (ECO 1) to release 1.1: a CTRL packet turns the diffused residue
 off between frames, for panel calibration on static patterns, where the
 residue of clamped subpixels would spread into the measured pixels.
-Release 1.1 treats packet type 5 as an unknown type and discards it with
-its payload. A stream without CTRL gives the same output in both releases.
+Release 1.3 (ECO 2) holds a CTRL that arrives inside an active frame and
+applies it when the frame ends (3.3, 5.2). Release 1.2 discards such a
+CTRL. Release 1.1 treats packet type 5 as an unknown type and discards it
+with its payload. A stream without CTRL gives the same output in all three
+releases. A stream with no CTRL inside an active frame gives the same
+output in releases 1.2 and 1.3.
 
 1. Overview
 ===========
@@ -151,7 +155,7 @@ Type   Name    Payload  Header argument
 2      LENS    3        none
 3      TAPS    11       none
 4      COEF    11       phase address in ``[7:0]``
-5      CTRL    1        none (release 1.2; unknown in release 1.1)
+5      CTRL    1        none (release 1.2 on; unknown in release 1.1)
 other  --      --       the packet is discarded with its payload
 =====  ======  =======  ======================================================
 
@@ -184,7 +188,30 @@ packet:
 - A FRAME header with ``H`` outside 1 to 2160 is discarded. It still cuts
   short an unfinished packet.
 - A packet other than FRAME that is accepted while a frame is active
-  (3.4) is discarded, except as 3.5 states.
+  (3.4) is discarded, except as 3.5 states. A CTRL is held instead
+  (release 1.3, below).
+
+A CTRL whose header is accepted while a frame is active is held to the
+frame's end. A CTRL header that the hold register takes (3.5) is not: it
+is handled after the flush, as the first word after the frame. The rules
+for a held CTRL are these:
+
+- When its payload word is accepted, bit ``[0]`` goes to a pending
+  register and a pending flag is set.
+- A later CTRL inside the same frame overwrites the pending value. The
+  last one wins.
+- A CTRL cut short is discarded. The pending value and flag stay as they
+  were.
+- The pending value is applied when the frame ends, and the flag is
+  cleared. A frame that has a flush applies it at the edge at which a CTRL
+  accepted right after the flush would change ``diffuse`` (5.2). A frame
+  ended by a valid FRAME header before any of its lines started has no
+  flush. It applies the value when that FRAME header is accepted, so the
+  new frame uses it.
+- A CTRL after the frame whose change lands on the same edge as the
+  pending value, or later, wins. A pending value set inside the next frame
+  is kept for the end of that frame.
+- A reset clears the pending flag (8).
 
 3.4 Frames
 ----------
@@ -315,7 +342,12 @@ With ``diffuse`` at 0, ``d`` is 0 for every pixel, so
 ``out = clamp(v, 0, 1023)``. The residues are still formed and stored, and
 no pixel uses them. With ``diffuse`` at 1 the arithmetic is that of release
 1.1. ``diffuse`` never changes while a frame is active (5.2), so every pixel
-of a frame uses the value set by the last CTRL before its FRAME header.
+of a frame uses one value. It is the value of the last CTRL in stream
+order before the frame's FRAME header. A CTRL held through the frame
+before (3.3) counts there as the first word after that frame's end: any
+CTRL sent after that end comes later and wins. After a frame ended by
+FRAME before any line, the held CTRL counts as the word just before the
+FRAME header that ended it.
 
 5. Pipeline and latency
 =======================
@@ -371,15 +403,20 @@ edge that loads ``col_we``. It enters the window one edge later.
 - LENS, tap-map and ``diffuse`` registers change two edges after the last
   payload word is accepted. A COEF row is written to the macros at that
   edge.
+- A held CTRL (3.3) changes ``diffuse`` at ``f+4`` after a flush whose
+  last column is ``f``. After a valid FRAME header accepted at ``a`` that
+  ends a frame with no started line, the value held in that frame changes
+  ``diffuse`` at ``a+1`` (5.2).
 - ``pix_in_ready`` rises 3 edges after ``rst_n`` rises, or 1 edge in test
   mode.
 
 5.2 Diffusion enable after a frame
 ----------------------------------
 
-A CTRL packet takes effect only while no frame is active (3.3). The
-earliest CTRL after a frame comes right after its flush, and its change
-lands after the frame's last output pixel:
+A CTRL from the stream takes effect only while no frame is active, and a
+CTRL held through a frame lands when the frame ends (3.3). The earliest
+CTRL after a frame comes right after its flush, and its change lands after
+the frame's last output pixel:
 
 - The last flush column is strobed at ``f``. Output pixel ``(959, H-1)``
   is computed from column 972, strobed at ``f-3``, and leaves S6 at
@@ -395,13 +432,47 @@ lands after the frame's last output pixel:
 - ``diffuse`` therefore changes at ``f+4`` at the earliest, one edge after
   the frame's last output.
 
+A value held through the frame (release 1.3) lands at ``f+4`` too, the
+edge of that earliest CTRL:
+
+- The end of the flush alone is too early. With the value written at
+  ``f+1``, pixel ``(959, H-1)`` would load its top-line flag with the old
+  value at ``f+1`` and its left-term clear with the new one at ``f+2``.
+- A later edge would lose the stream's order. A CTRL held across the flush
+  or accepted in the first clock that ``pix_in_ready`` allows lands at
+  ``f+4``, and it must win over the held value.
+- On ``f+4`` the stream's CTRL wins. A held value set inside the next frame
+  on that edge is kept for the end of that frame. Its payload word is
+  accepted at ``f+3`` at the earliest: a FRAME held across the flush is
+  handled at ``f+1``, and the CTRL header that follows it is accepted at
+  ``f+2``.
+
+A frame ended by FRAME before any of its lines started has no flush and no
+output. Its held value lands at the edge after that FRAME header is
+accepted (``a+1``). The new frame's first output comes more than a line
+later. Such a frame can end at ``f+2`` or ``f+3`` after a flush: a FRAME
+held across the flush begins it at ``f+1``, and a second FRAME accepted in
+the first clock that ``pix_in_ready`` allows ends it. It then holds no value
+of its own, since a payload word inside it comes at ``f+3`` at the earliest
+and is written at ``f+4``. The value of the frame before the flush still
+lands at ``f+4``, and nothing changes ``diffuse`` between ``f+1`` and
+``f+3``.
+
 No copy of ``diffuse`` per column or per frame is needed. The bench
 checker C17 (Rochefort-XTC interface, section 3, row C17) fails on any
 change before ``f+4`` or before the last output. In the runs of
 ``make eco1-bench-checks`` at commit 03465c0, every change after a flush
 in the ``ctrl_flush`` scenario without gaps (run 4) came at ``f+4``: a
 CTRL header held across the flush, one offered inside it, and one offered
-as it starts, with the last output at ``f+3``.
+as it starts, with the last output at ``f+3``. In the runs of ``make
+eco2-bench-checks`` at commit 8f991cc (release 1.3), C17 printed 66
+changes over the twelve runs, all at ``f+4`` or later, with the last
+output at ``f+3``. The 46 within 10 edges of the last column strobe came
+at ``f+4`` (42) and, in run 12, where the bench's jitter delays the CTRL
+packets of ``ctrl_flush``, at ``f+5`` and ``f+7``. They include the held values of
+the ``pending`` scenarios, held values met by a CTRL of the stream on
+``f+4``, and a frame ended by FRAME at ``f+2`` after a flush (ECO 2
+function: a CTRL held through an active frame, run record, section 4.3).
 
 6. Internal interfaces
 ======================
@@ -488,7 +559,10 @@ configuration registers to the values in 4.2 and ``diffuse`` to 1, ends
 any frame, and holds ``pix_in_ready`` at 0. ``diffuse`` is reset
 asynchronously with the other configuration registers, so a CTRL whose
 payload word was accepted 0 to 3 clocks before ``rst_n`` falls leaves
-``diffuse`` at 1 after the reset, whether its change had landed or not. Flops that drive a macro's control pins are reset
+``diffuse`` at 1 after the reset, whether its change had landed or not.
+The reset clears the pending flag of a held CTRL (3.3) and the count of
+edges after the flush, so a held value is lost, whether ``rst_n`` falls
+0 to 3 clocks after its payload word or around the end of the flush. Flops that drive a macro's control pins are reset
 synchronously, so a reset cannot cut a macro write short.
 
 The modes are listed in the following table.
