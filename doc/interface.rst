@@ -282,7 +282,7 @@ C20   diffuse register     a pending value and a     The stream's CTRL wins. Bot
                            CTRL from the stream      f+4: the pending value by its count of  RTL packet decoder        CTRL header held across
                            after the frame, on one   edges after the flush, the CTRL when                              the flush; frame 3: a CTRL
                            edge                      its payload word is accepted at f+2.                              accepted in the first
-                                                     The stream's load comes first, so                                 clock that pix_in_ready
+                                                     The stream's load has priority, so                                clock that pix_in_ready
                                                      diffuse takes the stream's value. A                               allows), ``pending_last``
                                                      CTRL that lands later overwrites the                              (a CTRL header that ends a
                                                      pending value's change. The pending                               short last line; one held
