@@ -22,6 +22,11 @@ set channel_min        40.0
 set narrow_gap_min     10.0
 set chain_spread_share 0.01
 set macro_orients      {R0 MX MY R180}
+# Spare cells (plan of record, section 14; design review M-2): every spare
+# instance name starts with spare_prefix, and a spare's inputs are tied to
+# tie cells of its group. tie_outputs names the tie cells' output pins.
+set spare_prefix       spare_
+set tie_outputs        {sg13g2_tielo L_LO sg13g2_tiehi L_HI}
 set allowed_layers     {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
 set pin_sides {
     west  {clk rst_n pix_in_*}
@@ -270,6 +275,31 @@ foreach inst [$block getInsts] {
     }
 }
 
+# A net is tied when tie cells' outputs alone drive it: at least one tie
+# output, no port, and every other pin on it a signal input. The same rule
+# stands in checks/hold_share.tcl, checks/scan_flush/scan_flush.tcl (on the
+# netlist) and checks/spare_bad.tcl; the four must agree.
+proc tied_net {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        return 0
+    }
+    set ties 0
+    foreach iterm [$net getITerms] {
+        set cell [[$iterm getInst] getMaster]
+        set pin  [[$iterm getMTerm] getName]
+        if {[dict exists $::tie_outputs [$cell getName]] && [dict get $::tie_outputs [$cell getName]] eq $pin} {
+            incr ties
+        } elseif {![$iterm isInputSignal]} {
+            return 0
+        }
+    }
+    return [expr {$ties > 0}]
+}
+proc clock_tied {inst} {
+    set clock [$inst findITerm CLK]
+    return [expr {$clock ne "NULL" && [tied_net [$clock getNet]]}]
+}
+
 proc scan_successors {net} {
     set found {}
     set queue [list $net]
@@ -304,7 +334,8 @@ proc scan_successors {net} {
     return $found
 }
 
-set lengths {}
+set lengths  {}
+set in_chain [dict create]
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set in_name  "$scan_in_port\[$chain\]"
     set out_name "$scan_out_port\[$chain\]"
@@ -327,6 +358,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         }
         if {[llength $flops] == 1} {
             set last [lindex $flops 0 1]
+            dict set in_chain [$last getName] $chain
             incr length
             set net [[$last findITerm Q] getNet]
             continue
@@ -345,12 +377,60 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     lappend lengths $length
 }
 result [expr {[llength $lengths] == $scan_chain_count}] "[llength $lengths] chains traced, $scan_chain_count planned"
+
+# Flops outside the chains
+# A scan flop that no chain reaches is a spare only if its name has the
+# spare prefix and its clock pin is tied: it is counted apart and not held
+# against the chains. Any other flop outside the chains is a miss, named
+# with its reason. A used spare (spare name, real clock) is a chain flop.
+# A chain flop with a tied clock cannot shift and is a miss too. Where the
+# database has no spare flop and no such miss, these lines do not appear,
+# so releases 1.1 and 1.2 read as before.
+set spare_flops   0
+set outside       {}
+set tied_in_chain {}
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $scan_masters [[$inst getMaster] getName]] < 0} {
+        continue
+    }
+    set name [$inst getName]
+    set tied [clock_tied $inst]
+    set spare_name [string match ${spare_prefix}* $name]
+    if {[dict exists $in_chain $name]} {
+        if {$tied} {
+            lappend tied_in_chain $name
+        }
+    } elseif {$tied && $spare_name} {
+        incr spare_flops
+    } elseif {$tied} {
+        lappend outside "$name (clock tied, no spare prefix)"
+    } elseif {$spare_name} {
+        lappend outside "$name (spare prefix, clock not tied)"
+    } else {
+        lappend outside "$name (no spare prefix, clock not tied)"
+    }
+}
+set chain_flops [expr {$scan_flops - $spare_flops}]
 if {[llength $lengths] > 0} {
     set total  [tcl::mathop::+ {*}$lengths]
     set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
     set allowed [expr {max(1, int(ceil($chain_spread_share * $total / [llength $lengths])))}]
-    result [expr {$total == $scan_flops}] "$total of $scan_flops scan flops in the chains"
+    if {$spare_flops == 0} {
+        result [expr {$total == $scan_flops}] "$total of $scan_flops scan flops in the chains"
+    } else {
+        result [expr {$total == $chain_flops}] \
+            "$total of $chain_flops scan flops in the chains ($scan_flops less $spare_flops spare flops)"
+    }
     result [expr {$spread <= $allowed}] "chain lengths $lengths differ by $spread flops (at most $allowed)"
+}
+if {$spare_flops > 0} {
+    result 1 "$spare_flops spare flops, clock tied, outside the chains (prefix $spare_prefix)"
+}
+if {[llength $outside] > 0} {
+    result 0 "[llength $outside] scan flops outside the chains and no spare: [join [lrange $outside 0 4] {, }]"
+}
+if {[llength $tied_in_chain] > 0} {
+    result 0 "[llength $tied_in_chain] chain flops with a tied clock: [join [lrange $tied_in_chain 0 4] {, }]"
 }
 
 # Routing layers
