@@ -15,6 +15,12 @@ set seed     [expr {[info exists ::env(CHECK_SEED)] ? $::env(CHECK_SEED) : 1}]
 set chains   8
 set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set bench    [file normalize checks/scan_flush/scan_flush_tb.sv]
+set models   $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+# Spare cells (plan of record, section 14; design review M-2): every spare
+# instance name starts with spare_prefix, and a spare's inputs are tied to
+# tie cells of its group. tie_outputs names the tie cells' output pins.
+set spare_prefix spare_
+set tie_outputs  {sg13g2_tielo L_LO sg13g2_tiehi L_HI}
 
 proc fail {message} {
     puts "scan flush: $message"
@@ -22,7 +28,7 @@ proc fail {message} {
     exit 1
 }
 
-foreach path [list $netlist $report $bench] {
+foreach path [list $netlist $report $bench $models] {
     if {![file isfile $path]} {
         fail "missing file $path"
     }
@@ -62,8 +68,9 @@ if {[dict size $rows] != $chains} {
 }
 
 # Netlist
-# Every scan flop has one SCD pin, so their count must equal the sum of the
-# chain lengths: a flop outside every chain would pass the flush unseen.
+# Every scan flop has one SCD pin, so their count less the spare flops must
+# equal the sum of the chain lengths: a flop outside every chain would pass
+# the flush unseen.
 set file [open $netlist]
 set text [read $file]
 close $file
@@ -72,8 +79,162 @@ set total 0
 dict for {chain row} $rows {
     incr total [lindex $row 0]
 }
-if {$scan_flops != $total} {
+
+# Output pins of the kit's cells, from its Verilog models. A pin of a cell
+# that the models lack (a macro's) may drive anything.
+set file [open $models]
+set model_text [read $file]
+close $file
+set outputs [dict create]
+foreach piece [split [string map {endmodule \x01} $model_text] \x01] {
+    if {![regexp {module\s+(\w+)\s*\(} $piece -> cell]} {
+        continue
+    }
+    set pins {}
+    foreach {match names} [regexp -all -inline {(?:output|inout)\s+([^;]+);} $piece] {
+        foreach pin [split $names ,] {
+            lappend pins [string trim $pin]
+        }
+    }
+    dict set outputs $cell $pins
+}
+if {[dict size $outputs] == 0} {
+    fail "no cell model read from $models"
+}
+
+# Statements of the netlist
+# write_verilog gives one flat module: port declarations, wires, cell
+# instances with named pins, at most assigns. Each net's pins are kept as
+# cell and pin; ports and assigned nets are kept apart. A statement of
+# another form stops the check.
+set ports    [dict create]
+set assigned [dict create]
+set pins_on  [dict create]
+set flops    {}
+set modules  0
+set net_pattern {^(?:\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?)$}
+foreach statement [split $text ";"] {
+    set statement [string trim $statement]
+    if {$statement eq "" || $statement eq "endmodule"} {
+        continue
+    }
+    if {[regexp {^endmodule\s} $statement]} {
+        fail "$netlist holds more than one module"
+    }
+    if {[regexp {^module\s} $statement]} {
+        incr modules
+        continue
+    }
+    if {[regexp {^(input|output|inout)\s+(?:\[\d+:\d+\]\s*)?(.+)$} $statement -> kind names]} {
+        foreach name [split $names ,] {
+            dict set ports [string trim $name] $kind
+        }
+        continue
+    }
+    if {[regexp {^wire\s} $statement]} {
+        continue
+    }
+    if {[regexp {^assign\s+(.+?)\s*=\s*(.+)$} $statement -> left right]} {
+        foreach side [list $left $right] {
+            dict set assigned [string trim $side] 1
+        }
+        continue
+    }
+    if {![regexp {^(\S+)\s+(\\\S+|\S+)\s*\((.*)\)$} $statement -> cell name body]} {
+        fail "unread statement in $netlist: [string range $statement 0 80]"
+    }
+    set connections [regexp -all -inline {\.([A-Za-z_]\w*)\s*\(([^()]*)\)} $body]
+    set rest [regsub -all {\.([A-Za-z_]\w*)\s*\(([^()]*)\)} $body ""]
+    if {[string trim [string map {, ""} $rest]] ne ""} {
+        fail "unread pins of $name in $netlist: [string range [string trim $rest] 0 80]"
+    }
+    set pins [dict create]
+    foreach {match pin expression} $connections {
+        set expression [string trim $expression]
+        dict set pins $pin $expression
+        if {$expression eq ""} {
+            continue
+        }
+        # A bus pin's nets are given as a concatenation.
+        set bus [regexp {^\{(.*)\}$} $expression -> members]
+        if {!$bus} {
+            set members $expression
+        }
+        foreach net [split $members ,] {
+            set net [string trim $net]
+            if {![regexp $net_pattern $net]} {
+                fail "unread net of $name.$pin in $netlist: $net"
+            }
+            dict lappend pins_on $net [list $cell $pin $bus]
+        }
+    }
+    if {[dict exists $pins SCD]} {
+        lappend flops [list $name $pins]
+    }
+}
+if {$modules != 1} {
+    fail "$netlist holds $modules modules, not one"
+}
+if {[llength $flops] != $scan_flops} {
+    fail "$netlist: [llength $flops] scan flops read, $scan_flops SCD pins counted"
+}
+
+# A net is tied when tie cells' outputs alone drive it: at least one tie
+# output, no port, no assign, and every other pin on it an input of a kit
+# cell. The same rule stands in checks/targets.tcl, checks/hold_share.tcl
+# and checks/spare_bad.tcl on the database; the four must agree.
+proc tied_net {net} {
+    regexp {^([^\[]+)} $net -> base
+    if {$net eq "" || [dict exists $::ports $net] || [dict exists $::ports $base]
+        || [dict exists $::assigned $net] || ![dict exists $::pins_on $net]} {
+        return 0
+    }
+    set ties 0
+    foreach entry [dict get $::pins_on $net] {
+        lassign $entry cell pin bus
+        if {[dict exists $::tie_outputs $cell] && [dict get $::tie_outputs $cell] eq $pin} {
+            incr ties
+        } elseif {$bus || ![dict exists $::outputs $cell] || $pin in [dict get $::outputs $cell]} {
+            return 0
+        }
+    }
+    return [expr {$ties > 0}]
+}
+
+# Spare flops
+# A scan flop whose name has the spare prefix and whose clock pin is tied
+# is a spare: it stands outside the chains and is counted apart. Any other
+# flop counts against the chains. A flop with a tied clock and no prefix,
+# or with the prefix and a clock not tied, is named with how it is
+# counted: either is the likeliest one outside the chains when the counts
+# differ, and a used spare (spare name, real clock, in a chain) is named
+# too. Where the netlist has no such flop, the check prints and fails as it
+# did before.
+set spare_flops 0
+set named {}
+foreach flop $flops {
+    lassign $flop name pins
+    set tied [expr {[dict exists $pins CLK] && [tied_net [dict get $pins CLK]]}]
+    set spare_name [string match ${spare_prefix}* [string trimleft $name \\]]
+    if {$tied && $spare_name} {
+        incr spare_flops
+    } elseif {$tied} {
+        lappend named "[string trimleft $name \\] has a tied clock and no spare prefix: counted as a chain flop"
+    } elseif {$spare_name} {
+        lappend named "[string trimleft $name \\] has the spare prefix and a clock that is not tied: counted as a chain flop"
+    }
+}
+foreach line [lrange $named 0 9] {
+    puts "scan flush: $line"
+}
+if {$spare_flops == 0 && $scan_flops != $total} {
     fail "$netlist has $scan_flops scan flops, the chains hold $total"
+}
+if {$scan_flops - $spare_flops != $total} {
+    fail "$netlist has $scan_flops scan flops, $spare_flops of them spare flops with a tied clock, the chains hold $total"
+}
+if {$spare_flops > 0} {
+    puts "scan flush: $spare_flops spare flops, clock tied, outside the chains"
 }
 
 # Chain ends
