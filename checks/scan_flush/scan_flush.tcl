@@ -15,7 +15,9 @@ set seed     [expr {[info exists ::env(CHECK_SEED)] ? $::env(CHECK_SEED) : 1}]
 set chains   8
 set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set bench    [file normalize checks/scan_flush/scan_flush_tb.sv]
-set models   $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+set models   [list $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                  $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+                  $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v]
 # Spare cells (plan of record, section 14; design review M-2): every spare
 # instance name starts with spare_prefix, and a spare's inputs are tied to
 # tie cells of its group. tie_outputs names the tie cells' output pins.
@@ -28,7 +30,7 @@ proc fail {message} {
     exit 1
 }
 
-foreach path [list $netlist $report $bench $models] {
+foreach path [list $netlist $report $bench {*}$models] {
     if {![file isfile $path]} {
         fail "missing file $path"
     }
@@ -80,26 +82,30 @@ dict for {chain row} $rows {
     incr total [lindex $row 0]
 }
 
-# Output pins of the kit's cells, from its Verilog models. A pin of a cell
-# that the models lack (a macro's) may drive anything.
-set file [open $models]
-set model_text [read $file]
-close $file
+# Output pins of the kit's cells and memories, from their Verilog models.
+# A pin of a cell that the models lack may drive anything.
 set outputs [dict create]
-foreach piece [split [string map {endmodule \x01} $model_text] \x01] {
-    if {![regexp {module\s+(\w+)\s*\(} $piece -> cell]} {
-        continue
-    }
-    set pins {}
-    foreach {match names} [regexp -all -inline {(?:output|inout)\s+([^;]+);} $piece] {
-        foreach pin [split $names ,] {
-            lappend pins [string trim $pin]
+foreach path $models {
+    set file [open $path]
+    set model_text [read $file]
+    close $file
+    foreach piece [split [string map {endmodule \x01} $model_text] \x01] {
+        if {![regexp {module\s+(\w+)\s*\(} $piece -> cell]} {
+            continue
         }
+        set pins {}
+        foreach {match names} [regexp -all -inline {(?:output|inout)\s+(?:\[\d+:\d+\]\s*)?([^;]+);} $piece] {
+            foreach pin [split $names ,] {
+                lappend pins [string trim $pin]
+            }
+        }
+        dict set outputs $cell $pins
     }
-    dict set outputs $cell $pins
 }
-if {[dict size $outputs] == 0} {
-    fail "no cell model read from $models"
+foreach cell {sg13g2_tielo sg13g2_sdfrbpq_1 RM_IHPSG13_1P_256x48_c2_bm_bist} {
+    if {![dict exists $outputs $cell] || [llength [dict get $outputs $cell]] == 0} {
+        fail "no output pin of $cell read from the models"
+    }
 }
 
 # Statements of the netlist
@@ -156,8 +162,7 @@ foreach statement [split $text ";"] {
             continue
         }
         # A bus pin's nets are given as a concatenation.
-        set bus [regexp {^\{(.*)\}$} $expression -> members]
-        if {!$bus} {
+        if {![regexp {^\{(.*)\}$} $expression -> members]} {
             set members $expression
         }
         foreach net [split $members ,] {
@@ -165,7 +170,7 @@ foreach statement [split $text ";"] {
             if {![regexp $net_pattern $net]} {
                 fail "unread net of $name.$pin in $netlist: $net"
             }
-            dict lappend pins_on $net [list $cell $pin $bus]
+            dict lappend pins_on $net [list $cell $pin]
         }
     }
     if {[dict exists $pins SCD]} {
@@ -181,7 +186,7 @@ if {[llength $flops] != $scan_flops} {
 
 # A net is tied when tie cells' outputs alone drive it: at least one tie
 # output, no port, no assign, and every other pin on it an input of a kit
-# cell. The same rule stands in checks/targets.tcl, checks/hold_share.tcl
+# cell or memory. The same rule stands in checks/targets.tcl, checks/hold_share.tcl
 # and checks/spare_bad.tcl on the database; the four must agree.
 proc tied_net {net} {
     regexp {^([^\[]+)} $net -> base
@@ -191,10 +196,10 @@ proc tied_net {net} {
     }
     set ties 0
     foreach entry [dict get $::pins_on $net] {
-        lassign $entry cell pin bus
+        lassign $entry cell pin
         if {[dict exists $::tie_outputs $cell] && [dict get $::tie_outputs $cell] eq $pin} {
             incr ties
-        } elseif {$bus || ![dict exists $::outputs $cell] || $pin in [dict get $::outputs $cell]} {
+        } elseif {![dict exists $::outputs $cell] || $pin in [dict get $::outputs $cell]} {
             return 0
         }
     }
