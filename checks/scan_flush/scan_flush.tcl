@@ -186,8 +186,9 @@ if {[llength $flops] != $scan_flops} {
 
 # A net is tied when tie cells' outputs alone drive it: at least one tie
 # output, no port, no assign, and every other pin on it an input of a kit
-# cell or memory. The same rule stands in checks/targets.tcl, checks/hold_share.tcl
-# and checks/spare_bad.tcl on the database; the four must agree.
+# cell or memory. The same rule stands in checks/targets.tcl,
+# checks/hold_share.tcl and checks/spare_bad.tcl on the database; the four
+# must agree.
 proc tied_net {net} {
     regexp {^([^\[]+)} $net -> base
     if {$net eq "" || [dict exists $::ports $net] || [dict exists $::ports $base]
