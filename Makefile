@@ -79,6 +79,8 @@ include flow/views.mk
 include flow/eco1.mk
 include eco/eco1_bench.mk
 include checks/eco1_checks.mk
+include flow/spare.mk
+include checks/spare_checks.mk
 include flow/eco2.mk
 include eco/eco2_bench.mk
 
