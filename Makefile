@@ -83,6 +83,7 @@ include flow/spare.mk
 include checks/spare_checks.mk
 include flow/eco2.mk
 include eco/eco2_bench.mk
+include checks/release13_checks.mk
 
 # Early sign-off
 # Constraints in every mode and corner, on the synthesized netlist. The
@@ -119,18 +120,31 @@ final-picture-small: $(DESIGN_BUILD)/6_final.def $(FLOW_DIR)/picture.tcl
 
 # Whole sign-off
 # Release 1.1 (every stage to GDS, its repair on the routed block
-# included) and release 1.2 (ECO 1 on release 1.1's final database), then
-# the sign-off command on each with its own configuration, and the
-# project's own checks on each. A failure here is the next work.
-ECO1_SIGNOFF_CONFIG = signoff/$(DESIGN)_eco1.toml
+# included), release 1.2 (ECO 1 on release 1.1's final database) and
+# release 1.3's two steps (the spare base on release 1.2's final database,
+# and ECO 2 on the spare base in metal only), then the sign-off command on
+# each with its own configuration, and the project's own checks on each.
+# A failure here is the next work.
+ECO1_SIGNOFF_CONFIG  = signoff/$(DESIGN)_eco1.toml
+SPARE_SIGNOFF_CONFIG = signoff/$(DESIGN)_spare.toml
+ECO2_SIGNOFF_CONFIG  = signoff/$(DESIGN)_eco2.toml
 
-signoff: final eco1
+signoff: final eco1 spare eco2
 	$(PIN) $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN)
 	$(MAKE) --no-print-directory check-targets check-clock check-hold check-tm2
 	$(MAKE) --no-print-directory check-via-em check-via-em-bad
 	$(MAKE) --no-print-directory equiv scan-flush reset-x
 	$(PIN) $(SIGNOFF) run $(ECO1_SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN)_eco1
 	$(MAKE) --no-print-directory eco1-checks eco1-check-via-em eco1-record eco1-record-bad
+	$(PIN) $(SIGNOFF) run $(SPARE_SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN)_spare
+	$(MAKE) --no-print-directory spare-checks spare-check-via-em spare-record spare-record-bad
+	$(MAKE) --no-print-directory spare-check-targets-bad spare-scan-flush-bad spare-hold-share-bad
+	$(PIN) $(SIGNOFF) run $(ECO2_SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN)_eco2
+	$(MAKE) --no-print-directory eco2-checks eco2-equiv-layout eco2-check-via-em eco2-record eco2-record-bad
+	$(MAKE) --no-print-directory eco2-gds-xor eco2-gds-xor-bad
+	$(MAKE) --no-print-directory spare-check-targets-bad spare-scan-flush-bad SPARE_BAD_DB=$(ECO2_BUILD)/6_final.odb \
+	    SPARE_BAD_NETLIST=$(ECO2_BUILD)/checks/netlists/6_final.v SPARE_BAD_CHAINS=$(ECO2_REPORTS)/6_1_eco2_scan.rpt \
+	    SPARE_BAD_SYNTH=$(ECO2_BUILD)/synth.v SPARE_BAD_WORK=$(ECO2_BUILD)/checks/spare_bad
 
 # Routing budget
 # Region areas and the nets between regions of the synthesized netlist
@@ -254,7 +268,13 @@ test:
 	$(MAKE) --no-print-directory eco1 eco1-record eco1-record-bad
 	$(MAKE) --no-print-directory eco1-bench
 	$(MAKE) --no-print-directory eco1-equiv
-	@echo "test: 16 passed, 0 failed"
+	$(MAKE) --no-print-directory spare spare-record spare-record-bad
+	$(MAKE) --no-print-directory spare-check-targets-bad spare-scan-flush-bad spare-hold-share-bad
+	$(MAKE) --no-print-directory eco2 eco2-record eco2-record-bad
+	$(MAKE) --no-print-directory eco2-bench
+	$(MAKE) --no-print-directory eco2-equiv
+	$(MAKE) --no-print-directory eco2-gds-xor eco2-gds-xor-bad
+	@echo "test: 22 passed, 0 failed"
 
 # Bench at TAPS 6 and 5
 # Every scenario on a copy of the bench with TAPS set on the design,

@@ -67,17 +67,49 @@ proc gate_ahead {pin} {
     return ""
 }
 
+# Spare flops (release 1.3): a register whose name has the spare prefix
+# and whose clock net tie cells alone drive has no clock; it is counted
+# apart. The rule is checks/targets.tcl's (design review M-2).
+set spare_prefix spare_
+set tie_outputs  [dict create sg13g2_tielo L_LO sg13g2_tiehi L_HI]
+proc spare_tied_clock {inst} {
+    if {![string match "$::spare_prefix*" [$inst getName]]} {
+        return 0
+    }
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+        return 0
+    }
+    set net [$clock getNet]
+    if {[llength [$net getBTerms]] > 0} {
+        return 0
+    }
+    set ties 0
+    foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[dict exists $::tie_outputs $master] && [dict get $::tie_outputs $master] eq [[$iterm getMTerm] getName]} {
+            incr ties
+        } elseif {![$iterm isInputSignal]} {
+            return 0
+        }
+    }
+    return [expr {$ties > 0}]
+}
+
 # Groups
 # The window columns are the registers behind the column clock gates; the
 # macros are the memories' clock pins; the rest is every other register.
 set groups [dict create window {} macros {} rest {}]
+set spare_flops 0
 foreach pin [all_registers -clock_pins] {
     set name [get_full_name $pin]
     set inst [$block findInst [file dirname $name]]
     if {$inst eq "NULL"} {
         set inst [[$block findITerm $name] getInst]
     }
-    if {[string match $macro_masters [[$inst getMaster] getName]]} {
+    if {[spare_tied_clock $inst]} {
+        incr spare_flops
+    } elseif {[string match $macro_masters [[$inst getMaster] getName]]} {
         dict lappend groups macros $name
     } elseif {[string match $window_gates [gate_ahead $name]]} {
         dict lappend groups window $name
@@ -91,6 +123,9 @@ set failures {}
 set lines    {}
 lappend lines "Clock tree of $database"
 lappend lines "late rise arrival at the register clock pins, derates in; skew is the spread within a group"
+if {$spare_flops > 0} {
+    lappend lines "$spare_flops spare flops, clock tied, left out (prefix $spare_prefix)"
+}
 lappend lines ""
 lappend lines [format "%-6s %-8s %7s %12s %12s %12s %10s" corner group pins min_ns mean_ns max_ns skew_ns]
 foreach scene $corners {

@@ -298,14 +298,18 @@ proc spare_mark_used {row_y x0 x1} {
 
 # One group: its cells, the tie cells among them, each in the free place
 # nearest to the group's place, widest first; every input tied. Names:
-# PREFIX GROUP _ KIND INDEX. Returns 0, with nothing made, where a cell
-# finds no free place within reach.
-proc spare_make_group {group x y} {
+# PREFIX GROUP _ KIND INDEX. KINDS, where given, names the kinds to make
+# (a logic group leaves the flop out). Returns 0, with nothing made, where
+# a cell finds no free place within reach.
+proc spare_make_group {group x y {kinds {}}} {
     set block [ord::get_db_block]
     set db    [ord::get_db]
     set dbu   [$block getDbUnitsPerMicron]
     set cells {}
     foreach {kind master count} $::spare_group {
+        if {$kinds ne {} && [lsearch -exact $kinds $kind] < 0} {
+            continue
+        }
         for {set k 0} {$k < $count} {incr k} {
             lappend cells [list $::spare_prefix${group}_$kind$k $master]
         }
@@ -413,14 +417,16 @@ proc spare_write_report {path places start} {
     set handle [open $path w]
     puts $handle "Spare groups in release 1.2's final database ($start)"
     puts $handle ""
-    set counts [dict create coarse 0 dense 0 dropped 0]
+    set counts [dict create coarse 0 dense 0 cover 0 cover-logic 0 dropped 0]
     foreach place $places {
         dict incr counts [lindex $place 2]
     }
-    puts $handle [format "%-40s %d" "grid points" [llength $places]]
+    puts $handle [format "%-40s %d" "points tried (grids and coverage)" [llength $places]]
     puts $handle [format "%-40s %d" "groups on the coarse grid" [dict get $counts coarse]]
     puts $handle [format "%-40s %d" "groups on the dense grid ($::spare_pitch_dense um)" [dict get $counts dense]]
-    puts $handle [format "%-40s %d" "grid points dropped" [dict get $counts dropped]]
+    puts $handle [format "%-40s %d" "groups added for coverage" [dict get $counts cover]]
+    puts $handle [format "%-40s %d" "logic groups (no flop) for coverage" [dict get $counts cover-logic]]
+    puts $handle [format "%-40s %d" "points dropped" [dict get $counts dropped]]
     # Cells by master, and how far the legalizer took them from their
     # places in the group
     set masters [dict create]
@@ -477,4 +483,96 @@ proc spare_write_groups {path} {
         puts $handle [format "%s\t%s\t%s\t%.2f\t%.2f" $name $group [[$inst getMaster] getName] [spare_um $x] [spare_um $y]]
     }
     close $handle
+}
+
+# Coverage
+# After the grids, a logic cell farther than spare_cover (um, straight
+# line) from every group gets a group of its own at its place, the
+# farthest first: a whole group where one fits within a tile of it, else
+# a logic group without the flop. A cell where neither fits is passed over
+# with every cell within spare_cover_skip of it. It stops when every cell
+# left has a group within spare_cover, or after spare_cover_limit groups.
+proc spare_logic_cells {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] || [string match "$::spare_prefix*" [$inst getName]]
+            || [regexp {^sg13g2_(fill|decap|tielo|tiehi|antenna)} $master]} {
+            continue
+        }
+        lassign [eco_centre $inst] x y
+        lappend cells [list [spare_um $x] [spare_um $y]]
+    }
+    return $cells
+}
+
+proc spare_cover {keepouts first_index} {
+    set cells [spare_logic_cells]
+    set count [llength $cells]
+    set nearest [lrepeat $count 1e9]
+    dict for {group entry} $::spare_groups {
+        lassign $entry gx gy
+        for {set i 0} {$i < $count} {incr i} {
+            lassign [lindex $cells $i] x y
+            set d [expr {hypot($x - $gx, $y - $gy)}]
+            if {$d < [lindex $nearest $i]} {
+                lset nearest $i $d
+            }
+        }
+    }
+    set places {}
+    set index $first_index
+    while {[llength $places] < $::spare_cover_limit} {
+        # the farthest cell that has not been passed over
+        set far -1
+        set far_d $::spare_cover
+        for {set i 0} {$i < $count} {incr i} {
+            if {[lindex $nearest $i] > $far_d} {
+                set far $i
+                set far_d [lindex $nearest $i]
+            }
+        }
+        if {$far < 0} {
+            break
+        }
+        lassign [lindex $cells $far] px py
+        set group [format "g%03d" $index]
+        set made ""
+        foreach kinds [list {} $::spare_logic_kinds] {
+            foreach offset {{0 0} {14.4 0} {-14.4 0} {0 14.4} {0 -14.4} {14.4 14.4} {-14.4 -14.4} {14.4 -14.4} {-14.4 14.4}} {
+                set x [expr {$px + [lindex $offset 0]}]
+                set y [expr {$py + [lindex $offset 1]}]
+                if {[spare_blocked $x $y $keepouts] eq "" && [spare_make_group $group $x $y $kinds]} {
+                    set made [expr {$kinds eq {} ? "cover" : "cover-logic"}]
+                    break
+                }
+            }
+            if {$made ne ""} {
+                break
+            }
+        }
+        if {$made eq ""} {
+            # passed over, with its neighbours
+            for {set i 0} {$i < $count} {incr i} {
+                lassign [lindex $cells $i] x y
+                if {hypot($x - $px, $y - $py) <= $::spare_cover_skip} {
+                    lset nearest $i 0.0
+                }
+            }
+            lappend places [list $px $py dropped $px $py "coverage: no free sites near the cell"]
+            incr index
+            continue
+        }
+        lassign [dict get $::spare_groups $group] gx gy
+        for {set i 0} {$i < $count} {incr i} {
+            lassign [lindex $cells $i] x y
+            set d [expr {hypot($x - $gx, $y - $gy)}]
+            if {$d < [lindex $nearest $i]} {
+                lset nearest $i $d
+            }
+        }
+        lappend places [list $x $y $made $px $py ""]
+        incr index
+    }
+    return $places
 }

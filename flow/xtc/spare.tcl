@@ -77,6 +77,13 @@ set ::spare_pin_margin  30.0
 # far from it, across and up together (40 um).
 set ::spare_row_reach   22680
 set ::spare_cell_reach  40000
+# Coverage: every logic cell should have a group within 100 um (straight
+# line); a cell where none fits is passed over with its neighbours within
+# 30 um; at most 60 points are tried so. A logic group leaves the flop out.
+set ::spare_cover       100.0
+set ::spare_cover_skip  30.0
+set ::spare_cover_limit 60
+set ::spare_logic_kinds {nand2 nor2 inv a21oi o21ai a22oi mux2 xor2 clkbuf delay diode}
 # The dense grid covers the middle half of the packet decoder's cells in x
 # and in y: its control registers and the configuration registers near
 # them (the tap map's registers and the staged words spread over the lanes
@@ -124,6 +131,7 @@ foreach point $points {
     lappend places [spare_choose_place [format "g%03d" $index] $point $keepouts]
     incr index
 }
+set places [concat $places [spare_cover $keepouts $index]]
 foreach name [dict keys $start_cells] {
     lassign [dict get $start_cells $name] location orient status
     set inst [$block findInst $name]
