@@ -13,6 +13,7 @@
 # NAME-checks for NAME = spare and eco2:
 #   $(1) name        $(2) build folder     $(3) RTL of its function
 #   $(4) synthesis   $(5) chain report     $(6) synthesis hints
+#   $(7) netlist that the equivalence check reads
 # The spare base has release 1.2's function: its RTL and synthesis are
 # release 1.2's, whose four-state reset and synthesis equivalence
 # eco1-checks already run.
@@ -56,12 +57,13 @@ $$($(1)_NETLIST): $(2)/6_final.odb | check-tools
 	    $$(PNR_RUN) checks/scan_flush/write_netlist.tcl > $$(@:.v=.log) 2>&1 \
 	    || { tail -n 20 $$(@:.v=.log); exit 1; }
 
-# Equivalence of the final netlist with the RTL of its function, scan_en
-# at 0 and scan_out off both sides
-$(1)-equiv-layout: $$($(1)_NETLIST) | check-tools
+# Equivalence of the final netlist ($(7): the layout netlist, or its copy
+# with used spare flops named as their registers) with the RTL of its
+# function, scan_en at 0 and scan_out off both sides
+$(1)-equiv-layout: $(7) | check-tools
 	@DESIGN=$$(DESIGN) EQUIV_SYNTH=$$(SYNTH) EQUIV_CHECKER=$$(EQUIV) EQUIV_ROOT=$(2)/checks/equiv \
 	    EQUIV_RTL="$(3)" EQUIV_LIBS="$$(EQUIV_LIBS)" EQUIV_HINTS=$(6) EQUIV_BUDGET_S=$$(EQUIV_BUDGET_S) \
-	    EQUIV_THREADS=$$(THREADS) EQUIV_PIN="$$(PIN)" EQUIV_NAME=6_final EQUIV_NETLIST=$$($(1)_NETLIST) \
+	    EQUIV_THREADS=$$(THREADS) EQUIV_PIN="$$(PIN)" EQUIV_NAME=6_final EQUIV_NETLIST=$(7) \
 	    EQUIV_SCAN=1 tclsh tools/equiv/equiv.tcl
 
 # Scan flush through all eight chains, each held to its length in the
@@ -79,8 +81,14 @@ $(1)-check-via-em: $(2)/6_final.odb | check-tools
 	    VIA_EM_DB=$(2)/6_final.odb REPORTS=$(2)/reports VIA_EM_BAD=$(2)/checks/via_em
 endef
 
-$(eval $(call release13_checks,spare,$(SPARE_BUILD),$(ECO1_RTL),$(ECO1_BUILD)/synth.v,$(SPARE_REPORTS)/spare_scan.rpt,$(ECO1_BUILD)/stages))
-$(eval $(call release13_checks,eco2,$(ECO2_BUILD),$(ECO2_RTL),$(ECO2_BUILD)/synth.v,$(ECO2_REPORTS)/6_1_eco2_scan.rpt,$(ECO2_BUILD)/stages))
+$(eval $(call release13_checks,spare,$(SPARE_BUILD),$(ECO1_RTL),$(ECO1_BUILD)/synth.v,$(SPARE_REPORTS)/spare_scan.rpt,$(ECO1_BUILD)/stages,$(SPARE_BUILD)/checks/netlists/6_final.v))
+$(eval $(call release13_checks,eco2,$(ECO2_BUILD),$(ECO2_RTL),$(ECO2_BUILD)/synth.v,$(ECO2_REPORTS)/6_1_eco2_scan.rpt,$(ECO2_BUILD)/stages,$(ECO2_BUILD)/checks/netlists/6_final_named.v))
+
+# ECO 2's layout netlist with its four used spare flops named as the
+# registers that they hold (checks/rename_spares.py), so that the
+# equivalence check pairs them by name
+$(ECO2_BUILD)/checks/netlists/6_final_named.v: $(ECO2_BUILD)/checks/netlists/6_final.v checks/rename_spares.py
+	@python3 checks/rename_spares.py --netlist $< --map $(ECO2_REPORTS)/eco2_map.rpt --out $@
 
 # ECO 2's synthesis and its four-state reset, against the twice-patched RTL
 .PHONY: eco2-equiv eco2-equiv-synth eco2-reset-x
@@ -185,3 +193,21 @@ eco2-check-views: $(ECO2_BUILD)/6_final.odb
 eco2-check-views-bad: $(ECO2_BUILD)/6_final.odb
 	@$(MAKE) --no-print-directory check-views-bad VIEWS_FROM=$(ECO2_BUILD)/6_final VIEWS_BUILD=$(BUILD)/views_eco2 \
 	    VIEWS_TRIALS=$(BUILD)/views_eco2_test/bad
+
+# Integration tables of release 1.3 (ECO 2 on the spare base)
+# Sign-off's port figures of ECO 2's whole run (ECO2_PORTS_RUN names it),
+# then the port and keep-out tables from ECO 2's views, as
+# eco1-integration-tables does for release 1.2. Both tables are generated
+# files (doc/integration_ports_eco2.rst, doc/integration_keepout_eco2.rst).
+ECO2_PORTS_RUN ?=
+ECO2_PORTS_TSV  = checks/views/signoff_ports_$(shell echo $(ECO2_PORTS_RUN) | tr A-Z a-z).tsv
+
+.PHONY: eco2-integration-tables
+eco2-integration-tables:
+	$(if $(ECO2_PORTS_RUN),,$(error name ECO 2's run: make eco2-integration-tables ECO2_PORTS_RUN=Rn))
+	python3 checks/views/signoff_ports.py --signoff $(BUILD)/signoff/$(DESIGN)_eco2 --run $(ECO2_PORTS_RUN) \
+	    --out $(ECO2_PORTS_TSV)
+	@$(MAKE) --no-print-directory integration-tables VIEWS_BUILD=$(BUILD)/views_eco2 \
+	    INTEGRATION_DEF=$(ECO2_BUILD)/6_final.def INTEGRATION_RUN=$(ECO2_PORTS_RUN) \
+	    INTEGRATION_SIGNOFF=$(ECO2_PORTS_TSV) INTEGRATION_PORTS=doc/integration_ports_eco2.rst \
+	    INTEGRATION_KEEPOUT=doc/integration_keepout_eco2.rst

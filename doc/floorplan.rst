@@ -492,3 +492,138 @@ buffer, under the power straps and at the west channel's mouth, not in
 the register file's select fabric, so the slices were not needed for the
 routes that the gate judged. The sliced register file on narrowed backs
 was not tried.
+
+8. Spare cells (release 1.3)
+============================
+
+Release 1.3's spare base is release 1.2's final database with spare
+groups in free sites; no cell of release 1.2 moves (plan of record,
+section 14). A later fix can then change metal and vias alone. This
+section derives the group, the pitch and the count. ``flow/xtc/spare.tcl``
+holds the plan's settings and ``flow/lib/spare_place.tcl`` carries it
+out; the figures below are those of the spare stage (its report
+``6_1_spare.rpt``, and ``spare_distance.rpt`` of ``make spare-record``),
+in run R19.
+
+8.1 Group
+---------
+
+A group holds the types that ECO 1's cones used, weighted by the design's
+own gate statistics. ECO 1 copied 31 gates (derivation report
+``eco1_diff.rpt``, run R17): 5 two-input NOR and NOR with an inverted
+input, 5 two-input NAND and NAND with an inverted input, 5 inverters, 2
+AND-OR-invert of three inputs (a21oi), 3 of four (a22oi), 3 OR-AND-invert
+(o21ai), 3 OR2, 1 AND2, 1 AND4, 2 NAND3, 1 NOR3. ECO 1 also needed 3
+flops, 3 clock leaf buffers, 2 antenna diodes and 2 repair buffers.
+Every three-input or inverted-input gate of that list is two or three of
+the group's two-input gates and inverters.
+
+The design's final netlist (release 1.2) has 19,190 a22oi, 5,556
+inverters of size 1, 4,952 NOR2, 4,867 NAND2, 3,374 a21oi, 3,005 o21ai,
+2,909 XNOR2 and 1,244 XOR2 among its logic cells; 804 buf_8 (the clock
+tree's leaf size) and 554 dlygate4sd3_1 (the hold delay that repair used
+most); 4,511 of its 5,238 flops are sdfrbpq_1.
+
+=======================  ======  ==================================================
+Cell                     Count   Reason
+=======================  ======  ==================================================
+sg13g2_nand2_1           2       ECO 1's commonest type with NOR2; with inverters
+                                 it builds AND, OR and wider gates
+sg13g2_nor2_1            2       as NAND2
+sg13g2_inv_1             2       inverted inputs and outputs of the above
+sg13g2_a21oi_1           1       AND-OR of three inputs (2 in ECO 1)
+sg13g2_o21ai_1           1       OR-AND of three inputs (3 in ECO 1)
+sg13g2_a22oi_1           1       the design's commonest gate (3 in ECO 1)
+sg13g2_mux2_1            1       a select, the shape of a register's load enable
+sg13g2_xor2_1            1       XOR and, with an inverter, XNOR (4,153 in the
+                                 design)
+sg13g2_buf_8             1       the clock tree's leaf size, for a new flop's clock
+                                 or a long net
+sg13g2_dlygate4sd3_1     1       the hold delay that repair used
+sg13g2_antennanp         1       a diode joined by metal: the metal-only route adds
+                                 none (design review M-3)
+sg13g2_sdfrbpq_1         1       the design's scan flop with reset
+sg13g2_tielo             4       every input tied, at most eight to a tie cell (the
+                                 kit's fan-out limit): 32 inputs
+=======================  ======  ==================================================
+
+Every input is tied to a tie cell of its group, the diode's pin is left
+open, outputs are open, and every spare cell is dont_touch. The flop's
+clock, reset, scan enable, scan input and data are tied low: it draws no
+clock power, holds Q at 0, and the clock tree and scan chains stay as
+release 1.2 has them. Every spare cell's name starts with ``spare_``,
+then the group (``g000`` on) and the kind. The project's scan flush and
+targets check take a flop with that prefix and a tied clock as a spare
+(design review M-2).
+
+8.2 Pitch and places
+--------------------
+
+======================================  ==============================================
+Rule                                    Setting
+======================================  ==============================================
+coarse grid                             150 um over the core, at odd multiples of
+                                        75 um from its lower-left corner
+dense grid (decoder and its             75 um inside the middle half of the packet
+configuration registers)                decoder's cells in x and y (413.8 to 1,112.6 um
+                                        by 555.7 to 941.2 um); the tap map's registers
+                                        and staged words spread over the lanes that
+                                        use them (x 75 to 1,936 um) and are left to the
+                                        coarse grid
+keep-outs                               each macro with its halo, each placement
+                                        blockage, each signal pin with 30 um; a
+                                        group's extent is taken as 50 by 24 um
+routing                                 no group where the mean over 3 x 3 tiles of
+                                        14.4 um of each tile's fullest layer from
+                                        Metal2 to Metal5 is over 0.85 in release 1.2's
+                                        routing (``flow/lib/route_usage.py``)
+move                                    a point whose place is blocked moves to the
+                                        nearest acceptable place within a quarter of
+                                        its pitch, in steps of 14.4 um
+free sites                              each cell takes the free stretch nearest the
+                                        place, widest first, within 6 rows and 40 um;
+                                        where a cell finds none the group is taken
+                                        back and the next place tried
+coverage                                then a group at the logic cell farthest from
+                                        every group while one is over 100 um away: a
+                                        whole group, or one without the flop, within
+                                        a tile of the cell; a cell where neither fits
+                                        is passed over with its neighbours within 30
+                                        um; at most 60 tries
+fill                                    fill leaves the rows before, and the rows are
+                                        filled again after
+======================================  ==============================================
+
+8.3 Count
+---------
+
+=============================================  ===============
+Figure (run R19, the spare stage)              Value
+=============================================  ===============
+points of the coarse and dense grids           187
+groups on the coarse grid                      73
+groups on the dense grid                       27
+grid points dropped (macro keep-outs, no free  87
+sites for the whole group, core edge)
+coverage groups, whole                         9
+coverage groups without the flop               16
+coverage tries passed over                     35
+groups                                         125
+spare cells, tie cells included                2,359
+spare logic cells, ties aside                  1,859 (2.23% of release 1.2's
+                                               83,404 cells)
+spare flops                                    109
+=============================================  ===============
+
+The plan's count is therefore 2,359 cells, and the spare base's
+configuration allows twice that, 4,718, as cells added. Release 1.2's ten
+cells that drive nothing since ECO 1 (their cones were replaced, run
+record R16/R17) stay in place and are listed as spares in the spare
+record; their inputs are not tied.
+
+The grid alone (100 groups) left 16.7% of the logic cells over 100 um
+from a group, the worst 356 um (straight-line distances); the coverage
+pass brought that to 1.68% and 151.9 um, with the 99th percentile at
+103.9 um. The cells still over 100 um lie in the lane bands and beside
+the line buffer's macros, where the rows are full: no free stretch holds
+a group within 40 um.

@@ -59,7 +59,13 @@ $(ECO2_BUILD)/synth.v: $(ECO2_BUILD)/synth.key $(ECO2_SRC)/applied | check-tools
 # eco_diff.py compares release 1.2's final netlist (the spare base less its
 # spares, which hold no logic) with ECO 2's synthesis; spare_map.py maps
 # the copied cones onto the spare types alone and onto the nearest free
-# spares of the spare base, and writes the metal-only plan.
+# spares of the spare base, and writes the metal-only plan. A cut may
+# match only a signature with at least 64 ones and 64 zeros of its 4,096
+# patterns: with every signature matched, the plan cut the held CTRL's
+# cones at a start net that agreed with the frame's end only on the
+# patterns drawn, and sign-off's equivalence (run R20a) found diffuse_q and
+# pending_q wrong.
+ECO2_MIN_ONES = 64
 ECO2_START   = $(SPARE_BUILD)/6_final
 ECO2_REPORTS = $(ECO2_BUILD)/reports
 ECO2_TYPES   = sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_a21oi_1 sg13g2_o21ai_1 \
@@ -87,14 +93,15 @@ $(ECO2_BUILD)/eco2_plan.key: $(ECO2_BUILD)/synth.v $(ECO2_START).def FORCE
 	$(call content_key,$@,$(ECO2_BUILD)/synth.v $(ECO1_BUILD)/6_final.v $(ECO2_START).def \
 	    $(SPARE_REPORTS)/spare_groups.tsv $(FLOW_DIR)/lib/eco_diff.py $(FLOW_DIR)/lib/eco_netlist.py \
 	    $(FLOW_DIR)/lib/spare_map.py $(FLOW_DIR)/lib/eco_arrivals.tcl $(SPARE_LAST).odb $(ECO1_LIBERTY) \
-	    $(FLOW_DIR)/eco2.mk $(BACKEND_INPUTS),$(ECO1_TWINS) $(ECO1_HOLD) $(SYNTH_VERSION) $(BACKEND_SETTINGS) $(ECO2_SYNTH_GOAL))
+	    $(FLOW_DIR)/eco2.mk $(BACKEND_INPUTS),$(ECO1_TWINS) $(ECO1_HOLD) $(SYNTH_VERSION) $(BACKEND_SETTINGS) $(ECO2_SYNTH_GOAL) $(ECO2_MIN_ONES))
 
 $(ECO2_BUILD)/eco2_plan.tcl: $(ECO2_BUILD)/eco2_plan.key | check-tools
 	@mkdir -p $(ECO2_REPORTS)
 	@echo "eco2 plan, reports in $(ECO2_REPORTS)/eco2_diff.rpt and eco2_map.rpt"
 	@python3 $(FLOW_DIR)/lib/eco_diff.py --start $(ECO1_BUILD)/6_final.v --start-def $(ECO2_START).def \
 	    --target $(ECO2_BUILD)/synth.v --liberty $(ECO1_LIBERTY) --scan-twin $(ECO1_TWINS) \
-	    --hold $(ECO1_HOLD) --prefix eco2_ --plan $(ECO2_BUILD)/eco2_cones.tcl --report $(ECO2_REPORTS)/eco2_diff.rpt
+	    --hold $(ECO1_HOLD) --prefix eco2_ --min-ones $(ECO2_MIN_ONES) \
+	    --plan $(ECO2_BUILD)/eco2_cones.tcl --report $(ECO2_REPORTS)/eco2_diff.rpt
 	@$(ECO2_ENV) ECO_START=$(SPARE_LAST).odb ECO_SPEF=$(SPARE_LAST).spef ECO_PLAN=$(ECO2_BUILD)/eco2_cones.tcl \
 	    ECO_ARRIVALS=$(ECO2_BUILD)/eco2_arrivals.tsv $(PNR_RUN) $(FLOW_DIR)/lib/eco_arrivals.tcl \
 	    > $(ECO2_BUILD)/eco2_arrivals.log 2>&1 || { tail -n 20 $(ECO2_BUILD)/eco2_arrivals.log; exit 1; }

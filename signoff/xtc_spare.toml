@@ -100,12 +100,12 @@ keep   = ["placement", "ports", "pins", "pin_order", "outline"]
 reason = "the spare base adds spare groups in free sites of release 1.2's routed database and moves none"
 
 # Goals
-# The spare plan is 100 groups of 19 cells, 1,900 cells (floorplan
-# document, section 8). At most twice that may be added, the router's
-# diodes included. No cell of release 1.2 moves.
+# The spare plan is 125 groups, 2,359 cells with their tie cells
+# (floorplan and clocking document, section 8.3). At most twice that may
+# be added, the router's diodes included. No cell of release 1.2 moves.
 [[goal]]
 figure = "cells_added"
-max = 3800
+max = 4718
 
 [[goal]]
 figure = "cells_moved"

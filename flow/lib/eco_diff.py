@@ -35,6 +35,16 @@ import sys
 
 import eco_netlist as en
 
+# Signatures with fewer ones or zeros than this are not matched (0 keeps
+# every signature, as release 1.2's plan was derived; --min-ones sets it).
+MIN_ONES = 0
+
+
+def _well_drawn(value):
+    ones = bin(value).count("1")
+    return min(ones, en.WIDTH - ones) >= MIN_ONES
+
+
 # The kit's Liberty allows a fan-out of 8; a start net that has 8 loads
 # takes a new one only if no other copy of it has room.
 MAX_FANOUT = 8
@@ -51,9 +61,16 @@ def main():
     parser.add_argument("--hold", nargs="*", default=[], metavar="PORT=VALUE",
                         help="input ports held in functional mode (scan enable, test mode)")
     parser.add_argument("--prefix", default="eco1_")
+    parser.add_argument("--patterns", choices=["uniform", "biased"], default="uniform",
+                        help="random patterns of the signatures (eco_netlist.py)")
+    parser.add_argument("--min-ones", type=int, default=0,
+                        help="least ones and zeros of a signature that a cut may match")
     parser.add_argument("--plan", required=True, help="Tcl plan for the ECO script")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
+    en.PATTERNS = args.patterns
+    global MIN_ONES
+    MIN_ONES = args.min_ones
 
     cells = en.read_liberty(args.liberty)
     start = en.Netlist(args.start, cells)
@@ -144,11 +161,18 @@ class Derivation:
         self._sweep_dead()
 
     def _reindex(self, simulator):
-        """Signature -> nets of the start that compute it."""
+        """Signature -> nets of the start that compute it.
+
+        A net whose signature has fewer than MIN_ONES ones or zeros is left
+        out: on so few patterns a different function can share it, so the
+        cone is copied on below such a net instead of being cut there."""
         self.index = {}
         nets = set(self.start.driver) | set(self.start.inputs)
         for net in sorted(nets):
-            self.index.setdefault(simulator.value(net), []).append(net)
+            value = simulator.value(net)
+            if not _well_drawn(value):
+                continue
+            self.index.setdefault(value, []).append(net)
 
     # ------------------------------------------------------------------
     # 2. Copies of existing registers
@@ -163,7 +187,7 @@ class Derivation:
         self.copies = {}
         for name in self.new_registers:
             value = sim_reset.value(target_regs[name].pins["D"])
-            twins = start_d.get(value, [])
+            twins = start_d.get(value, []) if _well_drawn(value) else []
             if len(twins) == 1:
                 self.copies[name] = twins[0]
 

@@ -326,8 +326,15 @@ def _constant(token):
 # Simulation
 # ---------------------------------------------------------------------------
 
-def pattern(key):
-    """The random pattern of a leaf, drawn from a hash of its key."""
+# Patterns: "uniform" draws every bit at one half (releases 1.2's plan).
+# "biased" draws the first half of the bits at one half, a quarter at
+# seven eighths and a quarter at one eighth, so that a conjunction or a
+# disjunction of ten leaves is still 1 or 0 on dozens of patterns, and two
+# nets that differ only there do not share a signature.
+PATTERNS = "uniform"
+
+
+def _uniform(key):
     words = []
     counter = 0
     while len(words) * 32 < WIDTH:
@@ -335,6 +342,21 @@ def pattern(key):
         words.append(digest)
         counter += 1
     return int.from_bytes(b"".join(words), "little") & MASK
+
+
+def pattern(key):
+    """The random pattern of a leaf, drawn from a hash of its key."""
+    if PATTERNS == "uniform":
+        return _uniform(key)
+    half = WIDTH // 2
+    quarter = WIDTH // 4
+    draws = [_uniform("%s#%d" % (key, index)) for index in range(3)]
+    high = draws[0] | draws[1] | draws[2]        # 1 with probability 7/8
+    low = draws[0] & draws[1] & draws[2]         # 1 with probability 1/8
+    value = draws[0] & ((1 << half) - 1)
+    value |= high & (((1 << quarter) - 1) << half)
+    value |= low & (((1 << quarter) - 1) << (half + quarter))
+    return value & MASK
 
 
 class Simulator:
