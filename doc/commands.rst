@@ -1,0 +1,244 @@
+.. ===========================================================================
+.. commands.rst : make targets of the block, the build folder and threads
+.. ===========================================================================
+
+======================================
+Rochefort-XTC build and check commands
+======================================
+
+This document lists the make targets of the block and what each does. It
+gives no results: the run records and the document on the status of the
+releases give them. The commands need the machine's sign-off command
+``signoff``, the machine's synthesis, layout, simulation and equivalence
+tools (``tools/README.rst`` names them and their versions) and the IHP
+SG13G2 kit in ``$PDK_ROOT``.
+
+1. Make targets
+===============
+
+The following table gives every make target of everyday use and of the
+documents, in the order of the releases: release 1.1, release 1.2 (ECO 1),
+release 1.3's spare base and release 1.3's ECO 2. A stage target builds
+one stage and what it needs. A stage is redone only when the content of
+its inputs changes.
+
+==================================  ====================================================================================
+Command                             What it does
+==================================  ====================================================================================
+``make test``                       the CI test (``.ci/run`` calls it). Its steps run in order and the first failure
+                                    stops the run: locked files; the bench on the RTL with mutants and coverage, the
+                                    bench's assertions in runs of every bench entry and on broken RTL copies
+                                    (``make bench``); synthesis, floorplan and placement; the budget script on two
+                                    bad boundary tables; the early sign-off check on the placed DEF; the targets
+                                    check and its bad copy; the route watcher's and the route gate's checks; clock
+                                    tree, global and detailed routing, ECO and GDS, and the flow's status; the clock,
+                                    hold-buffer and TopMetal2 checks; equivalence of the synthesized and final
+                                    netlists with the RTL; the formal proof of the hold register's full-flag reset
+                                    and its two bad copies; the scan-chain flush and the four-state reset run. Then
+                                    release 1.2: the ECO's stages, its record and the record's bad input, the ECO's
+                                    bench (sign-off's function checks on its configuration and the own runs) and the
+                                    equivalence of its synthesized and final netlists with the patched RTL. Then
+                                    release 1.3: the spare base's stages, its record and the record's bad input; the
+                                    spare rule of the targets check, the scan flush and the hold share on bad copies;
+                                    ECO 2's stages, its record and the record's bad input; ECO 2's bench (sign-off's
+                                    function checks on its configuration and the own runs); the equivalence of its
+                                    synthesized and final netlists with the twice-patched RTL; the front-end layer
+                                    XOR of its GDS against the spare base's, and its bad copy. The recipe has 21
+                                    make steps; its last line prints the fixed text "test: 22 passed, 0 failed",
+                                    which is reached only when every step passed
+``make signoff``                    every stage of release 1.1, of release 1.2 (ECO 1), of the spare base and of
+                                    ECO 2; then, for each in turn, the whole sign-off run of its configuration and
+                                    the own checks on it. Release 1.1 (``signoff/xtc.toml``): targets, clock report,
+                                    hold share, TopMetal2, via current and its bad inputs, equivalence, scan flush,
+                                    four-state reset. Release 1.2 (``signoff/xtc_eco1.toml``): ``eco1-checks``,
+                                    ``eco1-check-via-em``, ``eco1-record``, ``eco1-record-bad``. Spare base
+                                    (``signoff/xtc_spare.toml``): ``spare-checks``, ``spare-check-via-em``,
+                                    ``spare-record``, ``spare-record-bad``, ``spare-check-targets-bad``,
+                                    ``spare-scan-flush-bad``, ``spare-hold-share-bad``. ECO 2
+                                    (``signoff/xtc_eco2.toml``): ``eco2-checks``, ``eco2-equiv-layout``,
+                                    ``eco2-check-via-em``, ``eco2-record``, ``eco2-record-bad``, ``eco2-gds-xor``,
+                                    ``eco2-gds-xor-bad``, and ``spare-check-targets-bad`` and
+                                    ``spare-scan-flush-bad`` on ECO 2's database, netlist and chain report. The
+                                    first failure stops the run
+``make synth``                      synthesis of the RTL (``build/xtc/synth.v``)
+``make floorplan``                  the floorplan stage
+``make place``                      the placement stage
+``make cts``                        the clock-tree stage
+``make grt``                        the global-route stage: global route, repair on the global routes, the route gate,
+                                    antenna diodes
+``make route``                      the detailed-route stage
+``make eco``                        the repair stage on the routed block
+``make final``                      release 1.1's final stage: database, DEF, netlist and GDS in ``build/xtc/``
+``make check-targets-bad``          the targets check on a copy of the placed design whose narrowed halo no longer
+                                    closes its channel (``checks/targets_bad.tcl``), which it must fail
+``make check-via-em``               after ``make signoff``: each power-grid via's current from sign-off's power
+                                    analysis against the technology LEF's limit for its cuts
+``make check-via-em-bad``           the same check on two bad inputs, which it must fail
+``make check-route-watch``          the route watcher, which stops a detailed route whose violations stop falling,
+                                    on two logs of recorded pass counts: R13a's stall must be stopped, R8's passes
+                                    must run out
+``make check-route-gate``           the route gate's reading of the router's overflow figures on three recorded
+                                    texts: R13o's must pass, R13g's 75 edges short of tracks must stop it, a text
+                                    without the figure must be an error
+``make eco1``                       release 1.2: the steps below, up to the ECO's final stage on release 1.1's final
+                                    database, to ``build/xtc_eco1/6_final.*``
+``make eco1-src``                   the patch ``eco/eco1.patch`` applied to a copy
+``make eco1-synth``                 the synthesis of the patched copy
+``make eco1-plan``                  the plan derived from release 1.1's final netlist and the ECO's synthesis
+``make eco1-place``                 the ECO's patch and placement on release 1.1's final database
+``make eco1-route``                 the ECO's detailed route of the changed nets, antennas, fill, extracted timing
+``make eco1-repair``                the ECO's repair, which moves no start cell
+``make eco1-bench``                 sign-off's function checks on the ECO's configuration, then the own bench runs
+                                    on the patched copy with the bound checkers and on its broken copies
+``make eco1-checks``                the own checks on the ECO's database: targets, clock report, hold share,
+                                    TopMetal2, equivalence, scan flush, four-state reset
+``make eco1-equiv``                 equivalence of the ECO's synthesized and final netlists with the patched RTL
+``make eco1-check-via-em``          via current on the ECO's database (after the ECO's sign-off)
+``make eco1-record``                the record of the change against release 1.1's final DEF
+``make eco1-record-bad``            the record on its bad input, which it must fail
+``make eco1-loop``                  the residue loop's slack before and after the ECO
+``make eco1-views``                 release 1.2's hand-off views in ``build/views_eco1``
+``make eco1-check-views``           the own check of release 1.2's views
+``make eco1-check-views-bad``       the same check on corrupted copies, which it must fail
+``make eco1-integration-tables``    with ``ECO1_PORTS_RUN=Rn``: release 1.2's integration tables
+                                    (``doc/integration_*_eco1.rst``, generated)
+``make spare``                      release 1.3, step 1: the spare base's stages on release 1.2's final database, to
+                                    ``build/xtc_spare/6_final.*`` (database, DEF, netlist, merged GDS)
+``make spare-usage``                release 1.2's routing usage tile by tile, on 14.4 um tiles, from its final DEF
+                                    (``flow/lib/route_usage.py``), to ``build/xtc_spare/usage.tsv``; the spare plan
+                                    keeps groups out of nearly full routing
+``make spare-place``                spare groups into free sites of release 1.2's final database, fill, and global
+                                    routes of the tie nets (``flow/xtc/spare.tcl``), to
+                                    ``build/xtc_spare/6_1_spare.odb``
+``make spare-route``                detailed route of the tie nets, antennas, fill, extracted timing
+                                    (``flow/lib/eco_route.tcl``), at ``ROUTE_THREADS``
+``make spare-checks``               the own checks on the spare base's final database: targets, clock report, hold
+                                    share, TopMetal2, equivalence of its final netlist with release 1.2's patched RTL
+                                    (scan_en at 0, scan_out off both sides), scan flush with the spare flops of tied
+                                    clock counted apart; each also alone (``spare-check-targets``,
+                                    ``spare-check-clock``, ``spare-check-hold``, ``spare-check-tm2``,
+                                    ``spare-equiv-layout``, ``spare-scan-flush``)
+``make spare-check-via-em``         after the spare base's sign-off: ``check-via-em`` and ``check-via-em-bad`` on its
+                                    database and its sign-off power analysis
+``make spare-record``               the record of the spare base against release 1.2's final DEF
+                                    (``flow/lib/eco_record.py``: cells moved, resized, removed and added, fill; it
+                                    fails on a moved start cell), and the spares by type and region with each logic
+                                    cell's distance to its nearest group (``flow/lib/spare_record.py``), release
+                                    1.2's cells that drive nothing listed as spares
+``make spare-record-bad``           the record on a copy of the spare base's DEF with one start cell moved
+                                    (``checks/def_move_cell.py``), which it must fail
+``make spare-check-targets-bad``    the targets check on the spare base's database, which must pass and report its
+                                    spare flops, and on two bad copies (``checks/spare_bad.tcl``): a flop with a tied
+                                    clock and no spare prefix, and a flop with the prefix whose clock is not tied;
+                                    each copy must fail with the MISS line that names the flop (design review M-2).
+                                    ``SPARE_BAD_DB`` and its neighbours name another database with spares
+``make spare-scan-flush-bad``       the scan flush on the spare base's layout netlist, which must pass and report its
+                                    spare flops, and on the netlists of the same two bad copies, each of which must
+                                    fail on the flop count and name the flop
+``make spare-hold-share-bad``       the hold-share check on the spare base's database and on a copy in which a spare
+                                    delay cell drives a net; the copy must count one hold cell more and one spare
+                                    delay cell fewer. The copy stays under the limit, so the target reads the counts,
+                                    not the verdict
+``make spare-views``                the spare base's hand-off views in ``build/views_spare``
+``make spare-check-views``          the own check of the spare base's views
+``make eco2``                       release 1.3, ECO 2: the steps below, up to ECO 2's final stage on the spare base's
+                                    final database, to ``build/xtc_eco2/6_final.*``
+``make eco2-src``                   ``eco/eco1.patch`` and then ``eco/eco2.patch`` applied to a copy of ``rtl/``,
+                                    ``model/``, ``tb/`` and ``tests/`` in ``build/xtc_eco2/src``, made afresh when a
+                                    patch or a source changes
+``make eco2-synth``                 the synthesis of the twice-patched RTL with release 1.1's script and settings
+``make eco2-plan``                  the metal-only plan: ``flow/lib/eco_diff.py`` compares release 1.2's final
+                                    netlist with ECO 2's synthesis; ``flow/lib/spare_map.py`` maps the cones onto the
+                                    spare types, synthesized for speed against the spare base's arrival and required
+                                    times, and onto the nearest free spares, with a spare buffer beside a gate whose
+                                    net spans over 120 um
+``make eco2-place``                 the metal-only patch on the spare base's final database (``flow/xtc/eco2.tcl``)
+``make eco2-route``                 detailed route of the changed nets with no cell added
+                                    (``flow/lib/eco_route_metal.tcl``), at ``ROUTE_THREADS``
+``make eco2-bench``                 sign-off's lock, design, bench, mutants and coverage checks on
+                                    ``signoff/xtc_eco2.toml`` (``ECO2_FUNCTION_CONFIG`` names another), then
+                                    ``eco2-bench-checks`` and ``eco2-bench-broken``; gate simulation is not among them
+``make eco2-bench-checks``          every run of ECO 2's bench entries (``eco/design_eco2.json``) again, with the
+                                    patched copy's checkers of interface rows C1, C4 and C17 bound into the patched
+                                    RTL
+``make eco2-bench-broken``          the bench on broken copies of the patched RTL (release 1.1's cases, ECO 1's and
+                                    those that break the held CTRL), each of which must fail its scenario with the
+                                    check's message
+``make eco2-bench-taps``            every scenario of the patched copy at TAPS 6 and 5, against case files that the
+                                    patched model writes at that value
+``make eco2-checks``                the own checks on ECO 2's final database: targets, clock report, hold share,
+                                    TopMetal2, equivalence of its final netlist with the twice-patched RTL, scan
+                                    flush; and ``eco2-equiv-synth`` and ``eco2-reset-x``
+``make eco2-equiv``                 ``eco2-equiv-synth`` and ``eco2-equiv-layout``
+``make eco2-equiv-synth``           equivalence of ECO 2's synthesized netlist with the twice-patched RTL
+``make eco2-equiv-layout``          equivalence of ECO 2's final netlist with the twice-patched RTL, scan_en at 0 and
+                                    scan_out off both sides
+``make eco2-reset-x``               the four-state reset run on the twice-patched RTL and on ECO 2's synthesized
+                                    netlist
+``make eco2-check-via-em``          after ECO 2's sign-off: ``check-via-em`` and ``check-via-em-bad`` on its
+                                    database and its sign-off power analysis
+``make eco2-record``                the record of ECO 2 against the spare base's final DEF (``flow/lib/eco_record.py``),
+                                    which fails on a moved start cell and on any cell added, fill aside; and the
+                                    masks that changed (``flow/lib/eco_layers.py``)
+``make eco2-record-bad``            the record on a copy of ECO 2's DEF with one spare moved, which it must fail
+``make eco2-gds-xor``               the front-end layers and the contact layer of ECO 2's GDS against the spare
+                                    base's (``checks/gds_xor.py``)
+``make eco2-gds-xor-bad``           the same on a copy with one active square added, which it must fail
+``make eco2-views``                 ECO 2's hand-off views in ``build/views_eco2``
+``make eco2-check-views``           the own check of ECO 2's views
+``make eco2-check-views-bad``       the same check on corrupted copies, which it must fail
+``make views``                      the hand-off views in ``build/views``
+``make check-views``                the own check of the views against the final netlist and the block's timing
+``make check-views-bad``            the same check on corrupted copies, which it must fail
+``make signoff-ports``              with ``SIGNOFF_PORTS_RUN=Rn``: sign-off's port figures of a run
+                                    (``checks/views/signoff_ports_rn.tsv``, generated) from the timing tables of its
+                                    whole sign-off run in ``build/signoff/xtc``
+``make integration-tables``         with ``INTEGRATION_RUN=Rn INTEGRATION_SIGNOFF=checks/views/signoff_ports_rn.tsv``:
+                                    the port tables and the keep-out table of the integration notes
+                                    (``doc/integration_ports.rst``, ``doc/integration_keepout.rst``, generated), from
+                                    ``build/views``, the own view check's figures, sign-off's port figures and
+                                    ``build/xtc/6_final.def``; ``make views`` and ``make check-views`` first, and the
+                                    run's row in ``runs/runs.rst``
+``make bench``                      sign-off's lock, design, bench, mutants and coverage checks, then
+                                    ``make bench-checks`` and ``make bench-broken``
+``make bench-checks``               every bench entry of ``design.json`` again, with the assertions of
+                                    ``tb/xtc_checks.sv`` bound into the design
+``make bench-broken``               the bench on five broken RTL copies, each of which its check must catch
+``make hold-full``                  the formal proof that ``xtc_pktdec`` gives the same outputs out of reset with and
+                                    without the reset of ``hold_full_q``
+``make hold-full-bad``              the same check on two copies that do change an output, which it must find
+``make check-budget-bad``           the budget script on two bad boundary tables (a misspelled region, a 1 um mouth),
+                                    each of which it must fail
+``make bench-taps``                 every scenario at TAPS 6 and 5
+``make plan-tables``                with ``BUILD=... PLAN_R8=... PLAN_R9F=... PLAN_RUN=Rn``: the generated tables of
+                                    the floorplan document, section 7 (``doc/plan_*.rst``), from a build of the fifth
+                                    attempt's R13m (commit 5c2d48f with ``runs/r13/locked_die_flow.patch`` applied,
+                                    ``make route THREADS=8``) and the build folders of runs R8 and R9f
+``make budget``                     region areas and nets between the data flow's regions of the synthesized
+                                    netlist; with ``BUDGET_BOUNDARIES``, the routing budget of a floorplan's
+                                    boundaries (floorplan document, section 6)
+``make rc-fit``                     the flow's unit RC fitted to sign-off's extraction (``flow/xtc/layer_rc.tcl``,
+                                    generated)
+``make final-picture``              the layout picture ``build/xtc/reports/final.png``
+``make final-picture-small``        ``doc/images/layout.png`` at 720 pixels (run R14)
+``python3 model/gen_cases.py``      the bench scenarios from the reference model (``--check`` compares them with the
+                                    committed files)
+==================================  ====================================================================================
+
+2. Build folder and build cache
+===============================
+
+``build/`` holds every result. On the development machine it is a link to
+the build cache, so that CI reuses stages whose inputs are unchanged.
+Everything rebuilds from the committed files with ``make final`` (release
+1.1), ``make eco1`` (release 1.2), ``make spare`` (release 1.3's spare
+base) and ``make eco2`` (release 1.3's ECO 2).
+
+3. Thread counts
+================
+
+Layout results depend on the thread count, which is in every layout key.
+The Makefile's defaults are those of release 1.1's layout: ``THREADS=8``
+for every stage, ``ROUTE_THREADS=7`` for the detailed route. Another count
+gives another layout, which has not been closed. CI gives the same
+counts.
