@@ -1,0 +1,244 @@
+.. ===========================================================================
+.. status.rst : state of each release, its targets and what is open
+.. ===========================================================================
+
+====================================
+Rochefort-XTC status of the releases
+====================================
+
+This document gives the state of each release, the targets table of
+release 1.2 and the list of what is closed and what is open. The README
+gives a short form of it. The run records are in ``runs/``, and
+``runs/runs.rst`` is the table of runs.
+
+1. Releases
+===========
+
+The block is signed off in two releases, 1.1 and 1.2. Section 4 gives
+release 1.3.
+
+1.1 Release 1.2 (ECO 1, diffusion enable): signed off
+------------------------------------------------------
+
+Release 1.2 is signed off at commit 3dce22f, run R18. A fresh clone of that
+commit with a plain empty ``build/`` ran ``make signoff`` (8 threads, 7
+for the detailed routes, 87 minutes). It rebuilt release 1.1 from
+synthesis and the ECO on its routed database. It gave SIGNOFF PASS for
+both configurations (``signoff/xtc.toml``, 30 checks;
+``signoff/xtc_eco1.toml``, 31 checks), with every own check passing on
+each. The release sign-off of the ECO (``signoff run
+signoff/xtc_eco1.toml --release``) gave SIGNOFF PASS.
+
+Release 1.2 adds the CTRL packet (type 5), whose payload bit 0 turns
+diffusion off between frames (block specification, sections 3 and 5.2).
+It is an ECO on release 1.1's final database: 40 cells added, none of
+release 1.1's 83,362 cells moved, resized or removed; outline, pins and
+LEF unchanged (run record R16/R17).
+
+1.2 Release 1.1: signed off
+---------------------------
+
+Release 1.1 stays signed off and buildable. ``make final`` builds its
+database from the same committed files. Its own sign-off
+(``signoff/xtc.toml``) passes on it in R18 as in R15 (commit f5b09a4).
+Every layout DEF of release 1.1 in R18 equals R15's byte for byte.
+
+1.3 Release 1.0: not signed off
+-------------------------------
+
+Release 1.0 (R8's layout, commit 8b60aa0) is not signed off: its die was
+over the locked goal.
+
+1.4 Picture, later commits and CI
+---------------------------------
+
+The README's layout picture is release 1.1's (run R14). The ECO's 40
+cells do not show at this scale.
+
+The commits from 3dce22f to ac24ae1 change documents and add the excerpt
+script ``checks/signoff_excerpt.py`` and sign-off's port figures of run
+R17 (``checks/views/signoff_ports_r17.tsv``, generated). The layout
+stages' inputs at ac24ae1 are those of 3dce22f. The commits after ac24ae1
+add release 1.3's flow, checks and documents. This document does not state
+whether they leave the layouts of releases 1.1 and 1.2 unchanged: no build
+was run for it.
+
+A CI rehearsal of commit 3dce22f (fresh clone, empty HOME, ``.ci/run``,
+cores 8 to 14) passed: test 16 of 16, 852 s, every layout stage reused
+from the build cache.
+
+2. Targets and results of release 1.2 (run R18)
+===============================================
+
+The following table sets the requirements' targets against the measured
+results of release 1.2. Figures come from run R18
+(``runs/r18_release12.rst``): ``make signoff`` from a fresh clone of
+commit 3dce22f with a plain empty ``build/``, the ECO's sign-off
+(``signoff/xtc_eco1.toml``) and its own checks on the same build, unless
+the row says otherwise. They equal run R17's (run record R16/R17;
+``runs/signoff.csv`` holds them, written by the sign-off command). Against
+release 1.1's figures (R15, ``runs/r15_release.rst``, equal in R18)
+release 1.2 has 0.003 ns less setup slack, 0.001 ns more hold slack and
+0.13 mW more power.
+
+===  ============================  ======================  ============================================  ======================  ====================
+No.  Target (requirements)         Limit                   Measured                                      Source                  State
+===  ============================  ======================  ============================================  ======================  ====================
+1    Function: output matches the  every word              12 of 12 bench runs pass on the ECO's RTL,    sign-off bench,         met
+     reference model bit for bit                           release 1.1's ten scenarios and four of CTRL  gatesim
+                                                           among them, one in capture mode; gate
+                                                           simulation passes on the ECO's synthesized
+                                                           and final netlists (24 of 24)
+2    Throughput                    1 pixel per clock       1.0                                           sign-off bench          met
+                                                                                                         ``workload`` and
+                                                                                                         ``tapmap``
+3    Latency, pixel in to pixel    at most 1,216 clocks    1,211 clocks, every pixel                     sign-off bench          met
+     out
+4    Clock at the slow corner      6.172 ns, setup slack   +0.196 ns worst setup slack (func mode)       sign-off slack          met
+     (1.08 V, 125 C) with 5% OCV   at least 0
+5    Hold at the fast corner       slack at least 0        +0.078 ns worst hold slack; removal and       sign-off slack          met
+                                                           recovery met in every mode
+6    Scan shift at 50 MHz          slack at least 0        met in shift and capture modes                sign-off slack          met
+7    Clock uncertainty 185 ps      in the SDC              as limited                                    sign-off sdc            met
+     setup, 50 ps hold
+8    Port budgets: input 4.0 ns,   in the SDC, from the    as limited; port skew within the limits       sign-off sdc, clocks    met
+     ready 4.0 ns, output 2.5 ns,  mean clock arrival
+     scan 45%
+9    Full scan and clock gating    every flop scanned      5,238 scan flops in 8 chains (654, 654 and    own scan flush          met
+                                                           six of 655); 56 clock gates; flush passes
+10   Outline                       3:2 rectangle           2,238.72 x 1,493.10 um (1.4994)               floorplan report        met
+11   Die area (locked goal)        at most 3,350,000 um2   3,342,633 um2                                 sign-off goals          met
+12   Starting utilization          56%                     56.00% for release 1.1's netlist (57.86%      own targets check       met
+                                                           placed); 55.71% for the ECO's synthesis,
+                                                           60.77% in the final database
+13   Pins                          input west, output      as planned                                    own targets check       met
+                                   east, scan south
+14   Routing layers                Metal1 to TopMetal1,    Metal2 to TopMetal1 signals; no TopMetal2     sign-off routing, own   met
+                                   nothing on TopMetal2    shape                                         TopMetal2 check
+15   Static IR drop                at most 3% per rail     0.209% on VSS (2.51 mV), 0.139% on VDD (1.67  sign-off ir, feed       met
+                                                           mV), 78.06 mW, typical corner                 points at the chip
+                                                                                                         grid's crossings
+16   Via current of the power      the technology LEF's    worst 0.0226 mA a cut of 0.4 mA (5.6%)        own via current check   met by the per-cut
+     grid                          limit a cut                                                                                   reading; 22 stacks
+                                                                                                                                 over by the LEF
+                                                                                                                                 reference's area
+                                                                                                                                 reading (20 in
+                                                                                                                                 release 1.1;
+                                                                                                                                 floorplan document,
+                                                                                                                                 section 3.1)
+17   Hold buffers                  under 2% of cell area   1.342%                                        own hold-share check    met
+18   Macro clock advance           each macro inside the   every macro inside at slow and fast           own clock report        met
+                                   window its paths leave
+19   DRC, LVS                      no marker, no mismatch  0 markers (kit's main rules), LVS clean       sign-off drc, lvs       met, extra rules not
+                                                                                                                                 run
+20   Size                          about 100,000 cells     74,936 synthesized cells of the ECO's RTL     synthesis report        below the estimate
+                                                           (65,076 logic; release 1.1: 74,969), TAPS =
+                                                           11, the top of its range
+21   Electrical                    Liberty and SDC         met                                           sign-off electrical     met
+                                   limits, a buffer at
+                                   every port
+22   Power                         (figure of merit)       78.06 mW on the bench workload, typical       sign-off power          --
+                                                           corner
+23   ECO: cells added              at most twice the       40 (sign-off's count; the own record counts   sign-off frozen and     met
+                                   plan's 35               42 with the router's two diodes)              goals
+24   ECO: cells of release 1.1     0                       0 moved, 0 resized, 0 removed                 sign-off frozen and     met
+     moved                                                                                               goals, own record
+===  ============================  ======================  ============================================  ======================  ====================
+
+3. Closed and open
+==================
+
+The following table lists what is closed and what is open.
+
+===  ========================================  ==============  ======================================================================
+No.  Item                                      State           Evidence or cause
+===  ========================================  ==============  ======================================================================
+1    Specification, interface, floorplan and   closed          ``doc/``
+     clocking, integration notes, review
+     tables
+2    Reference model and 10 scenarios          closed          ``model/``, ``tests/cases/``
+3    Bench: 12 runs, resets at the 4-clock     closed          sign-off bench, mutants, coverage, gatesim (every run also on the
+     minimum from a random start, a run in                     synthesized and final netlists)
+     capture mode (test_mode at 1, 20 ns
+     clock), resets 0 to 3 clocks after a
+     COEF write with each row read back
+     (interface row C16); mutants 30 of 30
+     and 20 of 20, coverage 99.8% of lines,
+     99.6% of branches
+4    Assertions of interface rows C1 and C4    closed          the project's own runs of every bench entry with the assertions bound
+                                                               in (``make bench-checks``); each seen to fail on a broken RTL copy
+                                                               (``make bench-broken``); sign-off's bench refuses binds, so its runs
+                                                               do not carry them (``tb/README.rst``, sections 3 and 4)
+5    Equivalence of the synthesized and final  closed          own check (EQUIVALENT, scan held off) and sign-off equiv and rtl
+     netlists with the RTL
+6    Timing: setup, hold, recovery, removal    closed          sign-off slack, 63 of 63 items
+     in func, capture and shift
+7    Port buffers and electrical limits        closed          sign-off electrical, 28 of 28 items
+8    Placement, grid, antenna, macros,         closed          sign-off
+     routing, DRC, LVS, IR drop, power
+9    Crossings, structure, constraints,        closed          sign-off
+     exceptions, clocks
+10   Die area and starting utilization at 56%  closed          run R14 (``runs/r14_locked_die_routed.rst``): the fifth attempt's
+                                                               layout R13o, R8's arrangement with 16.48 um channels between the edge
+                                                               rows' macros, routed in detail to 0 violations, closed by the ECO;
+                                                               3,342,633 um2 at 56.00%
+11   Via current of the power grid             closed by the   own check ``make check-via-em`` (fails on two bad inputs,
+                                               per-cut         ``make check-via-em-bad``); the LEF's cut values read in mA per cut,
+                                               reading         as the kit's process specification gives them; by the LEF reference's
+                                                               area reading 20 of about 5,200 stacks would be over (floorplan
+                                                               document, section 3.1)
+12   Hand-off views: GDS, netlists, LEF,       closed          ``make views`` in R15; own view check passes (all ports within 1% of
+     Liberty and SPEF at three corners, SDC                    the flow's timing at every corner, largest difference 0.0069 ns); it
+                                                               fails on four corrupted copies (``make check-views-bad``)
+13   Integration notes' port and keep-out      closed          ``make integration-tables INTEGRATION_RUN=R14`` (views of R14's
+     tables from the views                                     layout; integration notes, sections 3 and 9)
+14   Hold register's full-flag reset           closed          ``make hold-full``: sby proves that ``xtc_pktdec`` gives the same
+                                                               outputs out of reset with and without it; ``make hold-full-bad`` finds
+                                                               two bad copies (review row HF-1)
+15   Kit's extra DRC rules and density         not run         left out as at a release over 10,000 cells; a trial had not finished
+                                                               them in 40 minutes
+16   ECO 1 function: CTRL packet, ``diffuse``  closed          ``eco/eco1.patch``; sign-off's bench, mutants (30 of 30, 20 of 20),
+     register, model, 4 CTRL scenarios in 12                   coverage (99.8% of lines, 99.6% of branches) and gatesim on the ECO's
+     bench runs                                                configuration; own runs with the bound checkers (12 of 12) and 14
+                                                               broken copies caught (``make eco1-bench``); design review rows E-1 to
+                                                               E-4 (section 9)
+17   ECO 1 on release 1.1's routed database    closed          run record R16/R17: derived from the ECO's synthesis
+                                                               (``flow/lib/eco_diff.py``), 40 cells added in free sites, none of
+                                                               release 1.1's moved; sign-off frozen 5 of 5, goals 5 of 5; equivalence
+                                                               of the ECO's final netlist with the patched RTL (own eqcheck and
+                                                               sign-off equiv, rtl); scan flush, four-state reset, hold share, clock
+                                                               report, via current, TopMetal2 and targets on the ECO's database;
+                                                               views and their check
+18   Release 1.2                               signed off      run R18 (``runs/r18_release12.rst``): fresh clone of commit 3dce22f,
+                                                               plain empty ``build/``, ``make signoff`` SIGNOFF PASS for
+                                                               ``signoff/xtc.toml`` and ``signoff/xtc_eco1.toml``, own checks pass on
+                                                               both; views built and checked;
+                                                               ``signoff run signoff/xtc_eco1.toml --release`` SIGNOFF PASS; the
+                                                               kit's extra DRC rules were not run
+19   Release 1.1                               signed off      run R15 (``runs/r15_release.rst``): fresh clone of commit f5b09a4,
+                                                               plain empty ``build/``, ``make signoff`` SIGNOFF PASS (30 checks), own
+                                                               checks pass, views built and checked;
+                                                               ``signoff run signoff/xtc.toml --release`` SIGNOFF PASS (30 checks,
+                                                               report verdict PASS with release true); the kit's extra DRC rules were
+                                                               not run, as sign-off's release note says for a release over 10,000
+                                                               cells
+20   Release 1.0                               not signed off  R8's layout; run R11 ended SIGNOFF OPEN on the die-area goal. It stays
+                                                               buildable: commit 8b60aa0, ``make signoff THREADS=10`` from a fresh
+                                                               clone with an empty ``build/`` (run R12, ``runs/r12_rebuild.rst``)
+===  ========================================  ==============  ======================================================================
+
+The RTL freeze is commit 3fec38d (``rtl/`` has not changed since). After
+freeze an RTL change needs a reason from a report, a review or a failing
+test. The fourth 56% attempt built the register file as ten kept bit
+slices for a floorplan reason; it was not adopted, and its RTL stands as a
+patch in ``runs/r09/`` (run record R9).
+
+Design review rows still open (design review document, section 8): PR-7
+(fences for every region not built), PR-10 (the macros' backs not
+narrowed), PR-12 (the west channel's rows partly free after the fence
+ends). None bears on a check.
+
+4. Release 1.3
+==============
+
+Release 1.3's rows are written with its run records R19 and R20.
