@@ -16,7 +16,7 @@ SG13G2 kit in ``$PDK_ROOT``.
 1. Make targets
 ===============
 
-The following table gives every make target of everyday use and of the
+The following table gives the make targets of everyday use and of the
 documents, in the order of the releases: release 1.1, release 1.2 (ECO 1),
 release 1.3's spare base and release 1.3's ECO 2. A stage target builds
 one stage and what it needs. A stage is redone only when the content of
@@ -242,3 +242,34 @@ The Makefile's defaults are those of release 1.1's layout: ``THREADS=8``
 for every stage, ``ROUTE_THREADS=7`` for the detailed route. Another count
 gives another layout, which has not been closed. CI gives the same
 counts.
+
+4. Repository folders
+=====================
+
+The following table gives each folder of the repository and what it holds.
+
+================  ==========================================================================
+Folder            Contents
+================  ==========================================================================
+``rtl/``          the Verilog: top ``xtc`` and one module per file
+``tb/``           the self-checking testbench, its assertions and its run scripts
+``tests/cases/``  the bench's scenario files (generated)
+``model/``        the bit-exact reference model and the scenario generator
+``constraints/``  the SDC by mode: func, capture, shift
+``flow/``         the Tcl flow library: setup, floorplan, power grid, scan, placement, clock
+                  tree, routing, ECO, final and hand-off views; release 1.3's spare and ECO 2
+                  stages
+``checks/``       the project's own checks: clock report, hold share, TopMetal2, targets, scan
+                  flush, reset, views, via current, records, GDS layer XOR, and their bad
+                  inputs
+``eco/``          the patches of ECO 1 (release 1.2) and ECO 2 (release 1.3), each with its
+                  design file for sign-off and its own bench runs
+``tools/``        everything that names the machine's EDA tools
+``signoff/``      the sign-off configurations of release 1.1 (``xtc.toml``), release 1.2
+                  (``xtc_eco1.toml``), release 1.3's spare base (``xtc_spare.toml``) and ECO 2
+                  (``xtc_eco2.toml``), the locked limits and the pending list
+``doc/``          specification, interface, floorplan and clocking, integration notes,
+                  reference model, design review, commands, status of the releases
+``runs/``         the table of runs, a record of each run that decided something, excerpts of
+                  the sign-off reports
+================  ==========================================================================
