@@ -80,8 +80,8 @@ Command                             What it does
 ``make check-route-gate``           the route gate's reading of the router's overflow figures on three recorded
                                     texts: R13o's must pass, R13g's 75 edges short of tracks must stop it, a text
                                     without the figure must be an error
-``make eco1``                       release 1.2: the steps below, up to the ECO's final stage on release 1.1's final
-                                    database, to ``build/xtc_eco1/6_final.*``
+``make eco1``                       release 1.2: ``eco1-src`` to ``eco1-repair`` and the ECO's final stage on release
+                                    1.1's final database, to ``build/xtc_eco1/6_final.*``
 ``make eco1-src``                   the patch ``eco/eco1.patch`` applied to a copy
 ``make eco1-synth``                 the synthesis of the patched copy
 ``make eco1-plan``                  the plan derived from release 1.1's final netlist and the ECO's synthesis
@@ -141,8 +141,8 @@ Command                             What it does
                                     not the verdict
 ``make spare-views``                the spare base's hand-off views in ``build/views_spare``
 ``make spare-check-views``          the own check of the spare base's views
-``make eco2``                       release 1.3, ECO 2: the steps below, up to ECO 2's final stage on the spare base's
-                                    final database, to ``build/xtc_eco2/6_final.*``
+``make eco2``                       release 1.3, ECO 2: ``eco2-src`` to ``eco2-route`` and ECO 2's final stage on the
+                                    spare base's final database, to ``build/xtc_eco2/6_final.*``
 ``make eco2-src``                   ``eco/eco1.patch`` and then ``eco/eco2.patch`` applied to a copy of ``rtl/``,
                                     ``model/``, ``tb/`` and ``tests/`` in ``build/xtc_eco2/src``, made afresh when a
                                     patch or a source changes
