@@ -274,7 +274,7 @@ test:
 	$(MAKE) --no-print-directory eco2-bench
 	$(MAKE) --no-print-directory eco2-equiv
 	$(MAKE) --no-print-directory eco2-gds-xor eco2-gds-xor-bad
-	@echo "test: 22 passed, 0 failed"
+	@echo "test: 21 of 21 steps passed"
 
 # Bench at TAPS 6 and 5
 # Every scenario on a copy of the bench with TAPS set on the design,

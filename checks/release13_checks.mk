@@ -150,14 +150,14 @@ eco2-record: $(ECO2_BUILD)/6_final.def $(SPARE_BUILD)/6_final.def
 
 eco2-record-bad: $(ECO2_BUILD)/6_final.def $(SPARE_BUILD)/6_final.def
 	@mkdir -p $(ECO2_BUILD)/checks/record
-	@python3 checks/def_move_cell.py --def $(ECO2_BUILD)/6_final.def --name 'spare_g040_nand20' \
+	@python3 checks/def_move_cell.py --def $(ECO2_BUILD)/6_final.def --name 'u_pktdec.diffuse_q$$_DFFE_PP1P_' \
 	    --dx 480 --out $(ECO2_BUILD)/checks/record/moved.def
 	@if python3 $(FLOW_DIR)/lib/eco_record.py --start $(SPARE_BUILD)/6_final.def \
 	        --final $(ECO2_BUILD)/checks/record/moved.def --report $(ECO2_BUILD)/checks/record/moved.rpt \
 	        > $(ECO2_BUILD)/checks/record/moved.log 2>&1; then \
-	    echo "record bad input: a moved spare passed, it must fail"; exit 1; \
+	    echo "record bad input: a moved cell passed, it must fail"; exit 1; \
 	fi
-	@echo "record bad input: a moved spare fails as it should: $$(cat $(ECO2_BUILD)/checks/record/moved.log)"
+	@echo "record bad input: a moved cell fails as it should: $$(cat $(ECO2_BUILD)/checks/record/moved.log)"
 
 # Front-end layers and the contact layer of ECO 2's GDS equal the spare
 # base's (checks/gds_xor.py); the -bad target adds one active square to a
@@ -211,3 +211,17 @@ eco2-integration-tables:
 	    INTEGRATION_DEF=$(ECO2_BUILD)/6_final.def INTEGRATION_RUN=$(ECO2_PORTS_RUN) \
 	    INTEGRATION_SIGNOFF=$(ECO2_PORTS_TSV) INTEGRATION_PORTS=doc/integration_ports_eco2.rst \
 	    INTEGRATION_KEEPOUT=doc/integration_keepout_eco2.rst
+
+# ECO 2's new paths and the clocks of its spare flops (checks/eco_paths.tcl):
+# each data pin that the plan drove anew, and each spare flop that it
+# clocked, with the flow's extraction of the routed stage
+ECO2_ENDS  = $(shell sed -n 's/^eco_connect {\(.*\)} D {.*}$$/\1\/D/p' $(ECO2_BUILD)/eco2_plan.tcl 2>/dev/null)
+ECO2_FLOPS = $(shell sed -n 's/^eco_spare_clock {\([^}]*\)}.*$$/\1/p' $(ECO2_BUILD)/eco2_plan.tcl 2>/dev/null)
+
+.PHONY: eco2-paths
+eco2-paths: $(ECO2_BUILD)/6_final.odb | check-tools
+	@$(eco2_ENV) CHECK_DB=$(ECO2_BUILD)/6_final.odb CHECK_SPEF=$(ECO2_BUILD)/6_2_eco2_route \
+	    CHECK_ENDS='$(ECO2_ENDS)' CHECK_FLOPS='$(ECO2_FLOPS)' CHECK_REPORT=$(ECO2_REPORTS)/eco2_paths.rpt \
+	    $(PNR_RUN) checks/eco_paths.tcl > $(ECO2_REPORTS)/eco2_paths.log 2>&1 \
+	    || { tail -n 20 $(ECO2_REPORTS)/eco2_paths.log; exit 1; }
+	@cat $(ECO2_REPORTS)/eco2_paths.rpt

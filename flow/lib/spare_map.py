@@ -161,6 +161,7 @@ def main():
     parser.add_argument("--flop", required=True, help="spare flop master")
     parser.add_argument("--buffer", default="", help="spare buffer master for long nets")
     parser.add_argument("--buffer-length", type=float, default=120.0, help="half-perimeter (um) above which a net is buffered")
+    parser.add_argument("--buffer-reach", type=float, default=60.0, help="farthest spare buffer from the driver (um, x plus y)")
     parser.add_argument("--arrivals", default="", help="arrival and required times (eco_arrivals.tcl)")
     parser.add_argument("--wire-margin", type=float, default=0.5, help="ns kept from each output's required time for wires")
     parser.add_argument("--wire-delay", type=float, default=0.0, help="ns per um from an input to its farthest output")
@@ -374,9 +375,11 @@ def main():
     # swaps among spares of one type are kept while they shorten the sum
     # of the nets' half-perimeters.
     spare_place = {}
+    spare_group = {}
     for master, entries in spares.items():
         for name, group, x, y in entries:
             spare_place[name] = (x, y)
+            spare_group[name] = group
     items = {}
     for name in registers:
         items[name] = args.flop
@@ -461,7 +464,17 @@ def main():
     # Long nets: a mapped gate (the kit's weakest drive) that drives a net
     # of more than --buffer-length um of half-perimeter drives a free
     # spare leaf buffer beside it instead, and the buffer drives the net.
+    # Each spare flop keeps the leaf buffer of its own group for its clock
+    # (the ECO script takes the nearest free one), so the long-net buffers
+    # come from other groups.
+    reserved = set()
+    for name in registers:
+        group = spare_group[spare_of[name]]
+        for spare, spare_group_name, x, y in spares.get(args.buffer, []):
+            if spare_group_name == group:
+                reserved.add(spare)
     buffers = []
+    unbuffered = []
     if args.buffer:
         for name in sorted(instances):
             master, pins = instances[name]
@@ -471,9 +484,14 @@ def main():
                 if net not in net_items or hpwl(net) <= args.buffer_length:
                     continue
                 where = spare_place[spare_of[name]]
-                free = [sp for sp in spares.get(args.buffer, []) if sp[0] not in holder and sp[0] not in {b[1] for b in buffers}]
+                # only a buffer beside the driver helps: one farther than
+                # --buffer-reach leaves the long wire on the driver
+                free = [sp for sp in spares.get(args.buffer, []) if sp[0] not in holder and sp[0] not in reserved
+                        and sp[0] not in {b[1] for b in buffers}
+                        and abs(sp[2] - where[0]) + abs(sp[3] - where[1]) <= args.buffer_reach]
                 if not free:
-                    sys.exit("spare_map: no free spare %s to drive %s" % (args.buffer, net))
+                    unbuffered.append((name, net, hpwl(net)))
+                    continue
                 # the buffer that makes the driver's wire, counted ten
                 # times (a 1x gate drives it, an 8x buffer the net), and the
                 # net's half-perimeter shortest together
@@ -537,6 +555,10 @@ def main():
         handle.write("\nSpare buffers: driving gate, buffer, net, half-perimeter (um)\n")
         for name, spare, pin, net, length in buffers:
             handle.write("  %-20s %-24s %-28s %7.1f\n" % ("mapped " + name, spare, net, length))
+        handle.write("\nLong nets left to their gate, no free buffer within %.0f um: gate, net, half-perimeter (um)\n"
+                     % args.buffer_reach)
+        for name, net, length in unbuffered:
+            handle.write("  %-20s %-28s %7.1f\n" % ("mapped " + name, net, length))
     print("spare_map: %d plan gates mapped to %d spare gates, %d spare flops, worst distance %.1f um"
           % (len(gates), len(instances), len(registers), max(r[3] for r in report)))
 
