@@ -225,3 +225,10 @@ eco2-paths: $(ECO2_BUILD)/6_final.odb | check-tools
 	    $(PNR_RUN) checks/eco_paths.tcl > $(ECO2_REPORTS)/eco2_paths.log 2>&1 \
 	    || { tail -n 20 $(ECO2_REPORTS)/eco2_paths.log; exit 1; }
 	@cat $(ECO2_REPORTS)/eco2_paths.rpt
+
+# Picture of the spare base with its groups marked (doc/images/spare_base.png)
+.PHONY: spare-picture
+spare-picture: $(SPARE_BUILD)/6_final.def
+	$(PIN) $(PYTHON) $(FLOW_DIR)/lib/spare_picture.py --def $(SPARE_BUILD)/6_final.def --lef $(LAYOUT_LEFS) \
+	    --map $(PLATFORM_DIR)/sg13g2.map --spares $(SPARE_REPORTS)/spare_groups.tsv \
+	    --out doc/images/spare_base.png --width 1200

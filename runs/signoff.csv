@@ -31,3 +31,19 @@ xtc_eco1,setup_slack_ns,0.196126
 xtc_eco1,synth_cells,74936
 xtc_eco1,timed_endpoints,35101
 xtc_eco1,wire_length_um,7.31614e+06
+xtc_spare,bench_cycles,26453
+xtc_spare,bench_latency_cycles,1211
+xtc_spare,bench_pixels_per_clock,1
+xtc_spare,cell_area_um2,1.1182e+06
+xtc_spare,core_area_um2,2.56778e+06
+xtc_spare,die_area_um2,3.34263e+06
+xtc_spare,excepted_endpoints,6
+xtc_spare,exceptions,4
+xtc_spare,hold_slack_ns,0.078514
+xtc_spare,max_delays_ns,6.172
+xtc_spare,period_ns,6.172
+xtc_spare,power_mw,78.0836
+xtc_spare,setup_slack_ns,0.196002
+xtc_spare,synth_cells,74936
+xtc_spare,timed_endpoints,35101
+xtc_spare,wire_length_um,7.34353e+06
