@@ -635,7 +635,7 @@ table lists them and what followed. M-1 and M-4 are covered by bench runs
 on the twice-patched copy: sign-off's function checks and the project's
 own runs of ``make eco2-bench`` (run record ECO 2 function: a CTRL held
 through an active frame, sections 3 to 6). M-2 and M-3
-rest on the layout steps; their runs are the spare base's and ECO 2's.
+rest on the layout steps: runs R19 (the spare base) and R20 (ECO 2).
 
 ======  ==========================================  ========  ======================================  ==============================  =======
 Tag     Failing case                                Severity  Fix                                     Covered by                      State
@@ -658,19 +658,22 @@ M-1     Frame of H = 8 at diffuse 1, lines          high      the pending value 
                                                                                                       C17, ``stream_loses`` and
                                                                                                       ``next_frame_lost`` fail on
                                                                                                       output words
-M-2     About 100 spare scan flops outside the      high      spares carry one name prefix; a flop    spare base run                  open
-        chains fail the scan flush check (5,338               with that prefix and a tied clock
-        scan-input pins against 5,238 in chains)              counts as a spare, any other flop
-        and the targets check                                 outside a chain still fails; each
-                                                              check seen to fail on a copy with one
-                                                              untied flop outside the chains
-M-3     ECO 1's route added 2 antenna diodes and    high      a diode in every spare group; the       ECO 2 run                       open
-        2 repair buffers for 40 nets; with                    metal-only route inserts no diode,
-        base_layers kept and cells_added 0, any               swaps no decap and adds no fill;
-        new diode or buffer fails the frozen                  antenna violations mended by a layer
-        check and the goal                                    change or a spare diode, timing and
-                                                              hold by spare buffers and delay cells,
-                                                              joined by metal
+M-2     About 100 spare scan flops outside the      high      spares carry one name prefix; a flop    R19: targets and scan flush     passing
+        chains fail the scan flush check (5,338               with that prefix and a tied clock       pass on the spare base with
+        scan-input pins against 5,238 in chains)              counts as a spare, any other flop       109 spare flops set apart;
+        and the targets check                                 outside a chain still fails; each       R20: pass on ECO 2 with 105;
+                                                              check seen to fail on a copy with one   ``make spare-check-targets-bad``
+                                                              untied flop outside the chains          and ``spare-scan-flush-bad``:
+                                                                                                      a copy with one spare flop
+                                                                                                      renamed and one clocked from a
+                                                                                                      leaf fail both checks
+M-3     ECO 1's route added 2 antenna diodes and    high      a diode in every spare group; the       R20: ``eco_route_metal.tcl``    passing     
+        2 repair buffers for 40 nets; with                    metal-only route inserts no diode,      routed with 0 antenna
+        base_layers kept and cells_added 0, any               swaps no decap and adds no fill;        violations and no cell added;
+        new diode or buffer fails the frozen                  antenna violations mended by a layer    8 spare buffers on long nets;
+        check and the goal                                    change or a spare diode, timing and     sign-off frozen (base_layers)
+                                                              hold by spare buffers and delay cells,  and goals (cells_added 0) and
+                                                              joined by metal                         antenna
 M-4     FRAME (H = 8), CTRL with diffuse 0 while    medium    a frame without a flush applies its     ``pending_armed``: FRAME,       passing
         armed, FRAME before any line start: the               pending value when the FRAME header     CTRL, FRAME, eight clamping
         first frame ends with no flush, and                   that ends it is accepted, so the next   lines at 0, then the same

@@ -729,3 +729,83 @@ The port figures moved by at most 0.016 ns from release 1.1's (section
 .. include:: integration_ports_eco1.rst
 
 .. include:: integration_keepout_eco1.rst
+
+11. Release 1.3 (spare base and ECO 2)
+======================================
+
+Release 1.3 is release 1.2 with spare cells in its base (run R19) and
+functional ECO 2, a CTRL held through an active frame, carried out on
+that base in metal and vias alone (run R20). The figures of this section
+come from those runs unless a row names another.
+
+11.1 Function for the chip
+--------------------------
+
+- A CTRL accepted while a frame is active is no longer discarded. Its
+  payload bit 0 is held, the last such CTRL in a frame winning, and is
+  applied when the frame ends (block specification, sections 3.3 and
+  5.2; interface document, rows C19 to C23).
+- A frame with a flush applies the held value at f+4, the edge at which a
+  CTRL accepted in the first clock after the flush would change
+  ``diffuse``; the frame's last output (f+3) keeps the frame's value.
+- A frame ended by a FRAME header before any line started applies it
+  when that FRAME header is accepted, so the new frame uses it.
+- A CTRL from the stream that lands on the same edge or later wins. A
+  value held in the next frame is kept for that frame's end. Reset clears
+  the held flag.
+- A stream with no CTRL inside a frame gives exactly release 1.2's
+  outputs. A calibration sequencer no longer has to wait for blanking
+  before it sends CTRL.
+
+11.2 What the chip sees unchanged
+---------------------------------
+
+=============================  ============================================================
+Item                           Release 1.3 against release 1.2
+=============================  ============================================================
+outline, core, macros          unchanged (sign-off's frozen check: outline, in R19 and R20)
+pins: shapes, edges, order     unchanged (frozen check: ports, pins, pin_order)
+LEF abstract                   equal byte for byte: ``build/views_eco2/xtc.lef`` of ``make
+                               eco2-views`` and ``build/views_eco1/xtc.lef`` (``cmp``)
+cells                          release 1.2's 83,404 cells in place; 2,359 spare cells added
+                               in free sites (R19); ECO 2 added, moved and removed none
+                               (R20)
+supply pins, feed points       unchanged; IR drop 0.209% on VSS, 0.139% on VDD (R19)
+scan chains                    8 chains of 655, 655, 656, 656 and four of 655 flops (release
+                               1.2: 654, 654 and six of 655); the tester's pattern length
+                               grows by one bit
+=============================  ============================================================
+
+11.3 Spare cells and their use
+------------------------------
+
+The base carries 125 spare groups (floorplan and clocking document,
+section 8): 1,859 spare logic cells and 500 tie cells, every name
+starting with ``spare_``. Each group holds two NAND2, two NOR2, two
+inverters, an a21oi, an o21ai, an a22oi, a mux2, an XOR2, a buf_8 (the
+clock tree's leaf size), a dlygate4sd3_1, an antennanp diode and, in 109
+groups, a scan flop with reset. Every input is tied low by a tielo of its
+group, outputs are open, and the flops' clocks are tied: they draw no
+clock power and hold Q at 0. The median logic cell has a group 54 um
+away; 1.68% of the logic cells are over 100 um from one (worst 151.9 um).
+
+A later fix follows ECO 2's flow (run record R20): synthesize the change
+onto the spare types alone, give each gate the nearest free spare, and
+move the spares' pins from their tie nets by metal. ECO 2 used 80 spares
+(64 gates, 4 flops, 12 leaf buffers); 1,779 are left.
+
+11.4 ECO 2's masks
+------------------
+
+ECO 2 changed shapes on Metal1 to Metal5, TopMetal1, Via1 to Via4 and
+TopVia1, so a fix from release 1.3's base to release 1.3 takes those
+eleven masks. TopMetal2 and TopVia2 carry nothing in either database.
+The own layer XOR (``make eco2-gds-xor``) found every front-end layer
+and the contact layer equal. A net that lost a pin was routed again
+whole, and 77 of the changed nets had TopMetal1 wires, so TopMetal1 and
+Metal5 changed too (run record R20, section 7).
+
+11.5 Port timing of release 1.3's views
+---------------------------------------
+
+PORT_TABLES_R20

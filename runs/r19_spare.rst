@@ -113,9 +113,9 @@ R19     125-group base, whole sign-off with        see section 4
 ===========
 
 ``signoff run signoff/xtc_spare.toml --record -j 8 --out
-build/signoff/xtc_spare`` at commit 08e67fb's layout (the spare stages'
-inputs are those of commit 6bfd7b7 on; the build cache's DEF), cores 0
-to 7, 01:26 UTC, 33 minutes: **SIGNOFF PASS xtc_spare**, 30 checks
+build/signoff/xtc_spare`` on the build of commit 08e67fb (the spare
+stages' inputs are unchanged since commit 6bfd7b7), cores 0 to 7, from
+00:52 UTC, 34 minutes: **SIGNOFF PASS xtc_spare**, 30 checks
 passed; rebuilt, levels and faults not applicable; record not compared
 (``--record`` wrote the run's 16 figures into ``runs/signoff.csv``, which
 later runs compare). Excerpts are in ``runs/r19/``: the check summary,
@@ -164,7 +164,7 @@ Command                                    Result
 ``make spare-checks``                      targets pass (109 spare flops, clock tied, outside
                                            the chains; 5,238 of 5,238 scan flops in the
                                            chains); clock report pass (spare flops set
-                                           apart); hold share 1.313% (spare delay cells
+                                           apart); hold share 1.307% (spare delay cells
                                            apart), pass; no TopMetal2 shape; eqcheck of the
                                            final netlist against release 1.2's patched RTL
                                            EQUIVALENT; scan flush 8 of 8 chains (654, 654 and

@@ -10,7 +10,8 @@ Runs of xtc
 ========
 
 The following table lists every run that decided something. Times are
-UTC, on 2026-12-25 for R1 to R4 and on 2026-12-26 for R5 to R18. Setup and hold are worst slacks in func mode at the slow
+UTC, on 2026-12-25 for R1 to R4, on 2026-12-26 for R5 to R18 and on
+2026-12-27 for R19 and R20. Setup and hold are worst slacks in func mode at the slow
 and fast corners, in ns. Overflow is in global-route tracks. DRC is the
 router's checker count. Area is the standard-cell area in um2.
 
@@ -35,6 +36,8 @@ R15   14:15  f5b09a4   release sign-off     +0.199    0        +0.077   2       
 R16   17:23  a6b6662   ECO 1 sign-off       +0.198    0        +0.076   --        0      1,089,200  r16_eco1
 R17   18:15  13722cd   ECO 1 sign-off       +0.196    0        +0.078   --        0      1,089,279  r16_eco1
 R18   18:46  3dce22f   release sign-off     +0.196    0        +0.078   --        0      1,089,279  r18_release12
+R19   00:52  08e67fb   spare base sign-off  +0.196    0        +0.079   --        0      1,118,200  r19_spare
+R20   01:26  08e67fb   ECO 2 sign-off       +0.195    0        +0.080   --        0      1,118,200  r20_eco2
 ====  =====  ========  ===================  ========  =======  =======  ========  =====  =========  ===================
 
 R2's slack has ideal clocks and estimated wires. R3's figures are from a

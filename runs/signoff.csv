@@ -31,6 +31,22 @@ xtc_eco1,setup_slack_ns,0.196126
 xtc_eco1,synth_cells,74936
 xtc_eco1,timed_endpoints,35101
 xtc_eco1,wire_length_um,7.31614e+06
+xtc_eco2,bench_cycles,26453
+xtc_eco2,bench_latency_cycles,1211
+xtc_eco2,bench_pixels_per_clock,1
+xtc_eco2,cell_area_um2,1.1182e+06
+xtc_eco2,core_area_um2,2.56778e+06
+xtc_eco2,die_area_um2,3.34263e+06
+xtc_eco2,excepted_endpoints,6
+xtc_eco2,exceptions,4
+xtc_eco2,hold_slack_ns,0.079654
+xtc_eco2,max_delays_ns,6.172
+xtc_eco2,period_ns,6.172
+xtc_eco2,power_mw,78.1911
+xtc_eco2,setup_slack_ns,0.195163
+xtc_eco2,synth_cells,75073
+xtc_eco2,timed_endpoints,35137
+xtc_eco2,wire_length_um,7.35575e+06
 xtc_spare,bench_cycles,26453
 xtc_spare,bench_latency_cycles,1211
 xtc_spare,bench_pixels_per_clock,1
