@@ -187,6 +187,14 @@ Command                             What it does
 ``make eco2-views``                 ECO 2's hand-off views in ``build/views_eco2``
 ``make eco2-check-views``           the own check of ECO 2's views
 ``make eco2-check-views-bad``       the same check on corrupted copies, which it must fail
+``make eco2-paths``                 ECO 2's new paths (setup at the slow corner, hold at the fast one) and
+                                    its spare flops' clock arrival, with the flow's extraction
+                                    (``checks/eco_paths.tcl``)
+``make eco2-integration-tables``    with ``ECO2_PORTS_RUN=Rn``: release 1.3's port and keep-out tables
+                                    (``doc/integration_*_eco2.rst``, generated) from ECO 2's views and
+                                    sign-off run
+``make spare-picture``              the picture of the spare base with its groups marked
+                                    (``doc/images/spare_base.png``)
 ``make views``                      the hand-off views in ``build/views``
 ``make check-views``                the own check of the views against the final netlist and the block's timing
 ``make check-views-bad``            the same check on corrupted copies, which it must fail

@@ -662,12 +662,11 @@ M-2     About 100 spare scan flops outside the      high      spares carry one n
         chains fail the scan flush check (5,338               with that prefix and a tied clock       pass on the spare base with
         scan-input pins against 5,238 in chains)              counts as a spare, any other flop       109 spare flops set apart;
         and the targets check                                 outside a chain still fails; each       R20: pass on ECO 2 with 105;
-                                                              check seen to fail on a copy with one   ``make spare-check-targets-bad``
-                                                              untied flop outside the chains          and ``spare-scan-flush-bad``:
-                                                                                                      a copy with one spare flop
-                                                                                                      renamed and one clocked from a
-                                                                                                      leaf fail both checks
-M-3     ECO 1's route added 2 antenna diodes and    high      a diode in every spare group; the       R20: ``eco_route_metal.tcl``    passing     
+                                                              check seen to fail on a copy with one   the spare bad-copy targets: a
+                                                              untied flop outside the chains          spare flop renamed and one
+                                                                                                      clocked from a leaf fail both
+                                                                                                      checks
+M-3     ECO 1's route added 2 antenna diodes and    high      a diode in every spare group; the       R20: ``eco_route_metal.tcl``    passing
         2 repair buffers for 40 nets; with                    metal-only route inserts no diode,      routed with 0 antenna
         base_layers kept and cells_added 0, any               swaps no decap and adds no fill;        violations and no cell added;
         new diode or buffer fails the frozen                  antenna violations mended by a layer    8 spare buffers on long nets;

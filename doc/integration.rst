@@ -808,4 +808,12 @@ Metal5 changed too (run record R20, section 7).
 11.5 Port timing of release 1.3's views
 ---------------------------------------
 
-PORT_TABLES_R20
+The tables below are generated, as those of sections 3.1 and 10.3, from
+the views of release 1.3 (``make eco2-views``, ``make eco2-check-views``:
+every port within 1% of the flow's timing at each corner) and sign-off's
+port figures of run R20 (``make eco2-integration-tables
+ECO2_PORTS_RUN=R20``).
+
+.. include:: integration_ports_eco2.rst
+
+.. include:: integration_keepout_eco2.rst

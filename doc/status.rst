@@ -14,8 +14,8 @@ gives a short form of it. The run records are in ``runs/``, and
 1. Releases
 ===========
 
-The block is signed off in two releases, 1.1 and 1.2. Section 4 gives
-release 1.3.
+The block is signed off in releases 1.1 and 1.2. Section 4 gives release
+1.3.
 
 1.1 Release 1.2 (ECO 1, diffusion enable): signed off
 ------------------------------------------------------
@@ -241,4 +241,66 @@ ends). None bears on a check.
 4. Release 1.3
 ==============
 
-Release 1.3's rows are written with its run records R19 and R20.
+Release 1.3 is release 1.2 with spare cells in its base and functional
+ECO 2 (a CTRL held through an active frame) carried out on that base in
+metal and vias alone. Its two steps are databases of their own, each with
+its configuration:
+
+=====================================  ============================  ==================================
+Step                                   Configuration                 State
+=====================================  ============================  ==================================
+spare base: 125 spare groups, 2,359    ``signoff/xtc_spare.toml``    SIGNOFF PASS, 30 checks, run R19
+cells, in free sites of release 1.2's                                (``runs/r19_spare.rst``)
+final database, none of its cells
+moved
+ECO 2 on the spare base: 80 spares     ``signoff/xtc_eco2.toml``     SIGNOFF PASS, 30 checks, run R20
+joined by metal, no cell added,                                      (``runs/r20_eco2.rst``)
+moved, removed or resized
+=====================================  ============================  ==================================
+
+R21_STATUS
+
+4.1 Targets and results of release 1.3
+--------------------------------------
+
+The following table gives the figures of release 1.3 (ECO 2's database,
+run R20) that differ from release 1.2's table in section 2; every other
+row reads as there.
+
+======================================  ====================  ===========================================
+Target                                  Limit                 Release 1.3 (run R20)
+======================================  ====================  ===========================================
+Function against the reference model    every word            12 of 12 bench runs on the twice-patched
+                                                              RTL, six held-CTRL scenarios among them;
+                                                              gate simulation 24 of 24
+Setup, slow corner                      slack at least 0      +0.195 ns (func mode)
+Hold, fast corner                       slack at least 0      +0.080 ns
+Full scan                               every flop scanned    5,242 scan flops in 8 chains (655, 655,
+                                                              656, 656, four of 655); 105 spare flops
+                                                              with tied clocks outside them
+Static IR drop                          at most 3% per rail   0.209% VSS, 0.139% VDD
+Power                                   (figure of merit)     78.19 mW, typical corner
+Hold buffers                            under 2% of area      within the limit (own check; spare delay
+                                                              cells set apart)
+Spare base: cells added                 at most twice the     2,234 by sign-off's count (2,359 with the
+                                        plan's 2,359          125 diodes)
+Spare base and ECO 2: cells of the      0                     0 moved, resized or removed
+start moved
+ECO 2: cells added                      0                     0
+ECO 2: front-end layers and contact     equal                 equal (own layer XOR)
+ECO 2: masks changed                    (record)              Metal1 to Metal5, TopMetal1, Via1 to
+                                                              Via4, TopVia1
+======================================  ====================  ===========================================
+
+4.2 Open items of release 1.3
+-----------------------------
+
+- The whole ``make signoff`` (four configurations) from a fresh clone,
+  and its views, were not run in one go: R21_OPEN
+- 1.68% of the logic cells are over 100 um from a spare group (worst
+  151.9 um); the plan asks about 100 um.
+- The spare logic cells are 2.23% of release 1.2's cells; the plan asks
+  about 1 to 2%.
+- ECO 2 changed eleven masks, Metal5 and TopMetal1 among them: nets that
+  lost a pin were routed again whole (run record R20, section 7).
+- The kit's extra DRC rules and density were not run, as at every release.

@@ -158,28 +158,29 @@ rebuilt byte for byte. No figure moved by more than 0.005 ns.
 
 Run on the same build, cores 8 to 14.
 
-=========================================  ==================================================
-Command                                    Result
-=========================================  ==================================================
-``make spare-checks``                      targets pass (109 spare flops, clock tied, outside
-                                           the chains; 5,238 of 5,238 scan flops in the
-                                           chains); clock report pass (spare flops set
-                                           apart); hold share 1.307% (spare delay cells
-                                           apart), pass; no TopMetal2 shape; eqcheck of the
-                                           final netlist against release 1.2's patched RTL
-                                           EQUIVALENT; scan flush 8 of 8 chains (654, 654 and
-                                           six of 655), 109 spare flops set apart
-``make spare-check-via-em``                0 vias over their limit (the per-cut reading); 88
-                                           stacks over by the LEF reference's area reading
-                                           (22 in release 1.2); the two bad inputs fail
-``make spare-record``, ``spare-record-bad`` the record of section 2; a copy with one start
-                                           cell moved by a site fails
-``make spare-check-targets-bad``,          a copy with one spare flop renamed without the
-``spare-scan-flush-bad``,                  prefix, and one with a spare flop clocked from a
-``spare-hold-share-bad``                   leaf, each fail both checks with the flop's name;
-                                           a spare delay cell joined to logic counts as a
-                                           hold cell (design review M-2)
-=========================================  ==================================================
+================================================  ==================================================
+Command                                           Result
+================================================  ==================================================
+``make spare-checks``                             targets pass (109 spare flops, clock tied, outside
+                                                  the chains; 5,238 of 5,238 scan flops in the
+                                                  chains); clock report pass (spare flops set
+                                                  apart); hold share 1.307% (spare delay cells
+                                                  apart), pass; no TopMetal2 shape; eqcheck of the
+                                                  final netlist against release 1.2's patched RTL
+                                                  EQUIVALENT; scan flush 8 of 8 chains (654, 654 and
+                                                  six of 655), 109 spare flops set apart
+``make spare-check-via-em``                       0 vias over their limit (the per-cut reading); by
+                                                  the LEF reference's area reading 22 stacks (88
+                                                  vias) would be over, as in release 1.2; the two
+                                                  bad inputs fail
+``make spare-record``, ``spare-record-bad``       the record of section 2; a copy with one start
+                                                  cell moved by a site fails
+``make spare-check-targets-bad``,                 a copy with one spare flop renamed without the
+``spare-scan-flush-bad``,                         prefix, and one with a spare flop clocked from a
+``spare-hold-share-bad``                          leaf, each fail both checks with the flop's name;
+                                                  a spare delay cell joined to logic counts as a
+                                                  hold cell (design review M-2)
+================================================  ==================================================
 
 6. Weaknesses
 =============

@@ -228,33 +228,35 @@ figure moved by more than 0.014 ns:
 
 Run on the same build, cores 8 to 14.
 
-=========================================  ==================================================
-Command                                    Result
-=========================================  ==================================================
-``make eco2-checks``                       targets pass (5,242 of 5,242 scan flops in the
-                                           chains, 105 spare flops set apart); clock report
-                                           pass; hold share pass; no TopMetal2 shape;
-                                           eqcheck of the synthesized netlist EQUIVALENT;
-                                           eqcheck of the final netlist, its four used
-                                           spare flops named as their registers
-                                           (``checks/rename_spares.py``), EQUIVALENT; scan
-                                           flush 8 of 8 chains; four-state reset of the
-                                           twice-patched RTL and its synthesis pass
-``make eco2-record``, ``eco2-record-bad``  0 cells added, moved, resized or removed; masks
-                                           as section 2; a copy with one cell moved by a
-                                           site fails
-``make eco2-gds-xor``, ``eco2-gds-xor-bad`` 10 layers compared (every layer but the metals
-                                           and vias, Activ, GatPoly and Cont among them):
-                                           equal; a copy with one 1 um square on Activ
-                                           fails
-``make spare-check-targets-bad``,          on ECO 2's database: a spare flop renamed and one
-``spare-scan-flush-bad``                   clocked from a leaf each fail both checks
-``make eco2-check-via-em``                 VIA_EM_R20
-``make eco2-views``, ``eco2-check-views``, views pass (every port within 1% of the flow's
-``eco2-check-views-bad``                   timing at each corner); four bad copies fail; the
-                                           LEF equals release 1.2's byte for byte
-``make eco2-bench``                        ECO2_BENCH_R20
-=========================================  ==================================================
+================================================  ==================================================
+Command                                           Result
+================================================  ==================================================
+``make eco2-checks``                              targets pass (5,242 of 5,242 scan flops in the
+                                                  chains, 105 spare flops set apart); clock report
+                                                  pass; hold share pass; no TopMetal2 shape;
+                                                  eqcheck of the synthesized netlist EQUIVALENT;
+                                                  eqcheck of the final netlist, its four used
+                                                  spare flops named as their registers
+                                                  (``checks/rename_spares.py``), EQUIVALENT; scan
+                                                  flush 8 of 8 chains; four-state reset of the
+                                                  twice-patched RTL and its synthesis pass
+``make eco2-record``, ``eco2-record-bad``         0 cells added, moved, resized or removed; masks
+                                                  as section 2; a copy with one cell moved by a
+                                                  site fails
+``make eco2-gds-xor``, ``eco2-gds-xor-bad``       10 layers compared (every layer but the metals
+                                                  and vias, Activ, GatPoly and Cont among them):
+                                                  equal; a copy with one 1 um square on Activ
+                                                  fails
+``make spare-check-targets-bad``,                 on ECO 2's database: a spare flop renamed and one
+``spare-scan-flush-bad``                          clocked from a leaf each fail both checks
+``make eco2-check-via-em``                        0 vias over their limit; 22 stacks over by the
+                                                  area reading, as in release 1.2; the two bad
+                                                  inputs fail
+``make eco2-views``, ``eco2-check-views``,        views pass (every port within 1% of the flow's
+``eco2-check-views-bad``                          timing at each corner); four bad copies fail; the
+                                                  LEF equals release 1.2's byte for byte
+``make eco2-bench``                               ECO2_BENCH_R20
+================================================  ==================================================
 
 7. Weaknesses and the next fixes
 ================================
