@@ -14,8 +14,9 @@ gives a short form of it. The run records are in ``runs/``, and
 1. Releases
 ===========
 
-The block is signed off in releases 1.1 and 1.2. Section 4 gives release
-1.3.
+The block is signed off in releases 1.1, 1.2 and 1.3. Section 4 gives
+release 1.3: its release sign-off passed from a fresh clone (run R21),
+and section 4.2 lists what it did not run.
 
 1.1 Release 1.2 (ECO 1, diffusion enable): signed off
 ------------------------------------------------------
@@ -258,7 +259,14 @@ joined by metal, no cell added,                                      (``runs/r20
 moved, removed or resized
 =====================================  ============================  ==================================
 
-R21_STATUS
+Run R21 (``runs/r21_release13.rst``) rebuilt all four databases from a
+fresh clone with a plain empty ``build/`` (every final DEF and netlist
+equal to runs R18, R19 and R20), signed off the spare base again (SIGNOFF
+PASS, 31 checks, the record compared) and ran ECO 2's release sign-off
+(``signoff run signoff/xtc_eco2.toml --release``): SIGNOFF PASS, 31
+checks, report verdict PASS with release true. Release 1.3 is signed off
+by that release sign-off; section 4.2 lists what the issue's procedure
+asked and R21 did not run.
 
 4.1 Targets and results of release 1.3
 --------------------------------------
@@ -280,8 +288,8 @@ Full scan                               every flop scanned    5,242 scan flops i
                                                               with tied clocks outside them
 Static IR drop                          at most 3% per rail   0.209% VSS, 0.139% VDD
 Power                                   (figure of merit)     78.19 mW, typical corner
-Hold buffers                            under 2% of area      within the limit (own check; spare delay
-                                                              cells set apart)
+Hold buffers                            under 2% of area      1.307% (own check; 125 spare delay cells
+                                                              with tied inputs set apart)
 Spare base: cells added                 at most twice the     2,234 by sign-off's count (2,359 with the
                                         plan's 2,359          125 diodes)
 Spare base and ECO 2: cells of the      0                     0 moved, resized or removed
@@ -296,7 +304,11 @@ ECO 2: masks changed                    (record)              Metal1 to Metal5, 
 -----------------------------
 
 - The whole ``make signoff`` (four configurations) from a fresh clone,
-  and its views, were not run in one go: R21_OPEN
+  and its views, were not run in one go: R21 ran the
+  stages through make, the spare base's configuration and ECO 2's
+  release sign-off in a fresh clone, and the own checks of both new
+  databases there; release 1.1's and 1.2's configurations were not run
+  again (their databases equal R18's), nor their views.
 - 1.68% of the logic cells are over 100 um from a spare group (worst
   151.9 um); the plan asks about 100 um.
 - The spare logic cells are 2.23% of release 1.2's cells; the plan asks

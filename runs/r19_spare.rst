@@ -182,6 +182,10 @@ Command                                           Result
                                                   hold cell (design review M-2)
 ================================================  ==================================================
 
+Run R21 rebuilt the spare base from a fresh clone (its DEF equal to
+R19's) and signed it off again: SIGNOFF PASS, 31 checks, the record
+compared with R19's figures (run record R21).
+
 6. Weaknesses
 =============
 

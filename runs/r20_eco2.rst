@@ -255,7 +255,12 @@ Command                                           Result
 ``make eco2-views``, ``eco2-check-views``,        views pass (every port within 1% of the flow's
 ``eco2-check-views-bad``                          timing at each corner); four bad copies fail; the
                                                   LEF equals release 1.2's byte for byte
-``make eco2-bench``                               ECO2_BENCH_R20
+``make eco2-bench``                               in the CI rehearsal of commit a173179:
+                                                  sign-off's lock, design, bench (15 of 15),
+                                                  coverage and mutants on
+                                                  ``signoff/xtc_eco2.toml`` pass; the own runs
+                                                  with the bound checkers pass (12 of 12); every
+                                                  broken copy fails its check
 ================================================  ==================================================
 
 7. Weaknesses and the next fixes

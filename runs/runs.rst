@@ -11,7 +11,7 @@ Runs of xtc
 
 The following table lists every run that decided something. Times are
 UTC, on 2026-12-25 for R1 to R4, on 2026-12-26 for R5 to R18 and on
-2026-12-27 for R19 and R20. Setup and hold are worst slacks in func mode at the slow
+2026-12-27 for R19 to R21. Setup and hold are worst slacks in func mode at the slow
 and fast corners, in ns. Overflow is in global-route tracks. DRC is the
 router's checker count. Area is the standard-cell area in um2.
 
@@ -38,6 +38,7 @@ R17   18:15  13722cd   ECO 1 sign-off       +0.196    0        +0.078   --      
 R18   18:46  3dce22f   release sign-off     +0.196    0        +0.078   --        0      1,089,279  r18_release12
 R19   00:52  08e67fb   spare base sign-off  +0.196    0        +0.079   --        0      1,118,200  r19_spare
 R20   01:26  08e67fb   ECO 2 sign-off       +0.195    0        +0.080   --        0      1,118,200  r20_eco2
+R21   02:40  0b9ae63   release sign-off     +0.195    0        +0.080   --        0      1,118,200  r21_release13
 ====  =====  ========  ===================  ========  =======  =======  ========  =====  =========  ===================
 
 R2's slack has ideal clocks and estimated wires. R3's figures are from a
@@ -96,6 +97,12 @@ both configurations, the views of both releases and their checks, and
 ``signoff run signoff/xtc_eco1.toml --release``. Its figures are release
 1.2's; release 1.1's in the same run equal R15's. Every DEF equals R15's
 and R17's.
+
+R19 and R20 are release 1.3's two steps, the spare base and ECO 2, each
+signed off with ``--record`` on the build cache. R21 rebuilt all four
+databases from a fresh clone (every DEF equal to R18's, R19's and R20's),
+signed off the spare base again with the record compared, and ran the
+release sign-off of ECO 2.
 
 R15 is release 1.1's run: ``make signoff`` from a fresh clone of commit
 f5b09a4 with a plain empty ``build/`` (8 threads, 7 for the detailed

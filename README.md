@@ -15,44 +15,55 @@ at 162 MHz, with twelve SRAM macros.
 - Release 1.0 (R8's layout, commit 8b60aa0) is not signed off: its die was
   over the locked goal.
 - Release 1.1 is signed off: run R15, commit f5b09a4. It stays buildable
-  (`make final`), and its sign-off passes on it in R18 as in R15.
+  (`make final`); R21 rebuilt it byte for byte.
 - Release 1.2 (ECO 1, diffusion enable) is signed off: run R18, commit
-  3dce22f. `make signoff` from a fresh clone gave SIGNOFF PASS for both
-  configurations, and its release sign-off gave SIGNOFF PASS. It adds 40
-  cells to release 1.1's final database and moves none.
-- Release 1.3 (spare base and ECO 2): see its run records R19 and R20.
+  3dce22f. It adds 40 cells to release 1.1's final database and moves none;
+  R21 rebuilt it byte for byte.
+- Release 1.3 (spare cells in the base, and ECO 2, a CTRL held through an
+  active frame, in metal only) is signed off by its release sign-off from a fresh clone (run R21, commit 0b9ae63, layout inputs of 08e67fb). The spare base (`make spare`,
+  2,359 spare cells, none of release 1.2's cells moved) gave SIGNOFF PASS
+  in R19 and again from a fresh clone in R21; ECO 2 (`make eco2`, 80
+  spares joined by metal, no cell added or moved) gave SIGNOFF PASS in R20
+  and its release sign-off (`--release`) gave SIGNOFF PASS in R21; all four databases rebuilt byte for byte there. The one-command `make signoff` of all four
+  configurations from a fresh clone was not run (`doc/status.rst`,
+  section 4.2).
 
 ## Targets and results
 
-Release 1.2, run R18 (`runs/r18_release12.rst`), commit 3dce22f. The full
-table with each figure's source is in `doc/status.rst`, section 2.
+Release 1.3 (ECO 2's database), runs R20 and R21 (`runs/r20_eco2.rst`,
+`runs/r21_release13.rst`), layout inputs of commit 08e67fb. Rows that
+read as release 1.2's (run R18, commit 3dce22f) say so. The full tables
+with each figure's source are in `doc/status.rst`, sections 2 and 4.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| Function against the reference model | every word | 12 of 12 bench runs; gate simulation 24 of 24 | met |
+| Function against the reference model | every word | 12 of 12 bench runs on the twice-patched RTL; gate simulation 24 of 24 | met |
 | Throughput | 1 pixel per clock | 1.0 | met |
 | Latency, pixel in to pixel out | at most 1,216 clocks | 1,211 clocks | met |
-| Setup, slow corner, 5% OCV | slack at least 0 at 6.172 ns | +0.196 ns (func mode) | met |
-| Hold, fast corner | slack at least 0 | +0.078 ns | met |
+| Setup, slow corner, 5% OCV | slack at least 0 at 6.172 ns | +0.195 ns (func mode) | met |
+| Hold, fast corner | slack at least 0 | +0.080 ns | met |
 | Scan shift at 50 MHz | slack at least 0 | met in shift and capture modes | met |
 | Clock uncertainty | 185 ps setup, 50 ps hold | as limited | met |
-| Port budgets | input 4.0 ns, ready 4.0 ns, output 2.5 ns, scan 45% | as limited | met |
-| Full scan and clock gating | every flop scanned | 5,238 scan flops in 8 chains; 56 clock gates | met |
-| Outline | 3:2 rectangle | 2,238.72 x 1,493.10 um (1.4994) | met |
+| Port budgets | input 4.0 ns, ready 4.0 ns, output 2.5 ns, scan 45% | as limited; port skew 0.248 ns of 0.6 in capture and shift | met |
+| Full scan and clock gating | every flop scanned | 5,242 scan flops in 8 chains; 105 spare flops with tied clocks; 56 clock gates | met |
+| Outline | 3:2 rectangle | 2,238.72 x 1,493.10 um (1.4994), as release 1.2 | met |
 | Die area (locked goal) | at most 3,350,000 um2 | 3,342,633 um2 | met |
 | Starting utilization | 56% | 56.00% (release 1.1's netlist) | met |
-| Pins | input west, output east, scan south | as planned | met |
+| Pins | input west, output east, scan south | as release 1.2; LEF equal byte for byte | met |
 | Routing layers | Metal1 to TopMetal1 | no TopMetal2 shape | met |
 | Static IR drop | at most 3% per rail | 0.209% VSS, 0.139% VDD | met |
-| Via current of the power grid | the LEF's limit a cut | worst 0.0226 mA of 0.4 mA | met per cut; 22 stacks over by the area reading |
-| Hold buffers | under 2% of cell area | 1.342% | met |
-| Macro clock advance | inside each macro's window | every macro, slow and fast | met |
+| Via current of the power grid | the LEF's limit a cut | 0 over the per-cut reading; 22 stacks over by the area reading, as release 1.2 | met per cut |
+| Hold buffers | under 2% of cell area | 1.307%, spare delay cells set apart | met |
 | DRC, LVS | no marker, no mismatch | 0 markers, LVS clean | met; extra rules not run |
-| Size | about 100,000 cells | 74,936 synthesized cells | below the estimate |
-| Electrical | Liberty and SDC limits | met | met |
-| Power | (figure of merit) | 78.06 mW, typical corner | -- |
-| ECO 1: cells added | at most twice the plan's 35 | 40 | met |
-| ECO 1: cells of release 1.1 moved | 0 | 0 | met |
+| Size | about 100,000 cells | 75,073 synthesized cells | below the estimate |
+| Power | (figure of merit) | 78.19 mW, typical corner | -- |
+| Spare base: cells added, cells moved | at most twice the plan's 2,359; 0 | 2,234 (sign-off's count, diodes aside); 0 | met |
+| Spare base: every logic cell near a group | about 100 um | 98.3% within 100 um; worst 151.9 um | partly |
+| ECO 2: cells added, moved | 0, 0 | 0, 0 | met |
+| ECO 2: front-end layers and contact | unchanged | equal (own XOR) | met |
+| ECO 2: masks changed | as few as needed | 11: Metal1 to TopMetal1, Via1 to TopVia1 | listed |
+
+![Spare base with its 125 spare groups marked, run R19](doc/images/spare_base.png)
 
 ## Everyday commands
 
