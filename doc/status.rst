@@ -53,20 +53,24 @@ over the locked goal.
 1.4 Picture, later commits and CI
 ---------------------------------
 
-The README's layout picture is release 1.1's (run R14). The ECO's 40
-cells do not show at this scale.
+The README's layout picture is release 1.1's (run R14). ECO 1's 40 cells
+do not show at this scale; the spare base's picture
+(``doc/images/spare_base.png``, run R19) marks its 125 groups.
 
 The commits from 3dce22f to ac24ae1 change documents and add the excerpt
 script ``checks/signoff_excerpt.py`` and sign-off's port figures of run
 R17 (``checks/views/signoff_ports_r17.tsv``, generated). The layout
 stages' inputs at ac24ae1 are those of 3dce22f. The commits after ac24ae1
-add release 1.3's flow, checks and documents. This document does not state
-whether they leave the layouts of releases 1.1 and 1.2 unchanged: no build
-was run for it.
+add release 1.3's flow, checks and documents. Run R21 rebuilt releases 1.1
+and 1.2 from a fresh clone of 5057abb: every final DEF and netlist equals
+R18's, so those commits leave both layouts unchanged.
 
-A CI rehearsal of commit 3dce22f (fresh clone, empty HOME, ``.ci/run``,
-cores 8 to 14) passed: test 16 of 16, 852 s, every layout stage reused
-from the build cache.
+A CI rehearsal of commit a173179 (fresh clone, ``env -i`` with HOME at
+/nonexistent, ``.ci/run``, cores 8 to 14) passed: test 21 of 21 steps,
+27 minutes, the layout stages reused from the build cache. The commits
+after a173179 change documents and run records only. The earlier
+rehearsal of 3dce22f printed "16 of 16" for 15 steps; the count is now
+the steps' own.
 
 2. Targets and results of release 1.2 (run R18)
 ===============================================
