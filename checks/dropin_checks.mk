@@ -78,7 +78,9 @@ revb-lef-compare:
 
 # Faulty LEF copies
 # The moved pin goes one routing track of its layer (the kit's pitch,
-# which the block's tracks use) along the edge.
+# which the block's tracks use) along the edge. The copies are made from
+# the new LEF, so the shrunk obstruction passes only where the new LEF
+# itself passes revb-lef-compare.
 revb-lef-compare-bad:
 	@mkdir -p $(DROPIN_BAD)
 	$(PIN) python3 checks/views/lef_bad.py --lef $(NEW_VIEWS)/$(DESIGN).lef --tech-lef $(DROPIN_TECH_LEF) \
