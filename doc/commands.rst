@@ -227,6 +227,13 @@ Command                             What it does
                                     boundaries (floorplan document, section 6)
 ``make rc-fit``                     the flow's unit RC fitted to sign-off's extraction (``flow/xtc/layer_rc.tcl``,
                                     generated)
+``make power-split``                with ``POWER_RUN=Rn POWER_SIGNOFF=... POWER_DEF=...`` (release 1.3's run R20 by
+                                    default): sign-off's per-instance power split by kind, unit and clock tree role,
+                                    master and stage (``doc/power_rn.rst``, generated, and
+                                    ``build/reports/power_split_rn.rpt``); fails unless the table is the layout's and
+                                    adds up to sign-off's power_mw and clock_power_mw (``flow/power.mk``)
+``make power-split-bad``            the power split on four bad copies of the sign-off folder (a column cut, an
+                                    instance renamed, a total raised, no table), each of which it must fail
 ``make final-picture``              the layout picture ``build/xtc/reports/final.png``
 ``make final-picture-small``        ``doc/images/layout.png`` at 720 pixels (run R14)
 ``python3 model/gen_cases.py``      the bench scenarios from the reference model (``--check`` compares them with the

@@ -627,3 +627,121 @@ pass brought that to 1.68% and 151.9 um, with the 99th percentile at
 103.9 um. The cells still over 100 um lie in the lane bands and beside
 the line buffer's macros, where the rows are full: no free stretch holds
 a group within 40 um.
+
+9. Power (release 2.0)
+======================
+
+Revision B lays release 1.3's function out afresh and recovers the power
+of the clock tree and the repair buffers (plan of record, section 15;
+design review, finding R-3). The goal is sign-off's power_mw at most 74.5
+mW at the typical corner on the same workload, a goal of revision B's
+sign-off configuration; about 3.5 mW of it comes from the clock tree.
+
+9.1 Release 1.3 (run R20)
+-------------------------
+
+``make power-split`` splits sign-off's per-instance power of a run, with
+the clock tree traced in the final DEF from ``clk`` through buffers,
+inverters and clock gates; it fails unless the table's instances are the
+layout's and its sums meet power_mw and clock_power_mw within 0.1%, and
+``make power-split-bad`` sees it fail on four bad copies. A leaf drives no
+tree cell; a chain stage is a tree buffer that drives one cell.
+
+======================================================  =======  =====  =====
+Part (run R20, typical corner)                          Cells    mW     Share
+======================================================  =======  =====  =====
+flops                                                   5,238    24.84  31.8%
+macros                                                  12       21.32  27.3%
+other logic                                             54,088   11.66  14.9%
+tree leaves (633 buf_8, 103 buf_4, 41 buf_16, 1 buf_2)  778      6.27   8.0%
+tree trunk (200 buf_16, 58 buf_8, 11 buf_4)             269      4.46   5.7%
+tree chain stages (83 of buf_4 to buf_16, 15 taps)      98       0.78   1.0%
+clock gates                                             56       0.28   0.4%
+buffers outside the tree (11,898 buf_1, 2,941 buf_2)    15,170   6.24   8.0%
+inverters outside the tree                              6,441    2.23   2.8%
+hold delay cells                                        715      0.10   0.1%
+spare cells (4 more are tree leaves)                    2,355    0.03   0.0%
+tie, fill, diode and decap cells                        81,754   0.00   0.0%
+total                                                   166,974  78.19  100%
+======================================================  =======  =====  =====
+
+The 1,201 traced cells draw sign-off's clock_power_mw, 11.791 mW, and
+are its clock group's instances (compared once by hand). By unit, u_mac
+draws 42.8 mW with its six coefficient macros, u_winrf 17.1, u_linebuf
+8.7, u_cdiff 4.7, u_pktdec 4.2 and u_phase 0.7 mW. The 83 chain stages
+outside the tap chains draw 0.73 mW, 0.56 mW of it internal: their nets
+are short (0.17 mW of switching), so they add delay, not reach.
+
+.. include:: power_r20.rst
+
+9.2 Aims of revision B
+----------------------
+
+A buffer's internal power P is its internal energy E per transition times
+its input's transition rate, which the workload and the gating set. At
+the same place and rate, size n replaced by size m saves P ((E_n - E_m)
++ 0.72 (C_n - C_m)) / E_n, with C the input capacitance; the second term
+is the input's switching power, drawn by the stage above (half of V
+squared is 0.72 fJ per fF at 1.20 V). A chain stage removed saves P (E_n
++ 0.72 C_n) / E_n; the net it drove stays, driven from above. The kit's
+typical Liberty (1.20 V, 25 C) gives, at 0.08 ns input slew and 40 fF,
+rise and fall averaged (within 6% from 10 to 100 fF):
+
+======  ======  ======  ======  ======  ======
+Master  buf_1   buf_2   buf_4   buf_8   buf_16
+======  ======  ======  ======  ======  ======
+C (fF)  2.26    2.62    3.70    8.57    17.05
+E (fJ)  5.9     10.1    18.4    36.4    71.9
+======  ======  ======  ======  ======  ======
+
+Run R20's leaf buf_8 give 36.8 fJ per transition from the table and
+sign-off's activity of their inputs (checked once by hand).
+
+=================  ======  ======  ==============================================================
+Part               R20 mW  Saving  Derivation
+=================  ======  ======  ==============================================================
+leaves             6.27    2.07    every leaf buf_4: 3.161 x 0.591 (buf_8) + 0.229 x 0.878
+                                   (buf_16); 1.73 mW internal, 0.34 mW on the trunk's nets. buf_2
+                                   leaves (2.98 mW) are margin: at the slow corner their delay
+                                   grows with load nearly twice as fast as buf_4's, against the
+                                   skew bound
+trunk              4.46    0.94    the 200 trunk buf_16 as buf_8: 1.625 x 0.579
+chain stages       0.78    0.56    the 83 outside the tap chains removed: 0.216 x 1.145 + 0.200 x
+                                   1.170 + 0.140 x 1.171 = 0.65 mW, less a root chain of four
+                                   buf_8 (four times stage 2's, 0.09 mW) that puts back about 0.6
+                                   ns at the slow corner (design review R-1)
+clock gates        0.28    0       kept
+other buffers      6.24    0.30    outside the tree: at most 1.13 mW if all went (internal 0.918,
+                                   inputs 0.207, leakage), since the nets they drive keep their
+                                   load. The aim, a quarter, is a judgement: repair on the true
+                                   need shows its count in the run
+downsizing         --      0.10    after the last repair: buf_2 to buf_16 outside the tree one
+                                   size down give 0.22 mW; only cells with slack to spare go,
+                                   with hold checked after: half. Logic cells are not counted
+the rest           60.16   0       flops, macros, logic, inverters, hold delay and spare cells:
+                                   function and workload unchanged
+=================  ======  ======  ==============================================================
+
+The tree's aim is 3.57 mW (clock_power_mw 8.22 mW), the 3.5 mW that the
+goal counts on. Revision B's aim is 78.19 - 3.57 - 0.30 - 0.10 = 74.22
+mW, 0.28 mW inside the goal, with up to 0.9 mW more from buf_2 leaves.
+It assumes that each buffer keeps its branch's transition rate and that
+the new wires load as release 1.3's.
+
+9.3 Revision B against its aims
+-------------------------------
+
+Filled from revision B's sign-off run with ``make power-split`` on it.
+
+=========================================  =====  =====  =========================
+Figure (typical corner, mW)                R20    Aim    Revision B
+=========================================  =====  =====  =========================
+power_mw                                   78.19  74.22  pending: run not yet made
+clock_power_mw                             11.79  8.22   pending: run not yet made
+tree leaves                                6.27   4.54   pending: run not yet made
+tree trunk and chain stages                5.24   3.40   pending: run not yet made
+clock gates                                0.28   0.28   pending: run not yet made
+buffers outside the tree                   6.24   5.84   pending: run not yet made
+other logic, inverters, hold, spare cells  14.01  14.01  pending: run not yet made
+flops and macros                           46.15  46.15  pending: run not yet made
+=========================================  =====  =====  =========================
