@@ -84,6 +84,10 @@ include checks/spare_checks.mk
 include flow/eco2.mk
 include eco/eco2_bench.mk
 include checks/release13_checks.mk
+include flow/revb.mk
+include checks/revb_checks.mk
+include checks/dropin_checks.mk
+include flow/power.mk
 
 # Early sign-off
 # Constraints in every mode and corner, on the synthesized netlist. The
