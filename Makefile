@@ -255,10 +255,33 @@ flow-status: $(DESIGN_BUILD)/6_final.gds
 	@echo "flow status: pass"
 
 # CI test
-# The steps run in order and the first failure stops the run.
+# The shared sources first: the locked files, both patched copies and
+# ECO 2's synthesis, which revision B's layout starts from. Then three
+# lanes side by side, each pinned to cores of its own: the function
+# benches, the chain of releases 1.1 to 1.3, and revision B. A lane's steps
+# run in order and its first failure stops it; make then lets the other
+# lanes end and fails. Layout results depend on the thread count, not on
+# the cores, so a lane on fewer cores builds the same databases.
+TEST_CPUS_RELEASES ?= 0-6
+TEST_CPUS_REVB     ?= 7-11
+TEST_CPUS_BENCH    ?= 12-14
+
+.PHONY: test test-bench test-releases test-revb revb-early revb-bench
+
 test:
 	$(MAKE) --no-print-directory lock
-	$(MAKE) --no-print-directory bench
+	$(MAKE) --no-print-directory eco1-src eco2-src eco2-synth
+	$(MAKE) --no-print-directory -j3 --output-sync=recurse test-bench test-releases test-revb
+	@echo "test: 3 of 3 lanes passed"
+
+test-bench:
+	$(MAKE) --no-print-directory bench CPUS=$(TEST_CPUS_BENCH)
+	$(MAKE) --no-print-directory eco1-bench CPUS=$(TEST_CPUS_BENCH)
+	$(MAKE) --no-print-directory eco2-bench CPUS=$(TEST_CPUS_BENCH)
+	@echo "test lane bench: 3 of 3 steps passed"
+
+test-releases: export CPUS = $(TEST_CPUS_RELEASES)
+test-releases:
 	$(MAKE) --no-print-directory synth floorplan place
 	$(MAKE) --no-print-directory check-budget-bad
 	$(MAKE) --no-print-directory early
@@ -270,15 +293,32 @@ test:
 	$(MAKE) --no-print-directory hold-full hold-full-bad
 	$(MAKE) --no-print-directory scan-flush reset-x
 	$(MAKE) --no-print-directory eco1 eco1-record eco1-record-bad
-	$(MAKE) --no-print-directory eco1-bench
 	$(MAKE) --no-print-directory eco1-equiv
 	$(MAKE) --no-print-directory spare spare-record spare-record-bad
 	$(MAKE) --no-print-directory spare-check-targets-bad spare-scan-flush-bad spare-hold-share-bad
 	$(MAKE) --no-print-directory eco2 eco2-record eco2-record-bad
-	$(MAKE) --no-print-directory eco2-bench
 	$(MAKE) --no-print-directory eco2-equiv
 	$(MAKE) --no-print-directory eco2-gds-xor eco2-gds-xor-bad
-	@echo "test: 21 of 21 steps passed"
+	@echo "test lane releases: 17 of 17 steps passed"
+
+test-revb: export CPUS = $(TEST_CPUS_REVB)
+test-revb:
+	$(MAKE) --no-print-directory revb-place
+	$(MAKE) --no-print-directory revb-early
+	$(MAKE) --no-print-directory revb
+	$(MAKE) --no-print-directory revb-spare-record
+	$(MAKE) --no-print-directory revb-bench
+	$(MAKE) --no-print-directory revb-equiv-layout
+	@echo "test lane revision B: 6 of 6 steps passed"
+
+# Revision B's early sign-off (constraints and taps on the placed DEF) and
+# its bench (sign-off's function checks on the twice-patched copy that it
+# implements)
+revb-early: $(REVB_BUILD)/3_place.def
+	$(PIN) $(SIGNOFF) run $(REVB_SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff/early_b -j $(THREADS)
+
+revb-bench: $(ECO2_SRC)/applied
+	$(PIN) $(SIGNOFF) run $(REVB_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench_b -j $(THREADS)
 
 # Bench at TAPS 6 and 5
 # Every scenario on a copy of the bench with TAPS set on the design,

@@ -23,14 +23,14 @@ REVB_SIGNOFF_CONFIG = signoff/$(DESIGN)_b.toml
 # content enters every revision B key through the settings, since the
 # stages' own keys name only the block folder's files.
 REVB_SHARED   = $(FLOW_DIR)/$(DESIGN)/setup.tcl $(FLOW_DIR)/$(DESIGN)/layer_rc.tcl $(FLOW_DIR)/$(DESIGN)/pdn.tcl \
-                $(REVB_BLOCK)/outline.tcl $(REVB_BLOCK)/spares.tcl
+                $(REVB_BLOCK)/outline.tcl $(REVB_BLOCK)/spares.tcl $(REVB_BLOCK)/route_usage.tsv
 REVB_SHARED_HASH := $(shell cat $(REVB_SHARED) 2> /dev/null | sha256sum | cut -c1-16)
 REVB_SETTINGS  = $(LAYOUT_SETTINGS) revb=$(REVB_SHARED_HASH)
 
 REVB_ENV = DESIGN=$(DESIGN) FLOW_DIR=$(FLOW_DIR) BLOCK_DIR=$(REVB_BLOCK) FLOW_SDC=$(FLOW_SDC) \
            RESULTS=$(REVB_BUILD) REPORTS=$(REVB_REPORTS) FLOW_CORNERS=slow
 
-.PHONY: revb revb-outline revb-floorplan revb-place revb-cts revb-grt revb-route revb-eco
+.PHONY: revb revb-usage revb-outline revb-floorplan revb-place revb-cts revb-grt revb-route revb-eco
 
 # Outline table
 # Release 1.3's final DEF gives the die, core, macros and pins; the table
@@ -38,6 +38,14 @@ REVB_ENV = DESIGN=$(DESIGN) FLOW_DIR=$(FLOW_DIR) BLOCK_DIR=$(REVB_BLOCK) FLOW_SD
 revb-outline: $(ECO2_BUILD)/6_final.def
 	python3 $(FLOW_DIR)/lib/outline_table.py --def $< --release "release 1.3 (runs R20 and R21)" \
 	    --margin 20.16 22.68 --out $(REVB_BLOCK)/outline.tcl
+
+# Routing usage table
+# Release 1.2's routes, tile by tile (flow/lib/route_usage.py through the
+# spare base's spare-usage target), reduced to each tile's fullest layer:
+# the spare plan keeps groups out of nearly full routing.
+revb-usage: $(SPARE_BUILD)/usage.tsv
+	python3 $(FLOW_DIR)/lib/usage_table.py --usage $< --release "release 1.2 (run R18)" \
+	    --out $(REVB_BLOCK)/route_usage.tsv
 
 # Floorplan and placement
 # Made here, in the first make call only: the second, whose design folder

@@ -29,8 +29,15 @@ set clock_root_buffer   sg13g2_buf_16
 # fast corner. The targets are release 1.1's own figures at this stage
 # (its 4_cts.odb, read by the same estimate: 1.875 ns slow, 0.833 ns fast),
 # whose sign-off read 1.748 and 0.779 ns after routing (release 1.3).
-# Further options of the tree builder (none in the plan of record)
-set clock_tree_extra    {}
+# Non-default rules: none. The clock trunks route on Metal4 to TopMetal1,
+# and over a macro only Metal5 and TopMetal1 are free; with the builder's
+# double-spaced rule on half the levels, the first revision B route stalled
+# at 54 to 109 shorts on those two layers over the line buffer and lane
+# G's pair (run record R22).
+set clock_tree_extra    {-apply_ndr none}
+# Clock gates whose registers span more than this (um) are copied, one
+# copy for each part of their registers within it; 0 copies none.
+set gate_span           0
 set root_chain_cell     sg13g2_buf_4
 set root_chain_target   {slow 1.875 fast 0.833}
 set root_chain_limit    12
@@ -159,6 +166,85 @@ foreach inst [$block getInsts] {
 }
 puts "clock plan: [expr {[llength $macro_clocks] / 2}] macro clock pins taken off the tree"
 
+# Clock gates near their registers
+# A clock gate's registers can lie all over the block: the packet
+# decoder's staging words and tap map feed every lane, and a lane's
+# product gates span the lane band (up to 1,900 x 1,160 um in revision B's
+# placement). The tree then runs from the gate to all of them, up to
+# 1.0 ns after the gate, and the builder pads every other branch to that
+# (run record R22). Each gate whose registers span more than gate_span in
+# x or y is copied: its registers are split by recursive bisection of
+# their places until each part spans at most gate_span, and each part gets
+# a copy of the gate at its centre, with the same clock, enable and test
+# enable. A copy's name is the gate's with _part and its index.
+proc gate_parts {points span} {
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {max($wide, $tall) <= $span || [llength $points] < 2} {
+        return [list $points]
+    }
+    set axis   [expr {$wide >= $tall ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $points]
+    set half   [expr {[llength $sorted] / 2}]
+    return [concat [gate_parts [lrange $sorted 0 [expr {$half - 1}]] $span] \
+                   [gate_parts [lrange $sorted $half end] $span]]
+}
+set gate_copies 0
+set gate_count  0
+if {$gate_span > 0} {
+    set dbu [$block getDbUnitsPerMicron]
+    foreach gate [$block getInsts] {
+        if {![string match $clock_gate_masters [[$gate getMaster] getName]]} {
+            continue
+        }
+        incr gate_count
+        set gclk [[$gate findITerm GCLK] getNet]
+        set points {}
+        foreach iterm [$gclk getITerms] {
+            if {[$iterm getInst] eq $gate} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            lappend points [list $x $y $iterm]
+        }
+        set parts [gate_parts $points [expr {round($gate_span * $dbu)}]]
+        set index 0
+        foreach part $parts {
+            set xs [lmap point $part {lindex $point 0}]
+            set ys [lmap point $part {lindex $point 1}]
+            set cx [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+            set cy [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+            if {$index == 0} {
+                # the gate itself serves the first part, at its centre
+                $gate setLocation $cx $cy
+                $gate setPlacementStatus PLACED
+            } else {
+                set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_part$index"]
+                foreach pin {CLK GATE SCE} {
+                    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+                }
+                set net [odb::dbNet_create $block "[$gclk getName]_part$index"]
+                $net setSigType CLOCK
+                [$copy findITerm GCLK] connect $net
+                foreach point $part {
+                    set iterm [lindex $point 2]
+                    $iterm disconnect
+                    $iterm connect $net
+                }
+                $copy setLocation $cx $cy
+                $copy setPlacementStatus PLACED
+                incr gate_copies
+            }
+            incr index
+        }
+    }
+    global_connect
+    detailed_placement
+    puts "clock plan: $gate_count clock gates, $gate_copies copies for parts within $gate_span um"
+}
+
 # Tree
 # The tree is built for the slow corner, the session's first. Leaf
 # clusters hold at most the fanout limit. The router's own skew bound,
@@ -170,12 +256,54 @@ set tree_options [list \
     {*}$clock_tree_extra \
     -buf_list               $clock_buffers \
     -root_buf               $clock_root_buffer \
-    -sink_clustering_buffer $clock_leaf_buffer \
     -sink_clustering_size   $clock_fanout]
 tool_hook clock_tree
 clock_tree_synthesis {*}$tree_options
 estimate_parasitics -placement
 report_tree_cells "tree as built"
+
+# Leaves for power
+# A leaf drives at most eight register clock pins in a small cluster. The
+# builder's leaves are mostly buf_8 (release 1.1: 633 of 778); each one
+# that drives register clock pins alone becomes the leaf type, in place,
+# so that the tree keeps its shape and its latency grows only by the
+# smaller leaves' own delay. Built with the leaf type from the start, the
+# builder made a third more leaves, half-filled, and a tree 0.1 to 0.4 ns
+# later (run record R22). The leaves are kept from repair.
+proc drives_sinks_only {inst} {
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $inst} {
+            continue
+        }
+        if {![[[$iterm getInst] getMaster] isSequential] || [[$iterm getMTerm] getName] ne "CLK"} {
+            return 0
+        }
+    }
+    return 1
+}
+set leaf_master [[ord::get_db] findMaster $clock_leaf_buffer]
+set leaves_swapped 0
+set leaves_kept    0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[lsearch -exact $clock_buffers $master] < 0 || ![drives_sinks_only $inst]} {
+        continue
+    }
+    if {$master ne $clock_leaf_buffer && [lsearch -exact $clock_buffers $master] > [lsearch -exact $clock_buffers $clock_leaf_buffer]} {
+        $inst swapMaster $leaf_master
+        incr leaves_swapped
+    } else {
+        incr leaves_kept
+    }
+    set_dont_touch [get_cells [$inst getName]]
+}
+estimate_parasitics -placement
+puts "clock plan: $leaves_swapped leaves made $clock_leaf_buffer, $leaves_kept were $clock_leaf_buffer or smaller"
+report_tree_cells "leaves made $clock_leaf_buffer"
 
 # Root chain
 # The port's net drives the chain's first cell; the last drives every load

@@ -91,12 +91,18 @@ if {[worst_slack max] < $setup_margin} {
 }
 # Power recovery
 # In the first round only: later rounds mend what the new routes cost.
-# 0.15 ns of setup (2.4% of the period) stays in hand for the routes of
-# the resized cells, which the router lays anew.
+# Cells are sized down only where the setup slack stays above the margin:
+# 0.15 ns (2.4% of the period) for the routes of the resized cells, which
+# the router lays anew, or the slack that the repair left, less 10 ps,
+# where that is smaller. Above the worst slack the recovery reads every
+# path under the margin as a miss and takes itself back (run R22b: WNS
+# 0.048 ns against a margin of 0.15 ns).
 set recover_margin 0.150
 if {$round == 1} {
-    repair_timing -recover_power 100 -setup_margin $recover_margin
-    puts [format "eco: power recovery, setup %.3f ns, hold %.3f ns" [worst_slack max] [worst_slack min]]
+    set margin [expr {max(0.0, min($recover_margin, [worst_slack max] - 0.010))}]
+    repair_timing -recover_power 100 -setup_margin $margin
+    puts [format "eco: power recovery above %.3f ns of setup: setup %.3f ns, hold %.3f ns" \
+        $margin [worst_slack max] [worst_slack min]]
 }
 if {[worst_slack min] < 0.0} {
     repair_timing -hold -hold_margin 0.020

@@ -43,15 +43,22 @@ set ::spare_tie_master  sg13g2_tielo
 set ::spare_tie_fanout  8
 # Margins as release 1.3's (flow/xtc/spare.tcl): a group is taken as 50 um
 # across and 24 um up; it keeps 30 um from a block pin; a cell stands at
-# most six rows and 40 um from its group's place. No routes exist yet, so
-# no place is barred for its routing (a usage bar above any tile's).
+# most six rows and 40 um from its group's place.
 set ::spare_half_x      25.0
 set ::spare_half_y      12.0
 set ::spare_pin_margin  30.0
 set ::spare_row_reach   22680
 set ::spare_cell_reach  40000
-set ::spare_usage       [dict create]
-set ::spare_usage_bar   2.0
+# Routing usage bar
+# Revision B has no routes yet; release 1.2's, on the same floorplan and
+# nearly the same netlist, stand in (route_usage.tsv, generated). As in
+# release 1.3, no group goes where the mean of the fullest layer over the
+# 3 x 3 tiles around it passes 0.85: the register file's read trees and
+# the channel mouths. The first revision B run placed groups there and
+# read -0.28 ns of setup at global route on the read trees' operand
+# registers, against release 1.1's +0.17 ns (run record R22).
+spare_read_usage $::env(BLOCK_DIR)/route_usage.tsv
+set ::spare_usage_bar   0.85
 # The edge row stands this far beyond the capture rows, past the group's half height.
 set spare_edge_gap      2.0
 
