@@ -126,14 +126,19 @@ final-picture-small: $(DESIGN_BUILD)/6_final.def $(FLOW_DIR)/picture.tcl
 # Release 1.1 (every stage to GDS, its repair on the routed block
 # included), release 1.2 (ECO 1 on release 1.1's final database) and
 # release 1.3's two steps (the spare base on release 1.2's final database,
-# and ECO 2 on the spare base in metal only), then the sign-off command on
-# each with its own configuration, and the project's own checks on each.
+# and ECO 2 on the spare base in metal only) and revision B (release 2.0,
+# laid out afresh), then the sign-off command on each with its own
+# configuration, and the project's own checks on each. Revision B's
+# function, synthesis and four-state reset are ECO 2's, which eco2-checks
+# runs; its views are compared with release 1.3's (checks/dropin_checks.mk).
 # A failure here is the next work.
 ECO1_SIGNOFF_CONFIG  = signoff/$(DESIGN)_eco1.toml
 SPARE_SIGNOFF_CONFIG = signoff/$(DESIGN)_spare.toml
 ECO2_SIGNOFF_CONFIG  = signoff/$(DESIGN)_eco2.toml
+# The run that revision B's generated view tables name
+REVB_RUN ?= make signoff
 
-signoff: final eco1 spare eco2
+signoff: final eco1 spare eco2 revb
 	$(PIN) $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN)
 	$(MAKE) --no-print-directory check-targets check-clock check-hold check-tm2
 	$(MAKE) --no-print-directory check-via-em check-via-em-bad
@@ -149,6 +154,14 @@ signoff: final eco1 spare eco2
 	$(MAKE) --no-print-directory spare-check-targets-bad spare-scan-flush-bad SPARE_BAD_DB=$(ECO2_BUILD)/6_final.odb \
 	    SPARE_BAD_NETLIST=$(ECO2_BUILD)/checks/netlists/6_final.v SPARE_BAD_CHAINS=$(ECO2_REPORTS)/6_1_eco2_scan.rpt \
 	    SPARE_BAD_SYNTH=$(ECO2_BUILD)/synth.v SPARE_BAD_WORK=$(ECO2_BUILD)/checks/spare_bad
+	$(PIN) $(SIGNOFF) run $(REVB_SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN)_b
+	$(MAKE) --no-print-directory revb-checks revb-check-via-em revb-spare-record
+	$(MAKE) --no-print-directory spare-check-targets-bad spare-scan-flush-bad SPARE_BAD_DB=$(REVB_BUILD)/6_final.odb \
+	    SPARE_BAD_NETLIST=$(REVB_BUILD)/checks/netlists/6_final.v SPARE_BAD_CHAINS=$(REVB_REPORTS)/3_place_scan.rpt \
+	    SPARE_BAD_SYNTH=$(ECO2_BUILD)/synth.v SPARE_BAD_WORK=$(REVB_BUILD)/checks/spare_bad
+	$(MAKE) --no-print-directory eco2-views revb-views revb-check-views
+	$(MAKE) --no-print-directory revb-lef-compare revb-lef-compare-bad revb-lib-windows revb-lib-windows-bad \
+	    DROPIN_NEW_RUN="$(REVB_RUN)"
 
 # Routing budget
 # Region areas and the nets between regions of the synthesized netlist
@@ -305,11 +318,10 @@ test-revb: export CPUS = $(TEST_CPUS_REVB)
 test-revb:
 	$(MAKE) --no-print-directory revb-place
 	$(MAKE) --no-print-directory revb-early
-	$(MAKE) --no-print-directory revb
-	$(MAKE) --no-print-directory revb-spare-record
+	$(MAKE) --no-print-directory revb-route
 	$(MAKE) --no-print-directory revb-bench
-	$(MAKE) --no-print-directory revb-equiv-layout
-	@echo "test lane revision B: 6 of 6 steps passed"
+	$(MAKE) --no-print-directory revb-equiv-route
+	@echo "test lane revision B: 5 of 5 steps passed"
 
 # Revision B's early sign-off (constraints and taps on the placed DEF) and
 # its bench (sign-off's function checks on the twice-patched copy that it

@@ -39,3 +39,23 @@ revb-check-views: $(REVB_BUILD)/6_final.odb
 revb-check-views-bad: $(REVB_BUILD)/6_final.odb
 	@$(MAKE) --no-print-directory check-views-bad VIEWS_FROM=$(REVB_BUILD)/6_final VIEWS_BUILD=$(BUILD)/views_b \
 	    BLOCK_DIR=$(REVB_BLOCK) VIEWS_TRIALS=$(BUILD)/views_b_test/bad
+
+# Equivalence of the routed netlist (CI)
+# CI runs revision B's flow through detailed routing; the netlist of the
+# routed database, before the routed repair, is proved equal to the
+# twice-patched RTL with the same script as the final netlist's.
+REVB_ROUTE_NETLIST = $(REVB_BUILD)/checks/netlists/5_route.v
+
+$(REVB_ROUTE_NETLIST): $(REVB_BUILD)/5_route.odb | check-tools
+	@mkdir -p $(dir $@)
+	@DESIGN=$(DESIGN) FLOW_DIR=flow BLOCK_DIR=flow/$(DESIGN) FLOW_CORNERS=slow \
+	    CHECK_DB=$< CHECK_NETLIST=$@ \
+	    $(PNR_RUN) checks/scan_flush/write_netlist.tcl > $(@:.v=.log) 2>&1 \
+	    || { tail -n 20 $(@:.v=.log); exit 1; }
+
+.PHONY: revb-equiv-route
+revb-equiv-route: $(REVB_ROUTE_NETLIST) | check-tools
+	@DESIGN=$(DESIGN) EQUIV_SYNTH=$(SYNTH) EQUIV_CHECKER=$(EQUIV) EQUIV_ROOT=$(REVB_BUILD)/checks/equiv \
+	    EQUIV_RTL="$(ECO2_RTL)" EQUIV_LIBS="$(EQUIV_LIBS)" EQUIV_HINTS=$(ECO2_BUILD)/stages \
+	    EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) EQUIV_THREADS=$(THREADS) EQUIV_PIN="$(PIN)" \
+	    EQUIV_NAME=5_route EQUIV_NETLIST=$(REVB_ROUTE_NETLIST) EQUIV_SCAN=1 tclsh tools/equiv/equiv.tcl
