@@ -54,8 +54,7 @@ revb-extra-drc:
 	status=$$?; tail -n 5 $(EXTRA_DRC_OUT).log; \
 	echo "extra DRC: sign-off exit $$status after $$(( $$(date +%s) - start )) s"; \
 	test $$status -le 1
-	@$(MAKE) --no-print-directory extra-drc-summary EXTRA_DRC_OUT=$(EXTRA_DRC_OUT) \
-	    EXTRA_DRC_DB=$(EXTRA_DRC_DB) EXTRA_DRC_REPORT=$(EXTRA_DRC_REPORT)
+	$(EXTRA_DRC_SUMMARY) --run $(EXTRA_DRC_OUT) --report $(EXTRA_DRC_REPORT)
 
 extra-drc-summary:
 	$(EXTRA_DRC_SUMMARY) --run $(EXTRA_DRC_OUT) --report $(EXTRA_DRC_REPORT)
