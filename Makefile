@@ -88,6 +88,7 @@ include flow/revb.mk
 include checks/revb_checks.mk
 include checks/dropin_checks.mk
 include flow/power.mk
+include checks/extra_drc.mk
 
 # Early sign-off
 # Constraints in every mode and corner, on the synthesized netlist. The
