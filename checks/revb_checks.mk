@@ -59,3 +59,10 @@ revb-equiv-route: $(REVB_ROUTE_NETLIST) | check-tools
 	    EQUIV_RTL="$(ECO2_RTL)" EQUIV_LIBS="$(EQUIV_LIBS)" EQUIV_HINTS=$(ECO2_BUILD)/stages \
 	    EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) EQUIV_THREADS=$(THREADS) EQUIV_PIN="$(PIN)" \
 	    EQUIV_NAME=5_route EQUIV_NETLIST=$(REVB_ROUTE_NETLIST) EQUIV_SCAN=1 tclsh tools/equiv/equiv.tcl
+
+# Picture of revision B with its spare groups marked (doc/images/revb.png)
+.PHONY: revb-picture
+revb-picture: $(REVB_BUILD)/6_final.def
+	$(PIN) $(PYTHON) $(FLOW_DIR)/lib/spare_picture.py --def $(REVB_BUILD)/6_final.def --lef $(LAYOUT_LEFS) \
+	    --map $(PLATFORM_DIR)/sg13g2.map --spares $(REVB_BUILD)/spare_groups.tsv \
+	    --out doc/images/revb.png --width 1200

@@ -25,41 +25,40 @@ its inputs changes.
 ==================================  ====================================================================================
 Command                             What it does
 ==================================  ====================================================================================
-``make test``                       the CI test (``.ci/run`` calls it). Its steps run in order and the first failure
-                                    stops the run: locked files; the bench on the RTL with mutants and coverage, the
-                                    bench's assertions in runs of every bench entry and on broken RTL copies
-                                    (``make bench``); synthesis, floorplan and placement; the budget script on two
-                                    bad boundary tables; the early sign-off check on the placed DEF; the targets
-                                    check and its bad copy; the route watcher's and the route gate's checks; clock
-                                    tree, global and detailed routing, ECO and GDS, and the flow's status; the clock,
-                                    hold-buffer and TopMetal2 checks; equivalence of the synthesized and final
-                                    netlists with the RTL; the formal proof of the hold register's full-flag reset
-                                    and its two bad copies; the scan-chain flush and the four-state reset run. Then
-                                    release 1.2: the ECO's stages, its record and the record's bad input, the ECO's
-                                    bench (sign-off's function checks on its configuration and the own runs) and the
-                                    equivalence of its synthesized and final netlists with the patched RTL. Then
-                                    release 1.3: the spare base's stages, its record and the record's bad input; the
-                                    spare rule of the targets check, the scan flush and the hold share on bad copies;
-                                    ECO 2's stages, its record and the record's bad input; ECO 2's bench (sign-off's
-                                    function checks on its configuration and the own runs); the equivalence of its
-                                    synthesized and final netlists with the twice-patched RTL; the front-end layer
-                                    XOR of its GDS against the spare base's, and its bad copy. The recipe has 21
-                                    make steps; its last line prints the fixed text "test: 22 passed, 0 failed",
-                                    which is reached only when every step passed
-``make signoff``                    every stage of release 1.1, of release 1.2 (ECO 1), of the spare base and of
-                                    ECO 2; then, for each in turn, the whole sign-off run of its configuration and
-                                    the own checks on it. Release 1.1 (``signoff/xtc.toml``): targets, clock report,
+``make test``                       the CI test (``.ci/run`` calls it, from an empty build folder). First the locked
+                                    files, both patched copies and ECO 2's synthesis; then three lanes side by side,
+                                    each pinned to cores of its own (``TEST_CPUS_BENCH``, ``TEST_CPUS_RELEASES``,
+                                    ``TEST_CPUS_REVB``: 12-14, 0-6 and 7-11), whose steps run in order, the first
+                                    failure stopping the lane and the test. Bench lane: ``make bench``, ``make
+                                    eco1-bench``, ``make eco2-bench``. Releases lane: release 1.1's synthesis, floorplan
+                                    and placement; the budget script on two bad boundary tables; the early sign-off
+                                    check; the targets check and its bad copy; the route watcher's and the route gate's
+                                    checks; the stages to GDS and the flow's status; the clock, hold-buffer and
+                                    TopMetal2 checks; equivalence; the formal proof of the hold register's full-flag
+                                    reset and its bad copies; the scan flush and the four-state reset; release 1.2's
+                                    stages, record, bad record and equivalence; the spare base's stages, record, bad
+                                    record and the spare rule's bad copies; ECO 2's stages, record, bad record,
+                                    equivalence, and the GDS XOR with its bad copy. Revision B lane: floorplan and
+                                    placement, its early sign-off check, the stages through detailed routing, sign-off's
+                                    bench on its configuration, and the equivalence of the routed netlist with the
+                                    twice-patched RTL. Its last line, "test: 3 of 3 lanes passed", is reached only when
+                                    every lane passed
+``make signoff``                    every stage of release 1.1, of release 1.2 (ECO 1), of the spare base, of ECO 2 and
+                                    of revision B; then, for each in turn, the whole sign-off run of its configuration
+                                    and the own checks on it. Release 1.1 (``signoff/xtc.toml``): targets, clock report,
                                     hold share, TopMetal2, via current and its bad inputs, equivalence, scan flush,
                                     four-state reset. Release 1.2 (``signoff/xtc_eco1.toml``): ``eco1-checks``,
                                     ``eco1-check-via-em``, ``eco1-record``, ``eco1-record-bad``. Spare base
-                                    (``signoff/xtc_spare.toml``): ``spare-checks``, ``spare-check-via-em``,
-                                    ``spare-record``, ``spare-record-bad``, ``spare-check-targets-bad``,
-                                    ``spare-scan-flush-bad``, ``spare-hold-share-bad``. ECO 2
-                                    (``signoff/xtc_eco2.toml``): ``eco2-checks``, ``eco2-equiv-layout``,
-                                    ``eco2-check-via-em``, ``eco2-record``, ``eco2-record-bad``, ``eco2-gds-xor``,
-                                    ``eco2-gds-xor-bad``, and ``spare-check-targets-bad`` and
-                                    ``spare-scan-flush-bad`` on ECO 2's database, netlist and chain report. The
-                                    first failure stops the run
+                                    (``signoff/xtc_spare.toml``): ``spare-checks``, ``spare-check-via-em``, ``spare-
+                                    record``, ``spare-record-bad``, ``spare-check-targets-bad``, ``spare-scan-flush-
+                                    bad``, ``spare-hold-share-bad``. ECO 2 (``signoff/xtc_eco2.toml``): ``eco2-checks``,
+                                    ``eco2-equiv-layout``, ``eco2-check-via-em``, ``eco2-record``, ``eco2-record-bad``,
+                                    ``eco2-gds-xor``, ``eco2-gds-xor-bad``, and the spare rule's bad copies on ECO 2.
+                                    Revision B (``signoff/xtc_b.toml``): ``revb-checks``, ``revb-check-via-em``, ``revb-
+                                    spare-record``, the spare rule's bad copies on revision B, release 1.3's and
+                                    revision B's views and the view check, and the drop-in comparisons ``revb-lef-
+                                    compare``, ``revb-lef-compare-bad``, ``revb-lib-windows``, ``revb-lib-windows-bad``
+                                    (``REVB_RUN`` names the run in the generated table)
 ``make synth``                      synthesis of the RTL (``build/xtc/synth.v``)
 ``make floorplan``                  the floorplan stage
 ``make place``                      the placement stage
@@ -234,6 +233,33 @@ Command                             What it does
                                     adds up to sign-off's power_mw and clock_power_mw (``flow/power.mk``)
 ``make power-split-bad``            the power split on four bad copies of the sign-off folder (a column cut, an
                                     instance renamed, a total raised, no table), each of which it must fail
+``make revb``                       revision B (release 2.0): floorplan with release 1.3's outline and the spare groups,
+                                    placement, clock tree, routing, routed repair with power recovery and GDS, in
+                                    ``build/xtc_b`` (flow/revb.mk, block files in flow/xtc_b); ``revb-floorplan``,
+                                    ``revb-place``, ``revb-cts``, ``revb-grt``, ``revb-route`` and ``revb-eco`` stop at
+                                    a stage
+``make revb-outline``               writes flow/xtc_b/outline.tcl (generated) from release 1.3's final DEF: die, core,
+                                    macros with halos, pins
+``make revb-usage``                 writes flow/xtc_b/route_usage.tsv (generated) from release 1.2's routes, the spare
+                                    plan's routing bar
+``make revb-early``                 sign-off's early check of revision B's placed DEF
+``make revb-bench``                 sign-off's bench on revision B's configuration (the twice-patched copy)
+``make revb-checks``                the own checks on revision B's final database: targets, clock report, hold share,
+                                    TopMetal2, equivalence of the final netlist, scan flush with the spare rule
+``make revb-equiv-route``           equivalence of revision B's routed netlist (before the routed repair) with the
+                                    twice-patched RTL, as CI runs it
+``make revb-spare-record``          revision B's spares by type and region and every logic cell's distance to its
+                                    nearest group
+``make revb-views``                 revision B's hand-off views in ``build/views_b``; ``revb-check-views`` and ``revb-
+                                    check-views-bad`` check them
+``make revb-lef-compare``           revision B's LEF against release 1.3's (size, every pin's layer and shape); ``revb-
+                                    lef-compare-bad`` on copies with a moved pin and other faults, which must fail
+``make revb-lib-windows``           the port windows of revision B's Liberty views against release 1.3's at each corner,
+                                    with ``DROPIN_NEW_RUN`` naming the run; writes doc/integration_windows_b.rst
+                                    (generated); ``revb-lib-windows-bad`` on faulty copies
+``make revb-extra-drc``             the kit's extra DRC rules on revision B's final GDS (``signoff/xtc_b_extra.toml``,
+                                    ``--only drc``), then the summary against the table of known marks; ``extra-drc-
+                                    summary-bad`` on a bad copy
 ``make final-picture``              the layout picture ``build/xtc/reports/final.png``
 ``make final-picture-small``        ``doc/images/layout.png`` at 720 pixels (run R14)
 ``python3 model/gen_cases.py``      the bench scenarios from the reference model (``--check`` compares them with the

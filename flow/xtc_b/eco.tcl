@@ -90,19 +90,19 @@ if {[worst_slack max] < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin
 }
 # Power recovery
-# In the first round only: later rounds mend what the new routes cost.
-# Cells are sized down only where the setup slack stays above the margin:
-# 0.15 ns (2.4% of the period) for the routes of the resized cells, which
-# the router lays anew, or the slack that the repair left, less 10 ps,
-# where that is smaller. Above the worst slack the recovery reads every
-# path under the margin as a miss and takes itself back (run R22b: WNS
-# 0.048 ns against a margin of 0.15 ns).
-set recover_margin 0.150
+# In the first round only. Cells are sized down wherever the setup slack
+# stays at 0 or more on this round's extraction; the rounds after it mend
+# what the new routes of the resized cells cost. A recovery that ends
+# under its margin takes itself back whole, and with a margin above 0 it
+# always did: R22b, WNS 0.048 ns against 0.150; R22c, 2,499 cells sized
+# down to WNS 0.038 ns against 0.040, then to 0.012 against 0.020. With a
+# margin of 0 it sized 1,822 cells down and 208 up (area -0.3%) and kept
+# WNS at +0.004 ns (trials on R22c's routed database, run record R22).
+set recover_margin 0.0
 if {$round == 1} {
-    set margin [expr {max(0.0, min($recover_margin, [worst_slack max] - 0.010))}]
-    repair_timing -recover_power 100 -setup_margin $margin
+    repair_timing -recover_power 100 -setup_margin $recover_margin
     puts [format "eco: power recovery above %.3f ns of setup: setup %.3f ns, hold %.3f ns" \
-        $margin [worst_slack max] [worst_slack min]]
+        $recover_margin [worst_slack max] [worst_slack min]]
 }
 if {[worst_slack min] < 0.0} {
     repair_timing -hold -hold_margin 0.020
