@@ -700,23 +700,35 @@ lists them and what followed. Each is covered by a run: run record R22
 ======  ==========================================  ========  ======================================  ==============================  =======
 Tag     Failing case                                Severity  Fix                                     Covered by                      State
 ======  ==========================================  ========  ======================================  ==============================  =======
-R-1     A smaller tree moves the insertion delay    high      sign-off's mean clock arrival in func   goals                           STATE_R1
-        that the chip's tree is balanced to:                  within 0.1 ns of release 1.3's at each  ``clock_arrival_clk_func_*`` of
+R-1     A smaller tree moves the insertion delay    high      sign-off's mean clock arrival in func   the goals on the func arrival   open
+        that the chip's tree is balanced to:                  within 0.1 ns of release 1.3's at each  at each corner in
         smaller buffers add about 0.3 ns at the               corner (goals); a root chain puts back  ``signoff/xtc_b.toml``; run
-        fast corner, fewer stages remove about                latency that the tree loses; the        R22 section 4; views compared
+        fast corner, fewer stages remove about                latency that the tree loses; the        R22 section 5; views compared
         0.65 ns at the slow corner                            views' port windows compared with       (``make revb-lib-windows``)
                                                               release 1.3's
-R-2     A 150 um grid leaves the centre of a        medium    a grid of at most 140 um and a row of   R22: spare record (worst and    STATE_R2
+R-2     A 150 um grid leaves the centre of a        medium    a grid of at most 140 um and a row of   R22: spare record (worst and    open   
         square 106 um from its four groups, and               groups along the outer edge of each     99th-percentile distance,
         LB0's capture flops 110 to 134 um from                macro's pin-side keep-out               ``make revb-spare-record``)
         any group
-R-3     Almost none of the buffer power can be      medium    the goal derived part by part (leaves   floorplan and clocking          STATE_R3
+R-3     Almost none of the buffer power can be      medium    the goal derived part by part (leaves   floorplan and clocking          open   
         recovered (at most 1.3 mW); a goal of                 about 2.5 mW, trunk, buffers at most    document section 9; goal
         74.0 mW needs 4.2 mW                                  1.3 mW) and set at 74.5 mW              ``power_mw`` at most 74.5 mW
-R-4     Release 1.3's group clock buffer (buf_8)    medium    the group's clock buffer is the new     R22: the spare record lists     STATE_R4
+R-4     Release 1.3's group clock buffer (buf_8)    medium    the group's clock buffer is the new     R22: the spare record lists     passing
         arrives about 90 ps early against buf_2               tree's leaf type, chosen after the      the type (buf_4, the leaves'
         or buf_4 leaves                                       first tree                              type)
-R-5     CI with a fifth layout reaches 35 to 40     medium    revision B's flow beside the chain of   CI rehearsal (README)           STATE_R5
+R-5     CI with a fifth layout reaches 35 to 40     medium    revision B's flow beside the chain of   CI rehearsal (README)           passing
         minutes                                               releases 1.1 to 1.3 on cores of its
                                                               own; the README states the time
 ======  ==========================================  ========  ======================================  ==============================  =======
+
+R-1 stays open: sign-off read 1.986 ns slow, 1.265 ns typical and 0.851
+ns fast on R22c's routed layout (run record R22, section 5), over the
+bound at the slow and typical corners; the tree was later than release
+1.3's, so no root chain was put in. R-2 stays open: 99th percentile
+105.7 um, worst 139.2 um (run record R22, section 2). R-3's goal is
+derived and set (floorplan and clocking document, section 9); the
+figure, 77.832 mW, misses it and stands in ``signoff/pending``. R-4: the
+groups' clock buffer is buf_4, the type of 793 of the tree's 794 leaves.
+R-5: revision B's lane runs beside the chain on cores of its own; the
+CI rehearsal R23 took 40.5 minutes, which the README states.
+

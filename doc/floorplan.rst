@@ -731,17 +731,35 @@ the new wires load as release 1.3's.
 9.3 Revision B against its aims
 -------------------------------
 
-Filled from revision B's sign-off run with ``make power-split`` on it.
+Revision B's only sign-off figures are those of run R22c's routed layout
+before its routed repair (``signoff run --only clocks,power,slack,goals``
+on a copy of ``signoff/xtc_b.toml`` that names ``build/xtc_b/5_route.def``;
+run record R22, section 5), split with ``flow/lib/power_split.py``. No
+final database of revision B exists (run record R22, section 6).
 
-=========================================  =====  =====  =========================
-Figure (typical corner, mW)                R20    Aim    Revision B
-=========================================  =====  =====  =========================
-power_mw                                   78.19  74.22  pending: run not yet made
-clock_power_mw                             11.79  8.22   pending: run not yet made
-tree leaves                                6.27   4.54   pending: run not yet made
-tree trunk and chain stages                5.24   3.40   pending: run not yet made
-clock gates                                0.28   0.28   pending: run not yet made
-buffers outside the tree                   6.24   5.84   pending: run not yet made
-other logic, inverters, hold, spare cells  14.01  14.01  pending: run not yet made
-flops and macros                           46.15  46.15  pending: run not yet made
-=========================================  =====  =====  =========================
+=========================================  =====  =====  ==============
+Figure (typical corner, mW)                R20    Aim    R22c (routed)
+=========================================  =====  =====  ==============
+power_mw                                   78.19  74.22  77.83
+clock_power_mw                             11.79  8.22   9.85
+tree leaves                                6.27   4.54   4.50
+tree trunk and chain stages                5.24   3.40   5.08
+clock gates                                0.28   0.28   0.28
+buffers outside the tree                   6.24   5.84   6.68
+other logic, inverters, hold, spare cells  14.01  14.01  14.85
+flops and macros                           46.15  46.15  46.45
+=========================================  =====  =====  ==============
+
+- The leaves met their aim: 793 buf_4 leaves, 560 of them the builder's
+  buf_8 and buf_16 made buf_4 in place, drew 4.50 mW against 4.54.
+- The trunk missed it: the builder kept 167 buf_16 and 72 buf_8 in the
+  trunk (5.08 mW with the chain stages against 3.40). A tree of buf_4
+  and buf_8 alone was 0.3 ns later (probe B of run record R22: latency
+  2.23 to 2.34 ns against 1.91 to 1.99 with buf_16 in the trunk), and the
+  tree is already 0.14 ns over its arrival bound.
+- The root chain was not needed: the tree is later than release 1.3's,
+  not earlier, so no latency was put back.
+- Buffers and logic drew 1.28 mW more than release 1.3's: the global
+  route's repair of the window's read trees resized 8,149 cells (5,722
+  up) and the recovery after the routed repair took itself back each
+  time (run record R22, section 4).

@@ -817,3 +817,59 @@ ECO2_PORTS_RUN=R20``).
 .. include:: integration_ports_eco2.rst
 
 .. include:: integration_keepout_eco2.rst
+
+12. Release 2.0 (revision B), not released
+==========================================
+
+Revision B is the next full mask set: release 1.3's function laid out
+afresh (run record R22). It is not signed off, and no hand-off view of it
+exists yet: its routed repair did not finish (run record R22, section 6).
+What follows is what the chip will see once it is, and the figures that
+its routed layout gave before the repair (run R22c).
+
+12.1 What stays
+---------------
+
+- Die, core, macro places and orientations, pin shapes and places are
+  release 1.3's, read from a table that ``flow/lib/outline_table.py``
+  generated from release 1.3's final DEF (``flow/xtc_b/outline.tcl``).
+  The LEF comparison (``make revb-lef-compare``: size, every pin's layer
+  and shape, pin order) is ready; it has not run on revision B.
+- The function is release 1.3's: ECO 2's synthesis of the twice-patched
+  RTL; the routed netlist is proved equal to that RTL (CI rehearsal R23).
+- The power grid is revision A's (``flow/xtc/pdn.tcl``).
+
+12.2 Insertion delay
+--------------------
+
+The chip's tree is balanced to release 1.3's insertion delay (section
+4). Revision B's routed layout read a mean register arrival in func of
+1.986 ns slow, 1.265 ns typical and 0.851 ns fast (R22c), 0.234, 0.128
+and 0.070 ns later than release 1.3's 1.752, 1.137 and 0.781 ns. At the
+slow and typical corners that is over the 0.1 ns that the chip's tree
+allows; revision B must come within it before it is released (design
+review R-1).
+
+12.3 Power
+----------
+
+Sign-off's power on the bench workload at the typical corner read
+77.832 mW on the routed layout (R22c), against release 1.3's 78.191 mW;
+the clock tree drew 9.853 mW of it against 11.791 mW. The slow and fast
+corners' power was not run.
+
+12.4 Spare cells
+----------------
+
+Revision B's 136 spare groups stand with the floorplan, each with the
+release 1.3 mix (two NAND2, two NOR2, two inverters, A21OI, O21AI, A22OI,
+MUX2, XOR2, a buf_4 of the tree's leaf type, a hold-delay cell, a diode
+and a scan flop with asynchronous reset), 2,584 cells with their tie
+cells. Every input is tied to a tie cell of its own group a few microns
+away, so a metal ECO starts from the lower masks; the spare flops' clock,
+reset, scan enable and scan input are tied, and they stay out of the
+scan chains. A later fix follows ECO 2's flow (section 11.3): synthesize
+onto the spare types, take the nearest free spares, move their pins from
+the tie nets by metal. The median distance from a logic cell to its
+nearest group is 51.6 um; the 99th percentile 105.7 um and the worst
+139.2 um (R22c).

@@ -16,7 +16,9 @@ gives a short form of it. The run records are in ``runs/``, and
 
 The block is signed off in releases 1.1, 1.2 and 1.3. Section 4 gives
 release 1.3: its release sign-off passed from a fresh clone (run R21),
-and section 4.2 lists what it did not run.
+and section 4.2 lists what it did not run. Release 2.0 (revision B, the
+next full mask set) is not signed off: section 5 gives its state and
+what stops it.
 
 1.1 Release 1.2 (ECO 1, diffusion enable): signed off
 ------------------------------------------------------
@@ -320,3 +322,72 @@ ECO 2: masks changed                    (record)              Metal1 to Metal5, 
 - ECO 2 changed eleven masks, Metal5 and TopMetal1 among them: nets that
   lost a pin were routed again whole (run record R20, section 7).
 - The kit's extra DRC rules and density were not run, as at every release.
+
+5. Release 2.0: revision B
+==========================
+
+Revision B lays out release 1.3's function afresh on release 1.3's die,
+core, macros and pins (plan of record, section 15): ``make revb``,
+``build/xtc_b``, ``signoff/xtc_b.toml``. Its run record is R22
+(``runs/r22_revb.rst``); the CI rehearsal of its lane is run R23.
+
+=====================================  ============================  ==========================================
+Item                                   Configuration                 State
+=====================================  ============================  ==========================================
+revision B: release 1.3's function     ``signoff/xtc_b.toml``        not signed off: no final database (the
+on release 1.3's outline, 136 spare                                  routed repair's route did not converge);
+groups placed with the floorplan,                                    sign-off figures of the routed layout
+tree leaves of buf_4                                                 before the repair in run R22c; four
+                                                                     pending rows (``signoff/pending``)
+releases 1.1 to 1.3                    their four configurations     unchanged: the CI rehearsal R23 rebuilt
+                                                                     release 1.1's final DEF and netlist equal
+                                                                     to R21's from an empty build folder
+=====================================  ============================  ==========================================
+
+=====================================  ====================  ============================================
+Target                                 Limit                 Revision B (run R22c, routed, no repair)
+=====================================  ====================  ============================================
+die, core, macros, pins                release 1.3's         release 1.3's (``flow/xtc_b/outline.tcl``,
+                                                             generated from its final DEF)
+starting utilization                   56%                   55.93% function cells, 57.68% with spares
+setup, slow corner                     slack at least 0      -0.457 ns (the routed repair met +0.050 ns
+                                                             on the extraction but did not finish)
+hold, fast corner                      slack at least 0      +0.072 ns
+power (goal)                           at most 74.5 mW       77.832 mW (clock tree 9.853 mW)
+clock arrival, func (goals)            slow 1.648 to 1.848,  1.986, 1.265 and 0.851 ns
+                                       typ 1.034 to 1.234,
+                                       fast 0.679 to 0.879
+clock slew at registers, typical       at most 150 ps        142.7 ps
+spare groups: distance from a logic    about 100 um          99th percentile 105.7 um, worst 139.2 um
+cell to the nearest group
+detailed route                         no violation          0 after 14 passes (first route)
+equivalence, routed netlist            equal to the RTL      EQUIV PASS (CI rehearsal R23)
+CI time                                near 30 minutes       40.5 minutes (R23)
+=====================================  ====================  ============================================
+
+
+5.1 Open items of release 2.0
+-----------------------------
+
+- Revision B has no final database: the routed repair met +0.050 ns
+  of setup on the extraction, but its route of the changed nets stalled
+  at 143 to 183 violations on Metal5 over the macros (run record R22,
+  sections 4 and 6). No whole sign-off run of ``signoff/xtc_b.toml``,
+  no views, no drop-in comparison of the LEF or the Liberty windows, no
+  extra DRC rules and none of the own checks that read a final database
+  ran on revision B.
+- Goals missed, listed in ``signoff/pending`` with R22c's figures: power
+  77.832 mW (at most 74.5), clock arrival 1.986 ns slow and 1.265 ns
+  typical (at most 1.848 and 1.234). Attempts: leaves forced to buf_4
+  (R22a, R22b), leaves made buf_4 after the build (R22c), copies of the
+  clock gates (probes W, Y, Z), three power recoveries after the routed
+  repair, each taken back (run record R22, sections 3 and 4).
+- Spare groups: 99th percentile 105.7 um and worst 139.2 um from a logic
+  cell to its nearest group; the plan asks 100 um (design review R-2).
+  Spare logic is 2.44% of the logic cells.
+- CI takes 40.5 minutes (run R23), over the 30 minutes that the plan
+  aims at: revision B's detailed route takes 27 minutes on its five cores.
+- ``make signoff`` now builds revision B too; its routed repair does not
+  end in the time of a session, so the one-command sign-off of all five
+  configurations from a fresh clone was not run.
+

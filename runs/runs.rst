@@ -11,7 +11,7 @@ Runs of xtc
 
 The following table lists every run that decided something. Times are
 UTC, on 2026-12-25 for R1 to R4, on 2026-12-26 for R5 to R18 and on
-2026-12-27 for R19 to R21. Setup and hold are worst slacks in func mode at the slow
+2026-12-27 for R19 to R23. Setup and hold are worst slacks in func mode at the slow
 and fast corners, in ns. Overflow is in global-route tracks. DRC is the
 router's checker count. Area is the standard-cell area in um2.
 
@@ -39,6 +39,10 @@ R18   18:46  3dce22f   release sign-off     +0.196    0        +0.078   --      
 R19   00:52  08e67fb   spare base sign-off  +0.196    0        +0.079   --        0      1,118,200  r19_spare
 R20   01:26  08e67fb   ECO 2 sign-off       +0.195    0        +0.080   --        0      1,118,200  r20_eco2
 R21   02:40  0b9ae63   release sign-off     +0.195    0        +0.080   --        0      1,118,200  r21_release13
+R22a  05:59  3a417db   detailed route       -0.278    --       --       7         81     --         r22_revb
+R22b  06:13  767fea8   routed repair        -0.369    --       --       7         0      --         r22_revb
+R22c  07:11  e83f09b   routed, probe        -0.457    --       +0.072   4         0      --         r22_revb
+R23   07:31  31bceb0   CI rehearsal         --        --       --       --        0      --         r22_revb
 ====  =====  ========  ===================  ========  =======  =======  ========  =====  =========  ===================
 
 R2's slack has ideal clocks and estimated wires. R3's figures are from a
@@ -109,3 +113,16 @@ f5b09a4 with a plain empty ``build/`` (8 threads, 7 for the detailed
 route; 36 minutes, of them 7.5 for every stage to the GDS), the views and
 their check, and ``signoff run signoff/xtc.toml --release``. Every DEF
 equals R14's, and its figures R14's.
+
+R22a to R22c are revision B's layout runs (release 2.0). R22a's and
+R22b's WNS are the global route's and the routed extraction's before the
+repair; R22a's detailed route stopped at 81 violations. R22c's slack is
+sign-off's on its routed layout before the routed repair (``--only
+clocks,power,slack,goals``, a copy of ``signoff/xtc_b.toml`` naming
+``build/xtc_b/5_route.def``); its routed repair did not finish. R22b ran
+the flow that 767fea8 committed, R22c that of e83f09b up to the detailed
+route (the CI rehearsal R23 built the same stages again at 31bceb0,
+their DEFs equal), and its routed repair the later eco.tcl of the
+commits after f73e9ae. R23 ran ``.ci/run`` from a
+fresh clone of 31bceb0 with an empty build folder: exit 0 in 2,430 s.
+

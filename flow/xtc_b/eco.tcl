@@ -90,15 +90,15 @@ if {[worst_slack max] < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin
 }
 # Power recovery
-# In the first round only. Cells are sized down wherever the setup slack
-# stays at 0 or more on this round's extraction; the rounds after it mend
-# what the new routes of the resized cells cost. A recovery that ends
-# under its margin takes itself back whole, and with a margin above 0 it
-# always did: R22b, WNS 0.048 ns against 0.150; R22c, 2,499 cells sized
-# down to WNS 0.038 ns against 0.040, then to 0.012 against 0.020. With a
-# margin of 0 it sized 1,822 cells down and 208 up (area -0.3%) and kept
-# WNS at +0.004 ns (trials on R22c's routed database, run record R22).
-set recover_margin 0.0
+# In the first round only. Cells are sized down where setup slack is left
+# on this round's extraction; the rounds after it mend what the new routes
+# of the resized cells cost. A recovery that ends under its margin takes
+# itself back whole, and it ends a little under whatever margin it is
+# given: R22b, WNS 0.048 ns against 0.150; R22c, 2,499 cells sized down
+# to WNS 0.038 ns against 0.040, 0.012 against 0.020, -0.005 against 0.
+# With -0.010 ns it sized 1,822 cells down and 208 up (area -0.3%) and
+# ended at +0.004 ns (trial on R22c's routed database, run record R22).
+set recover_margin -0.010
 if {$round == 1} {
     repair_timing -recover_power 100 -setup_margin $recover_margin
     puts [format "eco: power recovery above %.3f ns of setup: setup %.3f ns, hold %.3f ns" \
@@ -107,10 +107,11 @@ if {$round == 1} {
 if {[worst_slack min] < 0.0} {
     repair_timing -hold -hold_margin 0.020
 }
-# Hold cells at their sinks (hold_sinks.tcl), as after the tree
-source $::env(FLOW_DIR)/lib/hold_sinks.tcl
-split_hold_cells $hold_split_span
-hold_cells_to_sinks
+# Hold cells stay where the clock and global-route stages put them, at
+# their sinks. Moved again here (release 1.1's routed repair), they took
+# 2,053 moves, 46 cells over 12 rows, and 3,250 nets to route again; the
+# route stalled at 143 violations on Metal5 over the macros after 40
+# minutes (run R22c). Only this round's new and resized cells are legalized.
 join_fences
 detailed_placement
 

@@ -27,6 +27,14 @@ at 162 MHz, with twelve SRAM macros.
   and its release sign-off (`--release`) gave SIGNOFF PASS in R21; all four databases rebuilt byte for byte there. The one-command `make signoff` of all four
   configurations from a fresh clone was not run (`doc/status.rst`,
   section 4.2).
+- Release 2.0 (revision B: release 1.3's function laid out afresh on release
+  1.3's die and pins, spare cells planned in, clock-tree power recovered) is
+  not signed off. `make revb` builds it to the detailed route with 0 router
+  violations (run R22c, commit e83f09b); its routed repair did not finish, so it
+  has no final database and no whole sign-off. Its goals miss on the routed
+  layout: 77.83 mW against at most 74.5, clock arrival 1.986 ns slow against at
+  most 1.848. `signoff/pending` lists four rows; `runs/r22_revb.rst`, section 6,
+  states what stops it.
 
 ## Targets and results
 
@@ -65,22 +73,51 @@ with each figure's source are in `doc/status.rst`, sections 2 and 4.
 
 ![Spare base with its 125 spare groups marked, run R19](doc/images/spare_base.png)
 
+### Revision B (release 2.0), open
+
+Run R22c (`runs/r22_revb.rst`): sign-off's `--only clocks,power,slack,goals`
+on the routed layout before the routed repair, layout inputs of commit e83f09b.
+
+| Target | Limit | Revision B | State |
+|---|---|---|---|
+| Die, core, macros, pins | release 1.3's | release 1.3's, from a table generated from its final DEF | met |
+| Starting utilization | 56% | 55.93% function cells; 57.68% with 2,584 spare cells | met |
+| Setup, slow corner | slack at least 0 | -0.457 ns (no routed repair) | open |
+| Hold, fast corner | slack at least 0 | +0.072 ns | met on the routed layout |
+| Power (goal) | at most 74.5 mW | 77.83 mW; clock tree 9.85 mW against 11.79 | open |
+| Clock arrival, func (goals) | within 0.1 ns of 1.748, 1.134, 0.779 ns | 1.986, 1.265, 0.851 ns | open at slow and typical |
+| Spare groups | every logic cell within about 100 um | 99th percentile 105.7 um, worst 139.2 um | open |
+| Equivalence of the routed netlist | equal to the RTL | EQUIV PASS (CI rehearsal R23) | met |
+| CI time | near 30 minutes | 40.5 minutes (R23) | stated |
+
+![Revision B's routed layout with its 136 spare groups marked, run R22c](doc/images/revb.png)
+
 ## Everyday commands
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test (`.ci/run` calls it): benches, every release's stages, records and equivalence checks |
-| `make signoff` | every stage of all four databases, then each sign-off configuration and its own checks |
+| `make test` | the CI test (`.ci/run` calls it, from an empty build folder): three lanes side by side, the benches, releases 1.1 to 1.3, and revision B through detailed routing |
+| `make signoff` | every stage of all five databases, then each sign-off configuration and its own checks |
 | `make final` | release 1.1's layout to `build/xtc/6_final.*` |
 | `make eco1` | release 1.2: ECO 1 on release 1.1's final database, to `build/xtc_eco1/` |
 | `make spare` | release 1.3's spare base on release 1.2's final database, to `build/xtc_spare/` |
 | `make eco2` | release 1.3's ECO 2 in metal only on the spare base, to `build/xtc_eco2/` |
+| `make revb` | release 2.0, revision B, laid out afresh, to `build/xtc_b/` |
 | `make bench` | sign-off's function checks on the RTL, then the own runs with assertions and broken copies |
 | `make eco1-bench` | the same on ECO 1's patched copy |
 | `make eco2-bench` | the same on ECO 2's twice-patched copy |
 | `make views` | release 1.1's hand-off views in `build/views` |
 
 `doc/commands.rst` lists the other targets, the build cache, the threads and the folders.
+
+## CI
+
+`.ci/run` runs `make test` from an empty build folder and never links the
+machine's build cache. Its rehearsal from a fresh clone of commit 31bceb0
+(run R23, `env -i`, empty HOME, 15 cores) took 2,430 s (40.5 minutes): the
+bench lane ended after about 24 minutes, the releases lane after about 30, and
+revision B's lane after 40.5, 27 minutes of it in its detailed route. The kit's extra DRC rules ran on
+cores 9 and 10 beside it.
 
 ## Tools
 
