@@ -321,7 +321,9 @@ ECO 2: masks changed                    (record)              Metal1 to Metal5, 
   about 1 to 2%.
 - ECO 2 changed eleven masks, Metal5 and TopMetal1 among them: nets that
   lost a pin were routed again whole (run record R20, section 7).
-- The kit's extra DRC rules and density were not run, as at every release.
+- The kit's extra DRC rules ran once on release 1.3's final GDS (run R24,
+  ``runs/extra_drc_r13.rst``): 0 markers of 862 rules, 2 h 40 min on two
+  cores. Density was not checked.
 
 5. Release 2.0: revision B
 ==========================

@@ -6,12 +6,14 @@
 The kit's extra DRC rules on release 1.3 (trial for revision B)
 ===============================================================
 
-Draft. This run is the trial of the tape-out check of revision B (plan
-of record section 15): the kit's extra DRC rules, which sign-off leaves
-out of a release of over 10,000 cells, run once on a whole final GDS.
-It ran on release 1.3's GDS, so that the run on revision B's is one
-command with a known time. The sign-off run had not finished when this
-draft was written; section 3 says what it had given by then.
+This run is the trial of the tape-out check of revision B (plan of
+record section 15): the kit's extra DRC rules, which sign-off leaves out
+of a release of over 10,000 cells, run once on a whole final GDS. It ran
+on release 1.3's GDS, so that the run on revision B's is one command
+with a known time. It ended at 07:56 UTC: sign-off's drc check passed,
+with 0 markers of the 862 rules, 272 of them the extra deck's. Revision B
+has no final GDS yet (run record R22, section 6), so the run on it has
+not been made.
 
 1. What ran
 ===========
@@ -58,9 +60,9 @@ database and GDS comparison    05:15:40       8.5 min     about 3 GB (sign-off)
 main deck, wells (1 thread)    05:24:14       477 s       1.5 GB
 main deck, front (2 threads)   05:32:18       748 s       3.4 GB
 main deck, back (2 threads)    05:44:54       924 s       1.6 GB
-extra deck (1 thread)          05:24:11       not ended   6.5 GB at 07:15, growing
-                                              at 07:19    (3.1 GB at 05:31, 5.1 GB at
-                                              (115 min)   06:00, 6.3 GB at 06:58)
+extra deck (1 thread)          05:24:11       9,099 s     6.4 GB at its end (3.1 GB
+                                              (152 min)   at 05:31, 5.1 GB at 06:00,
+                                                          6.3 GB at 06:58)
 =============================  =============  ==========  ==========================
 
 The largest summed sample was 10.4 GB (05:38: the extra job, the front
@@ -71,11 +73,12 @@ minutes times the patience, 12 hours here.
 =================
 
 Main deck: 0 markers, as in release 1.3's sign-off (wells 9 rules,
-front 41, back 540 declared). Extra deck: its job had not ended when this
-draft was written; its markers will be in
-``build/signoff/xtc_r13_extra/drc/extra.lyrdb`` and sign-off's verdict
-in ``build/signoff/xtc_r13_extra/report.json`` (the build folder is
-``/var/cache/xtc-build-drc``).
+front 41, back 540 declared). Extra deck: 0 markers of its 272 rules
+("Number of DRC errors for maximum rule set: 0"). Sign-off's drc check:
+pass in 9,620 s; its notes: the SRAMs are black boxes, not checked
+inside (the kit's), and density was not checked. The summary
+(``make extra-drc-summary EXTRA_DRC_OUT=... EXTRA_DRC_DB=build/xtc_eco2``)
+reads: 862 rules declared, 0 markers, 0 unclassified.
 
 An early look, not sign-off: the kit's extra deck was run directly in
 KLayout, with the switches of sign-off's extra job (flat, one thread,
@@ -105,12 +108,10 @@ window.
 4. Classification
 =================
 
-The table of known marks (``checks/extra_drc_known.tsv``) has no row
-yet, since no marker of the whole run is known. Once the extra job has
-ended, ``make extra-drc-summary EXTRA_DRC_OUT=build/signoff/xtc_r13_extra
-EXTRA_DRC_DB=build/xtc_eco2`` writes the table by rule and fails on each
-marker that no row classifies; each such marker gets a row with its class
-(layout, kit-cell, macro or deck) and reason, or is fixed in revision B.
+The table of known marks (``checks/extra_drc_known.tsv``) has no row:
+the whole run marked nothing, so nothing needed a class.
+``make extra-drc-summary`` writes the table by rule and fails on each
+marker that no row classifies.
 
 The summary was seen failing on a bad copy: ``make extra-drc-summary-bad``
 adds one marker of a rule that no row names (``Bad.x``) to a copy of a
@@ -128,9 +129,9 @@ added marker the summary passed (0 markers).
   ``build/xtc_b/6_final.gds`` with 2 cores and writes
   ``build/signoff/xtc_b_extra/`` (sign-off's folder),
   ``build/signoff/xtc_b_extra.log``, ``.time`` and ``.summary.rpt``.
-- Its time is at least release 1.3's: over 2 hours for the extra job.
-  The patience (4: 12 hours for the extra job) is to be set from this
-  run's time once it has ended.
+- Its time is about release 1.3's: 2 h 40 min for the drc check on 2
+  cores, 152 minutes of it in the extra deck. The patience of 4 (12 hours
+  for the extra job) leaves that room four times over.
 - Memory: up to 10.4 GB summed while a main job and the extra job run
   side by side; the extra job alone had grown to 6.5 GB after 111
   minutes.

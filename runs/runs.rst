@@ -43,6 +43,7 @@ R22a  05:59  3a417db   detailed route       -0.278    --       --       7       
 R22b  06:13  767fea8   routed repair        -0.369    --       --       7         0      --         r22_revb
 R22c  07:11  e83f09b   routed, probe        -0.457    --       +0.072   4         0      --         r22_revb
 R23   07:31  31bceb0   CI rehearsal         --        --       --       --        0      --         r22_revb
+R24   05:15  56ce493   extra DRC (1.3)      --        --       --       --        0      --         extra_drc_r13
 ====  =====  ========  ===================  ========  =======  =======  ========  =====  =========  ===================
 
 R2's slack has ideal clocks and estimated wires. R3's figures are from a
@@ -125,4 +126,7 @@ route (the CI rehearsal R23 built the same stages again at 31bceb0,
 their DEFs equal), and its routed repair the later eco.tcl of the
 commits after f73e9ae. R23 ran ``.ci/run`` from a
 fresh clone of 31bceb0 with an empty build folder: exit 0 in 2,430 s.
+R24 is sign-off's drc check with the kit's extra rules on release 1.3's
+final GDS (``signoff/xtc_r13_extra.toml``, ``--only drc``): pass, 0
+markers.
 

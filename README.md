@@ -62,7 +62,7 @@ with each figure's source are in `doc/status.rst`, sections 2 and 4.
 | Static IR drop | at most 3% per rail | 0.209% VSS, 0.139% VDD | met |
 | Via current of the power grid | the LEF's limit a cut | 0 over the per-cut reading; 22 stacks over by the area reading, as release 1.2 | met per cut |
 | Hold buffers | under 2% of cell area | 1.307%, spare delay cells set apart | met |
-| DRC, LVS | no marker, no mismatch | 0 markers, LVS clean | met; extra rules not run |
+| DRC, LVS | no marker, no mismatch | 0 markers, LVS clean; the kit's extra rules 0 markers (run R24) | met; density not checked |
 | Size | about 100,000 cells | 75,073 synthesized cells | below the estimate |
 | Power | (figure of merit) | 78.19 mW, typical corner | -- |
 | Spare base: cells added, cells moved | at most twice the plan's 2,359; 0 | 2,234 (sign-off's count, diodes aside); 0 | met |
