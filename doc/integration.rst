@@ -823,7 +823,7 @@ ECO2_PORTS_RUN=R20``).
 
 Revision B is the next full mask set: release 1.3's function laid out
 afresh (run record R22). It is not signed off, and no hand-off view of it
-exists yet: its routed repair did not finish (run record R22, section 6).
+exists yet: its routed repair does not close (run record R22, section 6).
 What follows is what the chip will see once it is, and the figures that
 its routed layout gave before the repair (run R22c).
 
@@ -833,8 +833,13 @@ its routed layout gave before the repair (run R22c).
 - Die, core, macro places and orientations, pin shapes and places are
   release 1.3's, read from a table that ``flow/lib/outline_table.py``
   generated from release 1.3's final DEF (``flow/xtc_b/outline.tcl``).
-  The LEF comparison (``make revb-lef-compare``: size, every pin's layer
-  and shape, pin order) is ready; it has not run on revision B.
+  The LEF abstract written from revision B's routed database (the routed
+  repair's first round, run R22c) equals release 1.3's in size, class,
+  every pin's direction, use, layer and shape, and pin order
+  (``make revb-lef-compare``: PASS, 0 failing differences; 84 notes on
+  the obstructions and antenna figures, which follow the routing). The
+  comparison fails on a copy with ``pix_in_data[0]`` moved one track,
+  and on the other faulty copies of ``make revb-lef-compare-bad``.
 - The function is release 1.3's: ECO 2's synthesis of the twice-patched
   RTL; the routed netlist is proved equal to that RTL (CI rehearsal R23).
 - The power grid is revision A's (``flow/xtc/pdn.tcl``).
@@ -873,3 +878,16 @@ onto the spare types, take the nearest free spares, move their pins from
 the tie nets by metal. The median distance from a logic cell to its
 nearest group is 51.6 um; the 99th percentile 105.7 um and the worst
 139.2 um (R22c).
+
+12.5 Port windows against release 1.3
+-------------------------------------
+
+The Liberty views of revision B were written from the same routed
+database (its setup not closed: -0.682 ns), one corner a session, and
+compared with release 1.3's (``make revb-lib-windows``). The clock's
+insertion delay in the views is 0.19 to 0.44 ns later at the slow
+corner, as section 12.2 says of sign-off's figure; every port window
+that counts from it moves with it. These are not hand-off figures.
+
+.. include:: integration_windows_b.rst
+

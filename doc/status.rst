@@ -337,7 +337,7 @@ core, macros and pins (plan of record, section 15): ``make revb``,
 Item                                   Configuration                 State
 =====================================  ============================  ==========================================
 revision B: release 1.3's function     ``signoff/xtc_b.toml``        not signed off: no final database (the
-on release 1.3's outline, 136 spare                                  routed repair's route did not converge);
+on release 1.3's outline, 136 spare                                  routed repair does not close);
 groups placed with the floorplan,                                    sign-off figures of the routed layout
 tree leaves of buf_4                                                 before the repair in run R22c; four
                                                                      pending rows (``signoff/pending``)
@@ -353,7 +353,8 @@ die, core, macros, pins                release 1.3's         release 1.3's (``fl
                                                              generated from its final DEF)
 starting utilization                   56%                   55.93% function cells, 57.68% with spares
 setup, slow corner                     slack at least 0      -0.457 ns (the routed repair met +0.050 ns
-                                                             on the extraction but did not finish)
+                                                             on the extraction; its new routes read
+                                                             -0.682 ns)
 hold, fast corner                      slack at least 0      +0.072 ns
 power (goal)                           at most 74.5 mW       77.832 mW (clock tree 9.853 mW)
 clock arrival, func (goals)            slow 1.648 to 1.848,  1.986, 1.265 and 0.851 ns
@@ -372,12 +373,11 @@ CI time                                near 30 minutes       40.5 minutes (R23)
 -----------------------------
 
 - Revision B has no final database: the routed repair met +0.050 ns
-  of setup on the extraction, but its route of the changed nets stalled
-  at 143 to 183 violations on Metal5 over the macros (run record R22,
-  sections 4 and 6). No whole sign-off run of ``signoff/xtc_b.toml``,
-  no views, no drop-in comparison of the LEF or the Liberty windows, no
-  extra DRC rules and none of the own checks that read a final database
-  ran on revision B.
+  of setup on the extraction, but the new routes of its changed nets read
+  -0.682 ns once extracted; they stall for passes on Metal5 over the
+  macros, then detour (run record R22, sections 4 and 6). No whole
+  sign-off run of ``signoff/xtc_b.toml``, no extra DRC rules and none of
+  the own checks that read a final database ran on revision B.
 - Goals missed, listed in ``signoff/pending`` with R22c's figures: power
   77.832 mW (at most 74.5), clock arrival 1.986 ns slow and 1.265 ns
   typical (at most 1.848 and 1.234). Attempts: leaves forced to buf_4

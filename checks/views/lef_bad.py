@@ -68,7 +68,8 @@ print(f"moved_pin.lef: {args.pin} on {shape.group(1)} moved by {dx:g} {dy:g} um 
 
 # No pins, truncated
 write("no_pins.lef", re.sub(r"^  PIN (\S+)\n.*?^  END \1\n", "", text, flags=re.S | re.M))
-write("truncated.lef", text[:len(text) // 2])
+# cut at a line's end, so that the copy ends between whole statements
+write("truncated.lef", text[:text.rfind("\n", 0, len(text) // 2) + 1])
 
 # Obstructions
 obs = re.search(r"^  OBS\n", text, re.M)

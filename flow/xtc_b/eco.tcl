@@ -112,6 +112,8 @@ if {[worst_slack min] < 0.0} {
 # 2,053 moves, 46 cells over 12 rows, and 3,250 nets to route again; the
 # route stalled at 143 violations on Metal5 over the macros after 40
 # minutes (run R22c). Only this round's new and resized cells are legalized.
+# hold_sinks.tcl defines the hold-cell check at the end of the round.
+source $::env(FLOW_DIR)/lib/hold_sinks.tcl
 join_fences
 detailed_placement
 

@@ -30,8 +30,9 @@ at 162 MHz, with twelve SRAM macros.
 - Release 2.0 (revision B: release 1.3's function laid out afresh on release
   1.3's die and pins, spare cells planned in, clock-tree power recovered) is
   not signed off. `make revb` builds it to the detailed route with 0 router
-  violations (run R22c, commit e83f09b); its routed repair did not finish, so it
-  has no final database and no whole sign-off. Its goals miss on the routed
+  violations (run R22c, commit e83f09b); its routed repair does not close (the
+  new routes of the changed nets detour over the macros: -0.682 ns), so it has
+  no final database and no whole sign-off. Its goals miss on the routed
   layout: 77.83 mW against at most 74.5, clock arrival 1.986 ns slow against at
   most 1.848. `signoff/pending` lists four rows; `runs/r22_revb.rst`, section 6,
   states what stops it.
