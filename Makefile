@@ -85,6 +85,12 @@ include flow/eco2.mk
 include eco/eco2_bench.mk
 include checks/release13_checks.mk
 include flow/revb.mk
+# Revision B's routed repair runs up to five rounds (release 1.1 and the
+# ECOs: three). In run R25 its rounds read -0.682, -0.170, -0.016 and then
+# +0.052 ns of setup after their routes, extracted; the fifth put a buffer
+# before the one memory pin over its slew limit. The setting stays out of
+# flow/revb.mk, which is an input of revision B's floorplan and placement.
+revb revb-eco: export ECO_ROUNDS = 5
 include checks/revb_checks.mk
 include checks/dropin_checks.mk
 include flow/power.mk

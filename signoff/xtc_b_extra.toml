@@ -21,6 +21,6 @@ patience = 4
 
 # Built files: revision B (make revb)
 [files]
-synth = "build/xtc_b/synth.v"
+synth = "build/xtc_eco2/synth.v"
 def   = "build/xtc_b/6_final.def"
 gds   = "build/xtc_b/6_final.gds"

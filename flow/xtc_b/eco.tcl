@@ -40,6 +40,7 @@ foreach corner $corners {
     read_spef -corner $corner [file rootname $spef]_$corner.spef
 }
 write_timing_report $reports/5_2_eco_before_$round.rpt "ECO round $round, before the repair, extracted"
+set timing_met_at_start [expr {[worst_slack max] >= 0.0 && [worst_slack min] >= 0.0}]
 
 # Cells before the repair
 set block [ord::get_db_block]
@@ -86,6 +87,52 @@ remove_fillers
 global_route -start_incremental
 restore_port_buffers $port_buffer
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+
+# Slew at load pins of long routes
+# repair_design sizes drivers; a routed net whose far load still breaks
+# its slew limit is left as it is (RSZ-9430). In run R25 the routed
+# repair's first round sized a buf_16 before two coefficient memories'
+# A_REN pins down to buf_1, the new route went round (1,056 um before,
+# 2,122 um after), and A_REN of u_mac.u_coef2 read 1.39 ns against the
+# memory's 0.595 ns after the round that met timing. Once a round starts
+# with setup and hold met, each load pin over its limit gets a buffer of
+# its own beside it, so that the long route ends at a cell's input (limit
+# 2.5 ns) and the memory pin sees a short one. Earlier rounds leave it to
+# the timing repair, whose changes move these nets again.
+proc slew_violating_loads {} {
+    # Input pins over their slew limit, from the timer's violator list
+    with_output_to_variable text {
+        report_check_types -max_slew -violators
+    }
+    set loads {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin ne "" && [get_property $pin direction] eq "input"} {
+            lappend loads $name
+        }
+    }
+    return [lsort -unique $loads]
+}
+proc buffer_slew_loads {cell} {
+    set block [ord::get_db_block]
+    foreach name [slew_violating_loads] {
+        set split [string last "/" $name]
+        set inst  [$block findInst [string range $name 0 [expr {$split - 1}]]]
+        set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
+        lassign [$iterm getAvgXY] ok x y
+        set dbu [$block getDbUnitsPerMicron]
+        insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name slew_load -net_name slew_load
+        puts "eco: a $cell buffer drives $name alone"
+    }
+}
+if {$timing_met_at_start} {
+    buffer_slew_loads sg13g2_buf_4
+}
 if {[worst_slack max] < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin
 }
@@ -164,9 +211,14 @@ write_def $results/5_2_eco.def
 read_routed_parasitics $results/5_2_eco.spef
 write_timing_report $reports/5_2_eco_after_$round.rpt "ECO round $round, after the repair, extracted"
 check_hold_cells $hold_cap_limit $hold_slew_limit $reports/5_2_eco_hold_cells_$round.rpt
+# A round meets its aim when setup and hold are met and no pin breaks its
+# slew or capacitance limit on the extraction.
 set setup_slack [worst_slack max]
 set hold_slack  [worst_slack min]
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses  [sta::max_capacitance_violation_count]
+set met [expr {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $slew_misses == 0 && $cap_misses == 0}]
 set handle [open $results/5_2_eco.status w]
-puts $handle [format "round %d setup %.3f hold %.3f %s" $round $setup_slack $hold_slack \
-    [expr {$setup_slack >= 0.0 && $hold_slack >= 0.0 ? "met" : "failing"}]]
+puts $handle [format "round %d setup %.3f hold %.3f slew misses %d capacitance misses %d %s" \
+    $round $setup_slack $hold_slack $slew_misses $cap_misses [expr {$met ? "met" : "failing"}]]
 close $handle
