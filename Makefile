@@ -161,7 +161,7 @@ signoff: final eco1 spare eco2 revb
 	$(MAKE) --no-print-directory spare-check-targets-bad spare-scan-flush-bad SPARE_BAD_DB=$(ECO2_BUILD)/6_final.odb \
 	    SPARE_BAD_NETLIST=$(ECO2_BUILD)/checks/netlists/6_final.v SPARE_BAD_CHAINS=$(ECO2_REPORTS)/6_1_eco2_scan.rpt \
 	    SPARE_BAD_SYNTH=$(ECO2_BUILD)/synth.v SPARE_BAD_WORK=$(ECO2_BUILD)/checks/spare_bad
-	$(PIN) $(SIGNOFF) run $(REVB_SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN)_b
+	$(PIN) $(SIGNOFF) run $(REVB_SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN)_revb
 	$(MAKE) --no-print-directory revb-checks revb-check-via-em revb-spare-record
 	$(MAKE) --no-print-directory spare-check-targets-bad spare-scan-flush-bad SPARE_BAD_DB=$(REVB_BUILD)/6_final.odb \
 	    SPARE_BAD_NETLIST=$(REVB_BUILD)/checks/netlists/6_final.v SPARE_BAD_CHAINS=$(REVB_REPORTS)/3_place_scan.rpt \

@@ -90,15 +90,17 @@ repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 
 # Slew at load pins of long routes
 # repair_design sizes drivers; a routed net whose far load still breaks
-# its slew limit is left as it is (RSZ-9430). In run R25 the routed
-# repair's first round sized a buf_16 before two coefficient memories'
-# A_REN pins down to buf_1, the new route went round (1,056 um before,
-# 2,122 um after), and A_REN of u_mac.u_coef2 read 1.39 ns against the
-# memory's 0.595 ns after the round that met timing. Once a round starts
+# its slew limit is left as it is (RSZ-9430). In run R25 the first
+# round's incremental global route moved the net of two coefficient
+# memories' A_REN pins round the macros (1,056 um before, 2,122 um
+# after), and A_REN of u_mac.u_coef2 read 1.39 ns against the memory's
+# 0.595 ns after the round that met timing. Once a round starts
 # with setup and hold met, each load pin over its limit gets a buffer of
 # its own beside it, so that the long route ends at a cell's input (limit
 # 2.5 ns) and the memory pin sees a short one. Earlier rounds leave it to
-# the timing repair, whose changes move these nets again.
+# the timing repair, whose changes move these nets again. The round's
+# verdict counts the misses from the timer itself, so a pin that this
+# list fails to read leaves the round failing.
 proc slew_violating_loads {} {
     # Input pins over their slew limit, from the timer's violator list
     with_output_to_variable text {
