@@ -54,7 +54,8 @@ Command                             What it does
                                     bad``, ``spare-hold-share-bad``. ECO 2 (``signoff/xtc_eco2.toml``): ``eco2-checks``,
                                     ``eco2-equiv-layout``, ``eco2-check-via-em``, ``eco2-record``, ``eco2-record-bad``,
                                     ``eco2-gds-xor``, ``eco2-gds-xor-bad``, and the spare rule's bad copies on ECO 2.
-                                    Revision B (``signoff/xtc_b.toml``): ``revb-checks``, ``revb-check-via-em``, ``revb-
+                                    Revision B (``signoff/xtc_b.toml``, run into ``build/signoff/xtc_revb``):
+                                    ``revb-checks``, ``revb-check-via-em``, ``revb-
                                     spare-record``, the spare rule's bad copies on revision B, release 1.3's and
                                     revision B's views and the view check, and the drop-in comparisons ``revb-lef-
                                     compare``, ``revb-lef-compare-bad``, ``revb-lib-windows``, ``revb-lib-windows-bad``
@@ -234,10 +235,10 @@ Command                             What it does
 ``make power-split-bad``            the power split on four bad copies of the sign-off folder (a column cut, an
                                     instance renamed, a total raised, no table), each of which it must fail
 ``make revb``                       revision B (release 2.0): floorplan with release 1.3's outline and the spare groups,
-                                    placement, clock tree, routing, routed repair with power recovery and GDS, in
-                                    ``build/xtc_b`` (flow/revb.mk, block files in flow/xtc_b); ``revb-floorplan``,
-                                    ``revb-place``, ``revb-cts``, ``revb-grt``, ``revb-route`` and ``revb-eco`` stop at
-                                    a stage
+                                    placement, clock tree, routing, routed repair with power recovery (up to five
+                                    rounds, ``ECO_ROUNDS`` set in the top Makefile) and GDS, in ``build/xtc_b``
+                                    (flow/revb.mk, block files in flow/xtc_b); ``revb-floorplan``, ``revb-place``,
+                                    ``revb-cts``, ``revb-grt``, ``revb-route`` and ``revb-eco`` stop at a stage
 ``make revb-outline``               writes flow/xtc_b/outline.tcl (generated) from release 1.3's final DEF: die, core,
                                     macros with halos, pins
 ``make revb-usage``                 writes flow/xtc_b/route_usage.tsv (generated) from release 1.2's routes, the spare

@@ -693,9 +693,10 @@ M-4     FRAME (H = 8), CTRL with diffuse 0 while    medium    a frame without a 
 The design review of the plan of record's section 15 (revision B:
 release 1.3's function laid out afresh, spares planned in, power
 recovered) gives five failing cases, R-1 to R-5. The following table
-lists them and what followed. Each is covered by a run: run record R22
-(revision B's layout and its trials), the sign-off of
-``signoff/xtc_b.toml`` and the CI rehearsal.
+lists them and what followed. Each is covered by a run: run records R22
+(revision B's layout and its trials) and R25 (its routed repair, final
+database and whole sign-off of ``signoff/xtc_b.toml``), and the CI
+rehearsal.
 
 ======  ==========================================  ========  ======================================  ==============================  =======
 Tag     Failing case                                Severity  Fix                                     Covered by                      State
@@ -703,10 +704,10 @@ Tag     Failing case                                Severity  Fix               
 R-1     A smaller tree moves the insertion delay    high      sign-off's mean clock arrival in func   the goals on the func arrival   open
         that the chip's tree is balanced to:                  within 0.1 ns of release 1.3's at each  at each corner in
         smaller buffers add about 0.3 ns at the               corner (goals); a root chain puts back  ``signoff/xtc_b.toml``; run
-        fast corner, fewer stages remove about                latency that the tree loses; the        R22 section 5; views compared
+        fast corner, fewer stages remove about                latency that the tree loses; the        R25 section 4; views compared
         0.65 ns at the slow corner                            views' port windows compared with       (``make revb-lib-windows``)
                                                               release 1.3's
-R-2     A 150 um grid leaves the centre of a        medium    a grid of at most 140 um and a row of   R22: spare record (worst and    open   
+R-2     A 150 um grid leaves the centre of a        medium    a grid of at most 140 um and a row of   R25: spare record (worst and    open   
         square 106 um from its four groups, and               groups along the outer edge of each     99th-percentile distance,
         LB0's capture flops 110 to 134 um from                macro's pin-side keep-out               ``make revb-spare-record``)
         any group
@@ -721,14 +722,15 @@ R-5     CI with a fifth layout reaches 35 to 40     medium    revision B's flow 
                                                               own; the README states the time
 ======  ==========================================  ========  ======================================  ==============================  =======
 
-R-1 stays open: sign-off read 1.986 ns slow, 1.265 ns typical and 0.851
-ns fast on R22c's routed layout (run record R22, section 5), over the
-bound at the slow and typical corners; the tree was later than release
-1.3's, so no root chain was put in. R-2 stays open: 99th percentile
-105.7 um, worst 139.2 um (run record R22, section 2). R-3's goal is
-derived and set (floorplan and clocking document, section 9); the
-figure, 77.832 mW, misses it and stands in ``signoff/pending``. R-4: the
-groups' clock buffer is buf_4, the type of 793 of the tree's 794 leaves.
-R-5: revision B's lane runs beside the chain on cores of its own; the
-CI rehearsal R23 took 40.5 minutes, which the README states.
+R-1 stays open: the whole sign-off of revision B's final database read
+2.004 ns slow, 1.277 ns typical and 0.859 ns fast (run record R25,
+section 4), over the bound at the slow and typical corners; the tree was
+later than release 1.3's, so no root chain was put in. R-2 stays open:
+99th percentile 105.7 um, worst 139.2 um on the final DEF (run record
+R25, section 5). R-3's goal is derived and set (floorplan and clocking
+document, section 9); the figure, 77.910 mW, misses it and stands in
+``signoff/pending``. R-4: the groups' clock buffer is buf_4, the type of
+793 of the tree's 794 leaves. R-5: revision B's lane runs beside the
+chain on cores of its own; the CI rehearsal R23 took 40.5 minutes, which
+the README states.
 

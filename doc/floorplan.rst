@@ -731,35 +731,41 @@ the new wires load as release 1.3's.
 9.3 Revision B against its aims
 -------------------------------
 
-Revision B's only sign-off figures are those of run R22c's routed layout
-before its routed repair (``signoff run --only clocks,power,slack,goals``
-on a copy of ``signoff/xtc_b.toml`` that names ``build/xtc_b/5_route.def``;
-run record R22, section 5), split with ``flow/lib/power_split.py``. No
-final database of revision B exists (run record R22, section 6).
+The figures of revision B's final database come from its whole sign-off
+(run R25b, run record R25, section 4), split with
+``flow/lib/power_split.py`` (``make power-split POWER_RUN=R25
+POWER_SIGNOFF=build/signoff/xtc_revb POWER_DEF=build/xtc_b/6_final.def``,
+which generates ``doc/power_r25.rst``). The R22c column is the routed
+layout before the routed repair (run record R22, section 5).
 
-=========================================  =====  =====  ==============
-Figure (typical corner, mW)                R20    Aim    R22c (routed)
-=========================================  =====  =====  ==============
-power_mw                                   78.19  74.22  77.83
-clock_power_mw                             11.79  8.22   9.85
-tree leaves                                6.27   4.54   4.50
-tree trunk and chain stages                5.24   3.40   5.08
-clock gates                                0.28   0.28   0.28
-buffers outside the tree                   6.24   5.84   6.68
-other logic, inverters, hold, spare cells  14.01  14.01  14.85
-flops and macros                           46.15  46.15  46.45
-=========================================  =====  =====  ==============
+=========================================  =====  =====  ==============  =============
+Figure (typical corner, mW)                R20    Aim    R22c (routed)   R25 (final)
+=========================================  =====  =====  ==============  =============
+power_mw                                   78.19  74.22  77.83           77.91
+clock_power_mw                             11.79  8.22   9.85            9.91
+tree leaves                                6.27   4.54   4.50            4.51
+tree trunk and chain stages                5.24   3.40   5.08            5.12
+clock gates                                0.28   0.28   0.28            0.28
+buffers outside the tree                   6.24   5.84   6.68            6.72
+other logic, inverters, hold, spare cells  14.01  14.01  14.85           14.84
+flops and macros                           46.15  46.15  46.45           46.43
+=========================================  =====  =====  ==============  =============
 
 - The leaves met their aim: 793 buf_4 leaves, 560 of them the builder's
-  buf_8 and buf_16 made buf_4 in place, drew 4.50 mW against 4.54.
+  buf_8 and buf_16 made buf_4 in place, drew 4.51 mW against 4.54.
 - The trunk missed it: the builder kept 167 buf_16 and 72 buf_8 in the
-  trunk (5.08 mW with the chain stages against 3.40). A tree of buf_4
+  trunk (5.12 mW with the chain stages against 3.40). A tree of buf_4
   and buf_8 alone was 0.3 ns later (probe B of run record R22: latency
   2.23 to 2.34 ns against 1.91 to 1.99 with buf_16 in the trunk), and the
-  tree is already 0.14 ns over its arrival bound.
+  tree is already 0.16 ns over its arrival bound at the slow corner.
 - The root chain was not needed: the tree is later than release 1.3's,
   not earlier, so no latency was put back.
-- Buffers and logic drew 1.28 mW more than release 1.3's: the global
+- Buffers and logic drew 1.31 mW more than release 1.3's: the global
   route's repair of the window's read trees resized 8,149 cells (5,722
-  up) and the recovery after the routed repair took itself back each
-  time (run record R22, section 4).
+  up), the routed repair's timing repairs sized 318 more (312 up) over
+  its five rounds, and the power recovery after the routed repair took
+  itself back each time (run records R22, section 4, and R25, section 1).
+
+The split of run R25 follows.
+
+.. include:: power_r25.rst

@@ -822,10 +822,12 @@ ECO2_PORTS_RUN=R20``).
 ==========================================
 
 Revision B is the next full mask set: release 1.3's function laid out
-afresh (run record R22). It is not signed off, and no hand-off view of it
-exists yet: its routed repair does not close (run record R22, section 6).
-What follows is what the chip will see once it is, and the figures that
-its routed layout gave before the repair (run R22c).
+afresh (run records R22 and R25). Its final database passes every check
+of the specification's limits at sign-off (run R25, SIGNOFF OPEN), but
+three goals miss: power and the clock arrival at the slow and typical
+corners. Release 2.0 is therefore not released. The hand-off views below
+are written from its final database (``make revb-views``, in
+``build/views_b``); they are for planning, not for tape-out.
 
 12.1 What stays
 ---------------
@@ -833,35 +835,37 @@ its routed layout gave before the repair (run R22c).
 - Die, core, macro places and orientations, pin shapes and places are
   release 1.3's, read from a table that ``flow/lib/outline_table.py``
   generated from release 1.3's final DEF (``flow/xtc_b/outline.tcl``).
-  The LEF abstract written from revision B's routed database (the routed
-  repair's first round, run R22c) equals release 1.3's in size, class,
-  every pin's direction, use, layer and shape, and pin order
+  The LEF abstract of revision B's final database equals release 1.3's in
+  size, class, every pin's direction, use, layer and shape, and pin order
   (``make revb-lef-compare``: PASS, 0 failing differences; 84 notes on
   the obstructions and antenna figures, which follow the routing). The
   comparison fails on a copy with ``pix_in_data[0]`` moved one track,
   and on the other faulty copies of ``make revb-lef-compare-bad``.
 - The function is release 1.3's: ECO 2's synthesis of the twice-patched
-  RTL; the routed netlist is proved equal to that RTL (CI rehearsal R23).
-- The power grid is revision A's (``flow/xtc/pdn.tcl``).
+  RTL. The final netlist is proved equal to that RTL (own check, EQUIV
+  PASS) and sign-off's equiv check passes.
+- The power grid is revision A's (``flow/xtc/pdn.tcl``). Sign-off's static
+  IR drop is 0.194% (2.33 mV).
 
 12.2 Insertion delay
 --------------------
 
 The chip's tree is balanced to release 1.3's insertion delay (section
-4). Revision B's routed layout read a mean register arrival in func of
-1.986 ns slow, 1.265 ns typical and 0.851 ns fast (R22c), 0.234, 0.128
-and 0.070 ns later than release 1.3's 1.752, 1.137 and 0.781 ns. At the
-slow and typical corners that is over the 0.1 ns that the chip's tree
-allows; revision B must come within it before it is released (design
-review R-1).
+4). Revision B's final database reads a mean register arrival in func of
+2.004 ns slow, 1.277 ns typical and 0.859 ns fast (sign-off, R25), 0.252,
+0.140 and 0.078 ns later than release 1.3's 1.752, 1.137 and 0.781 ns. At
+the slow and typical corners that is over the 0.1 ns that the chip's tree
+allows (design review R-1). A chip that took revision B as it stands
+would need its tree to start the block's clock about 0.25 ns earlier at
+the slow corner than for release 1.3.
 
 12.3 Power
 ----------
 
-Sign-off's power on the bench workload at the typical corner read
-77.832 mW on the routed layout (R22c), against release 1.3's 78.191 mW;
-the clock tree drew 9.853 mW of it against 11.791 mW. The slow and fast
-corners' power was not run.
+Sign-off's power on the bench workload at the typical corner reads
+77.910 mW (R25), against release 1.3's 78.191 mW; the clock tree draws
+9.910 mW of it against 11.791 mW. Sign-off's power check runs at the
+typical corner only; the slow and fast corners' power was not run.
 
 12.4 Spare cells
 ----------------
@@ -873,21 +877,19 @@ and a scan flop with asynchronous reset), 2,584 cells with their tie
 cells. Every input is tied to a tie cell of its own group a few microns
 away, so a metal ECO starts from the lower masks; the spare flops' clock,
 reset, scan enable and scan input are tied, and they stay out of the
-scan chains. A later fix follows ECO 2's flow (section 11.3): synthesize
-onto the spare types, take the nearest free spares, move their pins from
-the tie nets by metal. The median distance from a logic cell to its
-nearest group is 51.6 um; the 99th percentile 105.7 um and the worst
-139.2 um (R22c).
+scan chains (own scan flush on the final netlist: PASS). A later fix
+follows ECO 2's flow (section 11.3): synthesize onto the spare types,
+take the nearest free spares, move their pins from the tie nets by metal.
+The median distance from a logic cell to its nearest group is 51.6 um;
+the 99th percentile 105.7 um and the worst 139.2 um (final DEF, R25).
 
 12.5 Port windows against release 1.3
 -------------------------------------
 
-The Liberty views of revision B were written from the same routed
-database (its setup not closed: -0.682 ns), one corner a session, and
-compared with release 1.3's (``make revb-lib-windows``). The clock's
-insertion delay in the views is 0.19 to 0.44 ns later at the slow
-corner, as section 12.2 says of sign-off's figure; every port window
-that counts from it moves with it. These are not hand-off figures.
+The Liberty views of revision B were written from its final database,
+one corner a session, and compared with release 1.3's (``make
+revb-lib-windows``). The clock's insertion delay in the views is 0.19 to
+0.45 ns later at the slow corner, as section 12.2 says of sign-off's
+figure; every port window that counts from it moves with it.
 
 .. include:: integration_windows_b.rst
-

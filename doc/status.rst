@@ -330,41 +330,45 @@ ECO 2: masks changed                    (record)              Metal1 to Metal5, 
 
 Revision B lays out release 1.3's function afresh on release 1.3's die,
 core, macros and pins (plan of record, section 15): ``make revb``,
-``build/xtc_b``, ``signoff/xtc_b.toml``. Its run record is R22
-(``runs/r22_revb.rst``); the CI rehearsal of its lane is run R23.
+``build/xtc_b``, ``signoff/xtc_b.toml``. Its run records are R22
+(``runs/r22_revb.rst``: floorplan, spares, tree, route) and R25
+(``runs/r25_revb_closure.rst``: routed repair, final database, sign-off,
+own checks, extra DRC); the CI rehearsal of its lane is run R23.
 
 =====================================  ============================  ==========================================
 Item                                   Configuration                 State
 =====================================  ============================  ==========================================
-revision B: release 1.3's function     ``signoff/xtc_b.toml``        not signed off: no final database (the
-on release 1.3's outline, 136 spare                                  routed repair does not close);
-groups placed with the floorplan,                                    sign-off figures of the routed layout
-tree leaves of buf_4                                                 before the repair in run R22c; four
-                                                                     pending rows (``signoff/pending``)
+revision B: release 1.3's function     ``signoff/xtc_b.toml``        SIGNOFF OPEN (run R25, commit 560d06d):
+on release 1.3's outline, 136 spare                                  every check of the specification's limits
+groups placed with the floorplan,                                    passes; three goals miss and stand in
+tree leaves of buf_4                                                 ``signoff/pending`` (power, clock arrival
+                                                                     at the slow and typical corners)
 releases 1.1 to 1.3                    their four configurations     unchanged: the CI rehearsal R23 rebuilt
                                                                      release 1.1's final DEF and netlist equal
                                                                      to R21's from an empty build folder
 =====================================  ============================  ==========================================
 
 =====================================  ====================  ============================================
-Target                                 Limit                 Revision B (run R22c, routed, no repair)
+Target                                 Limit                 Revision B (run R25, final database)
 =====================================  ====================  ============================================
 die, core, macros, pins                release 1.3's         release 1.3's (``flow/xtc_b/outline.tcl``,
-                                                             generated from its final DEF)
+                                                             generated from its final DEF); LEF equal in
+                                                             size and every pin (own comparison)
 starting utilization                   56%                   55.93% function cells, 57.68% with spares
-setup, slow corner                     slack at least 0      -0.457 ns (the routed repair met +0.050 ns
-                                                             on the extraction; its new routes read
-                                                             -0.682 ns)
-hold, fast corner                      slack at least 0      +0.072 ns
-power (goal)                           at most 74.5 mW       77.832 mW (clock tree 9.853 mW)
-clock arrival, func (goals)            slow 1.648 to 1.848,  1.986, 1.265 and 0.851 ns
+setup, slow corner                     slack at least 0      +0.130 ns (func mode)
+hold, fast corner                      slack at least 0      +0.065 ns
+slew, capacitance, fanout              the libraries'        28 of 28 items pass
+DRC, LVS, antennas, IR drop            as release 1.3        pass; IR drop 0.194% (2.33 mV)
+hold-buffer share                      under 2%              1.475% (own check)
+power (goal)                           at most 74.5 mW       77.910 mW (clock tree 9.910 mW)
+clock arrival, func (goals)            slow 1.648 to 1.848,  2.004, 1.277 and 0.859 ns
                                        typ 1.034 to 1.234,
                                        fast 0.679 to 0.879
-clock slew at registers, typical       at most 150 ps        142.7 ps
+clock slew at registers, typical       at most 150 ps        148.0 ps
 spare groups: distance from a logic    about 100 um          99th percentile 105.7 um, worst 139.2 um
 cell to the nearest group
-detailed route                         no violation          0 after 14 passes (first route)
-equivalence, routed netlist            equal to the RTL      EQUIV PASS (CI rehearsal R23)
+equivalence, final netlist             equal to the RTL      EQUIV PASS (own check) and sign-off's equiv
+kit's extra DRC rules                  no marker             see run record R25, section 6
 CI time                                near 30 minutes       40.5 minutes (R23)
 =====================================  ====================  ============================================
 
@@ -372,24 +376,27 @@ CI time                                near 30 minutes       40.5 minutes (R23)
 5.1 Open items of release 2.0
 -----------------------------
 
-- Revision B has no final database: the routed repair met +0.050 ns
-  of setup on the extraction, but the new routes of its changed nets read
-  -0.682 ns once extracted; they stall for passes on Metal5 over the
-  macros, then detour (run record R22, sections 4 and 6). No whole
-  sign-off run of ``signoff/xtc_b.toml``, no extra DRC rules and none of
-  the own checks that read a final database ran on revision B.
-- Goals missed, listed in ``signoff/pending`` with R22c's figures: power
-  77.832 mW (at most 74.5), clock arrival 1.986 ns slow and 1.265 ns
-  typical (at most 1.848 and 1.234). Attempts: leaves forced to buf_4
-  (R22a, R22b), leaves made buf_4 after the build (R22c), copies of the
-  clock gates (probes W, Y, Z), three power recoveries after the routed
-  repair, each taken back (run record R22, sections 3 and 4).
+- Goals missed, listed in ``signoff/pending`` with R25's figures: power
+  77.910 mW (at most 74.5), clock arrival 2.004 ns slow and 1.277 ns
+  typical (at most 1.848 and 1.234). Attempts: leaves forced to buf_4 at
+  the builder (R22a, R22b: trees 0.1 to 0.4 ns later), leaves made buf_4
+  after the build (R22c: the tree 1.9 mW less), a trunk of buf_4 and
+  buf_8 (probe B: 0.3 ns later), copies of the clock gates (probes W, Y,
+  Z: met the arrival at the tree stage for about 2 mW), five power
+  recoveries after the routed repair, each taken back (run records R22,
+  sections 3 and 4, and R25, section 7).
+- With goals open, ``signoff run signoff/xtc_b.toml --release`` cannot
+  pass, so release 2.0 is not signed off.
 - Spare groups: 99th percentile 105.7 um and worst 139.2 um from a logic
   cell to its nearest group; the plan asks 100 um (design review R-2).
   Spare logic is 2.44% of the logic cells.
 - CI takes 40.5 minutes (run R23), over the 30 minutes that the plan
   aims at: revision B's detailed route takes 27 minutes on its five cores.
-- ``make signoff`` now builds revision B too; its routed repair does not
-  end in the time of a session, so the one-command sign-off of all five
-  configurations from a fresh clone was not run.
+- The one-command ``make signoff`` of all five configurations from a
+  fresh clone was not run in this session: revision B's stages take
+  about 1 hour 45 minutes (R23's lane to the detailed route, 40.5
+  minutes; R25's routed repair and final stage, 65 minutes), and five
+  whole sign-offs one after another about 4 hours more.
+  Revision B's final database was rebuilt by ``make revb`` from its
+  routed database (run record R25, section 3).
 

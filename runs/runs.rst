@@ -11,7 +11,7 @@ Runs of xtc
 
 The following table lists every run that decided something. Times are
 UTC, on 2026-12-25 for R1 to R4, on 2026-12-26 for R5 to R18 and on
-2026-12-27 for R19 to R23. Setup and hold are worst slacks in func mode at the slow
+2026-12-27 for R19 to R25. Setup and hold are worst slacks in func mode at the slow
 and fast corners, in ns. Overflow is in global-route tracks. DRC is the
 router's checker count. Area is the standard-cell area in um2.
 
@@ -44,6 +44,9 @@ R22b  06:13  767fea8   routed repair        -0.369    --       --       7       
 R22c  07:11  e83f09b   routed, probe        -0.457    --       +0.072   4         0      --         r22_revb
 R23   07:31  31bceb0   CI rehearsal         --        --       --       --        0      --         r22_revb
 R24   05:15  56ce493   extra DRC (1.3)      --        --       --       --        0      --         extra_drc_r13
+R25a  11:08  6688cfa   routed repair, hand  +0.052    0        +0.041   --        0      --         r25_revb_closure
+R25b  13:42  560d06d   whole sign-off (B)   +0.130    0        +0.065   --        0      1,122,049  r25_revb_closure
+R25c  12:14  6973905   extra DRC (B)        --        --       --       --        R25C   --         r25_revb_closure
 ====  =====  ========  ===================  ========  =======  =======  ========  =====  =========  ===================
 
 R2's slack has ideal clocks and estimated wires. R3's figures are from a
@@ -129,4 +132,15 @@ fresh clone of 31bceb0 with an empty build folder: exit 0 in 2,430 s.
 R24 is sign-off's drc check with the kit's extra rules on release 1.3's
 final GDS (``signoff/xtc_r13_extra.toml``, ``--only drc``): pass, 0
 markers.
+
+R25a to R25c are revision B's routed repair and sign-off (release 2.0).
+R25a is rounds 2 to 5 of the routed repair by hand, from the first
+round's database (rounds 2 to 4 with the script of 6688cfa, round 5 with
+that of 6973905); its slacks are the flow's, on its own extraction.
+R25b is the whole sign-off of ``signoff/xtc_b.toml`` with ``--record`` on
+the final database that ``make revb`` built at 560d06d, equal byte for
+byte to R25a's: SIGNOFF OPEN, every failure a goal in
+``signoff/pending``. R25c is sign-off's drc check with the kit's extra
+rules on that GDS (``--only drc``, a copy of
+``signoff/xtc_b_extra.toml`` naming R25a's equal copy).
 

@@ -15,6 +15,22 @@ xtc,setup_slack_ns,0.199175
 xtc,synth_cells,74969
 xtc,timed_endpoints,35074
 xtc,wire_length_um,7.304e+06
+xtc_b,bench_cycles,26453
+xtc_b,bench_latency_cycles,1211
+xtc_b,bench_pixels_per_clock,1
+xtc_b,cell_area_um2,1.12205e+06
+xtc_b,core_area_um2,2.56778e+06
+xtc_b,die_area_um2,3.34263e+06
+xtc_b,excepted_endpoints,6
+xtc_b,exceptions,4
+xtc_b,hold_slack_ns,0.065023
+xtc_b,max_delays_ns,6.172
+xtc_b,period_ns,6.172
+xtc_b,power_mw,77.9098
+xtc_b,setup_slack_ns,0.129971
+xtc_b,synth_cells,75073
+xtc_b,timed_endpoints,35137
+xtc_b,wire_length_um,7.81646e+06
 xtc_eco1,bench_cycles,26453
 xtc_eco1,bench_latency_cycles,1211
 xtc_eco1,bench_pixels_per_clock,1

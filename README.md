@@ -29,13 +29,13 @@ at 162 MHz, with twelve SRAM macros.
   section 4.2).
 - Release 2.0 (revision B: release 1.3's function laid out afresh on release
   1.3's die and pins, spare cells planned in, clock-tree power recovered) is
-  not signed off. `make revb` builds it to the detailed route with 0 router
-  violations (run R22c, commit e83f09b); its routed repair does not close (the
-  new routes of the changed nets detour over the macros: -0.682 ns), so it has
-  no final database and no whole sign-off. Its goals miss on the routed
-  layout: 77.83 mW against at most 74.5, clock arrival 1.986 ns slow against at
-  most 1.848. `signoff/pending` lists four rows; `runs/r22_revb.rst`, section 6,
-  states what stops it.
+  not signed off. `make revb` builds its final database and GDS (commit
+  560d06d); its whole sign-off with `signoff/xtc_b.toml` (run R25b) gives
+  SIGNOFF OPEN: every check of the specification's limits passes, and three
+  goals miss, listed in `signoff/pending`: power 77.91 mW against at most
+  74.5, clock arrival 2.004 ns slow and 1.277 ns typical against at most
+  1.848 and 1.234. With goals open, `--release` cannot pass.
+  `runs/r25_revb_closure.rst` states the attempts and what limits them.
 
 ## Targets and results
 
@@ -76,22 +76,27 @@ with each figure's source are in `doc/status.rst`, sections 2 and 4.
 
 ### Revision B (release 2.0), open
 
-Run R22c (`runs/r22_revb.rst`): sign-off's `--only clocks,power,slack,goals`
-on the routed layout before the routed repair, layout inputs of commit e83f09b.
+Run R25b (`runs/r25_revb_closure.rst`): the whole sign-off of
+`signoff/xtc_b.toml` on the final database that `make revb` built at commit
+560d06d. Excerpts: `runs/r25/`.
 
 | Target | Limit | Revision B | State |
 |---|---|---|---|
-| Die, core, macros, pins | release 1.3's | release 1.3's, from a table generated from its final DEF | met |
+| Die, core, macros, pins | release 1.3's | release 1.3's; LEF equal in size and every pin (own comparison) | met |
 | Starting utilization | 56% | 55.93% function cells; 57.68% with 2,584 spare cells | met |
-| Setup, slow corner | slack at least 0 | -0.457 ns (no routed repair) | open |
-| Hold, fast corner | slack at least 0 | +0.072 ns | met on the routed layout |
-| Power (goal) | at most 74.5 mW | 77.83 mW; clock tree 9.85 mW against 11.79 | open |
-| Clock arrival, func (goals) | within 0.1 ns of 1.748, 1.134, 0.779 ns | 1.986, 1.265, 0.851 ns | open at slow and typical |
+| Setup, slow corner | slack at least 0 | +0.130 ns (func mode) | met |
+| Hold, fast corner | slack at least 0 | +0.065 ns | met |
+| Slew, capacitance, fanout | the libraries' limits | 28 of 28 items | met |
+| DRC, LVS, antennas | no marker, no mismatch | pass; the kit's extra rules: run R25c | met |
+| Static IR drop | at most 3% per rail | 0.194% | met |
+| Hold buffers | under 2% of cell area | 1.475% | met |
+| Equivalence of the final netlist | equal to the RTL | EQUIV PASS (own check); sign-off's equiv passes | met |
+| Power (goal) | at most 74.5 mW | 77.91 mW; clock tree 9.91 mW against 11.79 | open |
+| Clock arrival, func (goals) | within 0.1 ns of 1.748, 1.134, 0.779 ns | 2.004, 1.277, 0.859 ns | open at slow and typical |
 | Spare groups | every logic cell within about 100 um | 99th percentile 105.7 um, worst 139.2 um | open |
-| Equivalence of the routed netlist | equal to the RTL | EQUIV PASS (CI rehearsal R23) | met |
 | CI time | near 30 minutes | 40.5 minutes (R23) | stated |
 
-![Revision B's routed layout with its 136 spare groups marked, run R22c](doc/images/revb.png)
+![Revision B's final layout with its 136 spare groups marked, run R25b](doc/images/revb.png)
 
 ## Everyday commands
 
