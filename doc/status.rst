@@ -314,7 +314,10 @@ ECO 2: masks changed                    (record)              Metal1 to Metal5, 
   stages through make, the spare base's configuration and ECO 2's
   release sign-off in a fresh clone, and the own checks of both new
   databases there; release 1.1's and 1.2's configurations were not run
-  again (their databases equal R18's), nor their views.
+  again (their databases equal R18's), nor their views. Issue 27
+  (release 2.0) states that a fresh-clone ``make signoff`` of commit
+  ec67bf4 gave SIGNOFF PASS on all four configurations in 73 minutes;
+  no run record of that run is in this repository.
 - 1.68% of the logic cells are over 100 um from a spare group (worst
   151.9 um); the plan asks about 100 um.
 - The spare logic cells are 2.23% of release 1.2's cells; the plan asks
@@ -368,7 +371,8 @@ clock slew at registers, typical       at most 150 ps        148.0 ps
 spare groups: distance from a logic    about 100 um          99th percentile 105.7 um, worst 139.2 um
 cell to the nearest group
 equivalence, final netlist             equal to the RTL      EQUIV PASS (own check) and sign-off's equiv
-kit's extra DRC rules                  no marker             see run record R25, section 6
+kit's extra DRC rules                  no marker             0 markers of 862 rules (run R25c); density
+                                                             not checked
 CI time                                near 30 minutes       40.5 minutes (R23)
 =====================================  ====================  ============================================
 

@@ -20,8 +20,9 @@ threads on cores 0 to 7; probes used 4 threads on cores 8 to 11.
 
 Each round reads the last round's database and extraction, repairs on
 it, routes the changed nets again and extracts (``flow/xtc_b/eco.tcl``).
-Rounds 2 to 4 ran by hand from the first round's database with the
-committed script (6688cfa), to judge whether the rounds converge. Slacks
+Round 1 is the one that run R22c ran; rounds 2 to 4 ran by hand from its
+database with the committed script (6688cfa), to judge whether the
+rounds converge, and round 5 with that of 6973905 (section 2). Slacks
 are the flow's, on its own extraction with sign-off's capacitance scale,
 slow corner, func mode.
 
@@ -44,10 +45,11 @@ The rounds converge: each routes fewer nets, and the slack lost to the
 new routes falls from 0.73 ns (round 1: +0.050 planned, -0.682 routed)
 to 0.22 ns (round 2) and 0.07 ns (round 3). The first round's route is
 the long one: its 880 nets include long crossbar nets of the window
-register file (``u_winrf``, 6 to 7 pins over up to 2.4 mm), and the
-incremental global route that rerouted them left an overflow of 619 tracks
-over the macros, where only Metal5 and TopMetal1 are free. Some of those
-nets came back far longer: ``net9543`` went from 751 to 2,343 um, and the
+register file (``u_winrf``, 6 to 7 pins over up to 2.4 mm). The
+incremental global route that rerouted them left an overflow of 619
+tracks, and the detailed route's last violations lay on Metal5 over the
+macros, where only Metal5 and TopMetal1 are free. Some of those nets came
+back far longer: ``net9543`` went from 751 to 2,343 um, and the
 worst path of round 1 ran through it (slew 1.62 ns at a buf_2).
 
 Release 1.1 and the ECOs run three rounds. Revision B runs up to five
@@ -103,8 +105,8 @@ violations; 0 slew and 0 capacitance misses on the extraction; setup
 the routed repair's five rounds from the routed database and then the
 final stage, from 12:37 to 13:42 UTC (round 1: 32 minutes, round 2: 29,
 rounds 3 to 5 and the final stage: 4). The floorplan, placement, tree,
-global and detailed route stages were up to date (R22c's, rebuilt in the
-CI rehearsal R23). Each round's slacks equal the hand runs' of section
+global and detailed route stages were up to date (R22c's; the CI
+rehearsal R23 rebuilt its tree and global route equal to them). Each round's slacks equal the hand runs' of section
 1; the slew and capacitance counts are the make run's, since the hand
 runs' script did not count them:
 
@@ -118,7 +120,7 @@ Round  Setup    Hold   Slew misses  Capacitance misses
 5      +0.052   0.041  0            0
 =====  =======  =====  ===========  ==================
 
-The routed DEF and the final DEF, netlist and GDS equal the hand runs'
+The routed repair's DEF and the final DEF, netlist and GDS equal the hand runs'
 byte for byte (``cmp``), so the sign-off probes of section 4 and the
 extra DRC run of section 6, made on those copies, read the same layout.
 The final GDS's SHA-256 begins a8f74fa61579dd58, the final DEF's
@@ -225,9 +227,16 @@ Run R25c: sign-off's drc check with the kit's extra rules
 (``make revb-extra-drc`` with ``EXTRA_DRC_CONFIG`` naming a copy of
 ``signoff/xtc_b_extra.toml`` whose files are round 5's hand-run copy,
 ``build/xtc_b_r5``, equal byte for byte to the final GDS and DEF), on
-cores 12 and 13 from 12:14 UTC. The same run on release 1.3 took 9,620 s
-(run R24). It had not ended when this record was first committed; the
-result follows here once it ends.
+cores 12 and 13 from 12:14 UTC (the layout inputs of commit 6973905;
+later commits changed comments only).
+
+- Verdict of the drc check: pass, 0 markers of 862 rules (272 of them
+  the extra deck's), in 9,653 s (2 h 41 min), 7.9 GB at most.
+- ``checks/extra_drc_summary.py``: 0 markers, none unclassified
+  (``runs/r25/xtc_b_extra_drc_summary.txt``, generated).
+- Sign-off's notes: the kit's memories are black boxes, not checked
+  inside, and density was not checked. Release 1.3's run R24 had the
+  same notes.
 
 7. Goals
 ========
@@ -275,3 +284,5 @@ does not have. The fast corner's arrival, 0.859 ns, is within its bound
   design review R-2 (section 5).
 - The one-command ``make signoff`` of all five configurations from a
   fresh clone did not run (status document, section 5.1).
+- Density was not checked by the extra DRC run (sign-off's note), as in
+  release 1.3's run R24.

@@ -46,7 +46,7 @@ R23   07:31  31bceb0   CI rehearsal         --        --       --       --      
 R24   05:15  56ce493   extra DRC (1.3)      --        --       --       --        0      --         extra_drc_r13
 R25a  11:08  6688cfa   routed repair, hand  +0.052    0        +0.041   --        0      --         r25_revb_closure
 R25b  13:42  560d06d   whole sign-off (B)   +0.130    0        +0.065   --        0      1,122,049  r25_revb_closure
-R25c  12:14  6973905   extra DRC (B)        --        --       --       --        R25C   --         r25_revb_closure
+R25c  12:14  6973905   extra DRC (B)        --        --       --       --        0      --         r25_revb_closure
 ====  =====  ========  ===================  ========  =======  =======  ========  =====  =========  ===================
 
 R2's slack has ideal clocks and estimated wires. R3's figures are from a

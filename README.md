@@ -24,9 +24,10 @@ at 162 MHz, with twelve SRAM macros.
   2,359 spare cells, none of release 1.2's cells moved) gave SIGNOFF PASS
   in R19 and again from a fresh clone in R21; ECO 2 (`make eco2`, 80
   spares joined by metal, no cell added or moved) gave SIGNOFF PASS in R20
-  and its release sign-off (`--release`) gave SIGNOFF PASS in R21; all four databases rebuilt byte for byte there. The one-command `make signoff` of all four
-  configurations from a fresh clone was not run (`doc/status.rst`,
-  section 4.2).
+  and its release sign-off (`--release`) gave SIGNOFF PASS in R21; all four databases rebuilt byte for byte there. Issue 27 (release 2.0) states that a
+  fresh-clone `make signoff` of commit ec67bf4 gave SIGNOFF PASS on all four
+  configurations in 73 minutes; this repository holds no run record of it
+  (`doc/status.rst`, section 4.2).
 - Release 2.0 (revision B: release 1.3's function laid out afresh on release
   1.3's die and pins, spare cells planned in, clock-tree power recovered) is
   not signed off. `make revb` builds its final database and GDS (commit
@@ -87,7 +88,7 @@ Run R25b (`runs/r25_revb_closure.rst`): the whole sign-off of
 | Setup, slow corner | slack at least 0 | +0.130 ns (func mode) | met |
 | Hold, fast corner | slack at least 0 | +0.065 ns | met |
 | Slew, capacitance, fanout | the libraries' limits | 28 of 28 items | met |
-| DRC, LVS, antennas | no marker, no mismatch | pass; the kit's extra rules: run R25c | met |
+| DRC, LVS, antennas | no marker, no mismatch | pass; the kit's extra rules: 0 markers of 862 (run R25c) | met; density not checked |
 | Static IR drop | at most 3% per rail | 0.194% | met |
 | Hold buffers | under 2% of cell area | 1.475% | met |
 | Equivalence of the final netlist | equal to the RTL | EQUIV PASS (own check); sign-off's equiv passes | met |
