@@ -731,6 +731,6 @@ R25, section 5). R-3's goal is derived and set (floorplan and clocking
 document, section 9); the figure, 77.910 mW, misses it and stands in
 ``signoff/pending``. R-4: the groups' clock buffer is buf_4, the type of
 793 of the tree's 794 leaves. R-5: revision B's lane runs beside the
-chain on cores of its own; the CI rehearsal R23 took 40.5 minutes, which
-the README states.
+chain on cores of its own; the CI rehearsals R23 and R26 took 40.5 and
+33 minutes, which the README states.
 

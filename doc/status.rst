@@ -336,7 +336,7 @@ core, macros and pins (plan of record, section 15): ``make revb``,
 ``build/xtc_b``, ``signoff/xtc_b.toml``. Its run records are R22
 (``runs/r22_revb.rst``: floorplan, spares, tree, route) and R25
 (``runs/r25_revb_closure.rst``: routed repair, final database, sign-off,
-own checks, extra DRC); the CI rehearsal of its lane is run R23.
+own checks, extra DRC); the CI rehearsals of its lane are runs R23 and R26.
 
 =====================================  ============================  ==========================================
 Item                                   Configuration                 State
@@ -346,7 +346,7 @@ on release 1.3's outline, 136 spare                                  every check
 groups placed with the floorplan,                                    passes; three goals miss and stand in
 tree leaves of buf_4                                                 ``signoff/pending`` (power, clock arrival
                                                                      at the slow and typical corners)
-releases 1.1 to 1.3                    their four configurations     unchanged: the CI rehearsal R23 rebuilt
+releases 1.1 to 1.3                    their four configurations     unchanged: the CI rehearsal R26 rebuilt
                                                                      release 1.1's final DEF and netlist equal
                                                                      to R21's from an empty build folder
 =====================================  ============================  ==========================================
@@ -373,7 +373,7 @@ cell to the nearest group
 equivalence, final netlist             equal to the RTL      EQUIV PASS (own check) and sign-off's equiv
 kit's extra DRC rules                  no marker             0 markers of 862 rules (run R25c); density
                                                              not checked
-CI time                                near 30 minutes       40.5 minutes (R23)
+CI time                                near 30 minutes       33 minutes (R26); 40.5 minutes (R23)
 =====================================  ====================  ============================================
 
 
@@ -394,8 +394,9 @@ CI time                                near 30 minutes       40.5 minutes (R23)
 - Spare groups: 99th percentile 105.7 um and worst 139.2 um from a logic
   cell to its nearest group; the plan asks 100 um (design review R-2).
   Spare logic is 2.44% of the logic cells.
-- CI takes 40.5 minutes (run R23), over the 30 minutes that the plan
-  aims at: revision B's detailed route takes 27 minutes on its five cores.
+- CI took 33 minutes in run R26 and 40.5 minutes in run R23, over the
+  30 minutes that the plan aims at: revision B's lane, whose detailed
+  route takes most of it, ends last.
 - The one-command ``make signoff`` of all five configurations from a
   fresh clone was not run in this session: revision B's stages take
   about 1 hour 45 minutes (R23's lane to the detailed route, 40.5

@@ -11,7 +11,7 @@ Runs of xtc
 
 The following table lists every run that decided something. Times are
 UTC, on 2026-12-25 for R1 to R4, on 2026-12-26 for R5 to R18 and on
-2026-12-27 for R19 to R25. Setup and hold are worst slacks in func mode at the slow
+2026-12-27 for R19 to R26. Setup and hold are worst slacks in func mode at the slow
 and fast corners, in ns. Overflow is in global-route tracks. DRC is the
 router's checker count. Area is the standard-cell area in um2.
 
@@ -47,6 +47,7 @@ R24   05:15  56ce493   extra DRC (1.3)      --        --       --       --      
 R25a  11:08  6688cfa   routed repair, hand  +0.052    0        +0.041   --        0      --         r25_revb_closure
 R25b  13:42  560d06d   whole sign-off (B)   +0.130    0        +0.065   --        0      1,122,049  r25_revb_closure
 R25c  12:14  6973905   extra DRC (B)        --        --       --       --        0      --         r25_revb_closure
+R26   14:30  41015e3   CI rehearsal         --        --       --       --        0      --         r25_revb_closure
 ====  =====  ========  ===================  ========  =======  =======  ========  =====  =========  ===================
 
 R2's slack has ideal clocks and estimated wires. R3's figures are from a
@@ -143,4 +144,8 @@ byte to R25a's: SIGNOFF OPEN, every failure a goal in
 ``signoff/pending``. R25c is sign-off's drc check with the kit's extra
 rules on that GDS (``--only drc``, a copy of
 ``signoff/xtc_b_extra.toml`` naming R25a's equal copy).
+R26 ran ``.ci/run`` from a fresh clone of 41015e3 with an empty build
+folder: exit 0 in 1,984 s; its DEFs of release 1.1's final stage and of
+revision B's tree, global and detailed route equal the development
+build's.
 

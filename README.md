@@ -95,7 +95,7 @@ Run R25b (`runs/r25_revb_closure.rst`): the whole sign-off of
 | Power (goal) | at most 74.5 mW | 77.91 mW; clock tree 9.91 mW against 11.79 | open |
 | Clock arrival, func (goals) | within 0.1 ns of 1.748, 1.134, 0.779 ns | 2.004, 1.277, 0.859 ns | open at slow and typical |
 | Spare groups | every logic cell within about 100 um | 99th percentile 105.7 um, worst 139.2 um | open |
-| CI time | near 30 minutes | 40.5 minutes (R23) | stated |
+| CI time | near 30 minutes | 33 minutes (R26) | stated |
 
 ![Revision B's final layout with its 136 spare groups marked, run R25b](doc/images/revb.png)
 
@@ -120,11 +120,14 @@ Run R25b (`runs/r25_revb_closure.rst`): the whole sign-off of
 ## CI
 
 `.ci/run` runs `make test` from an empty build folder and never links the
-machine's build cache. Its rehearsal from a fresh clone of commit 31bceb0
-(run R23, `env -i`, empty HOME, 15 cores) took 2,430 s (40.5 minutes): the
-bench lane ended after about 24 minutes, the releases lane after about 30, and
-revision B's lane after 40.5, 27 minutes of it in its detailed route. The kit's extra DRC rules ran on
-cores 9 and 10 beside it.
+machine's build cache. Its rehearsal from a fresh clone of commit 41015e3
+(run R26, `env -i` with the machine's PATH, PDK_ROOT, FLOW_HOME and
+PYTHON_EXE, HOME at /nonexistent, 15 cores) passed in 1,984 s (33 minutes):
+3 of 3 lanes, revision B's lane last. It rebuilt release 1.1's final DEF and
+netlist and revision B's tree, global-route and routed DEFs equal byte for
+byte to the development build's. The earlier rehearsal R23 (commit 31bceb0)
+took 2,430 s (40.5 minutes). The kit's extra DRC rules (run R25c) ran on
+cores 12 and 13 beside R26.
 
 ## Tools
 
