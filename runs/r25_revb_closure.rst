@@ -182,7 +182,7 @@ of run R22 lacked it and would not have covered those items.
 
 The own checks ran on the final database that ``make revb`` built
 (``build/xtc_b/6_final``), with 2 threads on cores 11 and 14, beside the
-sign-off run:
+sign-off run; the via-current check ran after it, on its IR tables:
 
 =========================================  ==============================================================
 Check                                      Result
@@ -203,7 +203,10 @@ scan flush with the spare rule             SCAN FLUSH PASS: 8 of 8 chains, 136 s
 spare rule's bad copies                    a renamed spare flop and a clocked one fail the targets check
 (``spare-check-targets-bad``,              and the scan flush, as they must
 ``spare-scan-flush-bad``)
-via current (``make revb-check-via-em``)   VIA_EM_PENDING
+via current (``make revb-check-via-em``)   pass on R25b's IR tables: 0 vias over their limit by the
+                                           per-cut reading; 44 (11 stacks of 4) over by the area
+                                           reading, which the check prints for information; currents
+                                           x100 and a short line fail
 spare record (``make revb-spare-record``)  136 groups, 2,584 cells; median 51.6 um, 99th percentile
                                            105.7 um, worst 139.2 um from a logic cell to its nearest
                                            group, 1.90% over 100 um
