@@ -46,7 +46,7 @@ define content_key
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
 endef
 
-.PHONY: all synth test early lock budget check-budget-bad plan-tables signoff-ports bench bench-checks bench-taps bench-broken flow-status signoff power-sources final-picture final-picture-small FORCE
+.PHONY: all synth test early lock budget check-budget-bad plan-tables signoff-ports signoff-releases signoff-revb-layout signoff-revb bench bench-checks bench-taps bench-broken flow-status signoff power-sources final-picture final-picture-small FORCE
 FORCE:
 
 all: synth
@@ -145,7 +145,23 @@ ECO2_SIGNOFF_CONFIG  = signoff/$(DESIGN)_eco2.toml
 # The run that revision B's generated view tables name
 REVB_RUN ?= make signoff
 
-signoff: final eco1 spare eco2 revb
+# Two lanes run side by side, each on cores of its own: releases 1.1 to
+# 1.3 (their layouts, then their four sign-offs one after another) and
+# revision B's layout. Revision B's sign-off follows once both lanes end,
+# so that one whole sign-off runs at a time. The sources and synthesis
+# that both lanes read are made first, as make test does. Thread counts
+# are the Makefile's; pinning changes no result.
+SIGNOFF_CPUS_RELEASES ?= 0-7
+SIGNOFF_CPUS_REVB     ?= 8-14
+
+signoff:
+	$(MAKE) --no-print-directory synth eco1-src eco2-src eco2-synth
+	$(MAKE) --no-print-directory -j2 --output-sync=recurse signoff-releases signoff-revb-layout
+	$(MAKE) --no-print-directory signoff-revb
+	@echo "signoff: five configurations signed off, own checks passed"
+
+signoff-releases: export CPUS = $(SIGNOFF_CPUS_RELEASES)
+signoff-releases: final eco1 spare eco2
 	$(PIN) $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN)
 	$(MAKE) --no-print-directory check-targets check-clock check-hold check-tm2
 	$(MAKE) --no-print-directory check-via-em check-via-em-bad
@@ -161,6 +177,12 @@ signoff: final eco1 spare eco2 revb
 	$(MAKE) --no-print-directory spare-check-targets-bad spare-scan-flush-bad SPARE_BAD_DB=$(ECO2_BUILD)/6_final.odb \
 	    SPARE_BAD_NETLIST=$(ECO2_BUILD)/checks/netlists/6_final.v SPARE_BAD_CHAINS=$(ECO2_REPORTS)/6_1_eco2_scan.rpt \
 	    SPARE_BAD_SYNTH=$(ECO2_BUILD)/synth.v SPARE_BAD_WORK=$(ECO2_BUILD)/checks/spare_bad
+
+signoff-revb-layout: export CPUS = $(SIGNOFF_CPUS_REVB)
+signoff-revb-layout:
+	$(MAKE) --no-print-directory revb
+
+signoff-revb: revb
 	$(PIN) $(SIGNOFF) run $(REVB_SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN)_revb
 	$(MAKE) --no-print-directory revb-checks revb-check-via-em revb-spare-record
 	$(MAKE) --no-print-directory spare-check-targets-bad spare-scan-flush-bad SPARE_BAD_DB=$(REVB_BUILD)/6_final.odb \

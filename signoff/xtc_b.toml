@@ -90,7 +90,7 @@ reason = "in test mode the synchronizer is bypassed: the tester drives rst_n to 
 # Revision B's goals
 # Power at the typical corner on the bench workload: 4.7% below release
 # 1.3's 78.19 mW (run R20), derived part by part in the floorplan and
-# clocking document, section 9 (plan section 15, design review R-3).
+# clocking document, section 9 (design review R-3).
 [[goal]]
 figure = "power_mw"
 max = 74.5

@@ -7,7 +7,8 @@
 # meet the slew limit and the skew bound at the slow corner, and a short
 # chain at the root that puts back the latency that the smaller tree
 # loses, so that the chip's tree, balanced to release 1.3's insertion
-# delay, needs no change (plan section 15, design review R-1 and R-3).
+# delay, needs no change (floorplan and clocking document, section 9;
+# design review R-1 and R-3).
 
 # Plan values
 # The fanout limit is the Liberty default_max_fanout of the kit's cells,

@@ -6,8 +6,8 @@
 # Release 1.1's routed repair (flow/xtc/eco.tcl), with power recovery after
 # the last timing repair of the round: cells on paths with slack to spare
 # are sized down until the setup slack left is recover_margin, and hold is
-# repaired after it (plan section 15). The round's own extraction judges
-# both.
+# repaired after it (floorplan and clocking document, section 9). The
+# round's own extraction judges both.
 
 # Stage settings
 set design  $::env(DESIGN)

@@ -3,11 +3,12 @@
 # ===========================================================================
 
 # Sourced by floorplan.tcl once the macros, rows and pins stand, before
-# global placement. The groups are release 1.3's (plan section 15): the
-# same mix, except that the clock buffer is the new tree's leaf type
-# (clock.tcl), so that a flop that a later ECO clocks from it is not
-# clocked early (design review R-4). Each group's cells take the free
-# sites nearest its place (flow/lib/spare_place.tcl) and are fixed; every
+# global placement. The groups are release 1.3's (floorplan and
+# clocking document, section 9): the same mix, except that the clock
+# buffer is the new tree's leaf type (clock.tcl), so that a flop that a
+# later ECO clocks from it is not clocked early (design review R-4). Each
+# group's cells take the free sites nearest its place
+# (flow/lib/spare_place.tcl) and are fixed; every
 # input is tied to a tie cell of its own group, a few microns away, so the
 # tie nets route on Metal1 and Metal2.
 
