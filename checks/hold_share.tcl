@@ -8,7 +8,7 @@
 set database $::env(CHECK_DB)
 set report   $::env(CHECK_REPORT)
 set limit    2.0
-# Spare cells (plan of record, section 14): every spare instance name
+# Spare cells (floorplan and clocking document, section 8): every spare instance name
 # starts with spare_prefix, and a spare's inputs are tied to tie cells of
 # its group. tie_outputs names the tie cells' output pins.
 set spare_prefix spare_

@@ -4,8 +4,8 @@
 # ===========================================================================
 
 # Settings
-# SPARE_BAD_DB is a database with spare groups (plan of record, section
-# 14): instance names with the spare prefix, inputs tied to tie cells.
+# SPARE_BAD_DB is a database with spare groups (floorplan and clocking
+# document, section 8): instance names with the spare prefix, inputs tied to tie cells.
 # SPARE_BAD_WORK receives three copies and faults.tsv, a row for each copy:
 # its name, the spare flop or delay cell that it changes, and the changed
 # name or net.

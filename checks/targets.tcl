@@ -22,7 +22,8 @@ set channel_min        40.0
 set narrow_gap_min     10.0
 set chain_spread_share 0.01
 set macro_orients      {R0 MX MY R180}
-# Spare cells (plan of record, section 14; design review M-2): every spare
+# Spare cells (floorplan and clocking document, section 8; design review
+# M-2): every spare
 # instance name starts with spare_prefix, and a spare's inputs are tied to
 # tie cells of its group. tie_outputs names the tie cells' output pins.
 set spare_prefix       spare_

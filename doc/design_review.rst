@@ -9,9 +9,8 @@ Design review results
 1. Method
 =========
 
-The plan was read against the requirements by reviewers who had no part in
-it. Each finding below is a concrete case that fails the plan as first
-written. The plan was then fixed. Each row names the bench run, assertion or
+Each finding below is a concrete case that fails the design as first
+planned, read against the requirements. The plan was then fixed. Each row names the bench run, assertion or
 layout run that shows the fix holds. Bench runs are named by their case
 (``+case=NAME``). The case ``reset_min`` runs ahead of ``packets`` and of
 ``reset`` (``+then=NAME``), each time from a random start state.
@@ -97,8 +96,7 @@ reference model's scenario for a short last line.
 ==============================
 
 The compact arrangement of the floorplan document was read against the
-requirements and the plan of record by a reviewer who did not write it,
-on its first placement and global route in run R5. The following table
+requirements on its first placement and global route in run R5. The following table
 lists the failing cases and what followed. The arrangement was not taken:
 the block keeps the fallback arrangement at 52.0% (floorplan document,
 section 5), so FR-3 and FR-4 pass only in the arrangement tried.
@@ -106,7 +104,7 @@ section 5), so FR-3 and FR-4 pass only in the arrangement tried.
 Rows FR-8 to FR-29 are the review of the fourth attempt at the 56%
 outline, runs R9a to R9f: its run record, sections 5 and 6 of the
 floorplan document, the attempt's two patches and the budget script, read
-against the requirements and the plan of record. That attempt was not
+against the requirements. That attempt was not
 taken either. Its own cases are accepted with it. Errors of fact in the
 record and the floorplan document are corrected there. Cases whose fix
 lies in the released tree stay open. FR-1 and FR-2 stay open, since the
@@ -146,8 +144,8 @@ FR-8    R9's 56.16% counts the netlist less its     high      none: the attempt 
         locked 3,350,000 um2
 FR-9    Channel A's fence keeps the front end out   high      none: the attempt was not adopted. A    R9f: timing from the pixel      accepted
         of the channel where the 36 west pins sit,            later attempt fences the input          inputs on a copy of its
-        though the plan of record puts the input              register at the pins and budgets the    global-route database
-        flops at the west pins (section 12). R9f              nets that leave the pins' channel
+        though the block's plan puts the input                register at the pins and budgets the    global-route database
+        flops at the west pins. R9f                           nets that leave the pins' channel
         placed the input register over LB0:
         input_data_q[25] at (51.8, 1,281.4) um,
         its pin at y = 1,013.5 um. At global route
@@ -155,8 +153,8 @@ FR-9    Channel A's fence keeps the front end out   high      none: the attempt 
         setup by 0.33 ns at the slow corner
         (pix_in_valid by 0.09 ns)
 FR-10   Lane G has no band against its macros,      high      none: the attempt was not adopted. A    R9f placed DEF and region map;  accepted
-        where the plan of record puts each lane               later arrangement sizes the residue     R9f global-route timing report
-        (section 9). Over 476 um of C2's 784 um               gaps from lane G's and
+        where the block's plan puts each lane                 later arrangement sizes the residue     R9f global-route timing report
+        (lane bands). Over 476 um of C2's 784 um               gaps from lane G's and
         pin edge, RS0's halo leaves 75.58 um of               clamp-and-diffuse's area
         rows, which RS0's capture flops and
         clamp-and-diffuse share (C5 and RS1
@@ -494,7 +492,7 @@ FR-25        the run record, section 1; ``runs/r09/winrf_slices.patch`` holds
 FR-26        ``git apply --check`` of both patches on this commit
 FR-27        the table of runs (row R9), the run record's report lines
              (section 3) and the README
-FR-28        no run: the RTL patch and the plan of record
+FR-28        no run: the RTL patch and the register file's arrangement
 FR-29        R9f floorplan report and its macro table
 T-1 to T-4   ``make bench`` on the RTL of commit 3fec38d: the sign-off bench
              (twelve runs pass), ``tb/check_runs.tcl`` (twelve of twelve runs
@@ -516,8 +514,7 @@ IN-1         ``make integration-tables INTEGRATION_RUN=R8`` on the views of
 
 The fifth attempt's plan (floorplan document, section 7; run record R13;
 the attempt's flow patch) was read after run R13k against the
-requirements, the plan of record and the locked limits, by a reviewer who
-did not write it. The following table lists the failing cases and what
+requirements and the locked limits. The following table lists the failing cases and what
 followed. Run R14 routed the attempt's layouts and release 1.1 takes
 R13o's, so the fixes below now lie in the released flow; the state
 column gives each row's standing on R14's layout.
@@ -577,8 +574,8 @@ PR-13   The gate counts congestion-report           low       the gate reads the
 9. Review of ECO 1 (diffusion enable)
 =====================================
 
-The design review of the plan of record's section 13 (the diffusion
-enable, ECO 1, release 1.2) gives four failing cases, E-1 to E-4. The
+The review of ECO 1 (the diffusion enable, release 1.2; block
+specification, sections 3 and 5.2) gives four failing cases, E-1 to E-4. The
 following table lists them and what followed. The rows covered by bench runs pass in sign-off's
 function checks of the patched copy at commit 03465c0 (``signoff run
 signoff/xtc_eco1.toml --only lock,design,bench,mutants,coverage``) and in
@@ -595,7 +592,7 @@ E-1     With diffuse at 0 and a gate at the         high      no residue is gate
         77, and pixel (100, 1) with v = 500 reads                                                     ``make eco1-bench-broken``:
         77 >>> 2 = 19 from above and gives 519,                                                       ``e1_above_terms_kept`` fails
         not 500                                                                                       at the first pixel of line 1
-E-2     Both gate positions that the plan allowed   high      the loop's existing clear selects       ECO run record R16/R17,         passing
+E-2     Both gate positions first planned           high      the loop's existing clear selects       ECO run record R16/R17,         passing
         lay inside the single-cycle residue loop,             (line start for the left term, top      section 4: loop slack +0.580
         which missed by 0.68 to 0.85 ns at                    line for the above terms) are driven    ns before, +0.483 ns after on
         synthesis and whose cells may not move                from registers ahead of the loop, ORed  the placed ECO (global-route
@@ -618,8 +615,8 @@ E-4     A copy of diffuse for each column was not   medium    no copy per column
         scan chain (662 against 654, over the                 the frame's last output leaves at f+3   ready allows after one, each
         targets check's spread of 7)                          and diffuse changes at f+4 at the       way, and offered as the flush
                                                               earliest (block specification, 5.2).    starts), bit for bit; checker
-                                                              The plan counted f+5: it took the rise  c17_after_frame in make
-                                                              of pix_in_ready after a flush one edge  eco1-bench-checks: earliest
+                                                              The first count, f+5, took the rise of  c17_after_frame in make
+                                                              pix_in_ready after a flush one edge     eco1-bench-checks: earliest
                                                               later than the RTL gives it, and the    change f+4, last output f+3;
                                                               specification's rule was worded so      chain lengths after the ECO
                                                               that it could be read that way          654, 654 and six of 655 (run
@@ -629,8 +626,8 @@ E-4     A copy of diffuse for each column was not   medium    no copy per column
 10. Review of ECO 2 (spare base, CTRL held through an active frame)
 ===================================================================
 
-The design review of the plan of record's section 14 (the spare base and
-ECO 2, release 1.3) gives four failing cases, M-1 to M-4. The following
+The review of the spare base and ECO 2 (release 1.3; floorplan and
+clocking document, section 8) gives four failing cases, M-1 to M-4. The following
 table lists them and what followed. M-1 and M-4 are covered by bench runs
 on the twice-patched copy: sign-off's function checks and the project's
 own runs of ``make eco2-bench`` (run record ECO 2 function: a CTRL held
@@ -690,9 +687,9 @@ M-4     FRAME (H = 8), CTRL with diffuse 0 while    medium    a frame without a 
 11. Review of revision B (release 2.0)
 ======================================
 
-The design review of the plan of record's section 15 (revision B:
-release 1.3's function laid out afresh, spares planned in, power
-recovered) gives five failing cases, R-1 to R-5. The following table
+The review of revision B (release 1.3's function laid out afresh, spares
+planned in, power recovered; floorplan and clocking document, section 9)
+gives five failing cases, R-1 to R-5. The following table
 lists them and what followed. Each is covered by a run: run records R22
 (revision B's layout and its trials) and R25 (its routed repair, final
 database and whole sign-off of ``signoff/xtc_b.toml``), and the CI
@@ -722,15 +719,25 @@ R-5     CI with a fifth layout reaches 35 to 40     medium    revision B's flow 
                                                               own; the README states the time
 ======  ==========================================  ========  ======================================  ==============================  =======
 
-R-1 stays open: the whole sign-off of revision B's final database read
-2.004 ns slow, 1.277 ns typical and 0.859 ns fast (run record R25,
-section 4), over the bound at the slow and typical corners; the tree was
-later than release 1.3's, so no root chain was put in. R-2 stays open:
-99th percentile 105.7 um, worst 139.2 um on the final DEF (run record
-R25, section 5). R-3's goal is derived and set (floorplan and clocking
-document, section 9); the figure, 77.910 mW, misses it and stands in
-``signoff/pending``. R-4: the groups' clock buffer is buf_4, the type of
-793 of the tree's 794 leaves. R-5: revision B's lane runs beside the
-chain on cores of its own; the CI rehearsals R23 and R26 took 40.5 and
-33 minutes, which the README states.
+The following table gives each row's state and the run that covers it.
 
+=====  =======  ======================  ==================================================
+Row    State    Run                     Figure
+=====  =======  ======================  ==================================================
+R-1    open     R25 (run record R25,    mean clock arrival in func 2.004 ns slow, 1.277 ns
+                section 4)              typical, 0.859 ns fast, against release 1.3's
+                                        1.752, 1.137 and 0.781 ns: over the 0.1 ns bound
+                                        at the slow and typical corners. The tree is later
+                                        than release 1.3's, so no root chain was put in.
+R-2    open     R25 (run record R25,    99th percentile 105.7 um, worst 139.2 um from a
+                section 5)              logic cell to its nearest group, against 100 um
+R-3    open     R25 (run record R25,    goal derived and set at 74.5 mW (floorplan and
+                sections 4 and 7)       clocking document, section 9); 77.910 mW misses
+                                        it and stands in ``signoff/pending``
+R-4    passing  R22 and R25 (spare      the groups' clock buffer is buf_4, the type of the
+                record)                 tree's leaves
+R-5    passing  R26 (CI rehearsal)      revision B's lane runs beside the chain on cores
+                                        of its own; CI took 33 minutes (R23: 40.5), which
+                                        the README states. The requirements' aim of 30
+                                        minutes is not met and is listed open.
+=====  =======  ======================  ==================================================

@@ -455,8 +455,8 @@ buffer in the channel and fed it from across the line buffer, 1.1 ns late
 (R13h). The other regions had no fence and were placed by timing, as in
 R8. Their boxes overlap c2 and c5 (the register file's, lane G's and
 clamp-and-diffuse's) and LB0 (lane R's), as the window's read ports reach
-the lanes on both sides of lane G's pair. Fences for every region, which
-issue 15 asks for, were not built: fences for lanes R and B in their
+the lanes on both sides of lane G's pair. Fences for every region (design
+review PR-7) were not built: fences for lanes R and B in their
 bands were judged once (R13q) and moved the register file into the
 centre, where the overflow then lay (65 edges, setup -0.798 ns); the
 register file and lane G got none.
@@ -497,8 +497,7 @@ was not tried.
 ============================
 
 Release 1.3's spare base is release 1.2's final database with spare
-groups in free sites; no cell of release 1.2 moves (plan of record,
-section 14). A later fix can then change metal and vias alone. This
+groups in free sites; no cell of release 1.2 moves. A later fix can then change metal and vias alone. This
 section derives the group, the pitch and the count. ``flow/xtc/spare.tcl``
 holds the plan's settings and ``flow/lib/spare_place.tcl`` carries it
 out; the figures below are those of the spare stage (its report
@@ -632,8 +631,8 @@ a group within 40 um.
 ======================
 
 Revision B lays release 1.3's function out afresh and recovers the power
-of the clock tree and the repair buffers (plan of record, section 15;
-design review, finding R-3). The goal is sign-off's power_mw at most 74.5
+of the clock tree and the repair buffers (design review, finding
+R-3). The goal is sign-off's power_mw at most 74.5
 mW at the typical corner on the same workload, a goal of revision B's
 sign-off configuration; about 3.5 mW of it comes from the clock tree.
 

@@ -332,7 +332,7 @@ ECO 2: masks changed                    (record)              Metal1 to Metal5, 
 ==========================
 
 Revision B lays out release 1.3's function afresh on release 1.3's die,
-core, macros and pins (plan of record, section 15): ``make revb``,
+core, macros and pins (run record R22): ``make revb``,
 ``build/xtc_b``, ``signoff/xtc_b.toml``. Its run records are R22
 (``runs/r22_revb.rst``: floorplan, spares, tree, route) and R25
 (``runs/r25_revb_closure.rst``: routed repair, final database, sign-off,

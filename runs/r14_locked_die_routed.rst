@@ -160,8 +160,7 @@ within 20 um of a line-buffer macro            678 (28%)     699 (21%)
 The markers lie over the line-buffer macros (routes on Metal5 and
 TopMetal1 across them) and along the TopMetal1 straps' via stacks. The
 router cleared both in its later passes; no cluster was left for a fix,
-so no floorplan, grid or placement fix was made (issue 18, section 1, at
-most two rounds: none was needed). The router's figure of 29% of the die
+so no floorplan, grid or placement fix was made (none was needed). The router's figure of 29% of the die
 above what detailed routing can fill (R13o, up to 191% near (302.4,
 360.0) um, GRT-9012) routed clean.
 
@@ -302,8 +301,8 @@ slack. Every own check of ``make signoff`` passed on the same build
 7. Findings and open items
 ==========================
 
-- The bench and its scenario files are unchanged from release 1.0 (issue
-  18, section 0); no bench change was needed.
+- The bench and its scenario files are unchanged from release 1.0; no
+  bench change was needed.
 - R13m was routed only as a probe past its gate's hold-cell condition.
   Its routed layout read setup -0.111 ns and hold +0.065 ns (flow's
   extraction) and was not closed; R13o was closed instead.

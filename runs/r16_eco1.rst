@@ -19,8 +19,8 @@ change, the figures before and after, and what was not run.
 Panel calibration measures leakage on static patterns, where the diffused
 residue of clamped subpixels spreads into the measured pixels. ECO 1 lets
 the upstream turn diffusion off between frames: packet type 5, CTRL, one
-payload word whose bit 0 is ``diffuse`` (plan of record, section 13;
-block specification, sections 3 and 5.2). With ``diffuse`` at 0 the
+payload word whose bit 0 is ``diffuse`` (block specification, sections
+3 and 5.2). With ``diffuse`` at 0 the
 residues are still formed and stored, and their uses are cleared, so that
 ``out = clamp(v, 0, 1023)``.
 
@@ -275,6 +275,6 @@ bench, own runs               12 of 12 with the bound checkers; 14 of 14 broken 
   the synthesis (31 gates) where a hand patch would have needed about a
   dozen: the new synthesis shares no internal net with release 1.1's
   parser.
-- The plan of record's section 13 counts the earliest change of
+- The design review's row E-4 counted the earliest change of
   ``diffuse`` after a flush at f+5; the bench measures f+4 (block
   specification, section 5.2), still after the frame's last output at f+3.

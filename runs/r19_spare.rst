@@ -10,8 +10,7 @@ Run R19 put spare groups into free sites of release 1.2's final database
 (run R18's, which the build cache holds byte for byte), routed their tie
 nets, and ran the whole sign-off of the spare base's configuration,
 ``signoff/xtc_spare.toml``, with ``--record``, and the own checks. The
-plan of record's section 14 and the design review's finding M-2 set the
-work; the floorplan and clocking document, section 8, derives the group,
+design review's finding M-2 sets the work; the floorplan and clocking document, section 8, derives the group,
 the pitch and the count.
 
 1. Method

@@ -7,7 +7,7 @@ R20: ECO 2 in metal and vias only on the spare base (release 1.3)
 ==================================================================
 
 Run R20 carried out functional ECO 2 (a CTRL held through an active
-frame; plan of record section 14, design review M-1 to M-4) on the spare
+frame; block specification, section 5.2; design review M-1 to M-4) on the spare
 base of run R19 by metal and vias alone, and ran the whole sign-off of
 ``signoff/xtc_eco2.toml`` with ``--record`` and the own checks. ECO 2's
 function, its bench and its mutants are the run record "ECO 2 function: a

@@ -275,7 +275,10 @@ typical                 1.234 ns
 The two goals pull against each other: the arrival wants a faster
 trunk or copies of the gates, and each costs power that the power goal
 does not have. The fast corner's arrival, 0.859 ns, is within its bound
-(0.679 to 0.879 ns). No further attempt ran in this session.
+(0.679 to 0.879 ns). The three goals stay open after the attempts
+above. R25's figures are the best of each, and no further attempt is
+made: each would need the tree built again, and what limits one goal
+limits the other.
 
 8. What stays open
 ==================

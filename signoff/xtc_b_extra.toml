@@ -2,7 +2,7 @@
 # xtc_b_extra.toml : the kit's extra DRC rules on revision B's final GDS
 # ===========================================================================
 
-# The tape-out check of revision B (plan of record section 15): the
+# The tape-out check of revision B (run record R25, section 6): the
 # kit's extra DRC rules, which a release of this size leaves out of
 # sign-off, run once on the final GDS, beside the main rules, in sign-off's
 # own drc check. make revb-extra-drc runs

@@ -18,7 +18,8 @@ set bench    [file normalize checks/scan_flush/scan_flush_tb.sv]
 set models   [list $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                   $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
                   $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v]
-# Spare cells (plan of record, section 14; design review M-2): every spare
+# Spare cells (floorplan and clocking document, section 8; design review
+# M-2): every spare
 # instance name starts with spare_prefix, and a spare's inputs are tied to
 # tie cells of its group. tie_outputs names the tie cells' output pins.
 set spare_prefix spare_
