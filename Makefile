@@ -124,10 +124,13 @@ $(REPORTS)/final.png: $(DESIGN_BUILD)/6_final.def $(FLOW_DIR)/picture.tcl
 	PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_DEF=$(DESIGN_BUILD)/6_final.def PICTURE=$@ \
 	    $(OPENROAD_RUN) $(FLOW_DIR)/picture.tcl > $(DESIGN_BUILD)/final_picture.log 2>&1
 
-# The README's small picture, 720 pixels across (doc/images/layout.png).
-final-picture-small: $(DESIGN_BUILD)/6_final.def $(FLOW_DIR)/picture.tcl
-	PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_DEF=$(DESIGN_BUILD)/6_final.def PICTURE=doc/images/layout.png \
-	    PICTURE_WIDTH=720 $(OPENROAD_RUN) $(FLOW_DIR)/picture.tcl > $(DESIGN_BUILD)/final_picture_small.log 2>&1
+# The README's small picture: the production layout, release 1.3 (ECO 2's
+# final database), 480 pixels across (doc/images/layout.png).
+README_PICTURE_BUILD = $(BUILD)/$(DESIGN)_eco2
+
+final-picture-small: $(README_PICTURE_BUILD)/6_final.def $(FLOW_DIR)/picture.tcl
+	PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_DEF=$(README_PICTURE_BUILD)/6_final.def PICTURE=doc/images/layout.png \
+	    PICTURE_WIDTH=480 $(OPENROAD_RUN) $(FLOW_DIR)/picture.tcl > $(README_PICTURE_BUILD)/final_picture_small.log 2>&1
 
 # Whole sign-off
 # Release 1.1 (every stage to GDS, its repair on the routed block

@@ -45,7 +45,11 @@ Command                             What it does
                                     every lane passed
 ``make signoff``                    every stage of release 1.1, of release 1.2 (ECO 1), of the spare base, of ECO 2 and
                                     of revision B; then, for each in turn, the whole sign-off run of its configuration
-                                    and the own checks on it. Release 1.1 (``signoff/xtc.toml``): targets, clock report,
+                                    and the own checks on it. After synthesis and both patched copies, two lanes run
+                                    side by side, each pinned to cores of its own (``SIGNOFF_CPUS_RELEASES``,
+                                    ``SIGNOFF_CPUS_REVB``: 0-7 and 8-14): releases 1.1 to 1.3 with their four sign-offs
+                                    one after another, and revision B's layout; revision B's sign-off follows when both
+                                    end, so one whole sign-off runs at a time. Release 1.1 (``signoff/xtc.toml``): targets, clock report,
                                     hold share, TopMetal2, via current and its bad inputs, equivalence, scan flush,
                                     four-state reset. Release 1.2 (``signoff/xtc_eco1.toml``): ``eco1-checks``,
                                     ``eco1-check-via-em``, ``eco1-record``, ``eco1-record-bad``. Spare base
@@ -262,7 +266,7 @@ Command                             What it does
                                     ``--only drc``), then the summary against the table of known marks; ``extra-drc-
                                     summary-bad`` on a bad copy
 ``make final-picture``              the layout picture ``build/xtc/reports/final.png``
-``make final-picture-small``        ``doc/images/layout.png`` at 720 pixels (run R14)
+``make final-picture-small``        ``doc/images/layout.png``, the README's picture: release 1.3's final layout (ECO 2's database), 480 pixels
 ``python3 model/gen_cases.py``      the bench scenarios from the reference model (``--check`` compares them with the
                                     committed files)
 ==================================  ====================================================================================

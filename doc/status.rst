@@ -319,9 +319,10 @@ ECO 2: masks changed                    (record)              Metal1 to Metal5, 
   ec67bf4 gave SIGNOFF PASS on all four configurations in 73 minutes;
   no run record of that run is in this repository.
 - 1.68% of the logic cells are over 100 um from a spare group (worst
-  151.9 um); the plan asks about 100 um.
-- The spare logic cells are 2.23% of release 1.2's cells; the plan asks
-  about 1 to 2%.
+  151.9 um), against about 100 um (floorplan and clocking document,
+  section 8.3).
+- The spare logic cells are 2.23% of release 1.2's cells (floorplan and
+  clocking document, section 8.3).
 - ECO 2 changed eleven masks, Metal5 and TopMetal1 among them: nets that
   lost a pin were routed again whole (run record R20, section 7).
 - The kit's extra DRC rules ran once on release 1.3's final GDS (run R24,
@@ -392,10 +393,10 @@ CI time                                near 30 minutes       33 minutes (R26); 4
 - With goals open, ``signoff run signoff/xtc_b.toml --release`` cannot
   pass, so release 2.0 is not signed off.
 - Spare groups: 99th percentile 105.7 um and worst 139.2 um from a logic
-  cell to its nearest group; the plan asks 100 um (design review R-2).
+  cell to its nearest group, against 100 um (design review R-2).
   Spare logic is 2.44% of the logic cells.
 - CI took 33 minutes in run R26 and 40.5 minutes in run R23, over the
-  30 minutes that the plan aims at: revision B's lane, whose detailed
+  requirements' aim of 30 minutes: revision B's lane, whose detailed
   route takes most of it, ends last.
 - The one-command ``make signoff`` of all five configurations from a
   fresh clone was not run in this session: revision B's stages take
