@@ -95,6 +95,7 @@ include checks/revb_checks.mk
 include checks/dropin_checks.mk
 include flow/power.mk
 include checks/extra_drc.mk
+include checks/power_corners.mk
 
 # Early sign-off
 # Constraints in every mode and corner, on the synthesized netlist. The
