@@ -234,6 +234,14 @@ Command                             What it does
                                     adds up to sign-off's power_mw and clock_power_mw (``flow/power.mk``)
 ``make power-split-bad``            the power split on four bad copies of the sign-off folder (a column cut, an
                                     instance renamed, a total raised, no table), each of which it must fail
+``make power-corners``              with ``POWER_SIGNOFF=... POWER_RUN=Rn`` (``POWER_CORNERS_RELEASE=13`` for release
+                                    1.3): the power of the sign-off run's final database at the slow, typical and fast
+                                    corners with the kit's Liberty views, one session per corner, the typical corner
+                                    first and held within 0.5% of sign-off's power_mw; writes
+                                    ``doc/power_corners_<release>.rst`` (generated) when every corner passes
+                                    (``checks/power_corners.mk``)
+``make power-corners-bad``          the same script on sign-off's own typical views, where it must pass, and on five
+                                    bad copies of the sign-off folder, each of which it must fail
 ``make revb``                       revision B (release 2.0): floorplan with release 1.3's outline and the spare groups,
                                     placement, clock tree, routing, routed repair with power recovery (up to five
                                     rounds, ``ECO_ROUNDS`` set in the top Makefile) and GDS, in ``build/xtc_b``
