@@ -865,7 +865,30 @@ the slow corner than for release 1.3.
 Sign-off's power on the bench workload at the typical corner reads
 77.910 mW (R25), against release 1.3's 78.191 mW; the clock tree draws
 9.910 mW of it against 11.791 mW. Sign-off's power check runs at the
-typical corner only; the slow and fast corners' power was not run.
+typical corner only.
+
+The project's own measurement at each corner (``make power-corners`` on
+the sign-off folder of R25) does not calibrate, so these notes give no
+figure for the slow and fast corners. The measurement reads the kit's
+Liberty views of each corner. At the typical corner it reads 78.325 mW,
+0.533% over sign-off's figure, where 0.5% is allowed. Also, 1,378 pins do
+not take the bench's activity: the 736 SRAM data outputs in use and the
+642 flop inputs behind them. Sign-off's power check reads other views, and
+two differences account for the gap:
+
+- Its standard-cell views are the flow platform's, revision 0.1.3; the
+  kit's are revision 0.1.4. With the kit's views switching power reads
+  1.018 mW higher, from their pin capacitances.
+- Its SRAM views are copies whose data outputs have a combinational arc
+  from the clock. The kit's views give these outputs a rising-edge arc,
+  and the timer then drops the bench's activity on them and on the flop
+  inputs behind them, which are left with no transitions; that reads
+  0.601 mW lower. Sign-off keeps such copies for the typical corner only.
+
+With sign-off's own typical views the measurement equals sign-off's
+77.910 mW and clock-tree 9.910 mW. On release 1.3's sign-off folder (run
+R20) it reads 78.635 mW against 78.191 mW (+0.567%), with the same 1,378
+pins.
 
 12.4 Spare cells
 ----------------
