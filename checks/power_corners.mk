@@ -15,7 +15,8 @@
 #
 # The database is sign-off's export of the final DEF, which its power
 # check read. OpenROAD reads it; the router's own final database is in a
-# schema that OpenROAD cannot read (tools/README.rst, section 5).
+# schema that OpenROAD cannot read, and the router's timer does not serve
+# here (Tools of the xtc flow, section 5).
 POWER_CORNERS_RELEASE ?= b
 POWER_CORNERS_DB      ?= $(POWER_SIGNOFF)/layout/final.odb
 POWER_CORNERS_DOC      = doc/power_corners_$(POWER_CORNERS_RELEASE).rst
