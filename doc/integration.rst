@@ -868,8 +868,12 @@ Sign-off's power on the bench workload at the typical corner reads
 typical corner only.
 
 The project's own measurement at each corner (``make power-corners`` on
-the sign-off folder of R25) does not calibrate, so these notes give no
-figure for the slow and fast corners. The measurement reads the kit's
+the sign-off folder of R25) does not calibrate. It stands as a listed
+miss, and its readings below are readings of a failed check, not results:
+66.050 mW slow, 78.325 mW typical and 97.442 mW fast, the clock tree 8.176,
+10.066 and 12.294 mW. Read against its typical reading, the slow corner
+draws about 16% less and the fast corner about 24% more than the typical
+corner. The measurement reads the kit's
 Liberty views of each corner. At the typical corner it reads 78.325 mW,
 0.533% over sign-off's figure, where 0.5% is allowed. Also, 1,378 pins do
 not take the bench's activity: the 736 SRAM data outputs in use and the
@@ -889,6 +893,21 @@ With sign-off's own typical views the measurement equals sign-off's
 77.910 mW and clock-tree 9.910 mW. On release 1.3's sign-off folder (run
 R20) it reads 78.635 mW against 78.191 mW (+0.567%), with the same 1,378
 pins.
+
+Both databases read with the same views and the same miss, so their
+difference is the layout's: revision B reads 0.059 mW less than release
+1.3 at the slow corner, 0.310 mW less at the typical corner and 0.640 mW
+less at the fast corner (release 1.3: 66.109, 78.635 and 98.082 mW; its
+clock tree 9.642, 11.975 and 14.783 mW). Sign-off's typical figures give
+0.281 mW less.
+
+Revision B, run R25:
+
+.. include:: power_corners_b.rst
+
+Release 1.3, run R20:
+
+.. include:: power_corners_13.rst
 
 12.4 Spare cells
 ----------------
@@ -916,3 +935,29 @@ revb-lib-windows``). The clock's insertion delay in the views is 0.19 to
 figure; every port window that counts from it moves with it.
 
 .. include:: integration_windows_b.rst
+
+12.6 What the chip would see
+----------------------------
+
+The following table sums up what the chip would see if it took revision
+B as it stands in place of release 1.3. Each row names its source.
+
+==============================  ======================  ======================  ======================================
+Item                            Release 1.3             Revision B              Source
+==============================  ======================  ======================  ======================================
+mean clock arrival in func,     1.752, 1.137, 0.781 ns  2.004, 1.277, 0.859 ns  sign-off, runs R20 and R25 (12.2);
+slow, typical, fast                                                             +0.252, +0.140, +0.078 ns
+clock insertion delay in the    1.298 to 2.419,         1.484 to 2.873,         Liberty views (12.5)
+views, slow, typical, fast      0.856 to 1.568,         0.940 to 1.838,
+                                0.580 to 1.074 ns       0.628 to 1.238 ns
+largest port-window change      --                      +1.268 ns slow, +0.699  Liberty views (12.5): the clock to
+                                                        typical, +0.381 fast    output of ``pix_out_sol``
+power, typical corner           78.191 mW               77.910 mW               sign-off, runs R20 and R25 (12.3)
+power, slow, typical, fast      66.109, 78.635,         66.050, 78.325,         own measurement, a failed check
+(own readings)                  98.082 mW               97.442 mW               (12.3): readings, not results
+die, pins, LEF abstract         --                      release 1.3's           own LEF comparison (12.1)
+==============================  ======================  ======================  ======================================
+
+A chip that took it would start the block's clock about 0.25 ns earlier
+at the slow corner and 0.14 ns earlier at the typical corner than for
+release 1.3, and would time its ports on revision B's views.
