@@ -162,7 +162,7 @@ signoff:
 	$(MAKE) --no-print-directory synth eco1-src eco2-src eco2-synth
 	$(MAKE) --no-print-directory -j2 --output-sync=recurse signoff-releases signoff-revb-layout
 	$(MAKE) --no-print-directory signoff-revb
-	@echo "signoff: five configurations signed off, own checks passed"
+	@echo "signoff: five sign-off runs ended (each verdict is on its SIGNOFF line), own checks passed"
 
 signoff-releases: export CPUS = $(SIGNOFF_CPUS_RELEASES)
 signoff-releases: final eco1 spare eco2
