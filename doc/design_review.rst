@@ -154,7 +154,7 @@ FR-9    Channel A's fence keeps the front end out   high      none: the attempt 
         (pix_in_valid by 0.09 ns)
 FR-10   Lane G has no band against its macros,      high      none: the attempt was not adopted. A    R9f placed DEF and region map;  accepted
         where the block's plan puts each lane                 later arrangement sizes the residue     R9f global-route timing report
-        (lane bands). Over 476 um of C2's 784 um               gaps from lane G's and
+        (lane bands). Over 476 um of C2's 784 um              gaps from lane G's and
         pin edge, RS0's halo leaves 75.58 um of               clamp-and-diffuse's area
         rows, which RS0's capture flops and
         clamp-and-diffuse share (C5 and RS1
@@ -720,6 +720,8 @@ R-5     CI with a fifth layout reaches 35 to 40     medium    revision B's flow 
 ======  ==========================================  ========  ======================================  ==============================  =======
 
 The following table gives each row's state and the run that covers it.
+Run R27, ``make signoff`` from a fresh clone, rebuilt revision B's final
+database equal to R25's and read the same figures.
 
 =====  =======  ======================  ==================================================
 Row    State    Run                     Figure

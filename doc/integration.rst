@@ -818,6 +818,43 @@ ECO2_PORTS_RUN=R20``).
 
 .. include:: integration_keepout_eco2.rst
 
+11.6 Hand-off views of release 1.3 (run R27)
+--------------------------------------------
+
+Run R27 wrote release 1.3's views from a fresh clone (``make eco2-views``
+in ``make signoff``) and checked them there (``make eco2-check-views``:
+pass, every port within 1% of the flow's timing at each corner, largest
+difference 0.0069 ns; ``make eco2-check-views-bad``: its four bad copies
+fail). Every file equals the views of run R21's build. The following
+table gives their SHA-256 (``runs/r27/views_eco2.sha256``).
+
+==================================  ================================================================
+View file (``build/views_eco2/``)   SHA-256
+==================================  ================================================================
+``lib/xtc_fast.lib``                6d7d01b8f10ca859d96d0c1df25b7f5340c7e0df2265e55c94062a4a87e358e3
+``lib/xtc_fast.sdc``                01463fe3c4c5afa911e51dd5a9f3c26483821df839eb764c08a4ee1d91ec5648
+``lib/xtc_slow.lib``                aefe7ef6117eeb4001236d59b550a69eba26fe3581b573bd75529e795c33b920
+``lib/xtc_slow.sdc``                5a6400b9f8b35ff3eda8364adb651a8f8bf862dc1cbb7dedbc2eee67a3b1729d
+``lib/xtc_typ.lib``                 f01d9aa7479d0c00d3a6880baf6fceb231f377795f961ca23e98b135a1db8392
+``lib/xtc_typ.sdc``                 3dc30f853672cdba99d53417cf9046ddd5046a594efd5bf66f2949c07283f8b9
+``sdc/xtc_capture_fast.sdc``        ba19a1725ff53c485fdc9a2696847fa51debbba2ae6772d8d668cfdf22c9825d
+``sdc/xtc_capture_slow.sdc``        ec048adade364d8c7f7ac2b494735bd16c7da75ea60be1fbe3ad5cfbc84c2e3b
+``sdc/xtc_capture_typ.sdc``         78444ce9a5a875515ecdcdc53e61a75aa600dabe12ad575480bee2a1655722c5
+``sdc/xtc_func_fast.sdc``           706fa363f905960ee32e09512156ac9860337ceab6f69b01571eb38173ed1236
+``sdc/xtc_func_slow.sdc``           f492aeaff5a8a97f3f0e7dc6f11982115605d4f5dbc305ed8ff54e8a3de6864b
+``sdc/xtc_func_typ.sdc``            116e53ddc85e58a7d7f6e0dec29f79912071c7e92d4b076dd6614f22702c13b7
+``sdc/xtc_shift_fast.sdc``          23fd54bc966eb9afd6923c77c0d7a4a005b72941d5f92fcb8aedbb5a4ee18124
+``sdc/xtc_shift_slow.sdc``          736d32cb15971dd13e81f2318aaf348920b813eb3d8e7806e968692fb26a5a44
+``sdc/xtc_shift_typ.sdc``           88ac1457d0774b88f7addc5b2b7772a101bfd20fbe95b39c045de6d5ad58dbb8
+``spef/xtc_fast.spef``              4c87784e12d492e0fa2b88b74d6f53cdfd9efa588274dffe47ae6f88fdded005
+``spef/xtc_slow.spef``              61fb0ca6599c4e4db1ec074f1f2c1af6ae58b8eb25cad72fa55d8ada3b1b2bfa
+``spef/xtc_typ.spef``               b73a9c8a0ad855c0ec80549d2c62e81461054e73e56f302ba6215a0ddb306e38
+``xtc.gds``                         b35a390ec1d15ad3ce164b7de1afeb9a0fcad3bbd9288847917a02420851e7ed
+``xtc.lef``                         252ce9ffe819aeecb65ba0102cf27099739e9fe321f6e1689c529c14c80d3c52
+``xtc.v``                           844835aabe03031f9de48901cf110ff76a5dbd070f21bda08c6c04f091bd3d40
+``xtc_pg.v``                        0e144d786c5d85416b99c23b07bca3922b270ee6d87e20379ae748332197de20
+==================================  ================================================================
+
 12. Release 2.0 (revision B), not released
 ==========================================
 

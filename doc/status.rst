@@ -15,10 +15,14 @@ gives a short form of it. The run records are in ``runs/``, and
 ===========
 
 The block is signed off in releases 1.1, 1.2 and 1.3. Section 4 gives
-release 1.3: its release sign-off passed from a fresh clone (run R21),
-and section 4.2 lists what it did not run. Release 2.0 (revision B, the
-next full mask set) is not signed off: section 5 gives its state and
-what stops it.
+release 1.3: its release sign-off passed from a fresh clone (run R21).
+Run R27 ran the one command of sign-off, ``make signoff`` from a fresh
+clone of commit 6879f79 with a plain empty ``build/``: it rebuilt all
+five databases equal byte for byte to runs R21 and R25, gave SIGNOFF
+PASS for the four configurations of releases 1.1 to 1.3 and SIGNOFF OPEN
+for revision B on its three goals alone, and every own check passed
+(section 4.3). Release 2.0 (revision B, the next full mask set) is not
+signed off: section 5 gives its state and what stops it.
 
 1.1 Release 1.2 (ECO 1, diffusion enable): signed off
 ------------------------------------------------------
@@ -55,9 +59,10 @@ over the locked goal.
 1.4 Picture, later commits and CI
 ---------------------------------
 
-The README's layout picture is release 1.1's (run R14). ECO 1's 40 cells
-do not show at this scale; the spare base's picture
-(``doc/images/spare_base.png``, run R19) marks its 125 groups.
+The README's layout picture is release 1.3's final layout (ECO 2's
+database, run R21's build), drawn by ``make final-picture-small``. The
+spare base's picture (``doc/images/spare_base.png``, run R19) marks its
+125 groups.
 
 The commits from 3dce22f to ac24ae1 change documents and add the excerpt
 script ``checks/signoff_excerpt.py`` and sign-off's port figures of run
@@ -271,8 +276,8 @@ equal to runs R18, R19 and R20), signed off the spare base again (SIGNOFF
 PASS, 31 checks, the record compared) and ran ECO 2's release sign-off
 (``signoff run signoff/xtc_eco2.toml --release``): SIGNOFF PASS, 31
 checks, report verdict PASS with release true. Release 1.3 is signed off
-by that release sign-off; section 4.2 lists what the issue's procedure
-asked and R21 did not run.
+by that release sign-off. Section 4.2 lists what stays open, and section
+4.3 gives run R27, the one-command sign-off of all five databases.
 
 4.1 Targets and results of release 1.3
 --------------------------------------
@@ -309,25 +314,44 @@ ECO 2: masks changed                    (record)              Metal1 to Metal5, 
 4.2 Open items of release 1.3
 -----------------------------
 
-- The whole ``make signoff`` (four configurations) from a fresh clone,
-  and its views, were not run in one go: R21 ran the
-  stages through make, the spare base's configuration and ECO 2's
-  release sign-off in a fresh clone, and the own checks of both new
-  databases there; release 1.1's and 1.2's configurations were not run
-  again (their databases equal R18's), nor their views. Issue 27
-  (release 2.0) states that a fresh-clone ``make signoff`` of commit
-  ec67bf4 gave SIGNOFF PASS on all four configurations in 73 minutes;
-  no run record of that run is in this repository.
 - 1.68% of the logic cells are over 100 um from a spare group (worst
   151.9 um), against about 100 um (floorplan and clocking document,
   section 8.3).
-- The spare logic cells are 2.23% of release 1.2's cells (floorplan and
-  clocking document, section 8.3).
 - ECO 2 changed eleven masks, Metal5 and TopMetal1 among them: nets that
   lost a pin were routed again whole (run record R20, section 7).
 - The kit's extra DRC rules ran once on release 1.3's final GDS (run R24,
   ``runs/extra_drc_r13.rst``): 0 markers of 862 rules, 2 h 40 min on two
-  cores. Density was not checked.
+  cores. Density was not checked; it is left to the chip.
+- Power at the slow and fast corners: the own measurement (``make
+  power-corners`` on run R20's sign-off folder) fails, a listed miss. With
+  the kit's views 1,378 pins lose the bench's activity and the typical
+  reading is 0.567% over sign-off's 78.191 mW, against 0.5% allowed
+  (integration notes, section 12.3).
+
+4.3 One ``make signoff`` from a fresh clone (run R27)
+-----------------------------------------------------
+
+Run R27 (its run record) cloned commit 6879f79 into a new
+folder with a plain empty ``build/`` and ran ``make signoff`` once, with
+the Makefile's thread counts (8, and 7 for detailed routes), from 16:04
+to 19:14 UTC on 2026-12-27, exit 0.
+
+==========================  ==========================  ==============  ==========
+Configuration               Database                    Verdict         Checks
+==========================  ==========================  ==============  ==========
+``signoff/xtc.toml``        release 1.1                 SIGNOFF PASS    30 passed
+``signoff/xtc_eco1.toml``   release 1.2                 SIGNOFF PASS    31 passed
+``signoff/xtc_spare.toml``  release 1.3's spare base    SIGNOFF PASS    31 passed
+``signoff/xtc_eco2.toml``   release 1.3 (ECO 2)         SIGNOFF PASS    31 passed
+``signoff/xtc_b.toml``      revision B                  SIGNOFF OPEN    29 passed;
+                                                                        goals open
+==========================  ==========================  ==============  ==========
+
+Every own check that ``make signoff`` runs passed, and each bad input
+failed. Every final DEF, netlist and GDS equals runs R21's and R25's
+(SHA-256). Release 1.3's views were written in the clone and checked
+there (``make eco2-check-views eco2-check-views-bad``): pass, and every
+view file equals R21's.
 
 5. Release 2.0: revision B
 ==========================
@@ -347,9 +371,9 @@ on release 1.3's outline, 136 spare                                  every check
 groups placed with the floorplan,                                    passes; three goals miss and stand in
 tree leaves of buf_4                                                 ``signoff/pending`` (power, clock arrival
                                                                      at the slow and typical corners)
-releases 1.1 to 1.3                    their four configurations     unchanged: the CI rehearsal R26 rebuilt
-                                                                     release 1.1's final DEF and netlist equal
-                                                                     to R21's from an empty build folder
+releases 1.1 to 1.3                    their four configurations     unchanged: run R27 rebuilt all four
+                                                                     databases equal to R21's from an empty
+                                                                     build folder and signed each off again
 =====================================  ============================  ==========================================
 
 =====================================  ====================  ============================================
@@ -398,11 +422,14 @@ CI time                                near 30 minutes       33 minutes (R26); 4
 - CI took 33 minutes in run R26 and 40.5 minutes in run R23, over the
   requirements' aim of 30 minutes: revision B's lane, whose detailed
   route takes most of it, ends last.
-- The one-command ``make signoff`` of all five configurations from a
-  fresh clone was not run in this session: revision B's stages take
-  about 1 hour 45 minutes (R23's lane to the detailed route, 40.5
-  minutes; R25's routed repair and final stage, 65 minutes), and five
-  whole sign-offs one after another about 4 hours more.
-  Revision B's final database was rebuilt by ``make revb`` from its
-  routed database (run record R25, section 3).
+- Power at the slow and fast corners: sign-off's power check runs at the
+  typical corner only, and the own measurement (``make power-corners``)
+  fails on revision B as on release 1.3: with the kit's views 1,378 pins
+  lose the bench's activity and the typical reading is 0.533% over
+  sign-off's 77.910 mW, against 0.5% allowed. Its readings (66.050,
+  78.325 and 97.442 mW) are given as a failed check's (integration
+  notes, section 12.3).
+- The three goals stay open after the attempts of run record R25,
+  section 7, with R25's figures the best of each; run R27 read the same
+  figures from a fresh clone.
 

@@ -26,20 +26,20 @@ rounds converge, and round 5 with that of 6973905 (section 2). Slacks
 are the flow's, on its own extraction with sign-off's capacitance scale,
 slow corner, func mode.
 
-=====  ============  ==================================  =========  ===============  ==============  ========
-Round  WNS at start  Changes                             Nets       Route            WNS after        Hold
-                                                         routed                      route (TNS)      after
-=====  ============  ==================================  =========  ===============  ==============  ========
-1      -0.608        282 cells resized (279 up, 3        880        2,856 to 0       -0.682 (-6.016)  +0.040
+=====  ============  ==================================  =========  ===============  ===============  ========
+Round  WNS at start  Changes                             Nets       Route            WNS after         Hold
+                                                         routed                      route (TNS)       after
+=====  ============  ==================================  =========  ===============  ===============  ========
+1      -0.608        282 cells resized (279 up, 3        880        2,856 to 0       -0.682 (-6.016)   +0.040
                      down), 3 buffers; power recovery               violations in
                      (2,825 down) taken back                        34.7 min
-2      -0.682        19 resized, 3 buffers, 5 resized    58         413 to 0 in      -0.170 (-0.286)  +0.040
+2      -0.682        19 resized, 3 buffers, 5 resized    58         413 to 0 in      -0.170 (-0.286)   +0.040
                      by the limits repair                           29.0 min
-3      -0.170        15 resized                          43         62 to 0 in 6 s   -0.016 (-0.016)  +0.041
-4      -0.016        2 resized                           5          5 to 0 in 7 s    +0.052 (0)       +0.041
-5      +0.052        1 buffer before a memory pin        2          0 in 4 s         +0.052 (0)       +0.041
+3      -0.170        15 resized                          43         62 to 0 in 6 s   -0.016 (-0.016)   +0.041
+4      -0.016        2 resized                           5          5 to 0 in 7 s    +0.052 (0)        +0.041
+5      +0.052        1 buffer before a memory pin        2          0 in 4 s         +0.052 (0)        +0.041
                      (section 2)
-=====  ============  ==================================  =========  ===============  ==============  ========
+=====  ============  ==================================  =========  ===============  ===============  ========
 
 The rounds converge: each routes fewer nets, and the slack lost to the
 new routes falls from 0.73 ns (round 1: +0.050 planned, -0.682 routed)
@@ -210,8 +210,9 @@ via current (``make revb-check-via-em``)   pass on R25b's IR tables: 0 vias over
 spare record (``make revb-spare-record``)  136 groups, 2,584 cells; median 51.6 um, 99th percentile
                                            105.7 um, worst 139.2 um from a logic cell to its nearest
                                            group, 1.90% over 100 um
-views and their check (``make revb-views   views check: pass at three corners (87 pins; port windows
-revb-check-views revb-check-views-bad``)   within 1% of the layout's timing); four bad copies fail
+views and their check                      views check: pass at three corners (87 pins; port windows
+(``make revb-views``,                      within 1% of the layout's timing); four bad copies fail
+``revb-check-views``, ``-bad``)
 LEF against release 1.3's                  PASS: 0 failing differences, 84 notes; five faulty copies
 (``make revb-lef-compare``, ``-bad``)      read as expected
 Liberty windows against release 1.3's      1,408 figures a corner; 1,048, 1,020 and 984 over the
@@ -289,6 +290,8 @@ limits the other.
 - Spare groups: the 99th percentile and worst distance miss the 100 um of
   design review R-2 (section 5).
 - The one-command ``make signoff`` of all five configurations from a
-  fresh clone did not run (status document, section 5.1).
+  fresh clone ran later as run R27: revision B's final files came out
+  equal to this run's, and its sign-off read the same figures, SIGNOFF
+  OPEN on the three goals alone.
 - Density was not checked by the extra DRC run (sign-off's note), as in
   release 1.3's run R24.
