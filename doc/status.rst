@@ -431,5 +431,10 @@ CI time                                near 30 minutes       33 minutes (R26); 4
   notes, section 12.3).
 - The three goals stay open after the attempts of run record R25,
   section 7, with R25's figures the best of each; run R27 read the same
-  figures from a fresh clone.
+  figures from a fresh clone. What limits the arrival: the tree
+  builder's branches behind clock gates whose registers spread over the
+  block. What limits the power: the trunk's buf_16 stages, which the
+  arrival needs, and about 1.3 mW more in buffers and logic than release
+  1.3's. A faster trunk or copied clock gates cost the power that the
+  power goal lacks.
 
