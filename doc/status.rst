@@ -419,8 +419,8 @@ CI time                                near 30 minutes       33 minutes (R26); 4
 - Spare groups: 99th percentile 105.7 um and worst 139.2 um from a logic
   cell to its nearest group, against 100 um (design review R-2).
   Spare logic is 2.44% of the logic cells.
-- CI took 33 minutes in run R26 and 40.5 minutes in run R23, over the
-  requirements' aim of 30 minutes: revision B's lane, whose detailed
+- CI took 34 minutes in run R28 (2,020 s), 33 minutes in run R26 and 40.5
+  minutes in run R23, over the requirements' aim of 30 minutes: revision B's lane, whose detailed
   route takes most of it, ends last.
 - Power at the slow and fast corners: sign-off's power check runs at the
   typical corner only, and the own measurement (``make power-corners``)

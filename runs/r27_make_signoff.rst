@@ -242,3 +242,13 @@ extra DRC check's configuration, which R27 does not run. They change:
 - The power measurement at each corner (``make power-corners``) is not
   part of ``make signoff``; it fails its calibration (integration notes,
   section 12.3).
+
+8. CI rehearsal R28
+===================
+
+Run R28 ran ``.ci/run`` from a fresh clone of commit 9cc2a77 (the later
+commits change documents only), after R27 had ended and with nothing
+else running: ``env -i`` with the machine's PATH, PDK_ROOT, FLOW_HOME
+and PYTHON_EXE, HOME at /nonexistent. It passed in 2,020 s (34 minutes):
+"test: 3 of 3 lanes passed", the lock check first (LOCK PASS, 0 of 30
+locked files changed), revision B's lane last.

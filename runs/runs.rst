@@ -11,7 +11,7 @@ Runs of xtc
 
 The following table lists every run that decided something. Times are
 UTC, on 2026-12-25 for R1 to R4, on 2026-12-26 for R5 to R18 and on
-2026-12-27 for R19 to R27. Setup and hold are worst slacks in func mode at the slow
+2026-12-27 for R19 to R28. Setup and hold are worst slacks in func mode at the slow
 and fast corners, in ns. Overflow is in global-route tracks. DRC is the
 router's checker count. Area is the standard-cell area in um2.
 
@@ -49,6 +49,7 @@ R25b  13:42  560d06d   whole sign-off (B)   +0.130    0        +0.065   --      
 R25c  12:14  6973905   extra DRC (B)        --        --       --       --        0      --         r25_revb_closure
 R26   14:30  41015e3   CI rehearsal         --        --       --       --        0      --         r25_revb_closure
 R27   19:14  6879f79   make signoff (all)   +0.195    0        +0.080   --        0      1,118,200  r27_make_signoff
+R28   20:03  9cc2a77   CI rehearsal         --        --       --       --        0      --         r27_make_signoff
 ====  =====  ========  ===================  ========  =======  =======  ========  =====  =========  ===================
 
 R2's slack has ideal clocks and estimated wires. R3's figures are from a
@@ -155,4 +156,8 @@ DEF, netlist and GDS equal to R21's and R25's; SIGNOFF PASS for the four
 configurations of releases 1.1 to 1.3, SIGNOFF OPEN for revision B with
 its three goals only; every own check passed. Its row gives release 1.3's
 figures (ECO 2's configuration); revision B's are R25b's.
+R28 ran ``.ci/run`` from a fresh clone of 9cc2a77 with an empty build
+folder and an empty environment but the machine's PATH, PDK_ROOT,
+FLOW_HOME and PYTHON_EXE (HOME at /nonexistent), after R27 had ended and
+with nothing else running: exit 0 in 2,020 s, 3 of 3 lanes.
 

@@ -56,7 +56,7 @@ B SIGNOFF OPEN on its three goals alone.
 - Power-grid vias over the LEF's current limit by its area reading: 22 stacks in release 1.3, 11 stacks in revision B; 0 by the per-cut reading.
 - Density is left to the chip: the extra rules' run did not check it.
 - The own power measurement at the slow and fast corners fails its calibration (integration notes, section 12.3).
-- CI takes 33 minutes (R26), against an aim of 30.
+- CI takes 34 minutes (R28), against an aim of 30.
 
 ## Everyday commands
 
@@ -70,8 +70,10 @@ B SIGNOFF OPEN on its three goals alone.
 ## CI
 
 `.ci/run` runs `make test` from an empty build folder; it never links the
-build cache. Run R26 (fresh clone of 41015e3, empty environment) passed in
-1,984 s.
+build cache. Run R28 (fresh clone of 9cc2a77, empty environment but the
+machine's PATH, PDK_ROOT, FLOW_HOME and PYTHON_EXE, HOME at /nonexistent)
+passed in 2,020 s: 3 of 3 lanes. The commits after 9cc2a77 change
+documents only.
 
 ## Tools and documents
 
