@@ -279,6 +279,9 @@ checks, report verdict PASS with release true. Release 1.3 is signed off
 by that release sign-off. Section 4.2 lists what stays open, and section
 4.3 gives run R27, the one-command sign-off of all five databases.
 
+.. image:: images/spare_base.png
+   :alt: Spare base with its 125 spare groups marked, run R19
+
 4.1 Targets and results of release 1.3
 --------------------------------------
 
@@ -401,6 +404,9 @@ kit's extra DRC rules                  no marker             0 markers of 862 ru
 CI time                                near 30 minutes       33 minutes (R26); 40.5 minutes (R23)
 =====================================  ====================  ============================================
 
+
+.. image:: images/revb.png
+   :alt: Revision B's final layout with its 136 spare groups marked, run R25
 
 5.1 Open items of release 2.0
 -----------------------------
