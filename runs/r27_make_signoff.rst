@@ -180,6 +180,13 @@ revision B          R25             81cb3a778ed9e01a    ea9a1200d007e43b    a8f7
 The table gives the first 16 hexadecimal digits; the reference list holds
 all 64. Every one is equal in the clone.
 
+Commit 6879f79 changed comments in revision B's flow scripts
+(``flow/xtc_b/clock.tcl``, ``spares.tcl``, ``eco.tcl``) and in its
+sign-off configuration, and the Makefile's ``signoff`` target. The three
+scripts are inputs of revision B's layout stages, so R27 rebuilt those
+stages with the new comments; the equal hashes show that the comments
+changed no layout.
+
 5. Release 1.3's hand-off views
 ===============================
 
