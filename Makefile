@@ -303,13 +303,15 @@ flow-status: $(DESIGN_BUILD)/6_final.gds
 # CI test
 # The shared sources first: the locked files, both patched copies and
 # ECO 2's synthesis, which revision B's layout starts from. Then three
-# lanes side by side, each pinned to cores of its own: the function
-# benches, the chain of releases 1.1 to 1.3, and revision B. A lane's steps
-# run in order and its first failure stops it; make then lets the other
-# lanes end and fails. Layout results depend on the thread count, not on
-# the cores, so a lane on fewer cores builds the same databases.
+# lanes side by side, each pinned: the function benches, the chain of
+# releases 1.1 to 1.3, and revision B. A lane's steps run in order and its
+# first failure stops it; make then lets the other lanes end and fails.
+# Revision B's lane ends last, in its detailed route, so it also takes the
+# bench lane's cores, which that lane leaves after about 18 minutes (run
+# R29). Layout results depend on the thread count, not on the cores, so a
+# lane on other cores builds the same databases.
 TEST_CPUS_RELEASES ?= 0-6
-TEST_CPUS_REVB     ?= 7-11
+TEST_CPUS_REVB     ?= 7-14
 TEST_CPUS_BENCH    ?= 12-14
 
 .PHONY: test test-bench test-releases test-revb revb-early revb-bench

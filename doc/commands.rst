@@ -27,8 +27,8 @@ Command                             What it does
 ==================================  ====================================================================================
 ``make test``                       the CI test (``.ci/run`` calls it, from an empty build folder). First the locked
                                     files, both patched copies and ECO 2's synthesis; then three lanes side by side,
-                                    each pinned to cores of its own (``TEST_CPUS_BENCH``, ``TEST_CPUS_RELEASES``,
-                                    ``TEST_CPUS_REVB``: 12-14, 0-6 and 7-11), whose steps run in order, the first
+                                    each pinned (``TEST_CPUS_BENCH``, ``TEST_CPUS_RELEASES``, ``TEST_CPUS_REVB``:
+                                    12-14, 0-6 and 7-14; revision B shares the bench's cores), whose steps run in order, the first
                                     failure stopping the lane and the test. Bench lane: ``make bench``, ``make
                                     eco1-bench``, ``make eco2-bench``. Releases lane: release 1.1's synthesis, floorplan
                                     and placement; the budget script on two bad boundary tables; the early sign-off
