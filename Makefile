@@ -307,8 +307,9 @@ flow-status: $(DESIGN_BUILD)/6_final.gds
 # releases 1.1 to 1.3, and revision B. A lane's steps run in order and its
 # first failure stops it; make then lets the other lanes end and fails.
 # Revision B's lane ends last, in its detailed route, so it also takes the
-# bench lane's cores, which that lane leaves after about 18 minutes (run
-# R29). Layout results depend on the thread count, not on the cores, so a
+# bench lane's cores, which that lane leaves after 15 to 18 minutes (runs
+# R29 and R30). The bench lane also runs revision B's bench, which needs
+# only the patched copy. Layout results depend on the thread count, not on the cores, so a
 # lane on other cores builds the same databases.
 TEST_CPUS_RELEASES ?= 0-6
 TEST_CPUS_REVB     ?= 7-14
@@ -326,7 +327,8 @@ test-bench:
 	$(MAKE) --no-print-directory bench CPUS=$(TEST_CPUS_BENCH)
 	$(MAKE) --no-print-directory eco1-bench CPUS=$(TEST_CPUS_BENCH)
 	$(MAKE) --no-print-directory eco2-bench CPUS=$(TEST_CPUS_BENCH)
-	@echo "test lane bench: 3 of 3 steps passed"
+	$(MAKE) --no-print-directory revb-bench CPUS=$(TEST_CPUS_BENCH)
+	@echo "test lane bench: 4 of 4 steps passed"
 
 test-releases: export CPUS = $(TEST_CPUS_RELEASES)
 test-releases:
@@ -349,14 +351,16 @@ test-releases:
 	$(MAKE) --no-print-directory eco2-gds-xor eco2-gds-xor-bad
 	@echo "test lane releases: 17 of 17 steps passed"
 
+# The early check reads the placed DEF while the tree is built from the
+# placed database, so the two run side by side in one make call, which
+# builds the placement's key once for both. Run R30 had the early check's
+# 83 s between them.
 test-revb: export CPUS = $(TEST_CPUS_REVB)
 test-revb:
 	$(MAKE) --no-print-directory revb-place
-	$(MAKE) --no-print-directory revb-early
-	$(MAKE) --no-print-directory revb-route
-	$(MAKE) --no-print-directory revb-bench
+	$(MAKE) --no-print-directory -j2 --output-sync=target revb-early revb-route
 	$(MAKE) --no-print-directory revb-equiv-route
-	@echo "test lane revision B: 5 of 5 steps passed"
+	@echo "test lane revision B: 4 of 4 steps passed"
 
 # Revision B's early sign-off (constraints and taps on the placed DEF) and
 # its bench (sign-off's function checks on the twice-patched copy that it

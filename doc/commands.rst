@@ -30,7 +30,7 @@ Command                             What it does
                                     each pinned (``TEST_CPUS_BENCH``, ``TEST_CPUS_RELEASES``, ``TEST_CPUS_REVB``:
                                     12-14, 0-6 and 7-14; revision B shares the bench's cores), whose steps run in order, the first
                                     failure stopping the lane and the test. Bench lane: ``make bench``, ``make
-                                    eco1-bench``, ``make eco2-bench``. Releases lane: release 1.1's synthesis, floorplan
+                                    eco1-bench``, ``make eco2-bench``, sign-off's bench on revision B's configuration. Releases lane: release 1.1's synthesis, floorplan
                                     and placement; the budget script on two bad boundary tables; the early sign-off
                                     check; the targets check and its bad copy; the route watcher's and the route gate's
                                     checks; the stages to GDS and the flow's status; the clock, hold-buffer and
@@ -39,9 +39,8 @@ Command                             What it does
                                     stages, record, bad record and equivalence; the spare base's stages, record, bad
                                     record and the spare rule's bad copies; ECO 2's stages, record, bad record,
                                     equivalence, and the GDS XOR with its bad copy. Revision B lane: floorplan and
-                                    placement, its early sign-off check, the stages through detailed routing, sign-off's
-                                    bench on its configuration, and the equivalence of the routed netlist with the
-                                    twice-patched RTL. Its last line, "test: 3 of 3 lanes passed", is reached only when
+                                    placement; its early sign-off check beside the stages through detailed routing; the
+                                    equivalence of the routed netlist with the twice-patched RTL. Its last line, "test: 3 of 3 lanes passed", is reached only when
                                     every lane passed
 ``make signoff``                    every stage of release 1.1, of release 1.2 (ECO 1), of the spare base, of ECO 2 and
                                     of revision B; then, for each in turn, the whole sign-off run of its configuration
