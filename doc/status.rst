@@ -425,9 +425,12 @@ CI time                                near 30 minutes       33 minutes (R26); 4
 - Spare groups: 99th percentile 105.7 um and worst 139.2 um from a logic
   cell to its nearest group, against 100 um (design review R-2).
   Spare logic is 2.44% of the logic cells.
-- CI took 34 minutes in run R28 (2,020 s), 33 minutes in run R26 and 40.5
-  minutes in run R23, over the requirements' aim of 30 minutes: revision B's lane, whose detailed
-  route takes most of it, ends last.
+- CI took 1,781 s in run R31 and 1,776 s in run R30, under the
+  requirements' aim of 30 minutes by 19 s and 24 s, once revision B's
+  lane had the bench lane's cores too. R29 took 1,953 s and R28 2,020 s.
+  The margin is smaller than the spread between runs, so the item stays
+  open. Revision B's detailed route is most of the time (run record R29
+  to R31).
 - Power at the slow and fast corners: sign-off's power check runs at the
   typical corner only, and the own measurement (``make power-corners``)
   fails on revision B as on release 1.3: with the kit's views 1,378 pins

@@ -259,3 +259,7 @@ else running: ``env -i`` with the machine's PATH, PDK_ROOT, FLOW_HOME
 and PYTHON_EXE, HOME at /nonexistent. It passed in 2,020 s (34 minutes):
 "test: 3 of 3 lanes passed", the lock check first (LOCK PASS, 0 of 30
 locked files changed), revision B's lane last.
+
+The landing that followed failed in CI on a full disk, since R27's and
+R28's build folders were still on the machine. Run record R29 to R31
+gives the cause, the free-space check that followed and CI's time since.

@@ -11,7 +11,7 @@ Runs of xtc
 
 The following table lists every run that decided something. Times are
 UTC, on 2026-12-25 for R1 to R4, on 2026-12-26 for R5 to R18 and on
-2026-12-27 for R19 to R28. Setup and hold are worst slacks in func mode at the slow
+2026-12-27 for R19 to R31. Setup and hold are worst slacks in func mode at the slow
 and fast corners, in ns. Overflow is in global-route tracks. DRC is the
 router's checker count. Area is the standard-cell area in um2.
 
@@ -50,6 +50,9 @@ R25c  12:14  6973905   extra DRC (B)        --        --       --       --      
 R26   14:30  41015e3   CI rehearsal         --        --       --       --        0      --         r25_revb_closure
 R27   19:14  6879f79   make signoff (all)   +0.195    0        +0.080   --        0      1,118,200  r27_make_signoff
 R28   20:03  9cc2a77   CI rehearsal         --        --       --       --        0      --         r27_make_signoff
+R29   21:17  3a130b4   CI rehearsal         --        --       --       --        0      --         r29_ci_time
+R30   21:51  8cbfd8c   CI rehearsal         --        --       --       --        0      --         r29_ci_time
+R31   22:24  f00b563   CI rehearsal         --        --       --       --        0      --         r29_ci_time
 ====  =====  ========  ===================  ========  =======  =======  ========  =====  =========  ===================
 
 R2's slack has ideal clocks and estimated wires. R3's figures are from a
@@ -160,4 +163,10 @@ R28 ran ``.ci/run`` from a fresh clone of 9cc2a77 with an empty build
 folder and an empty environment but the machine's PATH, PDK_ROOT,
 FLOW_HOME and PYTHON_EXE (HOME at /nonexistent), after R27 had ended and
 with nothing else running: exit 0 in 2,020 s, 3 of 3 lanes.
+R29 to R31 ran ``.ci/run`` the same way, after the landing that
+followed R28 had failed in CI on a full disk. R29 (3a130b4) added the
+free-space check: exit 0 in 1,953 s. R30 (8cbfd8c) gave revision B's
+lane the bench lane's cores too: 1,776 s. R31 (f00b563) ran revision B's
+early check beside its routing steps and its bench in the bench lane:
+1,781 s. Every compared DEF equals the development build's.
 

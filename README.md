@@ -56,7 +56,7 @@ B SIGNOFF OPEN on its three goals alone.
 - Power-grid vias over the LEF's current limit by its area reading: 22 stacks in release 1.3, 11 stacks in revision B; 0 by the per-cut reading.
 - Density is left to the chip: the extra rules' run did not check it.
 - The own power measurement at the slow and fast corners fails its calibration (integration notes, section 12.3).
-- CI takes 34 minutes (R28), against an aim of 30.
+- CI's aim of 30 minutes is met narrowly: 1,776 s and 1,781 s in R30 and R31, but 1,953 s in R29.
 
 ## Everyday commands
 
@@ -70,10 +70,11 @@ B SIGNOFF OPEN on its three goals alone.
 ## CI
 
 `.ci/run` runs `make test` from an empty build folder; it never links the
-build cache. Run R28 (fresh clone of 9cc2a77, empty environment but the
-machine's PATH, PDK_ROOT, FLOW_HOME and PYTHON_EXE, HOME at /nonexistent)
-passed in 2,020 s: 3 of 3 lanes. The commits after 9cc2a77 change
-documents only.
+build cache. It first stops when `build/` has under 25 GB free (a run
+writes 12.2 GB at its peak). Run R31 (fresh clone of f00b563, empty
+environment but the machine's PATH, PDK_ROOT, FLOW_HOME and PYTHON_EXE,
+HOME at /nonexistent) passed in 1,781 s: 3 of 3 lanes. The commits
+after f00b563 change comments and documents only.
 
 ## Tools and documents
 
