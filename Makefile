@@ -192,7 +192,9 @@ signoff-revb: revb
 	$(MAKE) --no-print-directory spare-check-targets-bad spare-scan-flush-bad SPARE_BAD_DB=$(REVB_BUILD)/6_final.odb \
 	    SPARE_BAD_NETLIST=$(REVB_BUILD)/checks/netlists/6_final.v SPARE_BAD_CHAINS=$(REVB_REPORTS)/3_place_scan.rpt \
 	    SPARE_BAD_SYNTH=$(ECO2_BUILD)/synth.v SPARE_BAD_WORK=$(REVB_BUILD)/checks/spare_bad
-	$(MAKE) --no-print-directory eco2-views revb-views revb-check-views
+	$(MAKE) --no-print-directory eco2-views eco2-check-views eco2-check-views-bad
+	$(MAKE) --no-print-directory eco2-view-drivers eco2-view-drivers-bad
+	$(MAKE) --no-print-directory revb-views revb-check-views
 	$(MAKE) --no-print-directory revb-lef-compare revb-lef-compare-bad revb-lib-windows revb-lib-windows-bad \
 	    DROPIN_NEW_RUN="$(REVB_RUN)"
 

@@ -59,8 +59,9 @@ Command                             What it does
                                     ``eco2-gds-xor``, ``eco2-gds-xor-bad``, and the spare rule's bad copies on ECO 2.
                                     Revision B (``signoff/xtc_b.toml``, run into ``build/signoff/xtc_revb``):
                                     ``revb-checks``, ``revb-check-via-em``, ``revb-
-                                    spare-record``, the spare rule's bad copies on revision B, release 1.3's and
-                                    revision B's views and the view check, and the drop-in comparisons ``revb-lef-
+                                    spare-record``, the spare rule's bad copies on revision B, release 1.3's views
+                                    with ``eco2-check-views``, ``eco2-check-views-bad``, ``eco2-view-drivers`` and
+                                    ``eco2-view-drivers-bad``, revision B's views and their check, and the drop-in comparisons ``revb-lef-
                                     compare``, ``revb-lef-compare-bad``, ``revb-lib-windows``, ``revb-lib-windows-bad``
                                     (``REVB_RUN`` names the run in the generated table)
 ``make synth``                      synthesis of the RTL (``build/xtc/synth.v``)
@@ -190,6 +191,11 @@ Command                             What it does
 ``make eco2-views``                 ECO 2's hand-off views in ``build/views_eco2``
 ``make eco2-check-views``           the own check of ECO 2's views
 ``make eco2-check-views-bad``       the same check on corrupted copies, which it must fail
+``make eco2-view-drivers``          ECO 2's timing models written again with every port undriven
+                                    (``VIEWS_DRIVERS=none``) into ``build/views_eco2_drivers``, each corner's equal
+                                    byte for byte to the hand-off model (``checks/views/drivers.sh``)
+``make eco2-view-drivers-bad``      the same comparison on a copy of the slow model with one value changed,
+                                    which it must fail
 ``make eco2-paths``                 ECO 2's new paths (setup at the slow corner, hold at the fast one) and
                                     its spare flops' clock arrival, with the flow's extraction
                                     (``checks/eco_paths.tcl``)

@@ -855,6 +855,17 @@ View file (``build/views_eco2/``)   SHA-256
 ``xtc_pg.v``                        0e144d786c5d85416b99c23b07bca3922b270ee6d87e20379ae748332197de20
 ==================================  ================================================================
 
+11.7 Corners and drivers of the timing models (run R32)
+-------------------------------------------------------
+
+Each corner's model is written in a session of its own, so that the fast
+model cannot take the slow corner's clock-to-output. The script stops on
+a session with two corners. The models count no driving cell into the
+block's arcs: written again with every port undriven, each of release
+1.3's three models is equal byte for byte to its hand-off file (``make
+eco2-view-drivers``, run R32). A top therefore puts its own drivers in
+front of the block's inputs.
+
 12. Release 2.0 (revision B), not released
 ==========================================
 

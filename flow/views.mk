@@ -88,6 +88,39 @@ check-views-bad: views | check-tools
 	@$(VIEWS_CHECK_ENV) CHECK_VIEWS=$(VIEWS_BUILD) CHECK_TRIALS=$(VIEWS_TRIALS) \
 	    tclsh checks/views/bad_input.tcl
 
+# Input drivers of the timing models
+# The models written again with every port undriven (VIEWS_DRIVERS=none)
+# must equal the hand-off views, so that no driving cell of the signed-off
+# constraints is counted into the block's arcs. The bad input is a copy of
+# the driver-free slow model with one arc's value changed.
+VIEWS_DRIVERS_BUILD ?= $(VIEWS_BUILD)_drivers
+VIEWS_DRIVERS_LIB    = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DRIVERS_BUILD)/lib/$(DESIGN)_$(corner).lib)
+
+$(VIEWS_DRIVERS_BUILD)/lib/$(DESIGN)_%.lib: $(VIEWS_BUILD)/spef/$(DESIGN)_%.spef $(VIEWS_INPUTS) \
+                                            $(FLOW_DIR)/lib/views_timing.tcl $(CONSTRAINTS) | check-tools
+	@mkdir -p $(VIEWS_DRIVERS_BUILD)/spef
+	@ln -sfn $(abspath $<) $(VIEWS_DRIVERS_BUILD)/spef/$(notdir $<)
+	$(call views_session,$(FLOW_DIR)/lib/views_timing.tcl,$(VIEWS_BUILD)/logs/liberty_undriven_$*.log,\
+	    VIEWS_OUT=$(VIEWS_DRIVERS_BUILD) VIEWS_DRIVERS=none VIEWS_KIND=liberty VIEWS_MODE=func FLOW_CORNERS=$*,$@ $(@:.lib=.sdc))
+
+.PHONY: check-view-drivers check-view-drivers-bad
+
+check-view-drivers: $(VIEWS_LIBERTY) $(VIEWS_DRIVERS_LIB)
+	@checks/views/drivers.sh $(DESIGN) $(VIEWS_BUILD) $(VIEWS_DRIVERS_BUILD) $(VIEWS_CORNERS)
+
+check-view-drivers-bad: $(VIEWS_LIBERTY) $(VIEWS_DRIVERS_LIB)
+	@rm -rf $(VIEWS_DRIVERS_BUILD)_bad
+	@mkdir -p $(VIEWS_DRIVERS_BUILD)_bad/lib
+	@cp $(VIEWS_DRIVERS_BUILD)/lib/$(DESIGN)_slow.lib $(VIEWS_DRIVERS_BUILD)_bad/lib/
+	@sed -i '0,/values("\([0-9.]*\)/s//values("9\1/' $(VIEWS_DRIVERS_BUILD)_bad/lib/$(DESIGN)_slow.lib
+	@if cmp -s $(VIEWS_DRIVERS_BUILD)/lib/$(DESIGN)_slow.lib $(VIEWS_DRIVERS_BUILD)_bad/lib/$(DESIGN)_slow.lib; then \
+	    echo "view drivers bad input: the copy was not changed"; exit 1; \
+	fi
+	@if checks/views/drivers.sh $(DESIGN) $(VIEWS_BUILD) $(VIEWS_DRIVERS_BUILD)_bad slow; then \
+	    echo "view drivers bad input: a changed model passed, it must fail"; exit 1; \
+	fi
+	@echo "view drivers bad input: fails as it should"
+
 # Integration notes' tables
 # The port and keep-out tables that doc/integration.rst includes, from the
 # Liberty views, the view check's figures and the final DEF

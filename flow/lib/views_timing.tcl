@@ -22,11 +22,20 @@ set handoff(spef)   $handoff(out)/spef/$handoff(design)_$handoff(corner).spef
 read_db $::env(VIEWS_DB)
 read_spef $handoff(spef)
 
-# Clock port driver
+# Port drivers
 # The timing model is written with the clock port undriven, since at the
 # top the top's own tree drives that pin. A model writer may count a
 # driving cell there into every arc. The router's writer gave the same
 # model with and without it on the routed layout of run R4.
+# VIEWS_DRIVERS=none also leaves the data inputs undriven, for the check
+# that their driving cells do not enter the model (make eco2-view-drivers).
+set handoff(drivers) data
+if {[info exists ::env(VIEWS_DRIVERS)]} {
+    set handoff(drivers) $::env(VIEWS_DRIVERS)
+}
+if {$handoff(drivers) ni {data none}} {
+    error "views: unknown VIEWS_DRIVERS '$handoff(drivers)'"
+}
 if {$handoff(kind) eq "liberty"} {
     rename set_driving_cell set_driving_cell_signed_off
     proc set_driving_cell {args} {
@@ -40,7 +49,9 @@ if {$handoff(kind) eq "liberty"} {
                 lappend ports $port
             }
         }
-        set_driving_cell_signed_off {*}[lrange $args 0 end-1] $ports
+        if {$::handoff(drivers) eq "data"} {
+            set_driving_cell_signed_off {*}[lrange $args 0 end-1] $ports
+        }
     }
 }
 
