@@ -738,10 +738,10 @@ R-3    open     R25 (run record R25,    goal derived and set at 74.5 mW (floorpl
                                         it and stands in ``signoff/pending``
 R-4    passing  R22 and R25 (spare      the groups' clock buffer is buf_4, the type of the
                 record)                 tree's leaves
-R-5    passing  R31 (CI rehearsal;      revision B's lane runs beside the chain and also
-                run record R29 to R31)  takes the bench lane's cores; CI took 1,781 s
-                                        (R30: 1,776; R29: 1,953; R28: 2,020), which the
+R-5    passing  R33 (CI rehearsal;      revision B's lane runs beside the chain and also
+                run record R29 to R31   takes the bench lane's cores; CI took 1,917 s
+                and R33)                (R31: 1,781; R30: 1,776; R29: 1,953), which the
                                         README states. The requirements' aim of 30
-                                        minutes is met by 19 s, less than the spread
-                                        between runs, so it stays listed open.
+                                        minutes is met in two of these four runs, so it
+                                        stays listed open.
 =====  =======  ======================  ==================================================

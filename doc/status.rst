@@ -356,6 +356,12 @@ failed. Every final DEF, netlist and GDS equals runs R21's and R25's
 there (``make eco2-check-views eco2-check-views-bad``): pass, and every
 view file equals R21's.
 
+After R27, ``make signoff`` gained release 1.3's view checks and the
+check that its timing models count no input driver (``make
+eco2-view-drivers`` and its bad input, run R32). Run R32 ran them on the
+development build: pass, the bad input failing, the views equal to
+R27's. No whole ``make signoff`` has run with them.
+
 5. Release 2.0: revision B
 ==========================
 
@@ -425,12 +431,12 @@ CI time                                near 30 minutes       33 minutes (R26); 4
 - Spare groups: 99th percentile 105.7 um and worst 139.2 um from a logic
   cell to its nearest group, against 100 um (design review R-2).
   Spare logic is 2.44% of the logic cells.
-- CI took 1,781 s in run R31 and 1,776 s in run R30, under the
-  requirements' aim of 30 minutes by 19 s and 24 s, once revision B's
-  lane had the bench lane's cores too. R29 took 1,953 s and R28 2,020 s.
-  The margin is smaller than the spread between runs, so the item stays
-  open. Revision B's detailed route is most of the time (run record R29
-  to R31).
+- CI took 1,776 s in run R30 and 1,781 s in run R31, under the
+  requirements' aim of 30 minutes, once revision B's lane had the bench
+  lane's cores too. With the same lanes, run R33 took 1,917 s, every lane
+  later than in R31. R29 took 1,953 s and R28 2,020 s. The aim is not met
+  reliably, so the item stays open. Revision B's detailed route is most
+  of the time (run record R29 to R31 and R33).
 - Power at the slow and fast corners: sign-off's power check runs at the
   typical corner only, and the own measurement (``make power-corners``)
   fails on revision B as on release 1.3: with the kit's views 1,378 pins

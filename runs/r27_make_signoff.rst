@@ -261,5 +261,5 @@ and PYTHON_EXE, HOME at /nonexistent. It passed in 2,020 s (34 minutes):
 locked files changed), revision B's lane last.
 
 The landing that followed failed in CI on a full disk, since R27's and
-R28's build folders were still on the machine. Run record R29 to R31
+R28's build folders were still on the machine. Run record R29 to R31 and R33
 gives the cause, the free-space check that followed and CI's time since.

@@ -2,9 +2,9 @@
 .. r29_ci_time.rst : CI's free-space check and its time
 .. ===========================================================================
 
-===============================================================
-R29 to R31: CI's free-space check and CI under 30 minutes
-===============================================================
+=========================================================
+R29 to R31 and R33: CI's free-space check and CI's time
+=========================================================
 
 The landing after run R28 failed in CI (exit 2 after 2,049 s). The disk
 was full. The router stopped when it wrote release 1.2's repair DEF and
@@ -26,7 +26,7 @@ constraint or flow file caused the failure.
 ``.ci/run`` now reads the free space of ``build/`` with ``df`` before
 ``make test`` and stops at once under 25 GB, with the figures. Before,
 a full disk was seen only half an hour in. A CI run writes 12.2 GB under
-``build/`` at its peak (R29 to R31, sampled every 20 s). The floor can
+``build/`` at its peak (R29 to R31 and R33, sampled every 20 s). The floor can
 be raised with ``CI_MIN_FREE_GB``, which is the check's bad input. A
 fresh clone of 3a130b4 with ``CI_MIN_FREE_GB=100000`` failed as it must:
 
@@ -45,21 +45,21 @@ end, in seconds from the start of ``.ci/run``, read from the lane's
 last line (``make test`` prints a lane's output when it ends) and, for
 the stages, from the databases' file times.
 
-=====================================  ========  ========  ========
-Item                                   R29       R30       R31
-=====================================  ========  ========  ========
-commit                                 3a130b4   8cbfd8c   f00b563
-revision B's cores                     7-11      7-14      7-14
-revision B's early check               in lane   in lane   beside
-revision B's bench                     in lane   in lane   bench lane
-bench lane ends                        1,099     912       1,036
-releases lane ends                     1,591     1,363     1,420
-revision B's tree (4_cts.odb)          497       422       423
-revision B's global route              541       452       463
-revision B's detailed route            1,898     1,707     1,737
-revision B's lane ends (CI's time)     1,953     1,776     1,781
-exit status                            0         0         0
-=====================================  ========  ========  ========
+=====================================  ==========  ==========  ==========  ==========
+Item                                   R29         R30         R31         R33
+=====================================  ==========  ==========  ==========  ==========
+commit                                 3a130b4     8cbfd8c     f00b563     aa3499d
+revision B's cores                     7-11        7-14        7-14        7-14
+revision B's early check               in lane     in lane     beside      beside
+revision B's bench                     in lane     in lane     bench lane  bench lane
+bench lane ends                        1,099       912         1,036       1,147
+releases lane ends                     1,591       1,363       1,420       1,608
+revision B's tree (4_cts.odb)          497         422         423         476
+revision B's global route              541         452         463         544
+revision B's detailed route            1,898       1,707       1,737       1,874
+revision B's lane ends (CI's time)     1,953       1,776       1,781       1,917
+exit status                            0           0           0           0
+=====================================  ==========  ==========  ==========  ==========
 
 R29 is the rehearsal of the free-space check: a fresh clone of 3a130b4,
 run as the earlier rehearsals were (``env -i`` with the machine's PATH,
@@ -81,16 +81,23 @@ from the placed database to ``4_cts.odb``, took 336 s beside the check
 against 267 s alone in R30, and the run took 1,781 s. The change stays,
 since it was rehearsed at HEAD and costs nothing.
 
+R33 is the rehearsal of commit aa3499d, whose lanes are R31's. It took
+1,917 s. Every lane ended later than in R31 (bench 111 s, releases
+188 s, revision B 136 s), so the spread is the machine's, as between R29
+and R30.
+
 3. Result
 =========
 
-CI met its aim of 30 minutes in R30 and R31, by 24 s and 19 s. R29 took
-1,953 s. The margin is smaller than the spread between runs, so a CI run
-can still take over 30 minutes. Revision B's detailed route (1,255 to
-1,357 s on seven threads) is most of the time, and it stays as it is,
-since revision B's layout stays that of run R25.
+CI met its aim of 30 minutes in R30 and R31, by 24 s and 19 s, and
+missed it in R29 and R33 (1,953 s and 1,917 s). The same lanes took
+1,781 s and 1,917 s, so the aim is not met reliably and stays open.
+Revision B's detailed route (1,255 to 1,357 s on seven threads) is most
+of the time, and it stays as it is, since revision B's layout stays that
+of run R25. Its thread count is in the stage's content key, so more
+threads would give another layout.
 
-Every DEF that R29 to R31 compared came out equal to the development
+Every DEF that R29 to R31 and R33 compared came out equal to the development
 build's by SHA-256: the final DEF of releases 1.1, 1.2, 1.3's spare base
 and 1.3, and revision B's tree, global route and detailed route. Core
 sets change no layout, since the results depend on the thread count

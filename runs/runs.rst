@@ -11,7 +11,7 @@ Runs of xtc
 
 The following table lists every run that decided something. Times are
 UTC, on 2026-12-25 for R1 to R4, on 2026-12-26 for R5 to R18 and on
-2026-12-27 for R19 to R32. Setup and hold are worst slacks in func mode at the slow
+2026-12-27 for R19 to R33. Setup and hold are worst slacks in func mode at the slow
 and fast corners, in ns. Overflow is in global-route tracks. DRC is the
 router's checker count. Area is the standard-cell area in um2.
 
@@ -54,6 +54,7 @@ R29   21:17  3a130b4   CI rehearsal         --        --       --       --      
 R30   21:51  8cbfd8c   CI rehearsal         --        --       --       --        0      --         r29_ci_time
 R31   22:24  f00b563   CI rehearsal         --        --       --       --        0      --         r29_ci_time
 R32   22:36  c7e8417   views: drivers       --        --       --       --        --     --         r32_view_drivers
+R33   23:09  aa3499d   CI rehearsal         --        --       --       --        0      --         r29_ci_time
 ====  =====  ========  ===================  ========  =======  =======  ========  =====  =========  ===================
 
 R2's slack has ideal clocks and estimated wires. R3's figures are from a
@@ -173,4 +174,7 @@ early check beside its routing steps and its bench in the bench lane:
 R32 wrote release 1.3's timing models again with every port undriven and
 found them equal to the hand-off models; a session with two corners
 stops. The hand-off views, written again, equal R27's.
+R33 ran ``.ci/run`` from a fresh clone of aa3499d, with R31's lanes:
+exit 0 in 1,917 s, every lane later than in R31; every compared DEF
+equals the development build's.
 

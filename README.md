@@ -16,7 +16,9 @@ inputs of commit 08e67fb). Run R27, one `make signoff` from a fresh clone
 of commit 6879f79 with an empty build folder, rebuilt all five databases
 equal byte for byte to the signed-off ones: SIGNOFF PASS for the four
 configurations of releases 1.1 to 1.3, every own check passing; revision
-B SIGNOFF OPEN on its three goals alone.
+B SIGNOFF OPEN on its three goals alone. Release 1.3's view checks
+joined `make signoff` after R27; run R32 ran them on the development
+build, and no whole `make signoff` has run with them.
 
 | Target | Limit | Release 1.3 | State |
 |---|---|---|---|
@@ -56,7 +58,7 @@ B SIGNOFF OPEN on its three goals alone.
 - Power-grid vias over the LEF's current limit by its area reading: 22 stacks in release 1.3, 11 stacks in revision B; 0 by the per-cut reading.
 - Density is left to the chip: the extra rules' run did not check it.
 - The own power measurement at the slow and fast corners fails its calibration (integration notes, section 12.3).
-- CI's aim of 30 minutes is met narrowly: 1,776 s and 1,781 s in R30 and R31, but 1,953 s in R29.
+- CI's aim of 30 minutes is not met reliably: 1,776 s and 1,781 s in R30 and R31, 1,953 s and 1,917 s in R29 and R33.
 
 ## Everyday commands
 
@@ -71,10 +73,10 @@ B SIGNOFF OPEN on its three goals alone.
 
 `.ci/run` runs `make test` from an empty build folder; it never links the
 build cache. It first stops when `build/` has under 25 GB free (a run
-writes 12.2 GB at its peak). Run R31 (fresh clone of f00b563, empty
+writes 12.2 GB at its peak). Run R33 (fresh clone of aa3499d, empty
 environment but the machine's PATH, PDK_ROOT, FLOW_HOME and PYTHON_EXE,
-HOME at /nonexistent) passed in 1,781 s: 3 of 3 lanes. The commits
-after f00b563 change comments and documents only.
+HOME at /nonexistent) passed in 1,917 s: 3 of 3 lanes. The commits
+after aa3499d change documents only.
 
 ## Tools and documents
 
