@@ -431,7 +431,10 @@ Each instance may be reset alone. Its frame then ends, its lines are
 dropped until the next FRAME, LENS and the tap map take their reset values,
 and the pixels in its pipeline are lost. The coefficient rows are kept.
 The instance gives no output until input line 1 of its next frame, while
-the other three run on. What a reset does to a transfer or to a
+the other three run on. pix_in_ready and the four pix_out ports of that
+instance then fall to 0 asynchronously, at the fall of its rst_n, so the
+chip logic that samples them must allow for that edge, for example by
+being reset with the instance. What a reset does to a transfer or to a
 coefficient write is in Rochefort-XTC interface, section 3.
 
 6. Scan
@@ -468,6 +471,10 @@ scan_en reaches every flop and, through the test pin of sg13g2_slgcp_1,
 opens all 56 clock gates. test_mode bypasses the reset synchronizer. The
 tester drives and samples every port at 45% of the period. In operation
 the chip holds scan_en and test_mode at 0.
+
+The contents of the twelve macros are undefined after shift or capture.
+A reset follows scan test, and every coefficient row is written again
+before the next FRAME.
 
 The RTL ties scan_out to 0, but the layout joins each scan_out pin to the
 last flop of its chain. In operation every scan_out pin therefore follows

@@ -45,6 +45,10 @@ Port                  Dir   Width  func mode            capture and shift
 ``scan_out``          out   8      unused               9.0 ns output delay
 ====================  ====  =====  ===================  =======================
 
+When ``rst_n`` falls, ``pix_in_ready`` and the four ``pix_out`` ports fall
+to 0 at once, not at a clock edge. Their output delays hold for their
+changes at a clock edge.
+
 Every port is driven by an ``sg13g2_buf_4`` and loaded with 20 fF in the
 constraints.
 

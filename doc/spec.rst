@@ -68,7 +68,8 @@ ignored.
 ========
 
 All ports are synchronous to the rising edge of ``clk`` except ``rst_n``.
-The following table lists them.
+When ``rst_n`` falls, ``pix_in_ready`` and the four ``pix_out`` ports fall
+to 0 at once, not at a clock edge. The following table lists them.
 
 ====================  ====  =====  ===========================================
 Port                  Dir   Width  Function
@@ -122,7 +123,9 @@ payload     1       0       next payload word of the current packet
 3.2 Lines
 ---------
 
-A line is 976 pixel words on a 1,200-clock cadence. Input column
+A line is 976 pixel words on a 1,200-clock cadence. A line start may come
+earlier than the cadence, even in the clock after the 976th word. Only the
+flush timer (3.5) counts the cadence. Input column
 ``j = 0..975``. Columns 0 to 7 and 968 to 975 are aprons from the
 neighbouring strips. Output column ``x = j - 8`` runs from 0 to 959.
 
@@ -574,6 +577,10 @@ func       0            0              6.172 ns (162 MHz)
 capture    0            1              20 ns (50 MHz)
 shift      1            1              20 ns (50 MHz)
 =========  ===========  =============  ========================================
+
+The contents of the twelve macros are undefined after shift or capture. A
+reset follows scan test, and every coefficient row is written again before
+the next FRAME.
 
 In capture mode the block works as in func mode, at the 20 ns test clock.
 Every rule of sections 3 to 7 holds clock for clock, the 1,200-clock
