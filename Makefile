@@ -46,7 +46,7 @@ define content_key
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
 endef
 
-.PHONY: all synth test early lock budget check-budget-bad plan-tables signoff-ports signoff-releases signoff-revb-layout signoff-revb bench bench-checks bench-taps bench-broken flow-status signoff power-sources final-picture final-picture-small FORCE
+.PHONY: all synth test early lock budget check-budget-bad plan-tables signoff-ports signoff-releases signoff-revb-layout signoff-revb bench bench-checks bench-taps bench-broken flow-status flow-status-bad signoff power-sources final-picture final-picture-small FORCE
 FORCE:
 
 all: synth
@@ -293,14 +293,36 @@ bench:
 
 # Flow status
 # The routed block fails here on a router violation, and on negative slack
-# in the flow's own timing unless the sign-off slack item is pending.
+# in the flow's own timing unless the sign-off slack item is pending. The
+# final database comes from the last round of the routed repair, so the
+# violations counted are those of that round's detailed route, one entry a
+# violation in its report (FLOW_STATUS_DRC). A missing report fails.
+FLOW_STATUS_DRC ?= $(REPORTS)/5_3_eco_drc.rpt
+
 flow-status: $(DESIGN_BUILD)/6_final.gds
-	@grep -h "Number of violations =" $(DESIGN_BUILD)/5_route.log | tail -n 1 | grep -q "= 0\.$$" \
-	    || { echo "flow status: router violations left"; exit 1; }
+	@test -f $(FLOW_STATUS_DRC) || { echo "flow status: no router report $(FLOW_STATUS_DRC)"; exit 1; }
+	@count=$$(grep -c "^violation type:" $(FLOW_STATUS_DRC)); \
+	echo "flow status: $$count router violations in $(FLOW_STATUS_DRC)"; \
+	test "$$count" -eq 0 || { echo "flow status: router violations left"; exit 1; }
 	@cat $(DESIGN_BUILD)/5_2_eco.status
 	@grep -q " met$$" $(DESIGN_BUILD)/5_2_eco.status || grep -q "^xtc:slack[: ]" signoff/pending \
 	    || { echo "flow status: negative slack not listed in signoff/pending"; exit 1; }
 	@echo "flow status: pass"
+
+# Bad input of the flow status: a copy of the repair's router report with
+# one violation marker added must fail it.
+FLOW_STATUS_BAD = $(DESIGN_BUILD)/checks/flow_status_bad
+
+flow-status-bad: $(DESIGN_BUILD)/6_final.gds
+	@mkdir -p $(FLOW_STATUS_BAD)
+	@cp $(REPORTS)/5_3_eco_drc.rpt $(FLOW_STATUS_BAD)/5_3_eco_drc.rpt
+	@printf '%s\n' "violation type: Short" "    srcs: net_a net_b" \
+	    "    bbox = ( 100.0, 100.0 ) - ( 100.2, 100.2 ) on Layer Metal2" >> $(FLOW_STATUS_BAD)/5_3_eco_drc.rpt
+	@if $(MAKE) --no-print-directory flow-status FLOW_STATUS_DRC=$(FLOW_STATUS_BAD)/5_3_eco_drc.rpt \
+	        > $(FLOW_STATUS_BAD)/flow_status.log 2>&1; then \
+	    echo "flow status bad input: a report with one violation passed, it must fail"; exit 1; \
+	fi
+	@echo "flow status bad input: one violation fails as it should: $$(grep 'router violations' $(FLOW_STATUS_BAD)/flow_status.log | head -n 1)"
 
 # CI test
 # The shared sources first: the locked files, both patched copies and
@@ -339,7 +361,7 @@ test-releases:
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check-targets check-targets-bad
 	$(MAKE) --no-print-directory check-route-watch check-route-gate
-	$(MAKE) --no-print-directory final flow-status
+	$(MAKE) --no-print-directory final flow-status flow-status-bad
 	$(MAKE) --no-print-directory check-clock check-hold check-tm2
 	$(MAKE) --no-print-directory equiv
 	$(MAKE) --no-print-directory hold-full hold-full-bad

@@ -125,6 +125,20 @@ detailed_route \
     -top_routing_layer    $top_layer \
     -output_drc           $reports/5_3_eco_drc.rpt \
     -verbose              1
+
+# Violations left
+# Counted from the router's report, one entry a violation, as the route
+# stage counts them (route.tcl). Any violation stops the round and so the
+# stage; flow-status counts the same report of the last round.
+set handle [open $reports/5_3_eco_drc.rpt]
+set violations [regexp -all {violation type:} [read $handle]]
+close $handle
+puts "eco: detailed route left $violations violations"
+if {$violations > 0} {
+    write_db  $results/5_2_eco_stopped.odb
+    write_def $results/5_2_eco_stopped.def
+    error "eco round $round: detailed route left $violations violations (markers in $reports/5_3_eco_drc.rpt)"
+}
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
