@@ -125,13 +125,13 @@ eco1-record-bad: $(ECO1_BUILD)/6_final.def $(DESIGN_BUILD)/6_final.def
 ECO1_VIEWS = $(BUILD)/views_eco1
 
 eco1-views: $(ECO1_BUILD)/6_final.odb
-	@$(MAKE) --no-print-directory views VIEWS_FROM=$(ECO1_BUILD)/6_final VIEWS_BUILD=$(ECO1_VIEWS)
+	@$(MAKE) --no-print-directory views VIEWS_FROM=$(ECO1_BUILD)/6_final VIEWS_SIGNOFF=$(BUILD)/signoff/$(DESIGN)_eco1 VIEWS_BUILD=$(ECO1_VIEWS)
 
 eco1-check-views: $(ECO1_BUILD)/6_final.odb
-	@$(MAKE) --no-print-directory check-views VIEWS_FROM=$(ECO1_BUILD)/6_final VIEWS_BUILD=$(ECO1_VIEWS)
+	@$(MAKE) --no-print-directory check-views VIEWS_FROM=$(ECO1_BUILD)/6_final VIEWS_SIGNOFF=$(BUILD)/signoff/$(DESIGN)_eco1 VIEWS_BUILD=$(ECO1_VIEWS)
 
 eco1-check-views-bad: $(ECO1_BUILD)/6_final.odb
-	@$(MAKE) --no-print-directory check-views-bad VIEWS_FROM=$(ECO1_BUILD)/6_final VIEWS_BUILD=$(ECO1_VIEWS) \
+	@$(MAKE) --no-print-directory check-views-bad VIEWS_FROM=$(ECO1_BUILD)/6_final VIEWS_SIGNOFF=$(BUILD)/signoff/$(DESIGN)_eco1 VIEWS_BUILD=$(ECO1_VIEWS) \
 	    VIEWS_TRIALS=$(BUILD)/views_eco1_test/bad
 
 # Residue loop's clear select before and after the ECO (design review E-2):

@@ -180,26 +180,26 @@ eco2-gds-xor-bad: $(ECO2_BUILD)/6_final.gds $(SPARE_BUILD)/6_final.gds
 .PHONY: spare-views spare-check-views eco2-views eco2-check-views eco2-check-views-bad \
         eco2-view-drivers eco2-view-drivers-bad
 spare-views: $(SPARE_BUILD)/6_final.odb
-	@$(MAKE) --no-print-directory views VIEWS_FROM=$(SPARE_BUILD)/6_final VIEWS_BUILD=$(BUILD)/views_spare
+	@$(MAKE) --no-print-directory views VIEWS_FROM=$(SPARE_BUILD)/6_final VIEWS_SIGNOFF=$(BUILD)/signoff/$(DESIGN)_spare VIEWS_BUILD=$(BUILD)/views_spare
 
 spare-check-views: $(SPARE_BUILD)/6_final.odb
-	@$(MAKE) --no-print-directory check-views VIEWS_FROM=$(SPARE_BUILD)/6_final VIEWS_BUILD=$(BUILD)/views_spare
+	@$(MAKE) --no-print-directory check-views VIEWS_FROM=$(SPARE_BUILD)/6_final VIEWS_SIGNOFF=$(BUILD)/signoff/$(DESIGN)_spare VIEWS_BUILD=$(BUILD)/views_spare
 
 eco2-views: $(ECO2_BUILD)/6_final.odb
-	@$(MAKE) --no-print-directory views VIEWS_FROM=$(ECO2_BUILD)/6_final VIEWS_BUILD=$(BUILD)/views_eco2
+	@$(MAKE) --no-print-directory views VIEWS_FROM=$(ECO2_BUILD)/6_final VIEWS_SIGNOFF=$(BUILD)/signoff/$(DESIGN)_eco2 VIEWS_BUILD=$(BUILD)/views_eco2
 
 eco2-check-views: $(ECO2_BUILD)/6_final.odb
-	@$(MAKE) --no-print-directory check-views VIEWS_FROM=$(ECO2_BUILD)/6_final VIEWS_BUILD=$(BUILD)/views_eco2
+	@$(MAKE) --no-print-directory check-views VIEWS_FROM=$(ECO2_BUILD)/6_final VIEWS_SIGNOFF=$(BUILD)/signoff/$(DESIGN)_eco2 VIEWS_BUILD=$(BUILD)/views_eco2
 
 eco2-check-views-bad: $(ECO2_BUILD)/6_final.odb
-	@$(MAKE) --no-print-directory check-views-bad VIEWS_FROM=$(ECO2_BUILD)/6_final VIEWS_BUILD=$(BUILD)/views_eco2 \
+	@$(MAKE) --no-print-directory check-views-bad VIEWS_FROM=$(ECO2_BUILD)/6_final VIEWS_SIGNOFF=$(BUILD)/signoff/$(DESIGN)_eco2 VIEWS_BUILD=$(BUILD)/views_eco2 \
 	    VIEWS_TRIALS=$(BUILD)/views_eco2_test/bad
 
 eco2-view-drivers: $(ECO2_BUILD)/6_final.odb
-	@$(MAKE) --no-print-directory check-view-drivers VIEWS_FROM=$(ECO2_BUILD)/6_final VIEWS_BUILD=$(BUILD)/views_eco2
+	@$(MAKE) --no-print-directory check-view-drivers VIEWS_FROM=$(ECO2_BUILD)/6_final VIEWS_SIGNOFF=$(BUILD)/signoff/$(DESIGN)_eco2 VIEWS_BUILD=$(BUILD)/views_eco2
 
 eco2-view-drivers-bad: $(ECO2_BUILD)/6_final.odb
-	@$(MAKE) --no-print-directory check-view-drivers-bad VIEWS_FROM=$(ECO2_BUILD)/6_final VIEWS_BUILD=$(BUILD)/views_eco2
+	@$(MAKE) --no-print-directory check-view-drivers-bad VIEWS_FROM=$(ECO2_BUILD)/6_final VIEWS_SIGNOFF=$(BUILD)/signoff/$(DESIGN)_eco2 VIEWS_BUILD=$(BUILD)/views_eco2
 
 # Integration tables of release 1.3 (ECO 2 on the spare base)
 # Sign-off's port figures of ECO 2's whole run (ECO2_PORTS_RUN names it),

@@ -29,15 +29,15 @@ revb-spare-record: $(REVB_BUILD)/6_final.def
 # Hand-off views and their check
 .PHONY: revb-views revb-check-views revb-check-views-bad
 revb-views: $(REVB_BUILD)/6_final.odb
-	@$(MAKE) --no-print-directory views VIEWS_FROM=$(REVB_BUILD)/6_final VIEWS_BUILD=$(BUILD)/views_b \
+	@$(MAKE) --no-print-directory views VIEWS_FROM=$(REVB_BUILD)/6_final VIEWS_SIGNOFF=$(BUILD)/signoff/$(DESIGN)_revb VIEWS_BUILD=$(BUILD)/views_b \
 	    BLOCK_DIR=$(REVB_BLOCK)
 
 revb-check-views: $(REVB_BUILD)/6_final.odb
-	@$(MAKE) --no-print-directory check-views VIEWS_FROM=$(REVB_BUILD)/6_final VIEWS_BUILD=$(BUILD)/views_b \
+	@$(MAKE) --no-print-directory check-views VIEWS_FROM=$(REVB_BUILD)/6_final VIEWS_SIGNOFF=$(BUILD)/signoff/$(DESIGN)_revb VIEWS_BUILD=$(BUILD)/views_b \
 	    BLOCK_DIR=$(REVB_BLOCK)
 
 revb-check-views-bad: $(REVB_BUILD)/6_final.odb
-	@$(MAKE) --no-print-directory check-views-bad VIEWS_FROM=$(REVB_BUILD)/6_final VIEWS_BUILD=$(BUILD)/views_b \
+	@$(MAKE) --no-print-directory check-views-bad VIEWS_FROM=$(REVB_BUILD)/6_final VIEWS_SIGNOFF=$(BUILD)/signoff/$(DESIGN)_revb VIEWS_BUILD=$(BUILD)/views_b \
 	    BLOCK_DIR=$(REVB_BLOCK) VIEWS_TRIALS=$(BUILD)/views_b_test/bad
 
 # Equivalence of the routed netlist (CI)

@@ -30,6 +30,16 @@ set cases {
         fault   {replace lib/${design}_fast.lib lib/${design}_slow.lib}
         expect  {MISS fast Liberty: output late, rise}
     }
+    looser_port {
+        corners slow
+        fault   {loosen lib/${design}_slow.lib slow pix_in_valid 0.002}
+        expect  {MISS slow Liberty: latest arrival, rise     pix_in_valid       looser than sign-off}
+    }
+    other_parasitics {
+        corners slow
+        fault   {replace spef/${design}_slow.spef spef/${design}_fast.spef}
+        expect  {MISS slow sign-off: }
+    }
     missing_view {
         corners typ
         fault   {file delete $folder/lib/${design}_typ.lib}
@@ -86,6 +96,15 @@ proc drop_lef_pin {name pin} {
     set handle [open $path w]
     puts -nonewline $handle $text
     close $handle
+}
+
+# One input's setup times made smaller, so that its latest arrival at the
+# corner is step ns later than sign-off's (lib_loosen.py, from the good
+# views' own check figures)
+proc loosen {name corner pin step} {
+    set path [own_copy $name]
+    exec python3 $::here/lib_loosen.py --figures $::views/check/figures.tsv --corner $corner \
+        --pin $pin --step $step $::views/$name $path
 }
 
 proc replace {name source} {

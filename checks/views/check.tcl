@@ -4,24 +4,45 @@
 
 # Settings
 # Run by tclsh from the project's root. CHECK_VIEWS is a folder of views as
-# make views writes them, CHECK_DB the final database that they were made
-# from, CHECK_PNR the router's command line from the make include.
+# make views writes them, CHECK_DEF the final DEF that they were made
+# from, CHECK_SIGNOFF the folder of that layout's whole sign-off run,
+# CHECK_TIMER OpenROAD's command line from the make include, CHECK_MARGIN
+# the models' stated margin in ns. The sessions time the block on
+# sign-off's views, as sign-off does (timing.tcl).
 set design  $::env(DESIGN)
 set views   $::env(CHECK_VIEWS)
-set db      $::env(CHECK_DB)
+set def     $::env(CHECK_DEF)
 set work    $::env(CHECK_WORK)
 set report  $::env(CHECK_REPORT)
-set pnr     $::env(CHECK_PNR)
+set timer   $::env(CHECK_TIMER)
 set corners $::env(CHECK_CORNERS)
+set signoff $::env(CHECK_SIGNOFF)
+set signoff_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 set here    [file dirname [info script]]
 source $here/ports.tcl
 
-# Every figure is a time from the clock port's edge, held to 1% of the
-# block's own: the latest arrival that an input allows (period less setup
-# time), the earliest change that it allows (hold time), and the late and
-# early arrival at an output. Setup times lie near zero, where a share of
-# the time itself means nothing, so the latest arrival stands for them.
+# Every figure is a time from the clock port's edge: the latest arrival
+# that an input allows (period less setup time), the earliest change that
+# it allows (hold time), and the late and early arrival at an output. The
+# block's figures are sign-off's own timing (timing.tcl), held equal to
+# every port path of sign-off's timing table within signoff_tolerance. A
+# view's figure must be no looser than the block's, at any port, corner
+# and edge, and within the models' stated margin plus 1% of the figure,
+# so that a model of the wrong corner or layout fails too. Setup times lie
+# near zero, where a share of the time itself means nothing, so the latest
+# arrival stands for them.
 set tolerance 0.01
+set signoff_tolerance 0.001
+set margin $::env(CHECK_MARGIN)
+if {![string is double -strict $margin] || $margin < 0} {
+    puts "views check: CHECK_MARGIN '$margin' is not a margin in ns"
+    exit 1
+}
+# The sign of a looser view: +1 where a larger figure is looser
+set looser_sign {
+    setup_rise 1 setup_fall 1 hold_rise -1 hold_fall -1
+    output_late_rise -1 output_late_fall -1 output_early_rise 1 output_early_fall 1
+}
 set figure_names {
     setup_rise         "latest arrival, rise"
     setup_fall         "latest arrival, fall"
@@ -58,7 +79,7 @@ proc fail {message} {
     finish FAIL
 }
 
-note "View check of $views against $db"
+note "View check of $views against $def"
 
 # Files
 set libraries {}
@@ -67,7 +88,8 @@ foreach corner $corners {
     lappend libraries  $views/lib/${design}_$corner.lib
     lappend parasitics $views/spef/${design}_$corner.spef
 }
-foreach path [list $views/$design.v $views/${design}_pg.v $views/$design.lef $db {*}$libraries {*}$parasitics] {
+set tables [lmap corner $corners {format %s/timing/func/%s/sta.tsv $signoff [dict get $signoff_names $corner]}]
+foreach path [list $views/$design.v $views/${design}_pg.v $views/$design.lef $def {*}$libraries {*}$parasitics {*}$tables] {
     if {![file isfile $path]} {
         fail "missing file $path"
     }
@@ -108,14 +130,15 @@ note "netlist: [dict size $netlist_bits] signal bits in [llength $signal_ports] 
 # One corner a session, the block and its views apart.
 foreach corner $corners {
     foreach side {block view} {
-        set ::env(FLOW_CORNERS) $corner
+        set ::env(CHECK_CORNER) $corner
         set ::env(CHECK_SIDE)   $side
         set ::env(CHECK_VIEWS)  $views
-        set ::env(CHECK_DB)     $db
+        set ::env(CHECK_DEF)    $def
+        set ::env(CHECK_SIGNOFF_TABLE) $signoff/timing/func/[dict get $signoff_names $corner]/sta.tsv
         set ::env(CHECK_OUT)    $work/${corner}_$side.tsv
         file delete $work/${corner}_$side.tsv
         set log $work/${corner}_$side.log
-        if {[catch {exec {*}$pnr $here/timing.tcl > $log 2>@1}]} {
+        if {[catch {exec {*}$timer $here/timing.tcl > $log 2>@1}]} {
             fail "the $side session at $corner failed, log in $log"
         }
     }
@@ -142,6 +165,14 @@ proc read_figures {path required} {
             }
             {^lef_obstruction$} {
                 dict set records $kind [lrange $fields 1 end]
+            }
+            {^signoff_path$} {
+                if {[llength $fields] != 6 || ![string is double -strict [lindex $fields 4]]
+                        || ![string is double -strict [lindex $fields 5]]} {
+                    close $handle
+                    fail "unparsed line in $path: $line"
+                }
+                dict lappend records $kind [lrange $fields 1 end]
             }
             {^(setup|hold|output_late|output_early)_(rise|fall)$} {
                 if {[llength $fields] != 3 || ![string is double -strict [lindex $fields 2]]} {
@@ -266,6 +297,29 @@ foreach corner $corners {
     }
     note "buses: [join [lmap {bus width} $expected {format "%s %d" $bus $width}] {, }] bits"
 
+    # Sign-off's own port paths, timed again on the block's side
+    if {![dict exists $block signoff_path]} {
+        miss "sign-off: no port path of sign-off's timing table was timed again"
+    } else {
+        set paths [dict get $block signoff_path]
+        set worst 0.0
+        set path_misses 0
+        foreach path $paths {
+            lassign $path kind start end signoff_slack session_slack
+            set difference [expr {$session_slack - $signoff_slack}]
+            if {abs($difference) > $signoff_tolerance} {
+                incr path_misses
+                miss [format "sign-off: %s from %s to %s, slack %.6f ns in sign-off's table, %.6f ns here" \
+                          $kind $start $end $signoff_slack $session_slack]
+            }
+            if {abs($difference) >= abs($worst)} {
+                set worst $difference
+            }
+        }
+        note [format "sign-off: %d port paths of its timing table timed again, %d over %.3f ns, largest difference %+.6f ns" \
+                  [llength $paths] $path_misses $signoff_tolerance $worst]
+    }
+
     # Port timing
     set period [lindex [dict get $block period] 0]
     if {$period != [lindex [dict get $view period] 0]} {
@@ -274,7 +328,7 @@ foreach corner $corners {
     set block_figures [dict get $block figure]
     set view_figures  [dict get $view figure]
     dict for {kind ports} $block_figures {
-        set worst 0.0
+        set worst_loose -1e9
         set worst_port ""
         set kind_misses 0
         dict for {port block_value} $ports {
@@ -288,20 +342,25 @@ foreach corner $corners {
                 set view_value  [expr {$period - $view_value}]
             }
             set difference [expr {$view_value - $block_value}]
-            set share      [expr {$block_value != 0 ? abs($difference) / abs($block_value) : ($difference != 0 ? 1.0 : 0.0)}]
+            set loose      [expr {[dict get $looser_sign $kind] * $difference}]
+            set bound      [expr {$margin + $tolerance * abs($block_value)}]
             lappend figure_rows [format "%s\t%s\t%s\t%.5f\t%.5f\t%.5f" $corner [dict get $figure_names $kind] $port $block_value $view_value $difference]
-            if {$share > $tolerance} {
+            if {$loose > 0} {
                 incr kind_misses
-                miss [format "Liberty: %-24s %-18s block %8.4f ns, view %8.4f ns, %+7.4f ns (%.2f%%)" \
-                          [dict get $figure_names $kind] $port $block_value $view_value $difference [expr {100 * $share}]]
+                miss [format "Liberty: %-24s %-18s looser than sign-off: block %8.4f ns, view %8.4f ns, %+7.4f ns" \
+                          [dict get $figure_names $kind] $port $block_value $view_value $difference]
+            } elseif {abs($difference) > $bound} {
+                incr kind_misses
+                miss [format "Liberty: %-24s %-18s block %8.4f ns, view %8.4f ns, %+7.4f ns, beyond %.4f ns" \
+                          [dict get $figure_names $kind] $port $block_value $view_value $difference $bound]
             }
-            if {abs($difference) >= abs($worst)} {
-                set worst $difference
+            if {$loose > $worst_loose} {
+                set worst_loose $loose
                 set worst_port $port
             }
         }
-        note [format "%-24s %3d ports, %2d over 1%%, largest difference %+7.4f ns at %s" \
-                  [dict get $figure_names $kind] [dict size $ports] $kind_misses $worst $worst_port]
+        note [format "%-24s %3d ports, %2d misses, least strict %+7.4f ns at %s" \
+                  [dict get $figure_names $kind] [dict size $ports] $kind_misses [expr {-$worst_loose}] $worst_port]
     }
     if {[dict size $view_figures] != [dict size $block_figures]} {
         miss "Liberty: the view's figures and the block's differ in kind"

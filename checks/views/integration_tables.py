@@ -9,8 +9,10 @@ Port tables: setup and hold of the pixel inputs and clock-to-output of
 pix_out_* and pix_in_ready, read from the Liberty views at each corner at
 the input slews and output load that the signed-off constraints give (see
 conditions()). A comparison table holds the same views, as the own view
-check's timer reads them under the signed-off constraints, against
-sign-off's figures of the run that a small table names.
+check's timer reads them under the signed-off constraints, against the
+view check's block figures, which are sign-off's timing of the run that a
+small table names; only the mean register clock arrival is read from
+sign-off's port figures (--signoff).
 
 Keep-out table: the nearest shape of each layer to the outline in the final
 DEF, apart from the pins and the wires that touch them, with the kit's
@@ -597,12 +599,13 @@ def read_signoff(path):
 
 
 def read_timer_figures(path):
-    """The own view check's figures: each port's view figure from the clock
-    port's edge, as the timer read the view under the constraints."""
+    """The own view check's figures: each port's figure in the block's timing
+    (sign-off's, as the check times it) and in the view, from the clock
+    port's edge: {(corner, figure, port): (block ns, view ns)}."""
     figures = {}
     with open(path) as handle:
         for row in csv.DictReader(handle, delimiter="\t"):
-            figures[(row["corner"], row["figure"], row["port"])] = float(row["view_ns"])
+            figures[(row["corner"], row["figure"], row["port"])] = (float(row["block_ns"]), float(row["view_ns"]))
     if not figures:
         fail(f"{path}: no figures")
     return figures
@@ -724,25 +727,25 @@ def main():
     # Against sign-off
     signoff, signoff_run = read_signoff(args.signoff)
     timer = read_timer_figures(port_inputs[6])
-    out += [f"The following table sets the views against sign-off's figures of run {signoff_run}",
-            "(section 3), in sign-off's terms: ns from the mean register clock arrival,",
-            "with the uncertainty held back. The view figure is the own view check's:",
-            "the timer reads the views under the signed-off constraints, with their",
-            "drivers, loads, derates and uncertainty, from the clock port's edge, and",
-            f"the arrival of run {signoff_run} is taken off. The share is the difference over",
-            "sign-off's figure from the clock port's edge, as in the own view check.", ""]
+    out += [f"The following table sets the views against sign-off's timing of run {signoff_run}, in",
+            "ns from the mean register clock arrival of sign-off's timing table. The",
+            "sign-off figure is the own view check's block figure: the block timed as",
+            "sign-off times it, on its views and parasitics, and equal to every port",
+            "path of sign-off's timing tables. The view figure is the timer's reading",
+            "of the views under the signed-off constraints. Both count from the clock",
+            "port's edge, less that arrival. Each figure is the worst port of the group.",
+            "A positive difference is a view looser than sign-off.", ""]
     if signoff_run != args.run:
         out += [f"**The sign-off figures are of run {signoff_run} and the views of run {args.run}:**",
                 "**the comparison holds for neither until sign-off's figures of the views' run are entered.**", ""]
-    # Each figure of section 3, the view check's figure that gives it, and
-    # which port of a group is the worst. The view check's hold time is the
-    # earliest change from the clock port's edge.
-    kinds = [("latest arrival", INPUTS, "latest arrival", min),
-             ("earliest change", INPUTS, "hold", max),
-             ("clock to output, max", OUTPUTS, "output late", max),
-             ("clock to output, min", OUTPUTS, "output early", min)]
-    rows, over = [], []
-    for figure, groups, timer_kind, pick in kinds:
+    # Each figure, the view check's figure that gives it, which port of a
+    # group is the worst, and the sign of a looser view
+    kinds = [("latest arrival", INPUTS, "latest arrival", min, 1),
+             ("earliest change", INPUTS, "hold", max, -1),
+             ("clock to output, max", OUTPUTS, "output late", max, -1),
+             ("clock to output, min", OUTPUTS, "output early", min, 1)]
+    rows, looser = [], []
+    for figure, groups, timer_kind, pick, sign in kinds:
         for group in groups:
             row = [group, figure]
             for corner in CORNERS:
@@ -751,21 +754,19 @@ def main():
                           if c == corner and kind.startswith(timer_kind) and group_of(port) == group]
                 if not values:
                     fail(f"no {timer_kind} figures of {group} at {corner} in the view check's file")
-                view = pick(values)
-                # sign-off's figure counted from the clock port's edge
-                reference = signoff[(corner, figure, group)]
-                signoff_port = arrival + reference
-                view_terms = view - arrival
-                share = abs(view - signoff_port) / abs(signoff_port)
-                row += ["%.3f" % reference, "%.3f" % view_terms, "%.1f%%" % (100 * share)]
-                if share > 0.01:
-                    over.append(f"{group} {figure} {corner}")
+                block = pick(value[0] for value in values) - arrival
+                view = pick(value[1] for value in values) - arrival
+                loose = sign * (view - block)
+                row += ["%.3f" % block, "%.3f" % view, "%+.3f" % loose]
+                if loose > 0:
+                    looser.append(f"{group} {figure} {corner}")
             rows.append(row)
     header = ["Ports", "Figure"]
     for corner in CORNERS:
-        header += [f"Sign-off {corner}", f"View {corner}", "Share"]
+        header += [f"Sign-off {corner}", f"View {corner}", "Looser"]
     out += rst_table(header, rows)
-    out += [f"{len(over)} of {len(rows) * len(CORNERS)} figures differ from sign-off's by more than 1%.", ""]
+    out += [f"{len(looser)} of {len(rows) * len(CORNERS)} figures of the views are looser than sign-off's"
+            + (": " + ", ".join(looser) + "." if looser else "."), ""]
     out += input_table(port_inputs)
     ports = out
     out = heading("keep-out figures")
@@ -830,7 +831,7 @@ def main():
         with open(path, "w") as handle:
             handle.write("\n".join(lines))
     print(f"integration tables: {args.out_ports} and {args.out_keepout} from run {args.run}; "
-          f"{len(over)} figures over 1% of sign-off's; "
+          f"{len(looser)} figures looser than sign-off's; "
           f"keep-out {'short on ' + ', '.join(short) if short else 'within the chip margin'}")
 
 

@@ -22,6 +22,18 @@ for the inputs and pix_in_ready, 2.5 ns for the other outputs. A group
 without a path, a corner without its table or a table without its
 reference row is an error.
 
+Two limits of these figures (run record R35). The timer counts a port
+delay from the reference pin's arrival with the SDC's derate on it (5%
+late for the max figures), so a figure counts from that derated arrival,
+not from the reference row's: 0.088 ns apart at the slow corner of
+release 1.3. The table lists each endpoint's worst path only, so a
+group's worst path can be missing where another start is worse at its
+endpoint: release 1.3's pix_in_pkt reads 4.793 ns at the slow corner,
+where its worst path allows 0.309 ns less. The integration tables
+therefore take only the clock arrival rows from here, and the view
+check's own timing of every port, which it holds equal to these tables'
+port paths, for the comparison.
+
 Usage: signoff_ports.py --signoff build/signoff/xtc --run R14 --out FILE
 """
 import argparse

@@ -3,30 +3,35 @@
 # ===========================================================================
 
 # Settings
-# FLOW_CORNERS names the one corner of the session. VIEWS_KIND is sdc,
-# for a mode's constraints as signed off, or liberty, for the timing model.
-# The settings stay in the array handoff, since the SDC files run at the
-# global level and set names of their own.
+# Run by the router on sign-off's own views (signoff_views.tcl): the
+# libraries, the layout and the parasitics that sign-off's timing reads. VIEWS_CORNER names the one corner of the session.
+# VIEWS_KIND is sdc, for a mode's constraints as signed off, or liberty,
+# for the timing model. The settings stay in the array handoff, since the
+# SDC files run at the global level and set names of their own.
 set handoff(design) $::env(DESIGN)
 set handoff(out)    $::env(VIEWS_OUT)
 set handoff(kind)   $::env(VIEWS_KIND)
 set handoff(mode)   $::env(VIEWS_MODE)
-
-source $::env(BLOCK_DIR)/setup.tcl
-if {[llength $corners] != 1} {
-    error "views: one corner a session, not '$corners'"
+set handoff(corner) $::env(VIEWS_CORNER)
+if {[llength $handoff(corner)] != 1} {
+    error "views: one corner a session, not '$handoff(corner)'"
 }
-set handoff(corner) [lindex $corners 0]
-set handoff(full)   [string map {sg13g2_stdcell_ {}} [dict get $corner_views $handoff(corner) cells]]
-set handoff(spef)   $handoff(out)/spef/$handoff(design)_$handoff(corner).spef
-read_db $::env(VIEWS_DB)
+source [file join [file dirname [info script]] signoff_views.tcl]
+set handoff(full) [signoff_corner_name $handoff(corner)]
+
+# Layout and parasitics
+# The final DEF and the hand-off SPEF of the corner, which is sign-off's
+# own extraction (flow/views.mk).
+set handoff(spef) $handoff(out)/spef/$handoff(design)_$handoff(corner).spef
+signoff_read_libraries $handoff(corner)
+signoff_read_lefs
+read_def $::env(VIEWS_DEF)
 read_spef $handoff(spef)
 
 # Port drivers
 # The timing model is written with the clock port undriven, since at the
 # top the top's own tree drives that pin. A model writer may count a
-# driving cell there into every arc. The router's writer gave the same
-# model with and without it on the routed layout of run R4.
+# driving cell there into every arc.
 # VIEWS_DRIVERS=none also leaves the data inputs undriven, for the check
 # that their driving cells do not enter the model (make eco2-view-drivers).
 set handoff(drivers) data
@@ -55,28 +60,20 @@ if {$handoff(kind) eq "liberty"} {
     }
 }
 
-# Constraints
-# Read as sign-off reads a mode: on the extracted layout with its tree
-# built, the case file first and then the mode's SDC, and the parasitics
-# read again once the loads are set.
-set handoff(settings)     [dict get $modes $handoff(mode)]
-set ::clock_tree_built    1
-set ::env(CASE_SCAN_EN)   [dict get $handoff(settings) scan_en]
-set ::env(CASE_TEST_MODE) [dict get $handoff(settings) test_mode]
-read_sdc $constraints_dir/$case_sdc
-read_sdc $constraints_dir/[dict get $handoff(settings) sdc]
-set_propagated_clock [all_clocks]
-read_spef $handoff(spef)
+# Constraints, read as sign-off reads the mode
+signoff_read_mode $handoff(mode) $handoff(spef)
 
 # Views
 if {$handoff(kind) eq "sdc"} {
     file mkdir $handoff(out)/sdc
     write_sdc -digits 6 $handoff(out)/sdc/$handoff(design)_$handoff(mode)_$handoff(corner).sdc
 } elseif {$handoff(kind) eq "liberty"} {
-    file mkdir $handoff(out)/lib
+    # The model as the timer writes it goes to lib/raw; make adds the
+    # stated margin (views_margin.py) to give the hand-off model.
+    file mkdir $handoff(out)/lib/raw
     write_sdc -digits 6 $handoff(out)/lib/$handoff(design)_$handoff(corner).sdc
     write_timing_model -library_name $handoff(design)_$handoff(full) -cell_name $handoff(design) \
-        $handoff(out)/lib/$handoff(design)_$handoff(corner).lib
+        $handoff(out)/lib/raw/$handoff(design)_$handoff(corner).lib
 } else {
     error "views: unknown view kind '$handoff(kind)'"
 }
