@@ -31,12 +31,12 @@ DROPIN_BAD    = $(DROPIN_CHECK)/dropin_bad
 WINDOWS_RST  ?= doc/integration_windows_b.rst
 
 # Names of both sides in the generated table, and the runs whose views
-# they are. Release 1.3's views were written in run R35 on its whole
+# they are. Release 1.3's views were written in run R35a on its whole
 # sign-off run of ECO 2's layout of run R20. The new side's run must be
 # named.
 DROPIN_REF_NAME ?= Release 1.3
 DROPIN_NEW_NAME ?= Revision B
-DROPIN_REF_RUN  ?= run R35
+DROPIN_REF_RUN  ?= run R35a
 DROPIN_NEW_RUN  ?=
 
 # Tolerance of the listed differences

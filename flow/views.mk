@@ -38,11 +38,12 @@ VIEWS_TIMING_SCRIPTS = $(FLOW_DIR)/lib/views_timing.tcl $(FLOW_DIR)/lib/signoff_
 # looser than sign-off's. Written without a margin, release 1.3's models
 # were looser than sign-off's timing at 354 of 804 port figures, by at
 # most 0.0056 ns (the early clock-to-output at the slow corner), and
-# revision B's at 318, by at most 0.0044 ns (run record R35). The margin
+# revision B's at 318, by at most 0.0044 ns (runs R35a and R35b, run
+# record R35). The margin
 # is the larger error rounded up to the next 5 ps. VIEWS_MARGIN_REASON is
 # stated in each model.
 VIEWS_MARGIN        ?= 0.010
-VIEWS_MARGIN_REASON ?= the writer's largest error against sign-off, 0.0056 ns, rounded up to 5 ps (run R35)
+VIEWS_MARGIN_REASON ?= the writer's largest error against sign-off, 0.0056 ns, rounded up to 5 ps (run R35a)
 
 # Usage in a recipe: $(call views_margin,VIEWS FOLDER,CORNER)
 define views_margin
