@@ -33,7 +33,9 @@ Command                             What it does
                                     eco1-bench``, ``make eco2-bench``, sign-off's bench on revision B's configuration. Releases lane: release 1.1's synthesis, floorplan
                                     and placement; the budget script on two bad boundary tables; the early sign-off
                                     check; the targets check and its bad copy; the route watcher's and the route gate's
-                                    checks; the stages to GDS and the flow's status; the clock, hold-buffer and
+                                    checks; the stages to GDS, the flow's status (the router violations of the routed
+                                    repair's last round, and slack) and its bad input (``flow-status-bad``, one violation
+                                    marker added to a copy of that round's report); the clock, hold-buffer and
                                     TopMetal2 checks; equivalence; the formal proof of the hold register's full-flag
                                     reset and its bad copies; the scan flush and the four-state reset; release 1.2's
                                     stages, record, bad record and equivalence; the spare base's stages, record, bad
@@ -204,16 +206,22 @@ Command                             What it does
                                     sign-off run
 ``make spare-picture``              the picture of the spare base with its groups marked
                                     (``doc/images/spare_base.png``)
-``make views``                      the hand-off views in ``build/views``
-``make check-views``                the own check of the views against the final netlist and the block's timing
-``make check-views-bad``            the same check on corrupted copies, which it must fail
+``make views``                      the hand-off views in ``build/views``: the timing views and SPEF on sign-off's views
+                                    and parasitics of the layout's whole sign-off run (``VIEWS_SIGNOFF``, default
+                                    ``build/signoff/xtc``), the models with the stated margin (``VIEWS_MARGIN``)
+``make check-views``                the own check of the views against the final netlist and, in OpenROAD, against
+                                    sign-off's timing of every port (held equal to every port path of sign-off's timing
+                                    tables): no view figure may be looser
+``make check-views-bad``            the same check on corrupted copies, which it must fail; one of them is 0.002 ns
+                                    looser than sign-off at one port, from the figures of ``make check-views``
 ``make signoff-ports``              with ``SIGNOFF_PORTS_RUN=Rn``: sign-off's port figures of a run
                                     (``checks/views/signoff_ports_rn.tsv``, generated) from the timing tables of its
                                     whole sign-off run in ``build/signoff/xtc``
 ``make integration-tables``         with ``INTEGRATION_RUN=Rn INTEGRATION_SIGNOFF=checks/views/signoff_ports_rn.tsv``:
                                     the port tables and the keep-out table of the integration notes
                                     (``doc/integration_ports.rst``, ``doc/integration_keepout.rst``, generated), from
-                                    ``build/views``, the own view check's figures, sign-off's port figures and
+                                    ``build/views``, the own view check's figures (the views against sign-off's
+                                    timing), the mean clock arrival of sign-off's port figures and
                                     ``build/xtc/6_final.def``; ``make views`` and ``make check-views`` first, and the
                                     run's row in ``runs/runs.rst``
 ``make bench``                      sign-off's lock, design, bench, mutants and coverage checks, then

@@ -364,11 +364,11 @@ HF-1    A lost reset of the hold register's full    low       none in the design
         bench run, and was only reasoned harmless             output of ``xtc_pktdec`` out of reset   hold-full-bad`` (two bad
                                                                                                       copies, both found)
 IN-1    The integration notes' port tables came     medium    both generated from the hand-off views  ``make integration-tables       passing
-        from sign-off's timing, not from the                  and the final DEF by a committed        INTEGRATION_RUN=R8``
-        Liberty views that chip integration                   script; each figure over 1% from        (integration notes, sections 3
-        receives, and the keep-out table was run              sign-off's is explained, and the three  and 8.2)
-        R4's measurement                                      inputs where the views are looser keep
-                                                              sign-off's windows
+        from sign-off's timing, not from the                  and the final DEF by a committed        INTEGRATION_RUN=R35``
+        Liberty views that chip integration                   script; the views are written on        (integration notes, sections
+        receives, and the keep-out table was run              sign-off's views with a stated margin,  3.1 and 8.2); ``make
+        R4's measurement                                      and no figure is looser than            check-views`` (R35)
+                                                              sign-off's
 ======  ==========================================  ========  ======================================  ==============================  =======
 
 The proof is ``checks/hold_full/hold_full.tcl``, and ``make test`` runs it.
@@ -505,7 +505,9 @@ T-1 to T-4   ``make bench`` on the RTL of commit 3fec38d: the sign-off bench
 HF-1         ``make hold-full`` and ``make hold-full-bad`` on the RTL of
              commit 3fec38d (section 6)
 IN-1         ``make integration-tables INTEGRATION_RUN=R8`` on the views of
-             R8's layout; ``make check-views`` in run R11
+             R8's layout; ``make check-views`` in run R11; since run R35 the
+             views are written on sign-off's views and checked against
+             sign-off's timing of every port
 ===========  ================================================================
 
 
@@ -745,3 +747,26 @@ R-5    passing  R33 (CI rehearsal;      revision B's lane runs beside the chain 
                                         minutes is met in two of these four runs, so it
                                         stays listed open.
 =====  =======  ======================  ==================================================
+
+
+12. Review of the hand-off checks
+=================================
+
+Two checks of the delivered flow were found weaker than the requirements
+ask. The following table lists them and what followed. Run records R34
+(the routed repair's router gate) and R35 (the timing models) cover them.
+
+======  ==========================================  ========  ======================================  ==============================  =======
+Tag     Failing case                                Severity  Fix                                     Covered by                      State
+======  ==========================================  ========  ======================================  ==============================  =======
+H-1     The Liberty models allowed later pixel      high      models written on sign-off's views and  ``make eco2-check-views``,      passing
+        inputs than the block as signed off, by               parasitics, with a stated margin of     ``make revb-check-views``
+        up to 0.1 ns at the slow corner: they                 0.010 ns; the view check times the      (R35); a copy 0.002 ns looser
+        were written on the flow's own Liberty                block as sign-off does and fails any    than sign-off at one port
+        and extraction, and their check held                  figure looser than that timing          fails (``make
+        them to that same timing                                                                      eco2-check-views-bad``)
+H-2     CI's router gate read the detailed route's  medium    each routed repair counts its own       ``make flow-status`` and        passing
+        log, which its stage already gates; no                route's violations and stops on any;    ``make flow-status-bad`` in CI
+        check counted the routed repair's route,              flow-status counts the last round's     (R34)
+        whose database is the one handed off                  report
+======  ==========================================  ========  ======================================  ==============================  =======

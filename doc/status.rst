@@ -21,7 +21,10 @@ clone of commit 6879f79 with a plain empty ``build/``: it rebuilt all
 five databases equal byte for byte to runs R21 and R25, gave SIGNOFF
 PASS for the four configurations of releases 1.1 to 1.3 and SIGNOFF OPEN
 for revision B on its three goals alone, and every own check passed
-(section 4.3). Release 2.0 (revision B, the next full mask set) is not
+(section 4.3). Run R34 rebuilt all five databases equal again on a new
+machine. Runs R35a to R35d ran each configuration's whole sign-off again
+on them, with the same verdicts and figures, and wrote the hand-off
+views on those runs (run record R35). Release 2.0 (revision B, the next full mask set) is not
 signed off: section 5 gives its state and what stops it.
 
 1.1 Release 1.2 (ECO 1, diffusion enable): signed off
@@ -199,11 +202,13 @@ No.  Item                                      State           Evidence or cause
                                                reading         as the kit's process specification gives them; by the LEF reference's
                                                                area reading 20 of about 5,200 stacks would be over (floorplan
                                                                document, section 3.1)
-12   Hand-off views: GDS, netlists, LEF,       closed          ``make views`` in R15; own view check passes (all ports within 1% of
-     Liberty and SPEF at three corners, SDC                    the flow's timing at every corner, largest difference 0.0069 ns); it
-                                                               fails on four corrupted copies (``make check-views-bad``)
-13   Integration notes' port and keep-out      closed          ``make integration-tables INTEGRATION_RUN=R14`` (views of R14's
-     tables from the views                                     layout; integration notes, sections 3 and 9)
+12   Hand-off views: GDS, netlists, LEF,       closed          ``make views`` in R35c, on release 1.1's whole sign-off run: SPEF and
+     Liberty and SPEF at three corners, SDC                    timing views on sign-off's views and parasitics, models 0.010 ns
+                                                               stricter; own view check passes (no figure looser than sign-off's
+                                                               timing, which it holds equal to every port path of sign-off's tables);
+                                                               it fails on six corrupted copies (``make check-views-bad``)
+13   Integration notes' port and keep-out      closed          ``make integration-tables INTEGRATION_RUN=R35c`` (views of R35c;
+     tables from the views                                     integration notes, sections 3.1 and 8.2)
 14   Hold register's full-flag reset           closed          ``make hold-full``: sby proves that ``xtc_pktdec`` gives the same
                                                                outputs out of reset with and without it; ``make hold-full-bad`` finds
                                                                two bad copies (review row HF-1)
@@ -358,9 +363,12 @@ view file equals R21's.
 
 After R27, ``make signoff`` gained release 1.3's view checks and the
 check that its timing models count no input driver (``make
-eco2-view-drivers`` and its bad input, run R32). Run R32 ran them on the
-development build: pass, the bad input failing, the views equal to
-R27's. No whole ``make signoff`` has run with them.
+eco2-view-drivers`` and its bad input, run R32). The views are now
+written on each configuration's whole sign-off run (run record R35).
+Runs R35a and R35b ran the whole sign-off of release 1.3 and revision B
+again on R34's databases, equal to R27's, and then these steps on the
+development build: every check passes and every bad input fails. No
+whole ``make signoff`` has run with them.
 
 5. Release 2.0: revision B
 ==========================

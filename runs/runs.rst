@@ -55,6 +55,11 @@ R30   21:51  8cbfd8c   CI rehearsal         --        --       --       --      
 R31   22:24  f00b563   CI rehearsal         --        --       --       --        0      --         r29_ci_time
 R32   22:36  c7e8417   views: drivers       --        --       --       --        --     --         r32_view_drivers
 R33   23:09  aa3499d   CI rehearsal         --        --       --       --        0      --         r29_ci_time
+R34   04:55  de73c88   rebuild (all five)   --        --       --       --        0      --         r34_repair_gate
+R35a  04:59  de73c88   sign-off, views 1.3  +0.195    0        +0.080   --        0      1,118,200  r35_signoff_views
+R35b  06:05  de73c88   sign-off, views B    +0.130    0        +0.065   --        0      1,122,049  r35_signoff_views
+R35c  06:16  de73c88   sign-off, views 1.1  +0.199    0        +0.077   --        0      1,088,709  r35_signoff_views
+R35d  06:37  de73c88   sign-off, views 1.2  +0.196    0        +0.078   --        0      1,089,279  r35_signoff_views
 ====  =====  ========  ===================  ========  =======  =======  ========  =====  =========  ===================
 
 R2's slack has ideal clocks and estimated wires. R3's figures are from a
@@ -177,4 +182,13 @@ stops. The hand-off views, written again, equal R27's.
 R33 ran ``.ci/run`` from a fresh clone of aa3499d, with R31's lanes:
 exit 0 in 1,917 s, every lane later than in R31; every compared DEF
 equals the development build's.
+R34 rebuilt all five databases on a new machine, whose build cache was
+empty, with the routed repair counting its own router violations: every
+final DEF, netlist and GDS equals R27's, and each repair round left 0
+violations. Its DRC column is that count.
+R35a to R35d are the whole sign-off runs of release 1.3, revision B,
+release 1.1 and release 1.2 on R34's databases, one at a time, and the
+timing views written on each (run record R35). Their figures equal
+R20's, R25b's, R14's and R17's. The commit is that of the layout scripts
+that built R34's databases.
 

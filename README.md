@@ -16,9 +16,14 @@ inputs of commit 08e67fb). Run R27, one `make signoff` from a fresh clone
 of commit 6879f79 with an empty build folder, rebuilt all five databases
 equal byte for byte to the signed-off ones: SIGNOFF PASS for the four
 configurations of releases 1.1 to 1.3, every own check passing; revision
-B SIGNOFF OPEN on its three goals alone. Release 1.3's view checks
-joined `make signoff` after R27; run R32 ran them on the development
-build, and no whole `make signoff` has run with them.
+B SIGNOFF OPEN on its three goals alone. Run R34 rebuilt them equal again
+on a new machine (commit de73c88), with the routed repair counting its
+own router violations: 0 in every round. Runs R35a to R35d ran each whole
+sign-off again on them, with the same verdicts and figures, and wrote the
+hand-off views on those runs (scripts of commit 223a3e3). The timing
+models are written on sign-off's own views and parasitics and made
+0.010 ns stricter; the view check fails any port figure looser than
+sign-off's timing.
 
 | Target | Limit | Release 1.3 | State |
 |---|---|---|---|
@@ -35,6 +40,7 @@ build, and no whole `make signoff` has run with them.
 | DRC, LVS | no marker, no mismatch | 0 markers, LVS clean; the kit's extra rules 0 markers (R24) | met |
 | Power (figure of merit) | -- | 78.191 mW, typical corner | -- |
 | ECO 2: cells added, moved | 0, 0 | 0, 0; 80 spares joined by metal | met |
+| Hand-off timing models | no port figure looser than sign-off's timing | 0.0039 ns or more stricter at every port, corner and edge (R35a) | met |
 
 ## Releases
 
@@ -58,6 +64,7 @@ build, and no whole `make signoff` has run with them.
 - Power-grid vias over the LEF's current limit by its area reading: 22 stacks in release 1.3, 11 stacks in revision B; 0 by the per-cut reading.
 - Density is left to the chip: the extra rules' run did not check it.
 - The own power measurement at the slow and fast corners fails its calibration (integration notes, section 12.3).
+- No whole `make signoff` has run since R27. Its view steps now read each configuration's sign-off run; R35a to R35d ran those runs and steps one by one on the development build.
 - CI's aim of 30 minutes is not met reliably: 1,776 s and 1,781 s in R30 and R31, 1,953 s and 1,917 s in R29 and R33.
 
 ## Everyday commands
