@@ -740,12 +740,13 @@ R-3    open     R25 (run record R25,    goal derived and set at 74.5 mW (floorpl
                                         it and stands in ``signoff/pending``
 R-4    passing  R22 and R25 (spare      the groups' clock buffer is buf_4, the type of the
                 record)                 tree's leaves
-R-5    passing  R33 (CI rehearsal;      revision B's lane runs beside the chain and also
-                run record R29 to R31   takes the bench lane's cores; CI took 1,917 s
-                and R33)                (R31: 1,781; R30: 1,776; R29: 1,953), which the
-                                        README states. The requirements' aim of 30
-                                        minutes is met in two of these four runs, so it
-                                        stays listed open.
+R-5    passing  R36 and R33 (CI         revision B's lane runs beside the chain and also
+                rehearsals; run         takes the bench lane's cores; CI took 1,447 s in
+                records R34 and R29     R36 on a later machine, and 1,917 s in R33 (R31:
+                to R31 and R33)         1,781; R30: 1,776; R29: 1,953), which the README
+                                        states. The requirements' aim of 30 minutes is
+                                        met in two of the four runs on the earlier
+                                        machine, so it stays listed open.
 =====  =======  ======================  ==================================================
 
 

@@ -442,9 +442,10 @@ CI time                                near 30 minutes       33 minutes (R26); 4
 - CI took 1,776 s in run R30 and 1,781 s in run R31, under the
   requirements' aim of 30 minutes, once revision B's lane had the bench
   lane's cores too. With the same lanes, run R33 took 1,917 s, every lane
-  later than in R31. R29 took 1,953 s and R28 2,020 s. The aim is not met
-  reliably, so the item stays open. Revision B's detailed route is most
-  of the time (run record R29 to R31 and R33).
+  later than in R31. R29 took 1,953 s and R28 2,020 s. On the machine of
+  runs R34 to R36, run R36 took 1,447 s (run record R34). The aim is not
+  met reliably on the earlier machine, so the item stays open. Revision
+  B's detailed route is most of the time (run record R29 to R31 and R33).
 - Power at the slow and fast corners: sign-off's power check runs at the
   typical corner only, and the own measurement (``make power-corners``)
   fails on revision B as on release 1.3: with the kit's views 1,378 pins

@@ -37,7 +37,7 @@ Commit de73c88 made three changes:
 2. Runs
 =======
 
-The machine of this session started with an empty build cache. All five
+The machine of this run started with an empty build cache. All five
 databases were rebuilt from committed files, with 8 threads and 7 for the
 detailed routes: synthesis to detailed route from commit a03082e's
 files, the routed repair on from the files of de73c88. Every final DEF,
@@ -82,3 +82,23 @@ detailed routing; its repair rounds stop on their own count.
 The databases are the signed-off ones, so no sign-off was needed for
 this mend. Run R35 ran the whole sign-off of release 1.3 and revision B
 on them again, for their timing views.
+
+3. CI rehearsal (R36)
+=====================
+
+Run R36 ran ``.ci/run`` from a fresh clone of d8b0ad3, with an empty
+environment but the machine's PATH, PDK_ROOT, FLOW_HOME and PYTHON_EXE,
+HOME at /nonexistent, and nothing else running. It passed in 1,447 s,
+3 of 3 lanes; the releases lane printed
+
+.. code-block:: text
+
+   flow status: 0 router violations in build/xtc/reports/5_3_eco_drc.rpt
+   flow status: pass
+   flow status bad input: one violation fails as it should: flow status: 1 router violations in build/xtc/checks/flow_status_bad/5_3_eco_drc.rpt
+   test lane releases: 17 of 17 steps passed
+
+The final DEFs of releases 1.1, 1.2, the spare base and release 1.3, and
+revision B's tree, global-route and detailed-route DEFs equal the
+development build's. R34 to R36 ran on another machine than runs R29 to
+R33, so the time is not compared with theirs.

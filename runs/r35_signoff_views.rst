@@ -193,7 +193,11 @@ eco1-integration-tables ECO1_PORTS_RUN=R35d`` and ``make
 eco2-integration-tables ECO2_PORTS_RUN=R35a`` wrote the port tables of
 the integration notes again, and ``make revb-lib-windows
 DROPIN_NEW_RUN="run R35b"`` the window table of revision B against
-release 1.3.
+release 1.3. Each of the three port comparisons gives 0 of 54 group
+figures of the views looser than sign-off's timing. At release 1.3's slow
+corner the views are 0.004 to 0.017 ns stricter; pix_in_valid's latest
+arrival is 4.569 ns against sign-off's 4.577 ns, from the mean register
+clock arrival. The keep-out tables changed only in the run they name.
 
 8. Not done, and weaknesses found
 =================================

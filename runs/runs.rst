@@ -60,6 +60,7 @@ R35a  04:59  de73c88   sign-off, views 1.3  +0.195    0        +0.080   --      
 R35b  06:05  de73c88   sign-off, views B    +0.130    0        +0.065   --        0      1,122,049  r35_signoff_views
 R35c  06:16  de73c88   sign-off, views 1.1  +0.199    0        +0.077   --        0      1,088,709  r35_signoff_views
 R35d  06:37  de73c88   sign-off, views 1.2  +0.196    0        +0.078   --        0      1,089,279  r35_signoff_views
+R36   07:15  d8b0ad3   CI rehearsal         --        --       --       --        0      --         r34_repair_gate
 ====  =====  ========  ===================  ========  =======  =======  ========  =====  =========  ===================
 
 R2's slack has ideal clocks and estimated wires. R3's figures are from a
@@ -191,4 +192,7 @@ release 1.1 and release 1.2 on R34's databases, one at a time, and the
 timing views written on each (run record R35). Their figures equal
 R20's, R25b's, R14's and R17's. The commit is that of the layout scripts
 that built R34's databases.
+R36 ran ``.ci/run`` from a fresh clone of d8b0ad3, as R33, with nothing
+else running: exit 0 in 1,447 s on the machine of R34, 3 of 3 lanes;
+every compared DEF equals the development build's.
 

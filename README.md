@@ -65,7 +65,8 @@ sign-off's timing.
 - Density is left to the chip: the extra rules' run did not check it.
 - The own power measurement at the slow and fast corners fails its calibration (integration notes, section 12.3).
 - No whole `make signoff` has run since R27. Its view steps now read each configuration's sign-off run; R35a to R35d ran those runs and steps one by one on the development build.
-- CI's aim of 30 minutes is not met reliably: 1,776 s and 1,781 s in R30 and R31, 1,953 s and 1,917 s in R29 and R33.
+- The SDC views name the router's reference pin for the port delays, not sign-off's; the two pins' arrivals were not compared (run record R35).
+- CI's aim of 30 minutes is not met reliably: 1,447 s in R36, on the machine of runs R34 to R36; 1,776 s and 1,781 s in R30 and R31, 1,953 s and 1,917 s in R29 and R33, on the machine of those runs.
 
 ## Everyday commands
 
@@ -80,10 +81,11 @@ sign-off's timing.
 
 `.ci/run` runs `make test` from an empty build folder; it never links the
 build cache. It first stops when `build/` has under 25 GB free (a run
-writes 12.2 GB at its peak). Run R33 (fresh clone of aa3499d, empty
+writes 12.2 GB at its peak). Run R36 (fresh clone of d8b0ad3, empty
 environment but the machine's PATH, PDK_ROOT, FLOW_HOME and PYTHON_EXE,
-HOME at /nonexistent) passed in 1,917 s: 3 of 3 lanes. The commits
-after aa3499d change documents only.
+HOME at /nonexistent) passed in 1,447 s: 3 of 3 lanes, the flow status
+and its new bad input included. The commits after
+d8b0ad3 change documents only.
 
 ## Tools and documents
 
