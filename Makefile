@@ -39,11 +39,14 @@ SLOW_VIEWS  := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 # Each stage depends on a key file that holds one hash of its input files
 # and settings. The key's rule runs on every call and rewrites the file only
 # when that hash changes, so the stage's own rule sees a newer key only then.
+# Two make calls side by side may run the same key's rule at once, so each
+# writes its hash to a file of its own and renames it into place.
 # Usage in a recipe: $(call content_key,KEY FILE,INPUT FILES,SETTINGS)
 define content_key
 	@mkdir -p $(dir $(1))
-	@{ echo '$(3)'; sha256sum $(2); } | sha256sum | cut -d' ' -f1 > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
+	@new=$$(mktemp $(1).new.XXXXXX) && \
+	{ echo '$(3)'; sha256sum $(2); } | sha256sum | cut -d' ' -f1 > $$new && \
+	if cmp -s $$new $(1); then rm -f $$new; else mv -f $$new $(1); echo "$(1): inputs changed"; fi
 endef
 
 .PHONY: all synth test early lock budget check-budget-bad plan-tables signoff-ports signoff-releases signoff-revb-layout signoff-revb bench bench-checks bench-taps bench-broken flow-status flow-status-bad signoff power-sources final-picture final-picture-small FORCE
