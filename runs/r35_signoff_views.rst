@@ -210,8 +210,10 @@ clock arrival. The keep-out tables changed only in the run they name.
   register clock pin nearest its own mean arrival as the port delays'
   reference: ``u_winrf.g_column[11].column_q[62]$_DFF_P_/CLK`` at the
   slow corner of release 1.3, where sign-off's table names
-  ``u_pktdec.tap_map_q[159]$_DFF_PP0_/CLK``. Both stand at the mean; the
-  difference of their arrivals was not measured.
+  ``u_pktdec.tap_map_q[159]$_DFF_PP0_/CLK``. OpenROAD on sign-off's views
+  gives them late arrivals of 1.839832 and 1.839685 ns and early
+  arrivals of 1.664611 and 1.664477 ns: 0.00015 ns apart. The other
+  corners and views were not compared.
 - The router's timer and OpenROAD count a port delay from the reference
   pin differently. On release 1.3's sign-off views at the slow corner,
   the router read pix_in_ready's output setup slack as 0.961 ns and its

@@ -61,6 +61,7 @@ R35b  06:05  de73c88   sign-off, views B    +0.130    0        +0.065   --      
 R35c  06:16  de73c88   sign-off, views 1.1  +0.199    0        +0.077   --        0      1,088,709  r35_signoff_views
 R35d  06:37  de73c88   sign-off, views 1.2  +0.196    0        +0.078   --        0      1,089,279  r35_signoff_views
 R36   07:15  d8b0ad3   CI rehearsal         --        --       --       --        0      --         r34_repair_gate
+R37   09:41  c714926   make signoff (all)   +0.195    0        +0.080   --        0      1,118,200  r37_make_signoff
 ====  =====  ========  ===================  ========  =======  =======  ========  =====  =========  ===================
 
 R2's slack has ideal clocks and estimated wires. R3's figures are from a
@@ -195,4 +196,6 @@ that built R34's databases.
 R36 ran ``.ci/run`` from a fresh clone of d8b0ad3, as R33, with nothing
 else running: exit 0 in 1,447 s on the machine of R34, 3 of 3 lanes;
 every compared DEF equals the development build's.
+R37 is ``make signoff`` from a fresh clone of c714926 (exit 0, 8,382 s);
+its row gives release 1.3's figures.
 

@@ -64,8 +64,8 @@ sign-off's timing.
 - Power-grid vias over the LEF's current limit by its area reading: 22 stacks in release 1.3, 11 stacks in revision B; 0 by the per-cut reading.
 - Density is left to the chip: the extra rules' run did not check it.
 - The own power measurement at the slow and fast corners fails its calibration (integration notes, section 12.3).
-- No whole `make signoff` has run since R27. Its view steps now read each configuration's sign-off run; R35a to R35d ran those runs and steps one by one on the development build.
-- The SDC views name the router's reference pin for the port delays, not sign-off's; the two pins' arrivals were not compared (run record R35).
+- Run R37, `make signoff` from a fresh clone of c714926, passed (exit 0, 8,382 s): the same five verdicts, every own check and view check passing (run record R37).
+- The SDC views name the router's reference pin for the port delays, not sign-off's; in sign-off's timing the two pins' arrivals differ by 0.00015 ns at release 1.3's slow corner, and were not compared at the other corners or views (run record R35).
 - CI's aim of 30 minutes is not met reliably: 1,447 s in R36, on the machine of runs R34 to R36; 1,776 s and 1,781 s in R30 and R31, 1,953 s and 1,917 s in R29 and R33, on the machine of those runs.
 
 ## Everyday commands
@@ -85,7 +85,7 @@ writes 12.2 GB at its peak). Run R36 (fresh clone of d8b0ad3, empty
 environment but the machine's PATH, PDK_ROOT, FLOW_HOME and PYTHON_EXE,
 HOME at /nonexistent) passed in 1,447 s: 3 of 3 lanes, the flow status
 and its new bad input included. The commits after
-d8b0ad3 change documents only.
+d8b0ad3 change documents, except c714926: each content key's rule writes a temporary file of its own (run record R37).
 
 ## Tools and documents
 
